@@ -299,8 +299,11 @@ Floorplan
 Every flop becomes an SDFHx1 scan flop, so a lane holds about 8,440 um2 of cells, and 58% starting
 utilization asks for 14,550 um2 of core. A lane is therefore 123.984 x 123.930 um with a 1.08 um
 margin. Four lanes with channels of 10.044 um and margins of 2.16 um make the top
-530.388 x 236.520 um (about 2.2:1): the lanes along the north edge, a 4.05 um gap, the 84 um queue
-SRAMs, and a 20 um strip along the south edge for the framer and the output FIFO. Each SRAM pair
+530.388 x 236.520 um (about 2.2:1): the lanes along the north edge below a strip of 24 rows
+(6.48 um) for the DFE input port buffers, a 4.05 um gap, the 84 um queue SRAMs, and a strip of
+about 14 um along the south edge for the framer and the output FIFO. With the lanes flush against
+the north edge, the port buffers of the DFE inputs could only sit in the channels between the
+lanes, where the top's first global route overflowed. Each SRAM pair
 sits 25 um inside its lane's edges, the west one mirrored (MY), so both pin edges face the queue
 logic between them. The section-table SRAMs are stacked at the west end, mirrored (MY), beside the
 APB logic.
@@ -446,3 +449,8 @@ Top units
 SRAMs, clock gates and synchronizers sit behind the wrappers ``fhc_sram_256x128``,
 ``fhc_sram_256x64``, ``fhc_clkgate``, ``fhc_sync`` and ``fhc_rstsync``. Reset synchronizers are
 bypassed by ``test_mode``.
+
+Registers that load on an enable are clock-gated. The lane's pool gates each byte of an RE slot
+on its own (864 gates of eight registers): its read select gathers each bit of all 216 slots, so
+placement lays the pool out in bit slices, and one gate per slot drove 32 registers spread over
+most of the lane, which no clock tree of the lane could balance after global routing.

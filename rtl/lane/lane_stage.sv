@@ -458,21 +458,26 @@ module lane_stage #(
     assign buffer_prb[b] = prb;
     assign buffer_last[b] = last;
 
-    // One clock gate per RE slot
+    // One clock gate per byte of an RE slot
+    // The read select gathers each bit of all 216 slots, so placement lays the pool out in bit
+    // slices and a slot's 32 registers spread over most of the lane. A gate per byte keeps each
+    // gated clock net to eight registers in neighbouring slices, which the gate drives itself.
     for (genvar re = 0; re < 12; re++) begin : g_slot
-      logic slot_clk;
-
-      fhc_clkgate u_slot_gate (
-        .clk     (core_clk),
-        .en      (write_valid & write_select[b] & write_re_select[re]),
-        .test_en (scan_en),
-        .gclk    (slot_clk)
-      );
-
       logic [31:0] value;
 
-      always_ff @(posedge slot_clk) begin
-        value <= write_iq;
+      for (genvar part = 0; part < 4; part++) begin : g_byte
+        logic byte_clk;
+
+        fhc_clkgate u_slot_gate (
+          .clk     (core_clk),
+          .en      (write_valid & write_select[b] & write_re_select[re]),
+          .test_en (scan_en),
+          .gclk    (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk) begin
+          value[8*part +: 8] <= write_iq[8*part +: 8];
+        end
       end
 
       assign pool[12*b+re] = value;
