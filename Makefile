@@ -65,11 +65,13 @@ lane-place: $(LANE)/3_place.odb
 # Lane clock tree, routing and GDS
 # Each stage starts from the database that the one before saved, so a change of a stage's
 # scripts reruns that stage and the ones after it.
-# Hold is repaired to zero slack after the tree and after global routing. Every scan hop
-# between two leaf buffers carries the OCV derate on both branches, and the config's 10 ps
-# margin would put a hold buffer on about 10,000 of them, more than the hold-area budget.
-LANE_CTS_INPUTS := flow/fhc_lane/cts.tcl flow/fhc_lane/post_cts.tcl
-LANE_HOLD_MARGIN := HOLD_SLACK_MARGIN=0
+# Hold is repaired to 5 ps of slack after the tree and after global routing, which flat timing
+# across the hierarchy may take back. With the chains stitched by location, every scan hop
+# between two leaf buffers carried the OCV derate on both branches, and even a 10 ps margin put a
+# hold buffer on about 10,000 of them; the chains are now stitched again in tree order after the
+# tree (flow/common/scan.tcl).
+LANE_CTS_INPUTS := flow/fhc_lane/cts.tcl flow/fhc_lane/post_cts.tcl flow/common/scan.tcl
+LANE_HOLD_MARGIN := HOLD_SLACK_MARGIN=5
 
 # The routing hook is given here rather than in config.mk, whose every change restarts the
 # lane at the floorplan.
@@ -110,8 +112,10 @@ lane-final: $(LANE)/6_final.gds
 	@ls -l $(LANE)/6_final.odb $(LANE)/6_final.gds
 
 # Lane views for the top, one session a corner
-# The top's first placement uses views of the placed lane; they carry no clock tree yet.
-LANE_VIEW_STAGE ?= 3_place
+# The top is built on the views of the finished lane (6_final, with its extracted parasitics),
+# so a clean build runs the lane to GDS first. CI's early look at the top names the lane's global
+# placement instead.
+LANE_VIEW_STAGE ?= 6_final
 
 .PHONY: lane-abstract
 lane-abstract: $(LANE)/$(LANE_VIEW_STAGE).odb
@@ -286,3 +290,39 @@ xcheck-rtl:
 ci:
 	$(MAKE) --no-print-directory -j3 function-lane function-top flow-ci
 	$(MAKE) --no-print-directory xcheck-rtl
+
+# Sign-off of both levels, then the project's own checks on the final data
+# Each step runs even when one before it fails, and the target fails at the end if any did.
+# signoff writes build/signoff/NAME, where the flat timing and clock-tree scripts read its final
+# netlists and extracted parasitics.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-lane signoff-top targets
+signoff-lane: $(LANE)/6_final.gds
+	signoff run signoff/fhc_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/6_final.gds
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS)
+
+targets:
+	@failed=0; \
+	python3 scripts/check_floorplan.py fhc_lane $(LANE)/6_final.odb || failed=1; \
+	python3 scripts/check_floorplan.py fhc_top $(TOP)/6_final.odb || failed=1; \
+	python3 scripts/scan_sim/scan_sim.py fhc_lane --database $(LANE)/6_final.odb || failed=1; \
+	python3 scripts/scan_sim/scan_sim.py fhc_top --database $(TOP)/6_final.odb \
+		--lane-database $(LANE)/6_final.odb || failed=1; \
+	python3 scripts/targets/flat_timing.py --stage final || failed=1; \
+	python3 scripts/targets/clock_tree.py --stage final || failed=1; \
+	python3 scripts/targets/cell_budgets.py --stage 6_final || failed=1; \
+	python3 scripts/targets/ir_split.py || failed=1; \
+	exit $$failed
+
+signoff:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-abstract LANE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory top-final
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-lane || failed=1; \
+	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory targets || failed=1; \
+	exit $$failed

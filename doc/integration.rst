@@ -211,7 +211,11 @@ Every flop outside the synchronizers is a scan flop in a chain, and every clock 
 chains can shift together with the clocks in any phase. The bits of ``scan_in`` and ``scan_out``
 are assigned per lane and per clock as the interface description gives under "Top ports". The
 lanes' chains reach the top's ports directly, and the top stitches its own core_clk, mac_clk and
-apb_clk chains by placement. Chains of one clock are balanced, and none may hold more than 1,000
+apb_clk chains by placement. At both levels every chain is stitched again after the clock tree
+is built, in the tree's order: flops under one leaf buffer or clock gate follow each other, so
+that a scan hop between two leaves, whose hold carries their skew, comes only where a leaf ends.
+The order of flops in a chain therefore follows the final clock tree and is read from the final
+netlist, not from the RTL. Chains of one clock are balanced, and none may hold more than 1,000
 flops (``scripts/scan_sim/scan_sim.py``, which also flushes a pattern through every chain).
 
 Software bring-up

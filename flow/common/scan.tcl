@@ -285,3 +285,304 @@ proc fhc_remove_unloaded {net} {
     set net $upstream
   }
 }
+
+# Restitching after the clock tree
+# Chains stitched by location before the tree hop between leaves of the tree at almost every
+# flop, and each such hop is a hold path that carries the skew between two leaves and the OCV
+# derate on both branches: about 4,000 of them needed hold buffers in the lane. After the tree,
+# every chain of a clock is stitched again in tree order: flops under one leaf driver follow
+# each other, leaves under one parent follow each other, and parents follow a serpentine.
+
+# Find the instance that drives an instance's pin, or "" for a port or an undriven net
+proc fhc_pin_driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [fhc_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Give the clock input pin of a clock-tree cell: CLK for a gate, A for a buffer or inverter
+proc fhc_clock_input {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm A]
+  }
+  return $pin
+}
+
+# Order instances by a greedy nearest-neighbour walk from a point in database units
+proc fhc_nearest_walk {insts x y} {
+  set left {}
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    lappend left [list $inst $ix $iy]
+  }
+  set result {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend result [lindex $item 0]
+    set x [lindex $item 1]
+    set y [lindex $item 2]
+  }
+  return $result
+}
+
+# Give the centroid of instances in database units
+proc fhc_inst_centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Find the net that a scan input port carries to its chain, through port buffers
+proc fhc_chain_head {bit} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Find the pin that takes a chain's last flop towards its scan output port: the input of the
+# first buffer in front of the port, or the port itself
+proc fhc_chain_tail {bit} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$bit\]"]
+  set net [$bterm getNet]
+  set tail $bterm
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [fhc_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    set others 0
+    foreach term [$upstream getITerms] {
+      if {[$term isInputSignal] && $term ne $input} {
+        incr others
+      }
+    }
+    if {$others > 0 || [llength [$upstream getBTerms]] > 0} {
+      set tail $input
+      break
+    }
+    set tail $input
+    set net $upstream
+  }
+  return $tail
+}
+
+# Stitch the chains of each clock again in clock-tree order
+# chains is the same dict that fhc_stitch_chains took.
+proc fhc_restitch_chains {chains} {
+  set block [ord::get_db_block]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [fhc_clock_root [$inst findITerm CLK]]
+    if {![dict exists $chains $root]} {
+      error "scan flop [$inst getName] is clocked from '$root', which has no chain"
+    }
+    dict lappend domains $root $inst
+  }
+
+  dict for {root bits} $chains {
+    set flops [dict get $domains $root]
+
+    # Leaf groups under their parents
+    set leaves {}
+    foreach flop $flops {
+      set leaf [fhc_pin_driver_inst [$flop findITerm CLK]]
+      set leaf_name [expr {$leaf eq "" ? "" : [$leaf getName]}]
+      dict lappend leaves $leaf_name $flop
+    }
+    set parents {}
+    dict for {leaf_name members} $leaves {
+      set parent_name ""
+      if {$leaf_name ne ""} {
+        set parent [fhc_pin_driver_inst [fhc_clock_input [$block findInst $leaf_name]]]
+        if {$parent ne ""} {
+          set parent_name [$parent getName]
+        }
+      }
+      dict lappend parents $parent_name $leaf_name
+    }
+
+    # Parents along a serpentine of their centroids
+    set core [$block getCoreArea]
+    set bands [expr {4 * [llength $bits]}]
+    set keyed {}
+    dict for {parent_name leaf_names} $parents {
+      set members {}
+      foreach leaf_name $leaf_names {
+        lappend members {*}[dict get $leaves $leaf_name]
+      }
+      lassign [fhc_inst_centroid $members] x y
+      set band [expr {min($bands - 1, int(double($y - [$core yMin]) * $bands / max(1, [$core dy])))}]
+      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $parent_name]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # Leaves of a parent, and flops of a leaf, by nearest neighbour from where the walk stands
+    lassign [fhc_inst_centroid $flops] x y
+    set x [$core xMin]
+    set ordered {}
+    foreach item $keyed {
+      set parent_name [lindex $item 2]
+      set leaf_names [dict get $parents $parent_name]
+      set anchors {}
+      set by_anchor {}
+      foreach leaf_name $leaf_names {
+        set members [dict get $leaves $leaf_name]
+        lassign [fhc_inst_centroid $members] cx cy
+        lappend anchors [list $leaf_name $cx $cy]
+      }
+      # Walk the leaves' centroids
+      while {[llength $anchors] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach anchor $anchors {
+          set distance [expr {abs([lindex $anchor 1] - $x) + abs([lindex $anchor 2] - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set leaf_name [lindex [lindex $anchors $best] 0]
+        set anchors [lreplace $anchors $best $best]
+        set walk [fhc_nearest_walk [dict get $leaves $leaf_name] $x $y]
+        lappend ordered {*}$walk
+        lassign [[lindex $walk end] getLocation] x y
+      }
+    }
+    if {[llength $ordered] != [llength $flops]} {
+      error "restitching $root ordered [llength $ordered] of [llength $flops] flops"
+    }
+
+    # Heads and tails of the chains, then every scan input freed
+    set heads {}
+    set tails {}
+    foreach bit $bits {
+      lappend heads [fhc_chain_head $bit]
+      lappend tails [fhc_chain_tail $bit]
+    }
+    set freed {}
+    foreach flop $flops {
+      set si [$flop findITerm SI]
+      set net [$si getNet]
+      $si disconnect
+      if {$net ne "NULL"} {
+        dict set freed [$net getName] $net
+      }
+    }
+    foreach tail $tails {
+      set net [$tail getNet]
+      $tail disconnect
+      if {$net ne "NULL"} {
+        dict set freed [$net getName] $net
+      }
+    }
+
+    # Connect the chains in order, with even lengths
+    set count [llength $ordered]
+    set chains_left [llength $bits]
+    set first 0
+    foreach bit $bits head $heads tail $tails {
+      set length [expr {($count - $first + $chains_left - 1) / $chains_left}]
+      incr chains_left -1
+      set previous $head
+      set hops 0
+      set last_leaf ""
+      foreach flop [lrange $ordered $first [expr {$first + $length - 1}]] {
+        set si [$flop findITerm SI]
+        $si connect $previous
+        set qn [$flop findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+          $qn connect $previous
+        }
+        set leaf [fhc_pin_driver_inst [$flop findITerm CLK]]
+        if {$leaf ne $last_leaf} {
+          incr hops
+          set last_leaf $leaf
+        }
+      }
+      $tail connect $previous
+      incr first $length
+      puts "Scan: chain $bit on $root restitched with $length flops under $hops leaf changes"
+    }
+
+    # Remove buffers and nets that only the old chains read
+    # Only a net that a buffer drives is taken away; a flop's output always has a load again.
+    set removed 0
+    dict for {name net} $freed {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [fhc_driver $net]
+      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set loaded 0
+        foreach term [$net getITerms] {
+          if {[$term isInputSignal]} {
+            set loaded 1
+          }
+        }
+        if {!$loaded && [llength [$net getBTerms]] == 0} {
+          fhc_remove_unloaded $net
+          incr removed
+        }
+      }
+    }
+    puts "Scan: $root restitched, $removed buffered scan nets removed"
+  }
+}

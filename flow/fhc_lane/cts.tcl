@@ -19,7 +19,8 @@ proc fhc_tree_buffer {name cell x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net has a name of its own: a Verilog netlist cannot hold an instance and a net of one name.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -104,12 +105,15 @@ foreach iterm [$root_net getITerms] {
 puts "Clock tree: core_clk reaches [llength $registers] registers and [llength $gates] clock gates"
 
 # Build a small tree under each clock gate
-# A pool slot's 32 registers sit one in each bit slice, across most of the lane. Each gate gets
-# leaf buffers over at most 16 registers, mid buffers over pairs of leaves, and a driver beside
-# it where it has several mids. A single net from a driver to leaves across the lane reached
-# 78 fF and 256 ps at FF after global routing.
+# A gate of at most twelve registers, such as each byte of a pool slot, drives them itself from
+# their centroid, in place of a leaf buffer. A larger gate gets leaf buffers over at most 16
+# registers, mid buffers over pairs of leaves, and a driver beside it where it has several mids.
+# A single net from a driver to leaves across the lane reached 78 fF and 256 ps at FF after
+# global routing.
 set gate_leaves 0
 set gate_number 0
+set direct_gates {}
+set big_gates {}
 foreach gate $gates {
   $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -125,6 +129,12 @@ foreach gate $gates {
   # its registers are spread over all bit slices. The enable has a cycle to spare.
   lassign [fhc_centroid $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  if {[llength $loads] <= 12} {
+    lappend direct_gates $gate
+    incr gate_number
+    continue
+  }
+  lappend big_gates $gate
 
   set leaves [fhc_level clk_gate${gate_number}_leaf BUFx16f_ASAP7_75t_SL $loads 16 90]
   set mids [fhc_level clk_gate${gate_number}_mid BUFx16f_ASAP7_75t_SL $leaves 2 80]
@@ -138,11 +148,21 @@ foreach gate $gates {
   incr gate_leaves [llength $leaves]
   incr gate_number
 }
-puts "Clock tree: [llength $gates] clock gates drive $gate_leaves leaf buffers"
+puts "Clock tree: [llength $gates] clock gates, [llength $direct_gates] of them driving their registers, the rest $gate_leaves leaf buffers"
 
-# Feed the clock gates in groups
-set feeds [fhc_level clk_gate_feed BUFx16f_ASAP7_75t_SL [lmap gate $gates {$gate findITerm CLK}] 24 40]
-puts "Clock tree: [llength $feeds] feed buffers drive the clock gates"
+# Feed the small clock gates in groups, with sub-taps and taps as over the free registers
+# The gates stand where the free registers' leaf buffers do, so their feed has one level fewer.
+set feeds [fhc_level clk_gate_feed BUFx16f_ASAP7_75t_SL [lmap gate $direct_gates {$gate findITerm CLK}] 24 40]
+set feed_subs [fhc_level clk_gate_sub BUFx16f_ASAP7_75t_SL $feeds 4 60]
+set feed_taps [fhc_level clk_gate_tap BUFx16f_ASAP7_75t_SL $feed_subs 4 80]
+puts "Clock tree: [llength $feed_taps] taps, [llength $feed_subs] sub-taps and [llength $feeds] feed buffers drive the small clock gates"
+
+# Feed the large gates from a hub of their own through one level of feed buffers
+# Their own trees below them have up to three levels, so at the clock-tree stage of the first
+# byte-gated run they came 35 to 55 ps after the free registers when fed like the small gates.
+set big_feeds [fhc_level clk_big_feed BUFx16f_ASAP7_75t_SL [lmap gate $big_gates {$gate findITerm CLK}] 24 40]
+set big_hubs [fhc_level clk_big_hub BUFx24_ASAP7_75t_SL $big_feeds 1000 1000]
+puts "Clock tree: [llength $big_hubs] hub and [llength $big_feeds] feed buffers drive the large clock gates"
 
 # Find the registers that face the top
 # They launch q_, sec_ and cfg_ outputs or capture the inputs, and get a branch of their own so
@@ -166,9 +186,11 @@ foreach iterm $registers {
     lappend inner_registers $iterm
   }
 }
+# The port registers' branch starts at the root, two levels above the rest, and has no sub-taps,
+# so that they launch and capture about 140 ps after the pin, as the port budgets assume. At the
+# clock-tree stage of the first byte-gated run, through the hub, they sat at 217 to 238 ps.
 set port_leaves [fhc_level clk_port_leaf BUFx12f_ASAP7_75t_SL $port_registers 24 40]
-set port_subs [fhc_level clk_port_sub BUFx16f_ASAP7_75t_SL $port_leaves 4 60]
-set port_taps [fhc_level clk_port_tap BUFx16f_ASAP7_75t_SL $port_subs 4 80]
+set port_taps [fhc_level clk_port_tap BUFx16f_ASAP7_75t_SL $port_leaves 4 80]
 set port_branch [fhc_level clk_port_branch BUFx16f_ASAP7_75t_SL $port_taps 12 1000]
 puts "Clock tree: [llength $port_taps] taps and [llength $port_leaves] leaf buffers drive [llength $port_registers] port registers"
 
@@ -182,10 +204,16 @@ puts "Clock tree: [llength $branches] branches, [llength $taps] taps and [llengt
 
 # Drive the branches from the centre of the core
 set hub [fhc_tree_buffer clk_hub BUFx24_ASAP7_75t_SL [expr {$core_x + $core_w / 2}] [expr {$core_y + $core_h / 2}]]
-fhc_drive $hub [concat $branches $port_branch]
+fhc_drive $hub $branches
+
+# Delay the free registers' hub by one stage
+# At the clock-tree stage of the first byte-gated run the free registers came at 219 to 238 ps,
+# about 20 ps ahead of the pool, whose gates they feed data to.
+set hub_feed [fhc_tree_buffer clk_hub_feed BUFx24_ASAP7_75t_SL [expr {$core_x + $core_w / 2}] [expr {$core_y + $core_h / 2}]]
+fhc_drive $hub_feed [list [$hub findITerm A]]
 
 # Feed the gate groups from two more hubs
-set gate_hubs [fhc_level clk_gate_hub BUFx24_ASAP7_75t_SL $feeds [expr {([llength $feeds] + 1) / 2}] 1000]
+set gate_hubs [fhc_level clk_gate_hub BUFx24_ASAP7_75t_SL $feed_taps [expr {([llength $feed_taps] + 1) / 2}] 1000]
 
 # Put the root right at the core_clk pin
 # The port then drives one short wire, so the top's trunk sees a small load.
@@ -197,8 +225,8 @@ set root [fhc_tree_buffer clk_root BUFx24_ASAP7_75t_SL $pin_x $pin_y]
 
 # Repeat the trunk halfway to the core centre, where the hubs are
 set trunk [fhc_tree_buffer clk_trunk BUFx24_ASAP7_75t_SL [expr {($pin_x + $core_x + $core_w / 2) / 2}] [expr {($pin_y + $core_y + $core_h / 2) / 2}]]
-fhc_drive $root [list [$trunk findITerm A]]
-fhc_drive $trunk [concat [list [$hub findITerm A]] $gate_hubs]
+fhc_drive $root [concat [list [$trunk findITerm A]] $port_branch]
+fhc_drive $trunk [concat [list [$hub_feed findITerm A]] $gate_hubs $big_hubs]
 
 # Give dfe_clk a root at its pin and leave the rest to the tree builder
 set dfe_net [$block findNet dfe_clk]

@@ -3,6 +3,13 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# Stitch the chains again in clock-tree order, so that scan hops stay under one leaf
+source $::env(FHC_ROOT)/flow/common/scan.tcl
+fhc_restitch_chains {
+  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+  dfe_clk {15}
+}
+
 # Repair setup, then hold, on the built tree
 # Port budgets count from the clock pins, so the first register of every input needs hold
 # delay for the tree's insertion.

@@ -223,6 +223,15 @@ foreach item $::fhc_lane_clock_pins {
   puts [format "Clock tree: %s/%s arrives at %.1f ps" $name $pin [clock_arrival [get_pins $name/$pin]]]
 }
 
+# Stitch the top's chains again in clock-tree order, so that scan hops stay under one leaf
+source $::env(FHC_ROOT)/flow/common/scan.tcl
+fhc_restitch_chains {
+  core_clk {64 65 66 67 68 69 70 71 72 73 74}
+  mac_clk {75}
+  apb_clk {76}
+}
+estimate_parasitics -placement
+
 # Repair setup and hold on the built tree
 repair_timing_helper
 detailed_placement
