@@ -25,6 +25,8 @@ TARGETS = {
         "chains": {"core_clk": 11, "mac_clk": 1, "apb_clk": 1},
         "power_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "channel_um": 12.0,
+        # Rows left between the lanes and the north edge for the DFE port buffers (plan, Floorplan)
+        "north_strip_um": 7.0,
         "aspect": (1.7, 2.3),
     },
 }
@@ -361,8 +363,11 @@ def check_top(block, settings, targets):
     core = block.getCoreArea()
     for index in range(4):
         box = spans[index]
-        if core.yMax() - box.yMax() > block.getDbUnitsPerMicron() * 1:
-            fail(f"u_lane{index} does not reach the north edge of the core")
+        strip = microns(block, core.yMax() - box.yMax())
+        if strip > targets["north_strip_um"]:
+            fail(f"u_lane{index} leaves {strip:.2f} um above it to the core's north edge")
+        else:
+            passed(f"u_lane{index} leaves {strip:.2f} um above it for the DFE port buffers")
     for index in range(3):
         channel = microns(block, spans[index + 1].xMin() - spans[index].xMax())
         if channel < 0:

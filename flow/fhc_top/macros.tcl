@@ -41,7 +41,11 @@ puts "Macros: lane $lane_width x $lane_height um, channels $channel um"
 if {$channel < 0 || $channel > 12} {
   error "lanes leave channels of $channel um, and the plan allows 0 to 12"
 }
-set lane_y [snap [expr {$top - $lane_height}] 0.27]
+# A strip of 24 rows (6.48 um) stays free above the lanes for the DFE input port buffers. With the
+# lanes flush against the core's north edge those buffers sat in the 10 um channels between the
+# lanes, and global routing overflowed there by 480 tracks on M6.
+set north_strip 6.48
+set lane_y [snap [expr {$top - $north_strip - $lane_height}] 0.27]
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_x($lane) [snap [expr {$left + $lane * ($lane_width + $channel)}] 0.054]
   place_under u_lane$lane [list $lane_x($lane) $lane_y] R0
