@@ -262,7 +262,7 @@ Known limitations
   them is an estimate.
 - Only the functional and scan-shift modes are constrained.
 - The block is larger than first planned. Synthesis (``make lane-sizes`` and ``make top-synth``)
-  counts 44,418 cells a lane and 45,584 of the top's own, about 223,000 in all, and the outline is
+  counts 45,138 cells a lane and 45,584 of the top's own, about 226,000 in all, and the outline is
   about 2.2:1.
 - The DFE bus has no backpressure. Words lost to a full input FIFO set FIFO_OVF, and packets that
   find no free queue page are dropped and counted in QDROP.

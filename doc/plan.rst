@@ -262,7 +262,8 @@ Size
 ----
 
 The first synthesis in ASAP7 (``make lane-sizes`` and ``make top-synth``, before scan flops are
-swapped in) counts the lane at the three accepted values of ``LANE_PORTS``:
+swapped in) counts the lane at the three accepted values of ``LANE_PORTS``, with the pool gated
+a byte at a time:
 
 .. list-table::
    :header-rows: 1
@@ -272,26 +273,26 @@ swapped in) counts the lane at the three accepted values of ``LANE_PORTS``:
      - flops
      - cell area (um2)
    * - 6
-     - 37,970
+     - 38,494
      - 12,130
-     - 6,172
+     - 6,307
    * - 8
-     - 44,418
+     - 45,138
      - 14,712
-     - 7,369
+     - 7,547
    * - 10
-     - 49,575
+     - 50,546
      - 16,851
-     - 8,362
+     - 8,583
 
 The design is built at ``LANE_PORTS = 8``, the only value that serves the cluster's eight ports
 without contexts that have no queue pages, table rows or eAxC IDs. The lane is twice the first
 estimate of 22,000 cells. The pool holds 6,912 flops as planned, but the per-buffer energy sums,
 the sixteen section entries, the 34-deep token queue, the packer's per-port words and the scan
-flops' size were not in that estimate. The planned size is therefore corrected to about 44,000
+flops' size were not in that estimate. The planned size is therefore corrected to about 45,000
 cells a lane, and the function is kept whole. The top holds 45,584 cells of its own, of which the
 queue manager (hold registers, commit queues and page release) is the largest part. The block holds
-about 223,000 cells.
+about 226,000 cells.
 
 Floorplan
 ---------

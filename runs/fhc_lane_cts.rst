@@ -145,3 +145,61 @@ most of the scan hold buffers. The lane flops sit about 55 ps later than the spe
 window of pin plus 110 to 160 ps, which leaves the top little room for the 100 ps limit across
 the hierarchy. Moving the core_clk pin from the corner to the middle of the south edge would
 save the 121 um trunk wire to the hub, about 20 ps at every register.
+
+Byte gates and restitched chains
+--------------------------------
+
+The global-route records showed that no tree could balance the 216 slot gates whose registers
+spread over all bit slices. The pool now has a gate for each byte of an RE slot (864 gates of
+eight registers, ``lane_stage``), and the lane synthesizes to 45,138 cells with 970 clock gates.
+The tree of ``flow/fhc_lane/cts.tcl`` lets each such gate drive its registers from their
+centroid, in place of a leaf buffer, and feeds the gates through feed buffers, sub-taps and taps.
+
+After the tree, ``flow/fhc_lane/post_cts.tcl`` stitches every chain again in the tree's order
+(``fhc_restitch_chains`` in ``flow/common/scan.tcl``): the flops under one leaf driver follow each
+other, the leaves under one parent follow each other, and the parents follow a serpentine. The
+chains keep their clocks and lengths (15 of 923 or 924 flops and one of 828); a scan hop now
+changes leaf 59 to 117 times a chain, against almost every hop before. The scan shift simulation
+passes on the restitched database of ``cts-7`` (16 chains, 14,684 flops).
+
+All three runs start from the same placement of the byte-gated RTL. Arrivals are read by
+``flow/fhc_lane/clock_groups.tcl`` at SS from the lane's pin, with placement parasitics and clock
+wires as M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - free (ps)
+     - pool (ps)
+     - other gated (ps)
+     - port registers (ps)
+     - hold endpoints, buffers
+   * - cts-5
+     - byte gates, gates fed like the rest, restitched chains, zero hold margin
+     - 219 to 238
+     - 223 to 271
+     - 246 to 292
+     - 217 to 238
+     - 1,315, 2,341 (1.9% of area)
+   * - cts-6
+     - large gates on a hub of their own, free hub one stage later, port branch from the root
+     - 248 to 268
+     - 238 to 279
+     - 220 to 262
+     - 119 to 139
+     - 1,756, 747
+   * - cts-7
+     - as cts-6, tree nets named apart from their buffers, 5 ps hold margin
+     - 248 to 268
+     - 238 to 279
+     - 220 to 262
+     - 119 to 139
+     - 1,969, 903
+
+``cts-5`` put the port registers 80 to 100 ps later than the 140 ps that the lane's port budgets
+assume, and its outputs missed setup by up to 61 ps; ``cts-6`` moved them to the root's branch.
+The database of ``cts-6`` could not be simulated: its tree buffers and their output nets had one
+name each, which a Verilog netlist cannot hold (Icarus: "has already been declared in this
+scope"). ``cts-7`` is the clock tree that the lane's routing starts from.

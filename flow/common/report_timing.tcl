@@ -5,6 +5,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(FHC_STAGE).odb
 
 # Judge the functional mode with the sign-off constraints
+# Once the tree is built, the top's port budgets count from each clock's mean arrival at its
+# registers, as sign-off counts them; before, its reports showed -457 ps on scan_out that sign-off
+# does not see.
+if {[regexp {^[4-6]_} $::env(FHC_STAGE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FHC_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[regexp {^[4-6]_} $::env(FHC_STAGE)]} {
