@@ -186,8 +186,8 @@ and any that rests on the 6 mW figure will be an estimate.
 Outline and pins
 ----------------
 
-The die is 530.388 x 236.520 um with a 2.16 um core margin. The lanes sit at the north edge with
-10.044 um channels, the queue SRAMs under them, and the framer and output FIFO in a strip along the
+The die is 530.388 x 236.520 um with a 2.16 um core margin. The lanes sit along the north edge, below a 6.48 um strip of rows, with
+9.936 um channels, the queue SRAMs under them, and the framer and output FIFO in a strip along the
 south edge. Pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
 =====================================================  ========================================

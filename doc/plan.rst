@@ -299,10 +299,13 @@ Floorplan
 
 Every flop becomes an SDFHx1 scan flop, so a lane holds about 8,440 um2 of cells, and 58% starting
 utilization asks for 14,550 um2 of core. A lane is therefore 123.984 x 123.930 um with a 1.08 um
-margin. Four lanes with channels of 10.044 um and margins of 2.16 um make the top
+margin. Four lanes with channels of 9.936 um and margins of 2.16 um make the top
 530.388 x 236.520 um (about 2.2:1): the lanes along the north edge below a strip of 24 rows
-(6.48 um) for the DFE input port buffers, a 4.05 um gap, the 84 um queue SRAMs, and a strip of
-about 14 um along the south edge for the framer and the output FIFO. With the lanes flush against
+(6.48 um) for the DFE input port buffers, a gap of 4.83 um, the 84 um queue SRAMs, and a strip of
+about 14 um along the south edge for the framer and the output FIFO. Every macro pin lies on a
+routing track: lanes stand on a 0.432 um grid, so that their M5 pins meet the top's M5 tracks, and
+SRAMs on a 2.16 um grid in y and a 0.048 um grid in x, so that their M4 pins meet the M4 tracks.
+The detailed router found no path to pins that lay between tracks. With the lanes flush against
 the north edge, the port buffers of the DFE inputs could only sit in the channels between the
 lanes, where the top's first global route overflowed. Each SRAM pair
 sits 25 um inside its lane's edges, the west one mirrored (MY), so both pin edges face the queue
