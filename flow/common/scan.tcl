@@ -415,9 +415,39 @@ proc fhc_chain_tail {bit} {
   return $tail
 }
 
+# Give the centre of a port in database units
+proc fhc_port_xy {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take from flops the one nearest to a point, and give it
+proc fhc_take_nearest {flops_name x y} {
+  upvar $flops_name flops
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+
 # Stitch the chains of each clock again in clock-tree order
-# chains is the same dict that fhc_stitch_chains took.
-proc fhc_restitch_chains {chains} {
+# chains is the same dict that fhc_stitch_chains took. ends, if given, is a pattern of leaf
+# drivers whose flops start and end the chains of that clock: each chain then begins with the
+# such flop nearest to its scan input and ends with the one nearest to its scan output. A block
+# whose port registers sit on an early branch of the tree so keeps its scan ports' timing, at
+# the level above, close to that of its functional ports.
+proc fhc_restitch_chains {chains {ends {}}} {
   set block [ord::get_db_block]
 
   set domains {}
@@ -507,6 +537,40 @@ proc fhc_restitch_chains {chains} {
       error "restitching $root ordered [llength $ordered] of [llength $flops] flops"
     }
 
+    # Chain ends from the early leaves
+    set heads_flops {}
+    set tails_flops {}
+    if {[dict exists $ends $root]} {
+      set pattern [dict get $ends $root]
+      set candidates {}
+      foreach flop $ordered {
+        set leaf [fhc_pin_driver_inst [$flop findITerm CLK]]
+        if {$leaf ne "" && [string match $pattern [$leaf getName]]} {
+          lappend candidates $flop
+        }
+      }
+      if {[llength $candidates] < 2 * [llength $bits]} {
+        error "restitching $root found [llength $candidates] flops under $pattern for [llength $bits] chains"
+      }
+      set taken [dict create]
+      foreach bit $bits {
+        set head [fhc_take_nearest candidates {*}[fhc_port_xy "scan_in\[$bit\]"]]
+        set tail [fhc_take_nearest candidates {*}[fhc_port_xy "scan_out\[$bit\]"]]
+        lappend heads_flops $head
+        lappend tails_flops $tail
+        dict set taken [$head getName] 1
+        dict set taken [$tail getName] 1
+      }
+      # The other flops keep their place in tree order
+      set kept {}
+      foreach flop $ordered {
+        if {![dict exists $taken [$flop getName]]} {
+          lappend kept $flop
+        }
+      }
+      set ordered $kept
+    }
+
     # Heads and tails of the chains, then every scan input freed
     set heads {}
     set tails {}
@@ -535,13 +599,17 @@ proc fhc_restitch_chains {chains} {
     set count [llength $ordered]
     set chains_left [llength $bits]
     set first 0
-    foreach bit $bits head $heads tail $tails {
+    foreach bit $bits head $heads tail $tails head_flop $heads_flops tail_flop $tails_flops {
       set length [expr {($count - $first + $chains_left - 1) / $chains_left}]
       incr chains_left -1
       set previous $head
       set hops 0
       set last_leaf ""
-      foreach flop [lrange $ordered $first [expr {$first + $length - 1}]] {
+      set members [lrange $ordered $first [expr {$first + $length - 1}]]
+      if {$head_flop ne ""} {
+        set members [concat [list $head_flop] $members [list $tail_flop]]
+      }
+      foreach flop $members {
         set si [$flop findITerm SI]
         $si connect $previous
         set qn [$flop findITerm QN]
@@ -558,7 +626,7 @@ proc fhc_restitch_chains {chains} {
       }
       $tail connect $previous
       incr first $length
-      puts "Scan: chain $bit on $root restitched with $length flops under $hops leaf changes"
+      puts "Scan: chain $bit on $root restitched with [llength $members] flops under $hops leaf changes"
     }
 
     # Remove buffers and nets that only the old chains read
