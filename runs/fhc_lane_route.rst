@@ -151,3 +151,26 @@ nets. Neither closes on this placement. The lasting fix is in the placement or t
 the tree: keep each slot's registers together (a region or a placement weight per slot), or gate
 a slot's bit-slice groups from gates of their own, so that the gated clocks become short local
 nets under a common tree.
+
+Byte-gated lane
+---------------
+
+The byte-gated lane's clock tree (``cts-7``, see the clock-tree record) routed globally with the
+M4 and M5 derate at 15% in ``grt-6``, and ended its 30 rounds with a little overflow, all in
+the pool's bit slices:
+
+.. code-block:: text
+
+   M2              329460        213064           64.67%             1 /  0 / 13
+   M3              529593        391065           73.84%             0 /  0 /  0
+   M4              452827        241270           53.28%             1 /  0 / 34
+   M5              436233        188134           43.13%             0 /  0 /  0
+   Total          1748113       1033533           59.12%             2 /  0 / 47
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Rerun with ``-allow_congestion``, the repair after global routing found 528 slew and 7
+capacitance violations and took 19 minutes (1,338 buffers), and the incremental route after it
+then ran over 40 minutes in FastRoute's maze routing (read from a stack trace of the running
+process). ``grt-7``, the same route of the lane whose chains end on port registers, gave 35
+tracks of overflow (M2 7, M3 3, M4 24, M5 1). ``flow/fhc_lane/route.tcl`` now derates M2 and M3
+by 20% and M4 and M5 by 10%.

@@ -60,3 +60,37 @@ With congestion allowed, global routing ended in 617 s with the same 480 tracks 
 (M6 446, M7 33, M2 1) and 851,868 um of wire. Detailed routing was still running when this
 record was written, so its violation count, the routed timing, fill, GDS and sign-off are not
 recorded here.
+
+Strip above the lanes
+---------------------
+
+The floorplan now leaves 24 rows (6.48 um) between the lanes and the core's north edge, and the
+DFE port buffers are placed there, above their own lanes' pins. The global route of the next
+clock tree (``grt-3``) ended with no overflow on any layer:
+
+.. code-block:: text
+
+   M6             1508517        254908           16.90%             0 /  0 /  0
+   M7             2202601         10924            0.50%             0 /  0 /  0
+   Total          9786666       1147562           11.73%             0 /  0 /  0
+
+Pins between tracks
+-------------------
+
+Detailed routing of ``grt-3`` stopped in its first round with 37 errors of this kind, all at the
+pin edges of the mirrored SRAMs and in the gap under lanes 1 and 3:
+
+.. code-block:: text
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_ctab0/u_ram/rd_out[0]
+   [ERROR DRT-0255] Maze Route cannot find path of net ctab_rdata\[64\] in worker of routeBox
+   ( 15960 15960 ) ( 19950 19950 ).
+
+The warning came on 1,001 pins of u_ctab0, u_ctab1, u_qram0, u_lane1 and u_lane3. Lanes had been
+placed on the 0.054 um site grid, so only lane 0 (x = 2.16 um) had its M5 pins on the top's M5
+columns (0.012 + 0.048k um). The SRAMs' M4 pins lie 0.060 + 0.048k um above their origin, and
+their rows at y = 15.93 um put them all between the M4 rows (0.012 + 0.048k um).
+``flow/fhc_top/macros.tcl`` now places lanes on a 0.432 um grid and SRAMs on 2.16 um rows and on
+0.048 um columns (plus 8 nm when mirrored). Placed pins of both SRAM kinds and all four lanes were
+read back on their tracks. The channels narrow from 10.044 to 9.936 um and the gap under the lanes
+widens from 4.05 to 4.83 um.
