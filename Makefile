@@ -332,3 +332,23 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
 	exit $$failed
+
+# Open bench run: core resets swept across a TABLE_HI write
+# It fails on the current RTL (see signoff/pending), so it is kept out of the bench's runs in
+# designs/fhc_top.json, whose every run must pass for coverage and mutants to be measured.
+PROBE := $(BUILD)/probe_apb_reset
+TOP_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fhc_top.json'))['files']))")
+
+.PHONY: probe-apb-reset
+probe-apb-reset:
+	@mkdir -p $(PROBE)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(PROBE)/obj --cc --main --exe \
+		--top-module fhc_top_tb -o bench --x-initial unique --x-assign unique -Itb/top -j 4 --build \
+		tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(TOP_SOURCES) tb/top/fhc_top_tb.sv \
+		> $(PROBE)/build.log 2>&1 || { tail -20 $(PROBE)/build.log; exit 1; }
+	$(PROBE)/obj/bench +verilator+seed+1 +test=apb_reset +period_ns=0.94118 > $(PROBE)/run.log 2>&1; \
+	grep "BENCH" $(PROBE)/run.log | head -3; \
+	if grep -q "BENCH FAIL" $(PROBE)/run.log || ! grep -qx "BENCH PASS" $(PROBE)/run.log; then \
+		echo "PROBE FAIL: apb_reset"; exit 1; fi
+	@echo "PROBE PASS: apb_reset"

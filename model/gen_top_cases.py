@@ -1403,6 +1403,30 @@ def run_apb():
     return case
 
 
+def run_apb_reset():
+    """Minimum-length core resets stepped across a TABLE_HI write. Not among the bench's runs:
+    it fails on the current RTL and stands as an open item until top_apb is fixed."""
+    case = Case("apb_reset", 23, 60000)
+    start(case)
+    case.log("reset sweep")
+    old_value = 0x0000A5A5
+    case.write(REG_TABLE_LO(30, 14), 0)
+    case.write(REG_TABLE_HI(30, 14), old_value)
+    for step in range(62):
+        new_value = 0x00010000 | step
+        case.reset(RESET_CORE, MIN_CORE_PS, background=True, delay_ps=1300 * step)
+        case.model.core_in_reset = True
+        case.write(REG_TABLE_HI(30, 14), new_value, any_error=True)
+        case.model.core_in_reset = False
+        case.op(OP_WAIT_RELEASE, a=1)
+        case.wait_clock(CLOCK_APB, 4)
+        case.read(REG_TABLE_HI(30, 14), unless_error=(old_value, new_value))
+        case.write(REG_TABLE_LO(30, 14), 0)
+        case.write(REG_TABLE_HI(30, 14), old_value)
+    case.end()
+    return case
+
+
 RUNS = {
     "ordinary": run_ordinary,
     "extremes": run_extremes,
@@ -1414,6 +1438,7 @@ RUNS = {
     "reset_min": run_reset_min,
     "apb": run_apb,
     "workload": run_workload,
+    "apb_reset": run_apb_reset,
 }
 
 

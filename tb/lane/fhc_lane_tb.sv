@@ -134,6 +134,7 @@ module fhc_lane_tb;
   // Run state
   string test_name = "";
   int unsigned random_state = 32'h1234_5678;
+  int unsigned idle_state = 32'h2545_F491;
   longint core_cycles = 0;
   int segment = 0;
   logic monitor_on = 1'b0;
@@ -180,6 +181,14 @@ module fhc_lane_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  // Idle values come from their own sequence, so that the answer delays stay as the seed sets them
+  function automatic int unsigned next_idle();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
   endfunction
 
   // Clocks
@@ -517,6 +526,11 @@ module fhc_lane_tb;
         answer_data[index-1] = answer_data[index];
       end
       answer_count--;
+    end
+    else begin
+      // Fill the answer bus with noise between answers, which the lane must ignore
+      {sec_rport, sec_rparity} = 4'(next_idle());
+      sec_rdata = {next_idle(), next_idle()};
     end
     if (monitor_on) begin
       if (q_valid) begin
@@ -873,6 +887,7 @@ module fhc_lane_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ seed;
+    idle_state = 32'h2545_F491 ^ seed;
     void'(next_random());
     period_ns = 0.94118;
     void'($value$plusargs("period_ns=%f", period_ns));
