@@ -94,9 +94,13 @@ lane-cts: $(LANE)/4_cts.odb
 
 # The global route of the byte-gated lane (grt-6) ended with 47 tracks of overflow on M2 and M4
 # after 30 rounds, in the pool's bit slices, and the detailed router is left to clear them.
-LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+# The flow's own repair after global routing reroutes each repaired net at once, which took
+# hours in the lane's pool, so flow/fhc_lane/post_grt.tcl repairs with the route's parasitics
+# held fixed and routes the repaired nets in one pass.
+LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+	SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_lane/post_grt.tcl
 
-$(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
+$(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl flow/fhc_lane/post_grt.tcl
 	$(call orfs,fhc_lane) clean_route
 	$(call orfs,fhc_lane) $(LANE_HOLD_MARGIN) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 

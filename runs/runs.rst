@@ -197,3 +197,129 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - see the route record
      - see the route record
      - as cts-2
+   * - cts-5
+     - fhc_lane
+     - byte-gated pool, restitched chains, zero hold margin
+     - -61.2 (outputs)
+     - -5,644.3
+     - +0.012 after 2,341 buffers
+     - not routed
+     - not routed
+     - hold buffers +1.9%
+   * - cts-6
+     - fhc_lane
+     - port branch from the root, large gates on their own hub
+     - see cts-7
+     - see cts-7
+     - after 747 buffers
+     - not routed
+     - not routed
+     - database not kept
+   * - cts-7
+     - fhc_lane
+     - as cts-6, tree nets named apart, 5 ps hold margin
+     - +9.1 (clock wires as M5)
+     - 0
+     - repaired, 903 buffers
+     - not routed
+     - not routed
+     - hold buffers 1.55% of cell area
+   * - grt-6
+     - fhc_lane
+     - global route of cts-7, M4 and M5 derated 15%
+     - not measured
+     - not measured
+     - not measured
+     - 47 (M2 13, M4 34); stopped after 40 minutes in the incremental route with congestion allowed
+     - not routed
+     - as cts-7
+   * - cts-8
+     - fhc_lane
+     - chains start and end on port registers
+     - not read
+     - not read
+     - repaired, 852 buffers
+     - not routed
+     - not routed
+     - 
+   * - grt-7
+     - fhc_lane
+     - global route of cts-8, M4 and M5 derated 15%
+     - not measured
+     - not measured
+     - not measured
+     - 35 (M2 7, M3 3, M4 24, M5 1); stopped
+     - not routed
+     - as cts-8
+   * - grt-8
+     - fhc_lane
+     - global route of cts-8, M2 and M3 derated 20%, M4 and M5 10%, with repair
+     - -25.3 (pool read data)
+     - -25.3 endpoint TNS
+     - 785 endpoints repaired
+     - 1 (M4)
+     - see route-1
+     - see final
+   * - place-5
+     - fhc_top
+     - 6.48 um strip above the lanes
+     - +25.7
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 
+   * - cts-3
+     - fhc_top
+     - lane views without a clock tree (placed lane), hold repair stopped (RSZ-0060)
+     - not read
+     - not read
+     - -1,270.7 after 11,707 buffers
+     - not routed
+     - not routed
+     - lane pins at 1,309 to 1,917 ps
+   * - cts-4
+     - fhc_top
+     - lane views of cts-7, restitched chains
+     - -819.0 (scan_out, budgets not yet from the mean arrival)
+     - not read
+     - repaired, 2,076 buffers
+     - not routed
+     - not routed
+     - hold buffers 1.95% of cell area
+   * - grt-3
+     - fhc_top
+     - global route of cts-4, then detailed route stopped (DRT-0255, pins between tracks)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - stopped
+     - as cts-4
+   * - place-6
+     - fhc_top
+     - macro pins on their tracks
+     - not read
+     - not read
+     - not measured
+     - not routed
+     - not routed
+     - 
+   * - cts-5
+     - fhc_top
+     - clock tree of place-6, lane views of cts-7
+     - -286.5 (scan inputs into the lanes)
+     - -12,577.4
+     - repaired, 1,484 buffers
+     - not routed
+     - not routed
+     - 
+   * - route-1
+     - fhc_top
+     - global and detailed route of cts-5, no repair after global routing
+     - see sign-off
+     - see sign-off
+     - see sign-off
+     - 0
+     - 1 (M4 spacing at a stacked SRAM's pin)
+     - 82,127 um2 with fill, 67%

@@ -1,6 +1,8 @@
 # Ghaghara-FHC lane partition
 include = "signoff/fhc_lane.limits.toml"
 design = "designs/fhc_lane.json"
+# Its tools' time-outs, multiplied for a design of this size
+patience = 2
 
 [vars]
 # The database to judge; an early look at crossings can name 3_place

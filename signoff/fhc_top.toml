@@ -1,6 +1,8 @@
 # Ghaghara-FHC top
 include = "signoff/fhc_top.limits.toml"
 design = "designs/fhc_top.json"
+# Its tools' time-outs, multiplied for a design of this size
+patience = 4
 
 [vars]
 # The database to judge; an early look at crossings can name 3_place
