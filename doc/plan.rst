@@ -355,6 +355,21 @@ offset. The top testbench configures everything through APB and parses every fra
      - ``ordinary``, ``extremes``, ``widths``, ``overflow``, ``first_symbol``, ``reset_core``,
        ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload`` (prints ``axis_gbps``)
 
+The sign-off command judges both benches for coverage (90% of lines and branches) and for
+mutants on every run of ``make ci``. A further top run, ``apb_reset``, sweeps minimum-length core
+resets across a TABLE_HI write (``make probe-apb-reset``). It fails on the current RTL and stays
+out of the bench's runs until ``top_apb`` is fixed (see RTL freeze).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen. The last change before the freeze gated the lane's pool a byte
+at a time, for its clock tree. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The first such change is known: ``top_apb`` must
+end an access that the core has acknowledged normally even when ``core_rst_n`` is asserted right
+after, and the table row must not change under an access that ends with PSLVERR, as the
+``apb_reset`` run requires.
+
 
 Scan and reset checks
 ---------------------
