@@ -92,15 +92,13 @@ lane-cts: $(LANE)/4_cts.odb
 	@head -40 $(BUILD)/fhc_lane/timing_4_cts.txt
 	@cat $(BUILD)/fhc_lane/clock_groups_4_cts.txt
 
-# The global route of the byte-gated lane (grt-6) ended with 47 tracks of overflow on M2 and M4
-# after 30 rounds, in the pool's bit slices, and the detailed router is left to clear them.
-# The flow's own repair after global routing reroutes each repaired net at once, which took
-# hours in the lane's pool, so flow/fhc_lane/post_grt.tcl repairs with the route's parasitics
-# held fixed and routes the repaired nets in one pass.
-LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
-	SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_lane/post_grt.tcl
+# The repair after global routing reroutes each repaired net at once. With overflow left in the
+# pool (grt-6) that took hours, and the incremental routes after it accept no overflow, so the
+# global route must end clean (flow/fhc_lane/route.tcl). Allowing congestion in its first pass
+# changes nothing once it does.
+LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
-$(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl flow/fhc_lane/post_grt.tcl
+$(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
 	$(call orfs,fhc_lane) $(LANE_HOLD_MARGIN) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 
