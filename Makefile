@@ -4,7 +4,11 @@ FHC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export FHC_ROOT
 
 FLOW_HOME ?= /opt/orfs/flow
+# Thread counts are pinned by stage, since the router's results change with them: 4 through the
+# clock tree, 8 for the lane's routing and 6 for the top's.
 NUM_CORES ?= 4
+LANE_ROUTE_CORES := NUM_CORES=8
+TOP_ROUTE_CORES := NUM_CORES=6
 BUILD := $(FHC_ROOT)/build
 FHC_RTL ?= $(FHC_ROOT)/rtl
 export FHC_RTL
@@ -100,7 +104,7 @@ LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_
 
 $(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
-	$(call orfs,fhc_lane) $(LANE_HOLD_MARGIN) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
+	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_HOLD_MARGIN) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 
 .PHONY: lane-route
 lane-route: $(LANE)/5_route.odb
@@ -206,7 +210,7 @@ TOP_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 \
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb
 	$(call orfs,fhc_top) clean_route
-	$(call orfs,fhc_top) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS) route
+	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS) route
 
 .PHONY: top-route
 top-route: $(TOP)/5_route.odb
