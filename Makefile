@@ -5,9 +5,9 @@ export FHC_ROOT
 
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned by stage, since the router's results change with them: 4 through the
-# clock tree, 8 for the lane's routing and 6 for the top's.
+# clock tree and 6 for the routing of each level.
 NUM_CORES ?= 4
-LANE_ROUTE_CORES := NUM_CORES=8
+LANE_ROUTE_CORES := NUM_CORES=6
 TOP_ROUTE_CORES := NUM_CORES=6
 BUILD := $(FHC_ROOT)/build
 FHC_RTL ?= $(FHC_ROOT)/rtl
@@ -96,11 +96,12 @@ lane-cts: $(LANE)/4_cts.odb
 	@head -40 $(BUILD)/fhc_lane/timing_4_cts.txt
 	@cat $(BUILD)/fhc_lane/clock_groups_4_cts.txt
 
-# The repair after global routing reroutes each repaired net at once. With overflow left in the
-# pool (grt-6) that took hours, and the incremental routes after it accept no overflow, so the
-# global route must end clean (flow/fhc_lane/route.tcl). Allowing congestion in its first pass
-# changes nothing once it does.
-LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+# The global route must end clean (flow/fhc_lane/route.tcl), since the incremental routes after
+# it accept no overflow. The flow's repair after global routing reroutes each repaired net at
+# once, which took hours in the pool with overflow left (grt-6), so the lane skips it as the top
+# does, and keeps the netlist that the clock stage repaired.
+LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+	SKIP_INCREMENTAL_REPAIR=1
 
 $(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
