@@ -5,9 +5,9 @@ export FHC_ROOT
 
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned by stage, since the router's results change with them: 4 through the
-# clock tree and 6 for the routing of each level.
+# clock tree, 8 for the lane's routing and 6 for the top's.
 NUM_CORES ?= 4
-LANE_ROUTE_CORES := NUM_CORES=6
+LANE_ROUTE_CORES := NUM_CORES=8
 TOP_ROUTE_CORES := NUM_CORES=6
 BUILD := $(FHC_ROOT)/build
 FHC_RTL ?= $(FHC_ROOT)/rtl
@@ -96,12 +96,10 @@ lane-cts: $(LANE)/4_cts.odb
 	@head -40 $(BUILD)/fhc_lane/timing_4_cts.txt
 	@cat $(BUILD)/fhc_lane/clock_groups_4_cts.txt
 
-# The global route must end clean (flow/fhc_lane/route.tcl), since the incremental routes after
-# it accept no overflow. The flow's repair after global routing reroutes each repaired net at
-# once, which took hours in the pool with overflow left (grt-6), so the lane skips it as the top
-# does, and keeps the netlist that the clock stage repaired.
-LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
-	SKIP_INCREMENTAL_REPAIR=1
+# The global route must end clean (flow/fhc_lane/route.tcl). The flow's repair after it reroutes
+# each repaired net at once, which took hours with overflow left in the pool (grt-6) and three
+# minutes without (grt-10), and the incremental routes after it accept no overflow.
+LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
 $(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
