@@ -171,6 +171,52 @@ the pool's bit slices:
 Rerun with ``-allow_congestion``, the repair after global routing found 528 slew and 7
 capacitance violations and took 19 minutes (1,338 buffers), and the incremental route after it
 then ran over 40 minutes in FastRoute's maze routing (read from a stack trace of the running
-process). ``grt-7``, the same route of the lane whose chains end on port registers, gave 35
-tracks of overflow (M2 7, M3 3, M4 24, M5 1). ``flow/fhc_lane/route.tcl`` now derates M2 and M3
-by 20% and M4 and M5 by 10%.
+process). ``grt-7``, the same route of the lane whose chains end on port registers (``cts-8``),
+gave 35 tracks of overflow (M2 7, M3 3, M4 24, M5 1).
+
+Clean global route
+------------------
+
+With M2 and M3 derated by 20% and M4 and M5 by 10% (``grt-8``), one track of overflow was left on
+M4. Hold repair after global routing then placed 25 buffers in 10 minutes, and a stack trace of
+the process showed each buffer rerouting its nets through FastRoute's maze router
+(``RepairHold::makeHoldDelay``, ``updateParasitics``, ``updateDirtyRoutes``, ``mazeRouteMSMD``).
+A run with the repair left out stopped later on the same overflow, since the flow's incremental
+route after global routing accepts none:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 4%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+``flow/fhc_lane/route.tcl`` now derates M2 and M3 by 15% and M4 and M5 by 5%. The global route
+(``grt-10``, 8 threads) then ended clean in 3.5 minutes, with 15% less wire than grt-6, and the flow's own
+repair after it ran in about 3.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - derates M2-M3 / M4-M5
+     - overflow
+     - wire (um)
+     - repair after global route
+   * - grt-6
+     - 25% / 15%
+     - 47
+     - 750,858
+     - stopped after 40 minutes in the incremental route
+   * - grt-8
+     - 20% / 10%
+     - 1
+     - 676,355
+     - stopped: hold repair at 25 buffers in 10 minutes
+   * - grt-10
+     - 15% / 5%
+     - 0
+     - 635,752
+     - slew: 718 buffers in 68 s; setup WNS -221.8 to +0.2 ps; hold: 937 endpoints, left at
+       -72.7 ps (TNS -175.5 ps)
+
+The setup misses before repair were all in the pool's read path (``pool_rd_data``), which the
+216-way select fills.

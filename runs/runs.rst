@@ -253,13 +253,31 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - as cts-8
    * - grt-8
      - fhc_lane
-     - global route of cts-8, M2 and M3 derated 20%, M4 and M5 10%, with repair
-     - -25.3 (pool read data)
-     - -25.3 endpoint TNS
-     - 785 endpoints repaired
+     - global route of cts-8, M2 and M3 derated 20%, M4 and M5 10%; stopped in hold repair
+     - -25.3 (pool read data) after setup repair
+     - not read
+     - 785 endpoints, -186.2; 25 buffers in 10 minutes
      - 1 (M4)
-     - see route-1
-     - see final
+     - not routed
+     - not kept
+   * - grt-9
+     - fhc_lane
+     - global route of cts-8, M2 and M3 derated 15%, M4 and M5 5%, no repair after it (6 threads)
+     - not read
+     - not read
+     - not read
+     - 0
+     - stopped in detailed route for grt-10
+     - not kept
+   * - grt-10
+     - fhc_lane
+     - as grt-9 with the flow's repair after global routing (8 threads)
+     - +0.2 (from -221.8)
+     - 0
+     - 937 endpoints, left at -72.7, TNS -175.5
+     - 0
+     - see route-2
+     - +1.3% for slew, +0.5% for hold
    * - place-5
      - fhc_top
      - 6.48 um strip above the lanes
