@@ -140,6 +140,11 @@ sdc = ["constraints/fhc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/fhc_lane.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["sec_rdata[43]", "sec_rdata[44]", "sec_rdata[45]", "sec_rdata[46]", "sec_rdata[47]", "sec_rdata[48]", "sec_rdata[49]", "sec_rdata[50]", "sec_rdata[51]", "sec_rdata[52]", "sec_rdata[53]", "sec_rdata[54]", "sec_rdata[55]", "sec_rdata[56]", "sec_rdata[57]", "sec_rdata[58]", "sec_rdata[59]", "sec_rdata[60]", "sec_rdata[61]", "sec_rdata[62]", "sec_rdata[63]"]
+reason = "bits 63 to 43 of a section-table row are kept as written and not used, as the interface description's section row gives"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -184,6 +184,11 @@ lef = "build/fhc_lane/results/asap7/fhc_lane/base/fhc_lane.lef"
 gds = "build/fhc_lane/results/asap7/fhc_lane/base/6_final.gds"
 lib = { slow = "build/fhc_lane/results/asap7/fhc_lane/base/fhc_lane_slow.lib", typical = "build/fhc_lane/results/asap7/fhc_lane/base/fhc_lane_typ.lib", fast = "build/fhc_lane/results/asap7/fhc_lane/base/fhc_lane_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is ignored, as the interface description's port table states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
