@@ -94,3 +94,57 @@ their rows at y = 15.93 um put them all between the M4 rows (0.012 + 0.048k um).
 0.048 um columns (plus 8 nm when mirrored). Placed pins of both SRAM kinds and all four lanes were
 read back on their tracks. The channels narrow from 10.044 to 9.936 um and the gap under the lanes
 widens from 4.05 to 4.83 um.
+
+Routed top
+----------
+
+The top of ``place-6`` (macro pins on their tracks), with the clock tree of ``cts-5`` on the
+lane views of the lane's ``cts-7``, routed globally with no overflow and in detail in about an
+hour at 6 threads (``route-1``). One violation is left, at a pin of the stacked section-table
+SRAMs:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:ctab_rdata\[0\] inst:u_ctab1/u_ram
+           bbox = (18.8640, 57.1200) - (18.8880, 57.1680) on Layer M4
+
+``u_ctab0`` sits directly on ``u_ctab1``, so the lowest pin of the upper SRAM lies 48 nm above the
+lower one's M4 obstruction. A gap of one 2.16 um row step between the two SRAMs in
+``flow/fhc_top/macros.tcl`` is the fix for the next placement.
+
+Early sign-off of the routed top
+--------------------------------
+
+The routed database (``5_route``, before fill and GDS, lanes as their ``cts-7`` views) was run
+through sign-off's logic and timing groups
+(``signoff run signoff/fhc_top.toml -D stage=5_route --only logic,timing``). Equivalence with
+synthesis, equivalence with the RTL, crossings, size, parasitics and corners passed. The rest
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - structure
+     - ``apb_paddr[1:0]`` unread
+     - the byte offset is ignored by design; now listed under ``[[allow]]``
+   * - electrical
+     - 347 pins over the 0.32 ns slew limit at SS (worst 2.87 ns on a reset synchronizer's
+       output net in ``u_axis``), one pin at 65.7 fF against 46.1 fF
+     - no repair after global routing (``SKIP_INCREMENTAL_REPAIR=1`` at the top)
+   * - setup, func, SS
+     - -281.5 ps, 139 of 23,837 endpoints, TNS -10.64 ns (``u_framer``)
+     - as above: the clock stage's repair saw placement parasitics only
+   * - output setup, func
+     - -109.9 ps at SS on ``scan_out[74]``
+     - a chain's last flop far from its port after restitching
+   * - hold, func and shift
+     - -54.4 ps at FF, 397 endpoints (``u_regs`` to ``u_ctab`` scan inputs)
+     - no hold repair after global routing
+
+The lane's own run showed that the repair after global routing takes minutes once the global
+route is clean (``grt-10`` in the lane's route record); the top's route should repair again the
+same way before its detailed route.
