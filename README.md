@@ -8,36 +8,38 @@ SRAMs, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop lowers ev
 when the output cannot keep up. It is built in ASAP7 at 1.0625 GHz, in a functional mode and a
 scan-shift mode.
 
-![Placed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_place.png)
+![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
-The design is **not signed off**. Both levels are placed at the mission clock. The lane has a
-clock tree of the project's own and reaches global routing, where the spread of the PRB pool's
-gated registers stretches the tree past its skew limit (see `runs/fhc_lane_route.rst`). The top's
-clock trunk is built but clocks its registers later than the 350 ps limit
-(`runs/fhc_top_cts.rst`). Detailed routing, GDS and the whole sign-off runs are the open work, and
-`signoff/pending` lists the misses that the project's own checks found. The figures below come from the runs listed
-in `runs/runs.rst`, on the sources of the commit that added them.
+The design is **not signed off**, and no whole sign-off run has been made yet. The top is routed
+(one spacing violation left) on views of the lane's clock-tree stage, and an early sign-off of its
+logic and timing groups on the routed database passes equivalence, RTL match and crossings but
+misses slew, setup and hold, because the top is routed without repair after global routing (see
+`runs/fhc_top_route.rst`). The lane's PRB pool is now gated a byte at a time, its scan chains
+are stitched again in clock-tree order, and its global route ends clean with repair; its
+detailed route was still running when this state was recorded, so the lane has no GDS, no final
+views and no sign-off run yet (`runs/fhc_lane_route.rst`). `signoff/pending` lists the open items.
+The RTL is frozen (see the specification's RTL freeze). The figures below come from the runs
+listed in `runs/runs.rst`. `make signoff` has not yet been run end to end.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | lane WNS +45.8 ps, top WNS +22.2 ps at placement, SS, ideal clocks | place-3 (lane), place-4 (top) |
-| placed WNS at SS | no worse than -47 ps at both levels | met at both levels | as above |
+| core_clk period | 941.18 ps (1.0625 GHz) | lane setup WNS +0.2 ps at global route after repair (SS); top -281.5 ps at SS in sign-off's timing of the routed top | lane grt-10, top route-1 |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s | top bench `+test=workload` |
-| lane cells | about 44,000 (planned, corrected from 22,000) | 44,418 cells, 14,712 flops (synthesis) | `make lane-sizes` |
+| lane cells | about 44,000 (planned, corrected from 22,000) | 45,138 cells, 14,712 flops (synthesis) | `make lane-sizes` |
 | top cells of its own | about 30,000 (planned) | 45,584 (synthesis) | `make top-synth` |
-| lane starting utilization | 58% | 56.9% at the floorplan (missed, listed as open) | place-3 |
-| top channels | at most 12 um | 10.044 um | floorplan |
-| SLVT share | at most 28% of cells | 13.3% lane, 13.5% top at placement | place-2, place-3 |
-| scan chains | at most about 1,000 flops, one clock each | lane 15 of 924 and one of 828; top 11 of 949, 163 and 82; every chain shifts | place-3, place-4, scan shift simulation |
-| mutants | 26 of 30 and 14 of 20 | lane 28 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | `make function-lane`, `make function-top` |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top passes | as above |
-| core_clk insertion inside the lane | plan window pin + 110 to 160 ps | 191 to 245 ps at the clock-tree stage, 208 to 387 ps after global route (estimates) | lane cts-3, grt runs |
-| lane hold buffers | under 8% of cell area | 4.2% after the clock tree, before routing | lane cts |
-| top register insertion | at most 350 ps | 456 to 484 ps at the clock-tree stage (estimate) | top cts |
-| skew across the hierarchy, IR drop | 100 ps, 1% + 2% | not measured: no routed database | |
+| lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane cts-7 |
+| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top cts-5 |
+| SLVT share | at most 28% of cells | 16.0% lane, 14.9% top after the clock tree | as above, lane cts-7, top cts-4 |
+| hold buffers | lane under 8%, top under 10% of cell area | 1.55% lane, 1.95% top after the clock tree | as above |
+| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every lane chain shifts after restitching; the top's restitched chains were not simulated | lane cts-7 and cts-8, top place-6, scan shift simulation |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | `make function-lane`, `make function-top` |
+| mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | as above |
+| core_clk insertion inside the lane | plan window pin + 110 to 160 ps | register groups 243 to 260 ps mean, port registers 119 to 139 ps, at the clock-tree stage (estimate) | lane cts-7 |
+| top register insertion | at most 350 ps | 437 to 469 ps at the clock-tree stage (estimate) | top cts-5 |
+| skew across the hierarchy, flat timing, IR drop | 100 ps, 1% + 2% | not measured: the lane has no final database yet | |
 
 ## Tools
 
@@ -53,6 +55,10 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS |
+| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (hours; outside CI) |
+| `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, flat timing, clock-tree insertion and skew, cell budgets and IR split |
+| `make probe-apb-reset` | the open top run that sweeps core resets across a table write; it fails on the current RTL |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
 | `make xcheck-rtl` | four-state reset check of both levels' RTL in Icarus |
 | `python3 model/gen_lane_cases.py`, `python3 model/gen_top_cases.py` | rewrite the testbench case files from the reference model |
