@@ -220,3 +220,36 @@ repair after it ran in about 3.5 minutes:
 
 The setup misses before repair were all in the pool's read path (``pool_rd_data``), which the
 216-way select fills.
+
+Detailed route of the clean global route
+----------------------------------------
+
+The detailed route of ``grt-10`` (``route-2``, 8 threads) did not converge. After three rounds
+of 14 to 17 minutes each it still had 57,054 violations, spread over M2 to M5:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 81226.
+   [INFO DRT-0199]   Number of violations = 56334.
+   [INFO DRT-0199]   Number of violations = 57054.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0   2419      0   1604      0
+   EOL                  0   1961      0   1797      0   1626      0    338
+   Metal Spacing      128   1377      0   3100      0   1400      0    337
+   Short                0   4440    539   3828    152   4937    190    468
+   eolKeepOut           0   7575      0   5809      0  10142      0   1650
+
+It was stopped. The lowered derates let the global router plan more wire on M2 to M5 than the
+detailed router can place, while the platform's derates overflow in the pool. At the
+specification's 58% starting utilization the lane's routing demand, most of it the pool's
+216-way read select and its byte-gated clocks, is at the limit of five routing layers. So the
+lane has no routed database, GDS or views from this session.
+
+Next steps, each to be judged at global route and in the first two rounds of detailed routing:
+
+* spread the pool: a placement density near the utilization (0.60 in place of 0.66) instead of
+  lowering the derates (a trial was started from the floorplan of ``cts-8``);
+* derates between the two that were tried (20% and 10%), with the clock nets held to M4 and M5
+  under a non-default rule;
+* an architecture change in the pool's read select (a registered first stage per buffer), which
+  needs a reason after the RTL freeze and a longer read latency in the lane's pipeline.

@@ -341,3 +341,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 1 (M4 spacing at a stacked SRAM's pin)
      - 82,127 um2 with fill, 67%
+   * - route-2
+     - fhc_lane
+     - detailed route of grt-10, stopped after three rounds
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 57,054 after round 3 (81,226 after round 1)
+     - not kept
