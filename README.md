@@ -15,9 +15,9 @@ The design is **not signed off**, and no whole sign-off run has been made yet. T
 logic and timing groups on the routed database passes equivalence, RTL match and crossings but
 misses slew, setup and hold, because the top is routed without repair after global routing (see
 `runs/fhc_top_route.rst`). The lane's PRB pool is now gated a byte at a time, its scan chains
-are stitched again in clock-tree order, and its global route ends clean with repair; its
-detailed route was still running when this state was recorded, so the lane has no GDS, no final
-views and no sign-off run yet (`runs/fhc_lane_route.rst`). `signoff/pending` lists the open items.
+are stitched again in clock-tree order, and its global route ends clean with repair once the
+lower layers are derated less; but its detailed route then stopped at 57,054 violations, so the
+lane has no routed database, GDS, final views or sign-off run yet (`runs/fhc_lane_route.rst`). `signoff/pending` lists the open items.
 The RTL is frozen (see the specification's RTL freeze). The figures below come from the runs
 listed in `runs/runs.rst`. `make signoff` has not yet been run end to end.
 
