@@ -203,3 +203,8 @@ assume, and its outputs missed setup by up to 61 ps; ``cts-6`` moved them to the
 The database of ``cts-6`` could not be simulated: its tree buffers and their output nets had one
 name each, which a Verilog netlist cannot hold (Icarus: "has already been declared in this
 scope"). ``cts-7`` is the clock tree that the lane's routing starts from.
+
+.. figure:: fhc_lane_cts.png
+
+   The lane after the clock tree of ``cts-8``. ``lane_stage`` and its pool (yellow) fill most of
+   the core; the packer (pink) is at the east side, the input FIFO and unpacker at the west.
