@@ -206,5 +206,6 @@ scope"). ``cts-7`` is the clock tree that the lane's routing starts from.
 
 .. figure:: fhc_lane_cts.png
 
-   The lane after the clock tree of ``cts-8``. ``lane_stage`` and its pool (yellow) fill most of
-   the core; the packer (pink) is at the east side, the input FIFO and unpacker at the west.
+   The lane after the clock tree of ``cts-8`` (``scripts/layout_png.py``). ``lane_stage`` and
+   its pool (yellow) fill most of the core, the packer (pink) sits in the south-east, and the
+   input FIFO (orange), unpacker, energy and width selection run down the west side.
