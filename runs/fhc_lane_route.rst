@@ -247,8 +247,10 @@ lane has no routed database, GDS or views from this session.
 
 Next steps, each to be judged at global route and in the first two rounds of detailed routing:
 
-* spread the pool: a placement density near the utilization (0.60 in place of 0.66) instead of
-  lowering the derates (a trial was started from the floorplan of ``cts-8``);
+* spread the pool: a trial (``grt-11``) placed the lane at a density of 0.60 in place of 0.66 and
+  routed it globally at 20% and 10%, as ``grt-8``. It ended with 3 tracks of overflow (M2 2,
+  M4 1) and 709,225 um of wire, against 1 track and 676,355 um at 0.66, so spreading alone does
+  not help;
 * derates between the two that were tried (20% and 10%), with the clock nets held to M4 and M5
   under a non-default rule;
 * an architecture change in the pool's read select (a registered first stage per buffer), which

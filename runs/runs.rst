@@ -350,3 +350,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 57,054 after round 3 (81,226 after round 1)
      - not kept
+   * - grt-11
+     - fhc_lane
+     - trial: placement density 0.60, global route at derates 20% and 10%, no repair
+     - not measured
+     - not measured
+     - not measured
+     - 3 (M2 2, M4 1)
+     - not routed
+     - not kept
