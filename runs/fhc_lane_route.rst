@@ -251,7 +251,10 @@ Next steps, each to be judged at global route and in the first two rounds of det
   routed it globally at 20% and 10%, as ``grt-8``. It ended with 3 tracks of overflow (M2 2,
   M4 1) and 709,225 um of wire, against 1 track and 676,355 um at 0.66, so spreading alone does
   not help;
-* derates between the two that were tried (20% and 10%), with the clock nets held to M4 and M5
-  under a non-default rule;
+* derates between the two that were tried, with the clock nets held to M4 and M5 under a
+  non-default rule. At 20% and 10% the global route ends with one track of overflow at 8 and at
+  12 threads alike (``grt-12``), and the flow's incremental route after it stops on GRT-0116
+  even with the repair skipped, so a detailed route at those derates needs the flow's
+  incremental step to accept congestion, or a hook that removes the last overflow;
 * an architecture change in the pool's read select (a registered first stage per buffer), which
   needs a reason after the RTL freeze and a longer read latency in the lane's pipeline.

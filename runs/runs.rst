@@ -359,3 +359,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 3 (M2 2, M4 1)
      - not routed
      - not kept
+   * - grt-12
+     - fhc_lane
+     - trial: global route of cts-8 at derates 20% and 10%, 12 threads, no repair
+     - not measured
+     - not measured
+     - not measured
+     - 1 (M4); the flow's incremental route after it stopped (GRT-0116)
+     - not routed
+     - not kept
