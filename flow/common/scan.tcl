@@ -447,7 +447,7 @@ proc fhc_take_nearest {flops_name x y} {
 # such flop nearest to its scan input and ends with the one nearest to its scan output. A block
 # whose port registers sit on an early branch of the tree so keeps its scan ports' timing, at
 # the level above, close to that of its functional ports.
-proc fhc_restitch_chains {chains {ends {}}} {
+proc fhc_restitch_chains {chains {ends {}} {order tree}} {
   set block [ord::get_db_block]
 
   set domains {}
@@ -535,6 +535,13 @@ proc fhc_restitch_chains {chains {ends {}}} {
     }
     if {[llength $ordered] != [llength $flops]} {
       error "restitching $root ordered [llength $ordered] of [llength $flops] flops"
+    }
+
+    # Order by placement instead where the leaves spread their flops wide
+    if {$order eq "place"} {
+      set ordered [fhc_serpentine $flops $bands]
+    } elseif {$order ne "tree"} {
+      error "unknown scan order '$order'"
     }
 
     # Chain ends from the early leaves
