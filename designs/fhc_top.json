@@ -43,7 +43,7 @@
     {"port": "mac_rst_n", "active": "low", "sync": false},
     {"port": "apb_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "fhc_top_tb", "files": ["tb/top/fhc_top_tb.sv"], "inc": ["tb/top"], "data": ["tests/cases/top"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=ordinary", "+test=extremes", "+test=widths", "+test=overflow", "+test=first_symbol", "+test=reset_core", "+test=reset_dfe_mac", "+test=reset_min", "+test=apb", "+test=workload"]},
+  "bench": {"top": "fhc_top_tb", "files": ["tb/top/fhc_top_tb.sv"], "inc": ["tb/top"], "data": ["tests/cases/top"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=ordinary", "+test=extremes", "+test=widths", "+test=overflow", "+test=first_symbol", "+test=reset_core", "+test=reset_dfe_mac", "+test=reset_min", "+test=apb", "+test=workload", "+test=apb_reset"]},
   "spec": "doc/plan.rst",
   "model": "model/fhc_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fhc_lane"],

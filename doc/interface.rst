@@ -474,5 +474,9 @@ Where requests meet
        releases its entry as for an early start of symbol
    * - register access while core_clk's logic is in reset
      - PSLVERR, no effect
+   * - register access and the assertion of ``core_rst_n``
+     - an access that ends with PSLVERR has had no effect, and a read that the reset cuts short
+       ends with PSLVERR. A TABLE_HI write that ends normally leaves its row with either the old
+       or the new value, because the core may have taken the write just before its reset
    * - ``rl_offset`` change while a packet is open
      - the port takes it at its next packet start

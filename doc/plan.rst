@@ -353,22 +353,25 @@ offset. The top testbench configures everything through APB and parses every fra
        ``saturate`` (prints ``lane_re_per_kcycle``)
    * - top
      - ``ordinary``, ``extremes``, ``widths``, ``overflow``, ``first_symbol``, ``reset_core``,
-       ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload`` (prints ``axis_gbps``)
+       ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload`` (prints ``axis_gbps``),
+       ``apb_reset``
 
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
-mutants on every run of ``make ci``. A further top run, ``apb_reset``, sweeps minimum-length core
-resets across a TABLE_HI write (``make probe-apb-reset``). It fails on the current RTL and stays
-out of the bench's runs until ``top_apb`` is fixed (see RTL freeze).
+mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets
+across a TABLE_HI write in steps of 1.3 ns, and you can run it alone with ``make probe-apb-reset``.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL of both levels is frozen. The last change before the freeze gated the lane's pool a byte
 at a time, for its clock tree. After the freeze, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The first such change is known: ``top_apb`` must
-end an access that the core has acknowledged normally even when ``core_rst_n`` is asserted right
-after, and the table row must not change under an access that ends with PSLVERR, as the
-``apb_reset`` run requires.
+review or a failing test, named in its commit. The first such change was made in ``top_apb`` for
+the failing ``apb_reset`` run, in which a TABLE_HI write ended with PSLVERR while the row already
+held the new value. The APB side had failed an access as soon as it saw the core reset, although
+the row is written about four core cycles before the acknowledge. The core side now answers every
+request that its reset cuts short and keeps an acknowledge that it has already given, and the APB
+side waits for that answer. Of the accesses that the reset cuts short, a write that the core has
+taken ends normally and every other access ends with PSLVERR, so the ``apb_reset`` run passes.
 
 
 Scan and reset checks

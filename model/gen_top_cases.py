@@ -1404,8 +1404,8 @@ def run_apb():
 
 
 def run_apb_reset():
-    """Minimum-length core resets stepped across a TABLE_HI write. Not among the bench's runs:
-    it fails on the current RTL and stands as an open item until top_apb is fixed."""
+    """Minimum-length core resets stepped across a TABLE_HI write, then one frame through the
+    swept row."""
     case = Case("apb_reset", 23, 60000)
     start(case)
     case.log("reset sweep")
@@ -1423,6 +1423,17 @@ def run_apb_reset():
         case.read(REG_TABLE_HI(30, 14), unless_error=(old_value, new_value))
         case.write(REG_TABLE_LO(30, 14), 0)
         case.write(REG_TABLE_HI(30, 14), old_value)
+
+    # Send one frame through the swept row
+    case.log("one frame")
+    case.rate(0, manual=0)
+    case.row(30, 14, 0xFFF, 0x5A5, 0, 2)
+    case.enable([30])
+    plans = {}
+    plan(plans, 30, case.next_time(30, 14), case.samples(2, lambda prb: 100.0))
+    block(case, plans)
+    case.drain()
+    case.read(REG_FRAMES)
     case.end()
     return case
 

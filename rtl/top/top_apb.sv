@@ -74,14 +74,8 @@ module top_apb (
         apb_pslverr <= 1'b1;
         apb_prdata  <= '0;
       end
-      // End with an error when the core enters reset, even with the acknowledge in flight
-      // because the reset has undone the access.
-      else if (request && !core_up) begin
-        request     <= 1'b0;
-        apb_pready  <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata  <= '0;
-      end
+      // Wait for the core's answer even when the core enters reset, because only the core side
+      // knows whether a write has already reached its register or table row.
       else if (request && ack_seen) begin
         request     <= 1'b0;
         apb_pready  <= 1'b1;
@@ -103,7 +97,6 @@ module top_apb (
   // Core side
 
   logic request_seen;
-  logic armed;
   logic busy;
   logic withdrawn;
   logic accept;
@@ -114,23 +107,19 @@ module top_apb (
     .q   (request_seen)
   );
 
-  // Take only a request seen rising after the core reset ended. A request left high across
-  // the reset would otherwise be served after the APB side has already failed it.
-  assign accept = request_seen & armed & ~busy & ~core_ack;
+  assign accept = request_seen & ~busy & ~core_ack;
 
+  // Answer every request seen during the core reset and keep an acknowledge already given, so
+  // that the APB side never ends an access on the reset alone.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      armed     <= 1'b0;
       busy      <= 1'b0;
       withdrawn <= 1'b0;
-      core_ack  <= 1'b0;
+      core_ack  <= request_seen;
       reg_req   <= 1'b0;
     end
     else begin
       reg_req <= accept;
-      if (!request_seen) begin
-        armed <= 1'b1;
-      end
       if (accept) begin
         busy      <= 1'b1;
         withdrawn <= 1'b0;
@@ -160,8 +149,16 @@ module top_apb (
   end
 
   // Hold the answer until the handshake ends
+  // A write that the core has taken ends without an error when the reset cuts it short, since
+  // its table row may already hold the new value. Any other access cut short ends with an error.
   always_ff @(posedge core_clk) begin
-    if (reg_ack) begin
+    if (!rst_n) begin
+      if (!core_ack) begin
+        core_err   <= ~(busy & reg_write & ~withdrawn);
+        core_rdata <= '0;
+      end
+    end
+    else if (reg_ack) begin
       core_err   <= reg_err;
       core_rdata <= reg_rdata;
     end

@@ -83,6 +83,9 @@ task automatic set_resets(input int mask, input logic level);
   end
 endtask
 
+// Background pulses not yet released
+int pulses_open = 0;
+
 task automatic pulse_reset(input int mask, input int length_ps, input int delay_ps, input bit exact);
   if (exact) begin
     #(delay_ps * 1.0e-3);
@@ -211,8 +214,12 @@ task automatic run_sequence();
       end
       OP_RESET: begin
         if (d[0]) begin
+          pulses_open++;
           fork
-            pulse_reset(a, b, c, d[1]);
+            begin
+              pulse_reset(a, b, c, d[1]);
+              pulses_open--;
+            end
           join_none
         end
         else begin
@@ -290,7 +297,9 @@ task automatic run_sequence();
           end
         end
       end
+      // Wait for the pulse itself too, since an access can end before a delayed pulse begins
       OP_WAIT_RELEASE: begin
+        wait (pulses_open == 0);
         wait ((!a[RESET_CORE] || core_rst_n === 1'b1) && (!a[RESET_MAC] || mac_rst_n === 1'b1)
               && (!a[RESET_APB] || apb_rst_n === 1'b1));
       end
