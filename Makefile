@@ -199,15 +199,12 @@ top-cts: $(TOP)/4_cts.odb
 		FHC_STAGE=4_cts FHC_REPORT=$(BUILD)/fhc_top/timing_4_cts.txt
 	@head -40 $(BUILD)/fhc_top/timing_4_cts.txt
 
-# The flow's repair after global routing left two long-wire buffers that the legalizer could
-# not place (DPL-0036), so routing keeps the netlist that the clock stage repaired. Global
-# routing overflows by one track in a row of cells over the lanes, where the DFE inputs run
-# from their port buffers in the channels between the lanes back over the lanes to the lanes'
-# north pins, and the detailed router is left to clear it.
-TOP_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 \
+# The flow's repair after global routing buffers long wires over the lanes, and the legalizer
+# is given the reach to move those buffers off them (flow/fhc_top/route.tcl).
+TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_top/route.tcl \
 	'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/fhc_top/route.tcl
 	$(call orfs,fhc_top) clean_route
 	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS) route
 
@@ -338,9 +335,9 @@ signoff:
 	$(MAKE) --no-print-directory targets || failed=1; \
 	exit $$failed
 
-# Open bench run: core resets swept across a TABLE_HI write
-# It fails on the current RTL (see signoff/pending), so it is kept out of the bench's runs in
-# designs/fhc_top.json, whose every run must pass for coverage and mutants to be measured.
+# Bench run alone: core resets swept across a TABLE_HI write and a read of its row
+# It passes on the current RTL and is one of the bench's runs in designs/fhc_top.json, whose
+# every run must pass for coverage and mutants to be measured.
 PROBE := $(BUILD)/probe_apb_reset
 TOP_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fhc_top.json'))['files']))")
 

@@ -86,7 +86,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Section-table SRAMs stacked at the west end, pins facing east
 lassign [size_of u_ctab0] table_width table_height
 set table_x [expr {[snap_offset $left 0.048 0.008] + ([snap_offset $left 0.048 0.008] < $left ? 0.048 : 0.0)}]
-place_under u_ctab0 [list $table_x [expr {$sram_y + $table_height}]] MY
+# Leave at least 1 um between them on the SRAM row grid
+# Abutted, their M4 edges broke the spacing rule in detailed routing (route-1).
+set table_y [expr {ceil(($sram_y + $table_height + 1.0) / $sram_row_grid - 1e-6) * $sram_row_grid}]
+if {$table_y + $table_height > $lane_y - 1.0} {
+  error "the section-table SRAMs reach [expr {$table_y + $table_height}] um, into the lanes at $lane_y um"
+}
+place_under u_ctab0 [list $table_x $table_y] MY
 place_under u_ctab1 [list $table_x $sram_y] MY
 
 # Hold every macro where it is
