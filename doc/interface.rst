@@ -473,10 +473,11 @@ Where requests meet
      - its REs are dropped from the next word on, and a close marker closes its packet and
        releases its entry as for an early start of symbol
    * - register access while core_clk's logic is in reset
-     - PSLVERR, no effect
+     - PSLVERR, no effect, and a read returns ``apb_prdata`` 0
    * - register access and the assertion of ``core_rst_n``
      - an access that ends with PSLVERR has had no effect, and a read that the reset cuts short
-       ends with PSLVERR. A TABLE_HI write that ends normally leaves its row with either the old
-       or the new value, because the core may have taken the write just before its reset
+       ends with PSLVERR and ``apb_prdata`` 0. A TABLE_HI write that ends normally leaves its row
+       with either the old or the new value, because the core may have taken the write just
+       before its reset
    * - ``rl_offset`` change while a packet is open
      - the port takes it at its next packet start

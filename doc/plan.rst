@@ -358,7 +358,9 @@ offset. The top testbench configures everything through APB and parses every fra
 
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
 mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets
-across a TABLE_HI write in steps of 1.3 ns, and you can run it alone with ``make probe-apb-reset``.
+in steps of 1.3 ns across a TABLE_HI write and then across a read of the same row, and you can run
+it alone with ``make probe-apb-reset``. Each swept read follows a read of ID, so an answer left
+over from that read cannot pass for the row or for the error that a cut-short read must return.
 
 RTL freeze
 ~~~~~~~~~~

@@ -40,6 +40,7 @@ OP_LOG = 16
 OP_EXPECT_ROWS = 17
 OP_DFE_PERIOD = 18
 OP_WAIT_RELEASE = 19
+OP_EXPECT_CUT_READS = 20
 OP_END = 255
 
 # Reset mask bits and minimum lengths in ps
@@ -122,13 +123,16 @@ class Case:
         return error
 
     def read(self, address, expected=None, mask=0xFFFFFFFF, any_error=False, either=None, within=None,
-             unless_error=None):
+             unless_error=None, near_reset=None):
         """APB read. either: one of two values. unless_error: (old, new) after a write that may have met a
-        core reset, where old is required if the write ended with PSLVERR."""
+        core reset, where old is required if the write ended with PSLVERR. near_reset: the value of a read
+        that may meet a core reset, which the bench sorts by when the reset arrived."""
         value, error = self.model.apb_read(address)
         if expected is not None:
             value = expected
-        if unless_error is not None:
+        if near_reset is not None:
+            self.op(OP_READ, a=128, b=address, c=near_reset)
+        elif unless_error is not None:
             self.op(OP_READ, a=64 | (2 if any_error else error), b=address, c=unless_error[0], d=unless_error[1])
         elif within is not None:
             self.op(OP_READ, a=16 | (2 if any_error else error), b=address, c=within[0], d=within[1])
@@ -1404,8 +1408,8 @@ def run_apb():
 
 
 def run_apb_reset():
-    """Minimum-length core resets stepped across a TABLE_HI write, then one frame through the
-    swept row."""
+    """Minimum-length core resets stepped across a TABLE_HI write and across a read of that row,
+    then one frame through the swept row."""
     case = Case("apb_reset", 23, 60000)
     start(case)
     case.log("reset sweep")
@@ -1423,6 +1427,19 @@ def run_apb_reset():
         case.read(REG_TABLE_HI(30, 14), unless_error=(old_value, new_value))
         case.write(REG_TABLE_LO(30, 14), 0)
         case.write(REG_TABLE_HI(30, 14), old_value)
+
+    # Sweep the reset across a read of the row
+    # Read ID first in every step, so that a stale answer would show the ID with PSLVERR low and
+    # match neither outcome of the row read. The half-step offset keeps the reset off apb_clk edges.
+    case.log("read sweep")
+    for step in range(76):
+        case.read(REG_ID)
+        case.reset(RESET_CORE, MIN_CORE_PS, background=True, delay_ps=650 + 1300 * step)
+        case.wait_clock(CLOCK_APB, 2)
+        case.read(REG_TABLE_HI(30, 14), near_reset=old_value)
+        case.op(OP_WAIT_RELEASE, a=1)
+        case.wait_clock(CLOCK_APB, 4)
+    case.op(OP_EXPECT_CUT_READS)
 
     # Send one frame through the swept row
     case.log("one frame")

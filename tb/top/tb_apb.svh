@@ -16,6 +16,10 @@ longint apb_accesses = 0;
 bit apb_abandoned = 1'b0;
 realtime apb_end_ns = -1.0;
 
+// Core reset seen by the current access, from its setup phase on
+bit apb_setup_in_reset = 1'b0;
+bit apb_met_core_reset = 1'b0;
+
 // An access that meets apb_rst_n is abandoned by the bench too, as a master
 // on the same reset would be, and reports an error.
 task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
@@ -27,6 +31,8 @@ task automatic apb_access(input bit write, input logic [15:0] address, input log
   if ($realtime != apb_end_ns) begin
     @(posedge apb_clk);
   end
+  apb_setup_in_reset = core_rst_n !== 1'b1;
+  apb_met_core_reset = apb_setup_in_reset;
   apb_psel <= 1'b1;
   apb_penable <= 1'b0;
   apb_pwrite <= write;

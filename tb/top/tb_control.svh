@@ -19,6 +19,7 @@ localparam int OP_LOG = 16;
 localparam int OP_EXPECT_ROWS = 17;
 localparam int OP_DFE_PERIOD = 18;
 localparam int OP_WAIT_RELEASE = 19;
+localparam int OP_EXPECT_CUT_READS = 20;
 localparam int OP_END = 255;
 
 localparam int RESET_CORE = 0;
@@ -54,6 +55,7 @@ task automatic set_resets(input int mask, input logic level);
   if (mask[RESET_CORE]) begin
     if (!level) begin
       core_epoch++;
+      apb_met_core_reset = 1'b1;
       for (int port = 0; port < PORTS; port++) begin
         eaxc_before[port] = eaxc_of[port];
         seq_before[port] = seq_next[port];
@@ -100,6 +102,41 @@ endtask
 
 bit apb_background = 1'b0;
 bit last_write_error = 1'b0;
+
+// Reads against a core reset
+int reads_refused = 0;
+int reads_cut = 0;
+int reads_answered = 0;
+
+// Check a read by when the core reset met it
+task automatic check_read_near_reset(input logic [15:0] address, input logic [31:0] value, input logic [31:0] rdata,
+                                     input bit error);
+  if (apb_setup_in_reset) begin
+    reads_refused++;
+    if (!error || rdata != 32'd0) begin
+      fail($sformatf("APB read 0x%04h set up in core reset: pslverr %b, prdata %08h, expected PSLVERR and 0", address,
+                     error, rdata));
+    end
+  end
+  else if (apb_met_core_reset && error) begin
+    reads_cut++;
+    if (rdata != 32'd0) begin
+      fail($sformatf("APB read 0x%04h cut short by a core reset: PSLVERR with prdata %08h, expected 0", address,
+                     rdata));
+    end
+  end
+  else if (apb_met_core_reset) begin
+    reads_answered++;
+    if (error || rdata != value) begin
+      fail($sformatf("APB read 0x%04h met by a core reset: pslverr %b, prdata %08h, expected %08h or PSLVERR with 0",
+                     address, error, rdata, value));
+    end
+  end
+  else if (error || rdata != value) begin
+    fail($sformatf("APB read 0x%04h clear of the core reset: pslverr %b, prdata %08h, expected %08h", address, error,
+                   rdata, value));
+  end
+endtask
 
 // Write in the background, so that DFE traffic can be released while the write crosses
 task automatic apb_write_background(input logic [15:0] address, input logic [31:0] wdata, input int expected);
@@ -153,13 +190,16 @@ task automatic run_sequence();
       end
       OP_READ: begin
         apb_access(1'b0, 16'(b), 32'd0, rdata, error);
-        if (!a[1] && error != a[0]) begin
+        if (a[7]) begin
+          check_read_near_reset(16'(b), 32'(c), rdata, error);
+        end
+        else if (!a[1] && error != a[0]) begin
           fail($sformatf("APB read 0x%04h: pslverr %b, expected %b", b, error, a[0]));
         end
         if (a[3]) begin
           $display("[%0t] read 0x%04h = %08h", $time, b, rdata);
         end
-        if (!error && !a[0]) begin
+        if (!error && !a[0] && !a[7]) begin
           if (a[5]) begin
             // RL_STATUS: the offset follows the backlog read with it. The offset register
             // lags the backlog by a cycle, so a step of one is allowed.
@@ -330,6 +370,13 @@ task automatic run_sequence();
                  new_rows);
         if (old_rows == 0 || new_rows == 0) begin
           fail("the row writes that race a start of symbol did not give both outcomes");
+        end
+      end
+      OP_EXPECT_CUT_READS: begin
+        $display("[%0t] reads against a core reset: %0d refused, %0d cut short, %0d answered first", $time,
+                 reads_refused, reads_cut, reads_answered);
+        if (reads_refused == 0 || reads_cut == 0 || reads_answered == 0) begin
+          fail("the reads swept against a core reset did not give all three outcomes");
         end
       end
       OP_LOG: begin
