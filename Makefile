@@ -5,9 +5,9 @@ export FHC_ROOT
 
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned by stage, since the router's results change with them: 4 through the
-# clock tree, 8 for the lane's routing and 6 for the top's.
+# clock tree, 6 for the lane's routing and for the top's.
 NUM_CORES ?= 4
-LANE_ROUTE_CORES := NUM_CORES=8
+LANE_ROUTE_CORES := NUM_CORES=6
 TOP_ROUTE_CORES := NUM_CORES=6
 BUILD := $(FHC_ROOT)/build
 FHC_RTL ?= $(FHC_ROOT)/rtl
