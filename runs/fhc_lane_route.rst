@@ -240,21 +240,144 @@ of 14 to 17 minutes each it still had 57,054 violations, spread over M2 to M5:
    eolKeepOut           0   7575      0   5809      0  10142      0   1650
 
 It was stopped. The lowered derates let the global router plan more wire on M2 to M5 than the
-detailed router can place, while the platform's derates overflow in the pool. At the
-specification's 58% starting utilization the lane's routing demand, most of it the pool's
-216-way read select and its byte-gated clocks, is at the limit of five routing layers. So the
-lane has no routed database, GDS or views from this session.
+detailed router could place, while the platform's derates overflowed in the pool.
 
-Next steps, each to be judged at global route and in the first two rounds of detailed routing:
+The next sections show the main cause, the order of the scan chains after the tree.
 
-* spread the pool: a trial (``grt-11``) placed the lane at a density of 0.60 in place of 0.66 and
-  routed it globally at 20% and 10%, as ``grt-8``. It ended with 3 tracks of overflow (M2 2,
-  M4 1) and 709,225 um of wire, against 1 track and 676,355 um at 0.66, so spreading alone does
-  not help;
-* derates between the two that were tried, with the clock nets held to M4 and M5 under a
-  non-default rule. At 20% and 10% the global route ends with one track of overflow at 8 and at
-  12 threads alike (``grt-12``), and the flow's incremental route after it stops on GRT-0116
-  even with the repair skipped, so a detailed route at those derates needs the flow's
-  incremental step to accept congestion, or a hook that removes the last overflow;
-* an architecture change in the pool's read select (a registered first stage per buffer), which
-  needs a reason after the RTL freeze and a longer read latency in the lane's pipeline.
+Scan order
+----------
+
+The chains were stitched again after the tree in tree order, so that each scan hop stays under
+one leaf. In the byte-gated lane a leaf is a byte gate, whose eight registers lie in eight of the
+pool's bit slices about 35 um apart, so the chains crossed the slices at nearly every register.
+A count of half-perimeter wire by driver on the database of ``cts-8`` showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - after placement (mm)
+     - after the tree, tree order (mm)
+     - after the tree, placement order (mm)
+   * - pool register outputs (read select and scan)
+     - 6,912
+     - 18.8
+     - 82.8
+     - 18.7
+   * - hold buffers
+     - 852 / 4,819
+     - not placed
+     - not counted
+     - 11.9
+   * - every net
+     - about 50,000
+     - 262.7 (legalized)
+     - 374.7
+     - 306.1
+
+``flow/fhc_lane/post_cts.tcl`` now restitches the chains in placement order and keeps the port
+registers at their ends (``cts-9``, from the placement of ``cts-8``). Hold repair after the tree
+then placed 4,819 buffers instead of 852. Global routing without repair gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - derates M2-M3 / M4-M5
+     - overflow
+     - wire (um)
+     - usage
+   * - grt-10
+     - cts-8
+     - 15% / 5%
+     - 0
+     - 635,752
+     - 45.5%
+   * - grt-13
+     - cts-9
+     - 15% / 5%
+     - 0
+     - 517,951
+     - 35.9%
+   * - grt-14
+     - cts-9
+     - 25% / 15%
+     - 0
+     - 526,839
+     - 40.3%
+
+Pool in a fixed array
+---------------------
+
+A trial placed the pool's registers in a fixed array before the final global placement, one RE
+slot to a row and one bit to a column, so that byte gates and read selects would run along rows.
+It made the wire longer: 499,551 um of legalized half-perimeter with routability-driven placement
+(``place-4``, which inflated cells by 41% around the array) and 348,450 um without it
+(``place-5``), against 262,734 um for the free placement. Synthesis builds each bit's 216-way
+read select as its own tree and pairs slots differently in every bit (slot 63 with slot 10 in
+bit 5, for example), so no row order keeps a bit's select local, and the free placement's bit
+slices already follow those trees. The array script was not kept.
+
+Detailed route
+--------------
+
+Both global routes of ``cts-9`` were repaired by the flow and routed in detail side by side.
+Violations after each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - route-2 (cts-8, 15% / 5%, 8 threads)
+     - route-3 (cts-9, 15% / 5%, 8 threads)
+     - route-4 (cts-9, 25% / 15%, 6 threads)
+   * - 1
+     - 81,226
+     - 39,634
+     - 33,121
+   * - 2
+     - 56,334
+     - 14,416
+     - 8,608
+   * - 3
+     - 57,054 (stopped)
+     - 13,191
+     - 8,030
+   * - 4
+     -
+     - 4,405
+     - 1,051
+   * - 5
+     -
+     - 2,454
+     - 240
+   * - 6
+     -
+     - 1,841
+     - 120
+   * - 9
+     -
+     - 959 in the round (stopped)
+     - 10
+   * - 15
+     -
+     -
+     - 0
+
+``route-4`` is the lane's routed database. Its detailed route took 62 minutes and 20.6 GB at
+its peak, and the check for antennas after it found no violations. ``flow/fhc_lane/route.tcl``
+holds its derates and the Makefile routes the lane at six threads.
+
+Its global route with the platform's derates is clean because the chains no longer cross the
+bit slices. The repair after it placed 1,740 more hold buffers (1.4% of area) and left setup at
++0.2 ps, which the narrower derates of ``route-3`` had met with 6 buffers. Both the hold-buffer
+share and the timing of the routed lane are measured by sign-off and the project's scripts on
+the final database (see the sign-off record).
+
+.. figure:: fhc_lane_route.png
+
+   The routed lane of ``route-4`` after the flow's finish (``scripts/layout_png.py`` on
+   6_final.odb). The pool (yellow) fills the north, the packer (pink) the south-east, and the
+   input FIFO, unpacker, energy, width selection and registers run down the west side.

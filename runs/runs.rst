@@ -368,3 +368,66 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 1 (M4); the flow's incremental route after it stopped (GRT-0116)
      - not routed
      - not kept
+   * - place-4
+     - fhc_lane
+     - trial: pool registers fixed in an array before the final global placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not kept (half-perimeter 499,551 um against 262,734 um)
+   * - place-5
+     - fhc_lane
+     - trial: as place-4, without routability-driven placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not kept (half-perimeter 348,450 um)
+   * - cts-9
+     - fhc_lane
+     - clock tree of cts-8's placement, chains restitched by placement
+     - +1.0
+     - 0
+     - +5.0 (4,819 hold buffers)
+     - not routed
+     - not routed
+     - +5.0% in hold repair
+   * - grt-13
+     - fhc_lane
+     - global route of cts-9 at derates 15% and 5%, no repair
+     - not measured
+     - not measured
+     - not measured
+     - 0 (517,951 um of wire)
+     - not routed
+     - not kept
+   * - grt-14
+     - fhc_lane
+     - global route of cts-9 at derates 25% and 15%, no repair
+     - not measured
+     - not measured
+     - not measured
+     - 0 (526,839 um of wire)
+     - not routed
+     - not kept
+   * - route-3
+     - fhc_lane
+     - global route as grt-13 with repair, detailed route at 8 threads, stopped in round 9
+     - +1.2 at global route
+     - 0
+     - +2.7 at global route
+     - 0
+     - 959 in round 9
+     - not kept
+   * - route-4
+     - fhc_lane
+     - global route as grt-14 with repair (1,740 hold buffers), detailed route at 6 threads
+     - +0.2 at global route
+     - 0
+     - +5.0 at global route
+     - 0
+     - 0 after round 15 (62 min)
+     - 9,582 um2, 65%
