@@ -101,9 +101,13 @@ lane-cts: $(LANE)/4_cts.odb
 # minutes without (grt-10), and the incremental routes after it accept no overflow.
 LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
+# The repair after global routing keeps 8 ps of hold and 10% of slew in hand, which detailed
+# routing took back on the pool's scan hops and long selects (route-4: -2.5 ps on 14 endpoints).
+LANE_ROUTE_MARGINS := HOLD_SLACK_MARGIN=8 SLEW_MARGIN=10
+
 $(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
-	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_HOLD_MARGIN) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
+	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_ROUTE_MARGINS) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 
 .PHONY: lane-route
 lane-route: $(LANE)/5_route.odb

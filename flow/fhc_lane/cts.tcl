@@ -114,8 +114,10 @@ set gate_leaves 0
 set gate_number 0
 set direct_gates {}
 set big_gates {}
+# Gates are ICGx5, one site wider than ICGx2: as ICGx2, the byte gates' eight registers saw
+# clock-pin slews up to 132 ps at TT after routing, against 60 ps (route-4).
 foreach gate $gates {
-  $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   set gated_net [[$gate findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$gated_net getITerms] {

@@ -11,3 +11,8 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # 39,634 at 15% and 5% (route-4 and route-3), which it cleared in far fewer rounds.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.15
+
+# Split nets of over 32 loads in the repair after global routing
+# A pool read select of 147 loads on one BUFx24 met its slew at global route, and after detailed
+# routing reached 505 ps at its far pins and cost its paths 97 ps of setup (route-4).
+set_max_fanout 32 [current_design]

@@ -1,0 +1,54 @@
+Lane sign-off
+=============
+
+The first whole sign-off run of the lane (``signoff run signoff/fhc_lane.toml -j 8 --record``)
+judged the finished database of ``route-4`` in both modes at SS, TT and FF. It ended
+``SIGNOFF FAIL`` with 24 groups passed and three failed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 376 pins over; worst u_stage/_29918_/B 0.5049 ns (at most 0.32)
+   FAIL  slack        30 of 33 items passed
+         fail setup/func/SS: -0.097097 ns (at least 0), u_packer/close_read[0]$_SDFFE_PN0P_/QN to
+              u_packer/q_data[3]$_SDFFE_PN0P_/D; 30 of 30372 endpoints miss, by 1.048 ns in all
+         fail hold/func/FF: -0.002465 ns (at least 0), u_stage/pool_rd_data[30]$_DFF_P_/QN to
+              u_stage/g_buffer[3].g_slot[0].value[28]$_DFF_P_/SI; 14 of 30358 endpoints miss
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.14606 ns (at most 0.047059), answer_row[39]$_DFF_P_/CLK
+              at 0.1224, mean 0.2685; 206 of 206 port registers over
+         fail slew/func/TT: 131.73 ps (at most 60), u_stage/g_buffer[9].g_slot[11].value[19]$_DFF_P_/CLK;
+              5188 of 14712 pins over
+   SIGNOFF FAIL fhc_lane (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Equivalence, crossings, DRC, LVS (traced metal), IR drop, bench, coverage, mutants and gate-level
+simulation passed. The run recorded its figures in ``runs/signoff.csv``.
+
+Causes
+------
+
+* Slew and setup have one cause. A pool read select of 147 loads on one BUFx24
+  (``u_stage/place4044``) met its slew with global-route parasitics, and after detailed routing
+  its far pins saw 505 ps at SS, which added 308 ps to the paths through it.
+* Hold: 14 scan hops in the pool lost up to 7.5 ps between global and detailed routing, against
+  the 5 ps margin of the repair.
+* Clock-pin slew: every pin over 60 ps at TT hangs on an ICGx2 byte gate. Swapped for ICGx5 on
+  the routed database's parasitics, 28 pins stayed over (84 ps at worst); ICGx8DC left 12.
+* Port skew: the 206 port registers sit on the early branch of the tree on purpose (see the
+  clock-tree record), since the lane's port budgets count from its clock pin.
+  ``signoff/fhc_lane.toml`` now lists them under ``[[timing.offset]]`` with that reason.
+
+ECO attempt
+-----------
+
+A timing ECO on the routed database (extraction for each corner, repair of slew, setup and hold,
+upsizing of the gates, legalization, the wires of the 5,752 touched nets taken up, and an
+incremental route) was stopped in the first round of its detailed route, which reported
+1,052,676 violations at 60% with 23.9 GB in use. Its log shows guides read for every net of the
+lane (669,039), not only for the touched ones; why the kept wires and the new routes clashed on
+that scale was not found. The fixes were moved into the flow instead, and the lane was routed
+again from its placement (``route-5``):
+
+* ``flow/fhc_lane/cts.tcl`` makes every clock gate an ICGx5;
+* ``flow/fhc_lane/route.tcl`` limits fanout to 32 for the repair after global routing;
+* that repair keeps 8 ps of hold and 10% of slew in hand (``LANE_ROUTE_MARGINS``).
