@@ -366,8 +366,8 @@ Violations after each round:
      -
      - 0
 
-``route-4`` is the lane's routed database. Its detailed route took 62 minutes and 20.6 GB at
-its peak, and the check for antennas after it found no violations. ``flow/fhc_lane/route.tcl``
+``route-4`` was the lane's first routed database. Its detailed route took 62 minutes and 20.6 GB
+at its peak, and the check for antennas after it found no violations. ``flow/fhc_lane/route.tcl``
 holds its derates and the Makefile routes the lane at six threads.
 
 Its global route with the platform's derates is clean because the chains no longer cross the
@@ -376,8 +376,27 @@ bit slices. The repair after it placed 1,740 more hold buffers (1.4% of area) an
 share and the timing of the routed lane are measured by sign-off and the project's scripts on
 the final database (see the sign-off record).
 
+Route with the sign-off fixes
+-----------------------------
+
+The first sign-off run of ``route-4`` missed slew, setup and hold on a few nets and clock-pin
+slew under the byte gates (see the sign-off record). ``route-5`` starts again from the same
+placement with ICGx5 gates in the tree, a fanout limit of 32 and 8 ps of hold margin in the
+repair after global routing. The repair split 608 nets over the fanout limit with 1,700 buffers
+and left setup at +0.6 ps and hold at +3.7 ps. Hold repair after the tree placed 4,120 buffers,
+against 4,819 in ``cts-9``. Detailed routing ended with no violation after 15 rounds in 69
+minutes:
+
+.. code-block:: text
+
+   35346 10604 9609 1934 819 436 241 144 50 50 24 11 11 3 0
+
+``route-5`` is the lane's final database. Its views (one session a corner) and its GDS are the
+ones the top is signed off with; the top itself was placed and routed on the views of
+``route-4`` (see the top's routing record).
+
 .. figure:: fhc_lane_route.png
 
-   The routed lane of ``route-4`` after the flow's finish (``scripts/layout_png.py`` on
+   The routed lane of ``route-5`` after the flow's finish (``scripts/layout_png.py`` on
    6_final.odb). The pool (yellow) fills the north, the packer (pink) the south-east, and the
    input FIFO, unpacker, energy, width selection and registers run down the west side.

@@ -148,3 +148,51 @@ failed:
 The lane's own run showed that the repair after global routing takes minutes once the global
 route is clean (``grt-10`` in the lane's route record); the top's route should repair again the
 same way before its detailed route.
+
+Route with repair on the routed lane
+------------------------------------
+
+The top was built again from synthesis (``place-7``, ``cts-6``, ``route-2``) on the views of
+the routed lane of ``route-4``, with the ``top_apb`` fix and the section-table SRAMs stepped
+1.2 um apart. ``flow/fhc_top/route.tcl`` gives the legalizer a reach of 150 um, so the flow's
+repair after global routing now runs: it inserted 57 long-wire buffers, resized 86 cells and
+placed 320 hold buffers, and left setup at -8.1 ps on five scan inputs of the lanes. Global
+routing ended with no overflow and 719,891 um of wire, and detailed routing with no violation
+after seven rounds in 53 minutes. The whole top flow took 74 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - route-1 (early run, logic and timing)
+     - route-2 (whole run)
+   * - setup, func, SS
+     - -281.5 ps, 139 endpoints
+     - +16.6 ps
+   * - hold, FF
+     - -54.4 ps, 397 endpoints
+     - -4.6 ps, 9 endpoints (``u_regs`` to ``u_ctab0`` write data)
+   * - slew, SS
+     - 347 pins
+     - 44 pins; worst 3.30 ns on ``test_mode``, which drives 13 reset-synchronizer gates from its
+       port unbuffered
+   * - clock-pin slew, TT
+     - not run
+     - 524 of 10,709 pins over 60 ps (90.7 ps), under ICGx2 gates
+   * - DRC
+     - one M4 spacing violation
+     - passed
+   * - IR drop, VSS
+     - not run
+     - 2.44% against 2%, at ``u_lane3``
+
+The flow leaves ``test_mode`` unbuffered because the SDC holds it by case analysis, and
+``buffer_ports`` skips such inputs; it needs an ``insert_buffer`` of its own. The clock gates
+need the lane's fix (ICGx5). Neither was put into this run, which was already routing when the
+lane's sign-off showed them.
+
+.. figure:: fhc_top_route.png
+
+   The routed top of ``route-2`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
+   along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
+   west end.

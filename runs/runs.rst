@@ -431,3 +431,39 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0 after round 15 (62 min)
      - 9,582 um2, 65%
+   * - route-5
+     - fhc_lane
+     - clock tree with ICGx5 gates, fanout limit of 32 and hold margin of 8 ps in the repair after global routing, detailed route at 6 threads
+     - +0.6 at global route
+     - 0
+     - +3.7 at global route
+     - 0
+     - 0 after round 15 (69 min)
+     - see the sign-off record
+   * - place-7
+     - fhc_top
+     - synthesis with the top_apb fix, placement on route-4's lane views, section-table SRAMs 1.2 um apart
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-6
+     - fhc_top
+     - clock tree of place-7
+     - -9.0 (scan input of u_lane3)
+     - -14.5
+     - 0 (1,650 hold buffers)
+     - not routed
+     - not routed
+     - not measured
+   * - route-2
+     - fhc_top
+     - global route with the flow's repair (legalizer reach 150 um), detailed route at 6 threads
+     - -8.1 at global route (scan input of u_lane1)
+     - -23.2
+     - 0 at global route (320 hold buffers)
+     - 0 (719,891 um of wire)
+     - 0 after round 7 (53 min)
+     - 82,162 um2 with fill, 67%

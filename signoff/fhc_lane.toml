@@ -136,13 +136,12 @@ driver = "BUFx4_ASAP7_75t_R"
 # The lane's port budgets count from its clock pin, and the tree hangs its 206 port registers on
 # a branch from the root, 120 to 140 ps after the pin at SS, while the other registers sit near
 # 255 ps. Clocked 80 to 100 ps later, the outputs missed their budgets by up to 61 ps (cts-5).
+# Of claim_time only bit 3 is a port register, but a pattern with an index matched nothing, so
+# the whole field is named.
 [[timing.offset]]
 name = ["answer_*", "offset*", "u_packer/q_*", "u_regs/cfg_*", "u_regs/request*",
-        "u_unpack/claim_parity$_DFFE_PP_", "u_unpack/claim_port?0?$_DFFE_PP_",
-        "u_unpack/claim_port?1?$_DFFE_PP_", "u_unpack/claim_port?2?$_DFFE_PP_",
-        "u_unpack/claim_time?3?$_DFFE_PP_", "u_unpack/claim_valid$_SDFF_PN0_",
-        "u_unpack/sec_symbol?0?$_DFFE_PP_", "u_unpack/sec_symbol?1?$_DFFE_PP_",
-        "u_unpack/sec_symbol?2?$_DFFE_PP_"]
+        "u_unpack/claim_parity*", "u_unpack/claim_port*", "u_unpack/claim_time*",
+        "u_unpack/claim_valid*", "u_unpack/sec_symbol*"]
 reason = "port registers on the early branch of core_clk for pin timing; the lane's port budgets count from its clock pin"
 
 [[mode]]

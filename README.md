@@ -10,16 +10,18 @@ scan-shift mode.
 
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
-The design is **not signed off**, and no whole sign-off run has been made yet. The top is routed
-(one spacing violation left) on views of the lane's clock-tree stage, and an early sign-off of its
-logic and timing groups on the routed database passes equivalence, RTL match and crossings but
-misses slew, setup and hold, because the top is routed without repair after global routing (see
-`runs/fhc_top_route.rst`). The lane's PRB pool is now gated a byte at a time, its scan chains
-are stitched again in clock-tree order, and its global route ends clean with repair once the
-lower layers are derated less; but its detailed route then stopped at 57,054 violations, so the
-lane has no routed database, GDS, final views or sign-off run yet (`runs/fhc_lane_route.rst`). `signoff/pending` lists the open items.
-The RTL is frozen (see the specification's RTL freeze). The figures below come from the runs
-listed in `runs/runs.rst`. `make signoff` has not yet been run end to end.
+The design is **not signed off**. Both levels are routed with no DRC violation and have GDS, and
+each has had a whole sign-off run. The lane (`route-5`) misses setup by 61.6 ps on 20 endpoints of
+its pool read, hold by 2.0 ps on 7, and the slew limit on 157 pins and the clock-pin slew limit on
+32 (see `runs/fhc_lane_signoff.rst`). The top (`route-2`) meets setup and misses hold by 4.6 ps
+on 9 endpoints, slew on 44 pins (mostly the unbuffered `test_mode` port), clock-pin slew under its
+ICGx2 gates on 524 pins, and IR drop on VSS (2.44% against 2%). It was placed and routed on the
+views of the lane's earlier `route-4`, so its sign-off also fails the lane's abstract against
+`route-5` (see `runs/fhc_top_route.rst`). `signoff/pending` lists every open item with its
+figure and cause. The RTL is frozen (see the specification's RTL freeze); the one change since,
+in `top_apb`, fixed the failing `apb_reset` run, which is now one of the top bench's runs. The
+figures below come from the runs listed in `runs/runs.rst`. `make signoff` has not yet been run
+end to end from a clean checkout: the results here were built stage by stage.
 
 ## Targets and results
 
