@@ -52,3 +52,46 @@ again from its placement (``route-5``):
 * ``flow/fhc_lane/cts.tcl`` makes every clock gate an ICGx5;
 * ``flow/fhc_lane/route.tcl`` limits fanout to 32 for the repair after global routing;
 * that repair keeps 8 ps of hold and 10% of slew in hand (``LANE_ROUTE_MARGINS``).
+
+Sign-off of route-5
+-------------------
+
+The whole run on ``route-5`` (``signoff run signoff/fhc_lane.toml -j 6 --record``) ended
+``SIGNOFF OPEN``: 24 groups passed, and the three that did not are listed in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-4
+     - route-5
+   * - setup, func, SS
+     - -97.1 ps, 30 endpoints
+     - -61.6 ps, 20 endpoints (``u_bfp/pool_rd_re`` to ``u_stage/pool_rd_data``)
+   * - hold, FF
+     - -2.5 ps, 14 endpoints
+     - -2.0 ps, 7 endpoints
+   * - slew, SS
+     - 376 pins, 0.505 ns
+     - 157 pins, 0.473 ns
+   * - clock-pin slew, TT
+     - 5,188 of 14,712 pins, 131.7 ps
+     - 32 of 14,712 pins, 104.2 ps
+   * - port skew
+     - 206 port registers over
+     - passed, with the port registers listed as offset
+   * - wire
+     - 417,330 um
+     - 433,510 um
+
+The fanout limit removed the long select but its repair drove groups of 32 loads from BUFx2
+cells, and 157 pins on those nets and on ``scan_en`` at the gates' SE pins went over the slew
+limit after detailed routing. The worst pool read path runs from ``pool_rd_re`` through the
+select decode, which the repair now drives through BUFx2 and BUFx3 groups of 9 to 12 loads, and
+lost 62 ps between global and detailed routing. Both need margin in the repair after global routing
+that the lane's route can afford only with a route of its own (about 70 minutes); neither was
+tried in this pass.
+
+Two settings of the offset list did not match: the sign-off command took neither ``?`` nor a
+bracket expression for one bit of ``u_unpack/claim_time``, so the list names the whole field.

@@ -27,21 +27,24 @@ end to end from a clean checkout: the results here were built stage by stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | lane setup WNS +0.2 ps at global route after repair (SS); top -281.5 ps at SS in sign-off's timing of the routed top | lane grt-10, top route-1 |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane setup -61.6 ps (20 endpoints), top +15.6 ps; flat timing of both levels -101.3 ps on 264 endpoints, worst from the top's `scan_in` ports into the lanes' chains in the functional mode (see `runs/fhc_targets.rst`) | lane route-5, top route-2, `scripts/targets/flat_timing.py` |
+| hold | no negative slack | sign-off at FF: lane -2.0 ps (7 endpoints), top -4.6 ps (9); flat -6.3 ps (43, top scan outputs) | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s | top bench `+test=workload` |
 | lane cells | about 44,000 (planned, corrected from 22,000) | 45,138 cells, 14,712 flops (synthesis) | `make lane-sizes` |
-| top cells of its own | about 30,000 (planned) | 45,584 (synthesis) | `make top-synth` |
-| lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane cts-7 |
-| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top cts-5 |
-| SLVT share | at most 28% of cells | 16.0% lane, 14.9% top after the clock tree | as above, lane cts-7, top cts-4 |
-| hold buffers | lane under 8%, top under 10% of cell area | 1.55% lane, 1.95% top after the clock tree | as above |
-| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every lane chain shifts after restitching; the top's restitched chains were not simulated | lane cts-7 and cts-8, top place-6, scan shift simulation |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | `make function-lane`, `make function-top` |
-| mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | as above |
-| core_clk insertion inside the lane | plan window pin + 110 to 160 ps | register groups 243 to 260 ps mean, port registers 119 to 139 ps, at the clock-tree stage (estimate) | lane cts-7 |
-| top register insertion | at most 350 ps | 437 to 469 ps at the clock-tree stage (estimate) | top cts-5 |
-| skew across the hierarchy, flat timing, IR drop | 100 ps, 1% + 2% | not measured: the lane has no final database yet | |
+| top cells of its own | about 30,000 (planned) | 45,618 (synthesis) | sign-off of top route-2 |
+| lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane route-5 |
+| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top route-2 |
+| SLVT share | at most 28% of cells | 13.4% lane, 16.1% top | as above |
+| hold buffers | lane under 8%, top under 10% of cell area | 7.77% lane, 1.86% top | as above |
+| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every chain of both levels shifts in simulation | `scripts/scan_sim/scan_sim.py` on lane route-5 and top route-2 |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.25% and 98.80% | sign-off of lane route-5 and top route-2 |
+| mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | as above |
+| core_clk insertion at lane flops | at most 590 ps | 556.8 ps at SS | `scripts/targets/clock_tree.py`, flat |
+| core_clk insertion at top flops | at most 350 ps | 476.9 ps at SS, 352.9 ps at FF | as above |
+| skew within a partition | at most 80 ps | 177.0 ps in each lane at SS (port registers on their early branch), 97.0 ps at the top | as above |
+| skew across the hierarchy | at most 100 ps | 95.4 ps at SS | as above |
+| IR drop | lane 1%, top 2% of the supply | sign-off: lane passes, top VSS 2.44%; own split: lane 0.42% VDD and 0.58% VSS, top 1.91% and 2.06% | sign-off, `scripts/targets/ir_split.py` |
 
 ## Tools
 
