@@ -196,3 +196,15 @@ lane's sign-off showed them.
    The routed top of ``route-2`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
    along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
    west end.
+
+Sign-off
+--------
+
+The last whole run of the top (``signoff run signoff/fhc_top.toml -j 8 --record``), after the
+lane's run on ``route-5`` ended open, gave ``SIGNOFF OPEN``: 23 groups passed, and macros, ir,
+slack, clocks, electrical and levels are open, each with its row in ``signoff/pending``
+(levels is open because the lane's own run is). An earlier whole run, started before the lane's
+run had ended, failed levels with "no run of its own has judged this GDS". Equivalence of the
+route-2 layout with the top's synthesized netlist passed in both runs; that netlist had been
+written again, from the same RTL, by a finish step that saw the newer lane views and started
+over from synthesis before it was stopped.

@@ -22,7 +22,7 @@ fhc_top,exceptions,25
 fhc_top,hold_slack_ns,-0.004644
 fhc_top,max_delays_ns,10.9412
 fhc_top,period_ns,0.94118
-fhc_top,power_mw,110.313
+fhc_top,power_mw,180.369
 fhc_top,setup_slack_ns,0.01563
 fhc_top,synth_cells,45618
 fhc_top,timed_endpoints,48178

@@ -11,7 +11,7 @@ scan-shift mode.
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
 The design is **not signed off**. Both levels are routed with no DRC violation and have GDS, and
-each has had a whole sign-off run. The lane (`route-5`) misses setup by 61.6 ps on 20 endpoints of
+each has had a whole sign-off run, which ended `SIGNOFF OPEN` at both levels. The lane (`route-5`) misses setup by 61.6 ps on 20 endpoints of
 its pool read, hold by 2.0 ps on 7, and the slew limit on 157 pins and the clock-pin slew limit on
 32 (see `runs/fhc_lane_signoff.rst`). The top (`route-2`) meets setup and misses hold by 4.6 ps
 on 9 endpoints, slew on 44 pins (mostly the unbuffered `test_mode` port), clock-pin slew under its
