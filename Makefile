@@ -101,9 +101,10 @@ lane-cts: $(LANE)/4_cts.odb
 # minutes without (grt-10), and the incremental routes after it accept no overflow.
 LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
-# The repair after global routing keeps 8 ps of hold and 10% of slew in hand, which detailed
-# routing took back on the pool's scan hops and long selects (route-4: -2.5 ps on 14 endpoints).
-LANE_ROUTE_MARGINS := HOLD_SLACK_MARGIN=8 SLEW_MARGIN=10
+# The repair after global routing keeps 30 ps of setup, 10 ps of hold and 20% of slew in hand.
+# Detailed routing took back 62 ps of setup on the pool read, 10 ps of hold on the pool's scan
+# hops and more than 10% of slew on the fanout groups (route-5, after 8 ps and 10%).
+LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20
 
 $(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
@@ -208,9 +209,16 @@ top-cts: $(TOP)/4_cts.odb
 TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_top/route.tcl \
 	'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
+# The repair after global routing keeps 12 ps of hold and 20% of slew in hand. Detailed routing
+# and extraction took back 4.6 ps of hold on the section table's write data at zero margin
+# (route-2) and 10 ps at 5 ps (route-3), where the SRAM's clock wire came out 77 ps long at FF;
+# long nets in u_qmgr and u_framer went up to 0.43 ns of slew at SS at 0% (route-2) and 0.35 ns
+# at 15% (route-3).
+TOP_ROUTE_MARGINS := HOLD_SLACK_MARGIN=12 SLEW_MARGIN=20
+
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/fhc_top/route.tcl
 	$(call orfs,fhc_top) clean_route
-	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS) route
+	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_ROUTE_MARGINS) $(TOP_ROUTE_SETTINGS) route
 
 .PHONY: top-route
 top-route: $(TOP)/5_route.odb

@@ -391,12 +391,43 @@ minutes:
 
    35346 10604 9609 1934 819 436 241 144 50 50 24 11 11 3 0
 
-``route-5`` is the lane's final database. Its views (one session a corner) and its GDS are the
-ones the top is signed off with; the top itself was placed and routed on the views of
-``route-4`` (see the top's routing record).
+Route with the fixes of route-5's sign-off
+------------------------------------------
+
+``route-6`` starts again from the same placement (``cts-10``, then global and detailed routing)
+with three changes from the misses of ``route-5``:
+
+* ``flow/fhc_lane/cts.tcl`` splits each byte gate whose registers span 50 um or more (half
+  perimeter) between the gate and a copy of it with the same clock, enable and test enable; each
+  drives the half of the registers on its side from their centre. 390 of the 970 gates were
+  split. Equivalence of a trial copy on ``route-5`` passed (``signoff run --only equiv``);
+* ``flow/fhc_lane/route.tcl`` keeps BUFx2 and BUFx3 out of the repair of slew and fanout after
+  global routing;
+* that repair keeps 30 ps of setup, 10 ps of hold and 20% of slew in hand
+  (``LANE_ROUTE_MARGINS``).
+
+Hold repair after the tree placed 5,303 buffers (4,120 in ``cts-9`` for ``route-5``). After global
+routing (537,799 um of wire, no overflow), the repair of slew and fanout inserted 1,922 buffers
+and resized 69 cells, setup repair started from -162.7 ps (-362.6 ps in ``route-5``) and ended at
++30.4 ps, and hold repair ended at +1.9 ps with 5.1% more area. Detailed routing took 32 rounds
+in 101 minutes at 6 threads and a peak of 28 GB; one M3 spacing violation stayed from round 15 to
+round 29 before it cleared:
+
+.. code-block:: text
+
+   38635 12455 12078 2581 989 471 172 127 101 34 19 19 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 3 3 0
+
+The flow ran this route in a scratch folder one level deeper than ``build/fhc_lane``, with the
+platform's KLayout technology file copied from the old folder. Its LEF paths count from the DEF's
+folder, so the first GDS of ``route-6`` was streamed with every standard cell as an empty
+placeholder and its mirrored rows one row off; sign-off's LVS found all 116,036 cells out of place.
+The GDS was streamed again in place (ORFS ``do-gds``, no "Macro not found" warning left) before
+the sign-off run that the sign-off record gives.
+
+``route-6`` is the lane's final database, and the top of ``route-4`` is built on its views.
 
 .. figure:: fhc_lane_route.png
 
-   The routed lane of ``route-5`` after the flow's finish (``scripts/layout_png.py`` on
+   The routed lane of ``route-6`` after the flow's finish (``scripts/layout_png.py`` on
    6_final.odb). The pool (yellow) fills the north, the packer (pink) the south-east, and the
    input FIFO, unpacker, energy, width selection and registers run down the west side.

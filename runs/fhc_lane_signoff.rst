@@ -95,3 +95,53 @@ tried in this pass.
 
 Two settings of the offset list did not match: the sign-off command took neither ``?`` nor a
 bracket expression for one bit of ``u_unpack/claim_time``, so the list names the whole field.
+
+Sign-off of route-6
+-------------------
+
+``route-6`` split the wide byte gates, kept BUFx2 and BUFx3 out of the repair of slew and fanout,
+and gave that repair 30 ps of setup, 10 ps of hold and 20% of slew in hand (see the route
+record). Its first whole run failed LVS because the first GDS had been streamed without the
+cells' LEF (see the route record); with the GDS streamed again, the whole run
+(``signoff run signoff/fhc_lane.toml -j 6 --record``) passed 24 groups, passed clocks with the
+row for the clock-pin slew still pending (the run fails such a stale row), and left slack and
+electrical open. The row was removed and the whole run repeated; its verdict is recorded below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-5
+     - route-6
+   * - setup, func, SS
+     - -61.6 ps, 20 endpoints
+     - -39.9 ps, 14 endpoints (``u_bfp/pool_rd_buf`` to ``u_stage/pool_rd_data``)
+   * - hold, FF
+     - -2.0 ps, 7 endpoints
+     - -1.6 ps, 3 endpoints (scan hops in the pool)
+   * - slew, SS
+     - 157 pins, 0.473 ns
+     - 46 pins, 0.477 ns, on six select nets
+   * - clock-pin slew, TT
+     - 32 of 14,712 pins, 104.2 ps
+     - passed
+   * - cell area
+     - 9,842.6 um2
+     - 10,288.8 um2
+   * - power
+     - 17.51 mW
+     - 18.54 mW
+
+All 46 slew pins lie on six pool-read select nets of ``u_stage``: five driven by BUFx6f
+buffers of the placement's repair with 16 to 25 loads each, one by an OR2x2 with 10. The worst
+setup path runs through another such net, a BUFx6f with 13 loads and 44.5 fF, after which the
+far OA22 gate and its wire take 181 ps at SS. The repair after global routing had met both with
+30 ps of setup and 20% of slew in hand, so for these nets, which cross the pool's bit slices,
+the estimate from global routing falls short of the extracted wires by more than any margin
+tried. A limit on wire length in that repair (as the top now uses) or a split of these selects
+at synthesis would bound them; neither was run here, since another route of the lane takes
+about two hours with its detailed route (101 minutes for ``route-6``).
+
+The split gates raised the hold buffers of the tree stage from 4,120 to 5,303, and with 10 ps of
+hold margin after global routing the lane's hold buffers take 9.58% of its cell area against
+the 8% target (``scripts/targets/cell_budgets.py``; see the targets record).

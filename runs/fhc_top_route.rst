@@ -208,3 +208,58 @@ run had ended, failed levels with "no run of its own has judged this GDS". Equiv
 route-2 layout with the top's synthesized netlist passed in both runs; that netlist had been
 written again, from the same RTL, by a finish step that saw the newer lane views and started
 over from synthesis before it was stopped.
+
+Route on the views of the lane's route-5
+----------------------------------------
+
+The top was built again from synthesis on the views of the lane's ``route-5`` (``place-8``,
+``cts-7``, ``route-3``), with five changes from the misses of ``route-2``:
+
+* ``flow/fhc_top/flow.sdc`` frees ``test_mode`` as it frees ``scan_en``, so that the flow buffers
+  the port and repairs its net (it has no input delay, so no path is added);
+* ``flow/fhc_top/trunk.tcl`` makes the small clock gates of 13 to 24 registers ICGx5;
+* ``flow/fhc_top/post_cts.tcl`` moves each leaf buffer of the tree builder that stands more than
+  10 um from its registers to their centre (16 moved);
+* ``flow/fhc_top/pdn.tcl`` halves the pitch of the M7 straps and of the M8 and M9 mesh to 12.6 um;
+* the repair after global routing keeps 5 ps of hold and 15% of slew in hand.
+
+Global routing ended clean and its repair left setup at +0.3 ps with 763 hold buffers; detailed
+routing ended with no violation after seven rounds in 58 minutes, with 615,933 um of wire. The
+whole flow took 83 minutes at 4 threads (6 for routing).
+
+Its sign-off groups for timing, power and macros were run on their own
+(``signoff run signoff/fhc_top.toml --only slack,clocks,electrical,macros,power,ir,parasitics,corners``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-2
+     - route-3
+   * - setup, func, SS
+     - +16.6 ps
+     - +4.2 ps
+   * - hold, FF
+     - -4.6 ps, 9 endpoints
+     - -5.1 ps, 7 endpoints (``u_regs/table_low`` to ``u_ctab0`` write data)
+   * - slew, SS
+     - 44 pins, 3.24 ns (``test_mode``)
+     - 5 pins, 0.349 ns (a two-load net of 228 um in ``u_framer`` on one BUFx6f)
+   * - clock-pin slew, TT
+     - 524 pins, 90.7 ps
+     - 14 pins, 69.0 ps (six ``u_framer`` registers 25 um from their BUFx24, and seven
+       ``u_axis`` registers on a gate driver of 36)
+   * - IR drop, VSS
+     - 2.44%
+     - passed (42 source shapes a rail on M9)
+   * - macros
+     - failed on the lane's abstract
+     - passed
+
+The hold misses share one cause: ``u_ctab0``'s clock comes from a BUFx8 that stands beside its
+tree driver, and its wire to the SRAM's clock pin came out at 77 ps and 176 ps of slew at FF,
+so the SRAM's clock arrives later than the flow estimated and the 50 ps hold of its write data
+is missed by 5 ps although the repair kept 5 ps in hand. The next run keeps 12 ps, moves every
+last-level buffer of the tree builder (not only those named as leaves), splits the large gates'
+drivers at 24 registers instead of 48, and repairs long nets with a repeater at least every
+150 um.

@@ -440,6 +440,24 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0 after round 15 (69 min)
      - see the sign-off record
+   * - cts-10
+     - fhc_lane
+     - clock tree of cts-8's placement as cts-9, with the byte gates spanning 50 um or more split in two (390 of 970)
+     - +1.3
+     - 0
+     - +5.0 (5,303 hold buffers)
+     - not routed
+     - not routed
+     - not measured
+   * - route-6
+     - fhc_lane
+     - repair after global routing without BUFx2 and BUFx3, margins of 30 ps setup, 10 ps hold and 20% slew, detailed route at 6 threads
+     - +30.4 at global route
+     - 0
+     - +1.9 at global route
+     - 0 (537,799 um of wire)
+     - 0 after round 32 (101 min)
+     - see the sign-off record
    * - place-7
      - fhc_top
      - synthesis with the top_apb fix, placement on route-4's lane views, section-table SRAMs 1.2 um apart
@@ -467,3 +485,30 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0 (719,891 um of wire)
      - 0 after round 7 (53 min)
      - 82,162 um2 with fill, 67%
+   * - place-8
+     - fhc_top
+     - synthesis and placement on route-5's lane views, test_mode freed in the flow's constraints, M7 to M9 straps at 12.6 um
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-7
+     - fhc_top
+     - clock tree of place-8 with ICGx5 for gates of 13 to 24 registers and the leaf buffers moved to their registers
+     - -1.0 (scan input of u_lane3)
+     - -1.0
+     - 0 (1,321 hold buffers)
+     - not routed
+     - not routed
+     - not measured
+   * - route-3
+     - fhc_top
+     - repair after global routing with 5 ps of hold and 15% of slew in hand, detailed route at 6 threads
+     - +0.3 at global route
+     - 0
+     - +5.0 at global route (763 hold buffers)
+     - 0
+     - 0 after round 7 (58 min)
+     - see the top's routing record

@@ -49,6 +49,19 @@ proc fhc_centroid {iterms} {
   return [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]]
 }
 
+# Give the half perimeter of some pins' bounding box in microns
+proc fhc_span {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 # Split pins into compact groups by halving along the longer side
 # A group is split while it has more than size pins, or more than a quarter of that and a
 # half perimeter above span microns.
@@ -112,6 +125,7 @@ puts "Clock tree: core_clk reaches [llength $registers] registers and [llength $
 # global routing.
 set gate_leaves 0
 set gate_number 0
+set split_gates 0
 set direct_gates {}
 set big_gates {}
 # Gates are ICGx5, one site wider than ICGx2: as ICGx2, the byte gates' eight registers saw
@@ -132,6 +146,32 @@ foreach gate $gates {
   lassign [fhc_centroid $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   if {[llength $loads] <= 12} {
+    # Split a gate whose registers span 50 um or more between it and a copy
+    # Driven from one ICGx5, registers of such gates saw clock-pin slews of 60 to 104 ps at TT
+    # after routing (40 gates), against at most 55 ps below that span (route-5). The copy takes
+    # the same clock, enable and test enable, and the half of the registers further along the
+    # longer side; each gate then stands at the centre of its half.
+    if {[fhc_span $loads] >= 50.0} {
+      lassign [fhc_split $loads [expr {([llength $loads] + 1) / 2}] 1000] first second
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gate getName]_copy_gclk"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      foreach half [list $first $second] inst [list $gate $copy] {
+        lassign [fhc_centroid $half] x y
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+      }
+      lappend direct_gates $copy
+      incr split_gates
+    }
     lappend direct_gates $gate
     incr gate_number
     continue
@@ -150,7 +190,7 @@ foreach gate $gates {
   incr gate_leaves [llength $leaves]
   incr gate_number
 }
-puts "Clock tree: [llength $gates] clock gates, [llength $direct_gates] of them driving their registers, the rest $gate_leaves leaf buffers"
+puts "Clock tree: [llength $gates] clock gates, $split_gates of them split in two, [llength $direct_gates] gates driving their registers, the rest $gate_leaves leaf buffers"
 
 # Feed the small clock gates in groups, with sub-taps and taps as over the free registers
 # The gates stand where the free registers' leaf buffers do, so their feed has one level fewer.

@@ -16,3 +16,15 @@ set_global_routing_layer_adjustment M4-M5 0.15
 # A pool read select of 147 loads on one BUFx24 met its slew at global route, and after detailed
 # routing reached 505 ps at its far pins and cost its paths 97 ps of setup (route-4).
 set_max_fanout 32 [current_design]
+
+# Keep BUFx2 and BUFx3 out of the repair of slew and fanout after global routing
+# That repair drove the groups of 32 loads from BUFx2 cells, and after detailed routing 157
+# pins on those nets, scan_en at the byte gates' test enables among them, were up to 0.47 ns
+# over the 0.32 ns limit at SS (route-5). Hold repair, which follows, may still use them.
+rename repair_design_helper fhc_repair_design_helper_default
+proc repair_design_helper {} {
+  set small [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+  set_dont_use $small
+  fhc_repair_design_helper_default
+  unset_dont_use $small
+}

@@ -14,9 +14,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.0 -pitch 25.2 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 25.2 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 25.2 -offset 3.0
+# At a pitch of 25.2 um for M7 to M9 the static drop on VSS reached 2.44% at the lanes against
+# the top's 2% (route-2); M8 and M9 carry no signals, and M7 gives up about 9% of its tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.0 -pitch 12.6 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 12.6 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 12.6 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -8,6 +8,47 @@ foreach item $::fhc_lane_clock_pins lane {0 1 2 3} {
   [[$block findInst $name] findITerm $pin] connect [$block findNet clk_lane_stub${lane}_net]
 }
 
+# Move each last-level buffer of the tree builder to the centre of its loads
+# The builder left some drivers of registers far from them: one BUFx16f leaf sat 30 um east of
+# its 22 registers in u_qmgr, whose clock pins then saw 89 ps of slew at TT after routing against
+# 60 ps (route-2), and a BUFx24 one level up drove six u_framer registers 25 um away at 69 ps
+# (route-3). A builder's buffer that drives no other builder's buffer, and stands more than
+# 10 um from the centre of its loads, moves there; the detailed placement below legalizes it.
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set driver ""
+      break
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads == 0 || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set centre_x [expr {round($sum_x / double($loads))}]
+  set centre_y [expr {round($sum_y / double($loads))}]
+  lassign [$driver getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 10 * [$block getDbUnitsPerMicron]} {
+    $driver setLocation $centre_x $centre_y
+    incr leaf_moves
+  }
+}
+puts "Clock tree: $leaf_moves leaf buffers moved to the centre of their registers"
+
 # Read the constraints again, so that the port budgets count from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FHC_ROOT)/flow/fhc_top/flow.sdc

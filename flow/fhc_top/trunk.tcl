@@ -173,9 +173,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Drive each clock gate's registers in one stage
 # A gate with its own tree adds two or three buffer levels below an already slow gate, which
-# the top's insertion limit cannot afford. Small gates become SLVT ICGx2 cells that drive their
-# registers directly and are kept out of the tree builder. Large gates become ICGx4 cells that
-# drive a BUFx16f at the centre of every cluster of up to 48 of their registers within 40 um,
+# the top's insertion limit cannot afford. Small gates become SLVT cells that drive their
+# registers directly and are kept out of the tree builder: ICGx2 up to 12 registers, and ICGx5
+# above, since as ICGx2 the gates of 16 to 19 registers saw clock-pin slews up to 91 ps at TT
+# after routing against 60 ps (493 pins, route-2). Large gates become ICGx4 cells that
+# drive a BUFx16f at the centre of every cluster of up to 24 of their registers within 40 um
+# (with 48, clusters of 36 registers in u_axis saw 63 ps of clock-pin slew at TT, route-3),
 # which the builder takes as existing buffers.
 set small_gates 0
 set large_gates 0
@@ -187,7 +190,7 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
   if {[llength $sinks] <= 24} {
-    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    $inst swapMaster [$db findMaster [expr {[llength $sinks] <= 12 ? "ICGx2_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]]
     incr small_gates
     continue
   }
@@ -195,7 +198,7 @@ foreach inst [$block getInsts] {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  foreach cluster [clusters_of $sinks 48 40.0] {
+  foreach cluster [clusters_of $sinks 24 40.0] {
     set driven [trunk_buffer clk_gate_driver[incr gate_drivers] BUFx16f_ASAP7_75t_SL [centre_of $cluster] $gated]
     foreach iterm $cluster {
       $iterm connect $driven
