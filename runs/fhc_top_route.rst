@@ -191,11 +191,6 @@ The flow leaves ``test_mode`` unbuffered because the SDC holds it by case analys
 need the lane's fix (ICGx5). Neither was put into this run, which was already routing when the
 lane's sign-off showed them.
 
-.. figure:: fhc_top_route.png
-
-   The routed top of ``route-2`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
-   along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
-   west end.
 
 Sign-off
 --------
@@ -263,3 +258,63 @@ is missed by 5 ps although the repair kept 5 ps in hand. The next run keeps 12 p
 last-level buffer of the tree builder (not only those named as leaves), splits the large gates'
 drivers at 24 registers instead of 48, and repairs long nets with a repeater at least every
 150 um.
+
+Route on the views of the lane's route-6
+----------------------------------------
+
+The top was built again from synthesis on the views of the lane's ``route-6`` (``place-9``,
+``cts-8``, ``route-4``) with the changes that ``route-3`` called for: the large gates' drivers
+at 24 registers, every last-level buffer of the tree builder moved to the centre of its loads
+(54 moved), and a repair after global routing with a repeater at least every 150 um, without
+BUFx2 or BUFx3, and with 12 ps of hold and 20% of slew in hand. Global routing ended with no
+overflow and 754,304 um of wire; its repair buffered 786 nets with 986 buffers, placed 1,229 hold
+buffers and left setup at -24.0 ps on seven scan inputs of ``u_lane3`` (-30.3 ps after the tree).
+Detailed routing ended with no violation after seven rounds in 56 minutes, with 636,624 um of
+wire; the whole flow took 100 minutes while the lane's sign-off ran beside it.
+
+The timing, power and macro groups were run first on their own
+(``signoff run signoff/fhc_top.toml --only slack,clocks,electrical,macros,power,ir``), so that
+``signoff/pending`` could be brought up to date before the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-3
+     - route-4
+   * - setup, func, SS
+     - +4.2 ps
+     - +3.5 ps
+   * - hold, FF
+     - -5.1 ps, 7 endpoints
+     - -7.9 ps, 2 endpoints (``u_regs`` eAxC values to ``u_framer/chunk_bytes``)
+   * - slew, SS
+     - 5 pins, 0.349 ns
+     - 2 pins, 0.347 ns
+   * - clock-pin slew, TT
+     - 14 pins, 69.0 ps
+     - passed (57.3 ps worst)
+   * - IR drop
+     - passed
+     - passed (1.27%)
+   * - macros
+     - passed
+     - passed
+
+Both misses have one cause. ``u_framer/u_bytes_gate`` is a large gate whose ICGx4 now feeds
+more BUFx16f drivers, one for each cluster of 24 registers, over a 72.5 fF net. The far driver
+``clk_gate_driver141`` sees 0.347 ns of slew at its input and takes 121 ps, so its registers
+capture 120 ps after the gate and two hold paths from ``u_regs`` miss by up to 7.9 ps. A
+driver level under the large gates (a buffer per group of drivers, as the lane builds) or
+drivers placed nearer the gate would remove both; neither was run.
+
+.. figure:: fhc_top_route.png
+
+   The routed top of ``route-4`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
+   along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
+   west end.
+
+The whole run on ``route-4`` (``signoff run signoff/fhc_top.toml -j 10 --record``), with the
+rows for macros, IR and clock slew taken out of ``signoff/pending``, ended ``SIGNOFF OPEN``:
+26 groups passed, and slack, electrical and levels are open (levels because the lane's own run
+is open). DRC took 32 minutes of the run's 36.

@@ -512,3 +512,31 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0 after round 7 (58 min)
      - see the top's routing record
+   * - place-9
+     - fhc_top
+     - synthesis and placement as place-8, on route-6's lane views
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-8
+     - fhc_top
+     - clock tree of place-9 with the large gates' drivers at 24 registers and every last-level builder buffer moved to its loads (54 moved)
+     - -30.3 (scan input of u_lane3)
+     - -110.0
+     - 0 (995 hold buffers)
+     - not routed
+     - not routed
+     - not measured
+   * - route-4
+     - fhc_top
+     - repair after global routing with a repeater every 150 um, no BUFx2 or BUFx3, 12 ps of hold and 20% of slew in hand, detailed route at 6 threads
+     - -24.0 at global route (7 scan inputs of u_lane3)
+     - -80.5
+     - +12.0 at global route (1,229 hold buffers)
+     - 0 (636,624 um of wire after detailed routing)
+     - 0 after round 7 (56 min)
+     - see the top's routing record
+

@@ -10,41 +10,41 @@ scan-shift mode.
 
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
-The design is **not signed off**. Both levels are routed with no DRC violation and have GDS, and
-each has had a whole sign-off run, which ended `SIGNOFF OPEN` at both levels. The lane (`route-5`) misses setup by 61.6 ps on 20 endpoints of
-its pool read, hold by 2.0 ps on 7, and the slew limit on 157 pins and the clock-pin slew limit on
-32 (see `runs/fhc_lane_signoff.rst`). The top (`route-2`) meets setup and misses hold by 4.6 ps
-on 9 endpoints, slew on 44 pins (mostly the unbuffered `test_mode` port), clock-pin slew under its
-ICGx2 gates on 524 pins, and IR drop on VSS (2.44% against 2%). It was placed and routed on the
-views of the lane's earlier `route-4`, so its sign-off also fails the lane's abstract against
-`route-5` (see `runs/fhc_top_route.rst`). `signoff/pending` lists every open item with its
-figure and cause. The RTL is frozen (see the specification's RTL freeze); the one change since,
-in `top_apb`, fixed the failing `apb_reset` run, which is now one of the top bench's runs. The
-figures below come from the runs listed in `runs/runs.rst`. `make signoff` has not yet been run
-end to end from a clean checkout: the results here were built stage by stage.
+The design is **not signed off**. Both levels are routed with no DRC violation and have GDS; the
+top (`route-4`) is built on the views of the final lane (`route-6`), and each level has had a
+whole sign-off run. The lane ends `SIGNOFF OPEN` with 25 groups passed: it misses setup by 39.9 ps
+on 14 endpoints of its pool read, hold by 1.6 ps on 3, and the slew limit on 46 pins of six
+pool-read select nets (see `runs/fhc_lane_signoff.rst`). The top ends `SIGNOFF OPEN` with 26 groups passed:
+it passes setup (+3.5 ps), clock slew, IR drop and its macro checks, and misses hold by 7.9 ps on
+2 endpoints and the slew limit on 2 pins, both behind one clock-gate driver in `u_framer` (see
+`runs/fhc_top_route.rst`); its levels check is open because the lane's is. `signoff/pending` lists every open item with its figure and
+cause, and the project's own misses too. The RTL is frozen (see the specification's RTL freeze);
+the one change since, in `top_apb`, fixed the failing `apb_reset` run, which is now one of the top
+bench's runs. The figures below come from the runs listed in `runs/runs.rst`. `make signoff` has
+not yet been run end to end from a clean checkout: the results here were built stage by stage.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane setup -61.6 ps (20 endpoints), top +15.6 ps; flat timing of both levels -101.3 ps on 264 endpoints, worst from the top's `scan_in` ports into the lanes' chains in the functional mode (see `runs/fhc_targets.rst`) | lane route-5, top route-2, `scripts/targets/flat_timing.py` |
-| hold | no negative slack | sign-off at FF: lane -2.0 ps (7 endpoints), top -4.6 ps (9); flat -6.3 ps (43, top scan outputs) | as above |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane setup -39.9 ps (14 endpoints), top +3.5 ps; flat timing of both levels -104.4 ps on 115 endpoints, worst from the top's `scan_in` ports into the lanes' chains in the functional mode (see `runs/fhc_targets.rst`) | lane route-6, top route-4, `scripts/targets/flat_timing.py` |
+| hold | no negative slack | sign-off at FF: lane -1.6 ps (3 endpoints), top -7.9 ps (2); flat -9.1 ps (17, a lane port register into a top scan output) | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s | top bench `+test=workload` |
 | lane cells | about 44,000 (planned, corrected from 22,000) | 45,138 cells, 14,712 flops (synthesis) | `make lane-sizes` |
-| top cells of its own | about 30,000 (planned) | 45,618 (synthesis) | sign-off of top route-2 |
-| lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane route-5 |
-| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top route-2 |
-| SLVT share | at most 28% of cells | 13.4% lane, 16.1% top | as above |
-| hold buffers | lane under 8%, top under 10% of cell area | 7.77% lane, 1.86% top | as above |
-| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every chain of both levels shifts in simulation | `scripts/scan_sim/scan_sim.py` on lane route-5 and top route-2 |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.25% and 98.80% | sign-off of lane route-5 and top route-2 |
+| top cells of its own | about 30,000 (planned) | 45,618 (synthesis) | sign-off of top route-4 |
+| lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane route-6 |
+| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top route-4 |
+| SLVT share | at most 28% of cells | 13.3% lane, 16.3% top | as above |
+| hold buffers | lane under 8%, top under 10% of cell area | 9.58% lane (missed: the split byte gates and 10 ps of hold margin), 2.02% top | as above |
+| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every chain of both levels shifts in simulation | `scripts/scan_sim/scan_sim.py` on lane route-6 and top route-4 |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.25% and 98.80% | sign-off of lane route-6 and top route-4 |
 | mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | as above |
-| core_clk insertion at lane flops | at most 590 ps | 556.8 ps at SS | `scripts/targets/clock_tree.py`, flat |
-| core_clk insertion at top flops | at most 350 ps | 476.9 ps at SS, 352.9 ps at FF | as above |
-| skew within a partition | at most 80 ps | 177.0 ps in each lane at SS (port registers on their early branch), 97.0 ps at the top | as above |
-| skew across the hierarchy | at most 100 ps | 95.4 ps at SS | as above |
-| IR drop | lane 1%, top 2% of the supply | sign-off: lane passes, top VSS 2.44%; own split: lane 0.42% VDD and 0.58% VSS, top 1.91% and 2.06% | sign-off, `scripts/targets/ir_split.py` |
+| core_clk insertion at lane flops | at most 590 ps | 545.5 ps at SS | `scripts/targets/clock_tree.py`, flat, lane route-6 in top route-4 |
+| core_clk insertion at top flops | at most 350 ps | 499.6 ps at SS, 362.8 ps at FF | as above |
+| skew within a partition | at most 80 ps | 175.3 ps in each lane at SS (port registers on their early branch), 120.2 ps at the top | as above |
+| skew across the hierarchy | at most 100 ps | 106.9 ps at SS, 94.6 ps at TT, 89.8 ps at FF | as above |
+| IR drop | lane 1%, top 2% of the supply | sign-off: lane 0.42% VDD and 0.58% VSS, top 1.22% and 1.27%; own split (sum of both levels) 1.64% and 1.85% of 3% | sign-off of lane route-6 and top route-4, `scripts/targets/ir_split.py` |
 
 ## Tools
 
