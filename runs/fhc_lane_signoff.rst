@@ -105,7 +105,8 @@ record). Its first whole run failed LVS because the first GDS had been streamed 
 cells' LEF (see the route record); with the GDS streamed again, the whole run
 (``signoff run signoff/fhc_lane.toml -j 6 --record``) passed 24 groups, passed clocks with the
 row for the clock-pin slew still pending (the run fails such a stale row), and left slack and
-electrical open. The row was removed and the whole run repeated; its verdict is recorded below.
+electrical open. The row was removed and the whole run repeated (same command), which ended
+``SIGNOFF OPEN``: 25 groups passed, slack and electrical open.
 
 .. list-table::
    :header-rows: 1
