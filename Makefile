@@ -106,15 +106,39 @@ LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_
 # hops and more than 10% of slew on the fanout groups (route-5, after 8 ps and 10%).
 LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20
 
-$(LANE)/5_route.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
+$(LANE)/5_3_fillcell.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
 	$(call orfs,fhc_lane) clean_route
 	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_ROUTE_MARGINS) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 
 .PHONY: lane-route
-lane-route: $(LANE)/5_route.odb
+lane-route: $(LANE)/5_3_fillcell.odb
 	@grep -E "overflow|violations" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_*.log | tail -6
 
-$(LANE)/6_final.gds: $(LANE)/5_route.odb
+# Timing ECO on the routed lane (flow/common/eco.tcl)
+# It repairs on the extracted wires what the global route's estimate hid: the pool-read select
+# nets across the bit slices, whose routed resistance left setup and slew misses at sign-off
+# (route-6). Only new and resized cells move, and only the nets they touch are routed again
+# globally; the detailed route runs again over the whole lane along the global routes. Since
+# every wire is routed again, the repair keeps 25 ps of setup and 25% of slew in hand for the
+# change from one detailed route to the next, and 4 ps of hold; the nets it changes are
+# estimated pessimistically (flow/fhc_lane/eco_edits.tcl). Its result replaces 5_route.odb,
+# from which the finishing steps run.
+LANE_ECO_MARGINS := SETUP_SLACK_MARGIN=25 HOLD_SLACK_MARGIN=4 SLEW_MARGIN=25
+LANE_ECO_INPUTS := flow/common/eco.tcl flow/fhc_lane/route.tcl flow/fhc_lane/eco_edits.tcl
+
+$(LANE)/5_4_eco.odb: $(LANE)/5_3_fillcell.odb $(LANE_ECO_INPUTS)
+	rm -f $@
+	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_ECO_MARGINS) run \
+		RUN_SCRIPT=$(FHC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		FHC_ECO_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_lane/route.tcl \
+		FHC_ECO_EDITS=$(FHC_ROOT)/flow/fhc_lane/eco_edits.tcl
+	cp $@ $(LANE)/5_route.odb
+
+.PHONY: lane-eco
+lane-eco: $(LANE)/5_4_eco.odb
+	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_4_eco.log
+
+$(LANE)/6_final.gds: $(LANE)/5_4_eco.odb
 	$(call orfs,fhc_lane) clean_finish
 	$(call orfs,fhc_lane) finish
 
@@ -216,15 +240,34 @@ TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_top/route.tcl \
 # at 15% (route-3).
 TOP_ROUTE_MARGINS := HOLD_SLACK_MARGIN=12 SLEW_MARGIN=20
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/fhc_top/route.tcl
+$(TOP)/5_3_fillcell.odb: $(TOP)/4_cts.odb flow/fhc_top/route.tcl
 	$(call orfs,fhc_top) clean_route
 	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_ROUTE_MARGINS) $(TOP_ROUTE_SETTINGS) route
 
 .PHONY: top-route
-top-route: $(TOP)/5_route.odb
+top-route: $(TOP)/5_3_fillcell.odb
 	@grep -E "overflow|violations" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_*.log | tail -6
 
-$(TOP)/6_final.gds: $(TOP)/5_route.odb $(LANE)/6_final.gds
+# Timing ECO on the routed top (flow/common/eco.tcl), as in the lane
+# Its edits put a repeater half-way on any slow branch from a large clock gate to a cluster
+# driver (flow/fhc_top/eco_edits.tcl), which the repair leaves alone as a clock net; the repair
+# then meets slew, setup and hold on the extracted wires.
+TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=4 SLEW_MARGIN=25
+TOP_ECO_INPUTS := flow/common/eco.tcl flow/fhc_top/route.tcl flow/fhc_top/eco_edits.tcl
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
+	rm -f $@
+	$(call orfs,fhc_top) $(TOP_ROUTE_CORES) $(TOP_ECO_MARGINS) run \
+		RUN_SCRIPT=$(FHC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		FHC_ECO_ROUTE_TCL=$(FHC_ROOT)/flow/fhc_top/route.tcl \
+		FHC_ECO_EDITS=$(FHC_ROOT)/flow/fhc_top/eco_edits.tcl
+	cp $@ $(TOP)/5_route.odb
+
+.PHONY: top-eco
+top-eco: $(TOP)/5_4_eco.odb
+	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_4_eco.log
+
+$(TOP)/6_final.gds: $(TOP)/5_4_eco.odb $(LANE)/6_final.gds
 	$(call orfs,fhc_top) clean_finish
 	$(call orfs,fhc_top) $(TOP_GDS_SETTINGS) finish
 

@@ -1,0 +1,15 @@
+# fhc_lane ECO edits, made ahead of the repair on the extracted wires
+
+# Estimate the wires of every net that the repair creates or changes at three times the
+# platform's signal resistance and one and a half times its capacitance
+# Nets that keep their cells keep their extracted wires; the rest get the placement estimate.
+# The first ECO of route-6 split the pool-read select nets on the platform's estimate, and after
+# its detailed route 30 pins on the new nets were still over the 0.32 ns slew limit at SS, up to
+# 0.418 ns. On that routed database the estimate gave those 30 pins 84 to 101 ps of slew where
+# extraction gave 321 to 418 ps: a 16-load net of a BUFx16f across 86 um of the pool's bit slices
+# carried 39.4 fF of wire and 9.27 kOhm in 208 segments, about 1.5 times the wire of its Steiner
+# tree at 40 ohm/um with its vias, against 32 ohm/um in the estimate. At three times the
+# resistance and one and a half times the capacitance the estimate gave 144 to 354 ps, so with
+# the repair's 25% slew margin every such net is split to within the limit.
+set_wire_rc -signal -resistance [expr {3.0 * 3.23151E-02}] -capacitance [expr {1.5 * 1.73323E-01}]
+puts "ECO: signal wires of changed nets estimated at 3x resistance and 1.5x capacitance"
