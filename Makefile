@@ -28,7 +28,7 @@ TOP := $(BUILD)/fhc_top/results/asap7/fhc_top/base
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-cts lane-route lane-final lane-abstract lane-sizes top-synth top-place top-checks flow-ci"
+	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets"
 
 # Lane synthesis
 # A change of the settings in config.mk restarts the flow at the floorplan; run clean-lane to

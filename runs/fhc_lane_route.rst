@@ -426,6 +426,63 @@ the sign-off run that the sign-off record gives.
 
 ``route-6`` is the lane's final database, and the top of ``route-4`` is built on its views.
 
+Timing ECO on route-6
+---------------------
+
+The sign-off misses of ``route-6`` (setup, hold and slew, all on the pool read) are repaired on
+the routed database by a scripted stage, ``flow/common/eco.tcl`` (``make lane-eco``), which
+replaces ``5_route.odb`` before the flow's finishing steps. It reads the filled database, extracts
+its wires (the same figures as sign-off's: -39.9 ps of setup, -1.6 ps of hold and 46 slew pins
+before the repair), repairs slew, setup and hold on the extracted parasitics with the lane's
+routing settings, legalizes only the new and resized cells (every other cell is locked), routes
+the changed nets globally and then the whole lane again in detail along the global routes.
+
+* ``eco-1`` (incremental detailed route). With only the wires of the 176 touched nets taken up,
+  the detailed router assigned tracks to every net of the lane again and met the kept wires as
+  shorts: its first round reported 1,203,954 violations at 30% with 27 GB in use and was stopped.
+  The stage now takes up every signal wire and keeps the global routes as guides.
+* ``eco-2`` (platform estimate). The repair with 25 ps of setup, 4 ps of hold and 25% of slew in
+  hand inserted 67 buffers on 71 nets for slew, resized 31 cells for setup and placed 61 hold
+  buffers (159 cells new, resized or moved; 330 nets touched). Detailed routing ended clean after
+  14 rounds in 90 minutes (peak 26 GB):
+
+  .. code-block:: text
+
+     39025 12960 11428 2535 1131 615 400 268 243 197 69 15 15 0
+
+  On the extracted wires afterwards, and in sign-off's timing and electrical groups
+  (``signoff run signoff/fhc_lane.toml --only slack,clocks,electrical``), setup was -37.1 ps on 3
+  endpoints, hold -1.1 ps on 2 and slew over on 30 pins up to 0.418 ns at SS, all on the new
+  select nets. Those nets had been split on the placement estimate, which gave their 30 pins 84 to
+  101 ps of slew where extraction gave 321 to 418 ps: a 16-load net of a BUFx16f across 86 um of
+  the pool's bit slices carried 39.4 fF of wire and 9.27 kOhm in 208 segments, about 1.5 times
+  the wire of its Steiner tree at 40 ohm/um with its vias, against 32 ohm/um in the estimate.
+* ``eco-3`` (pessimistic estimate). ``flow/fhc_lane/eco_edits.tcl`` estimates every net that the
+  repair creates or changes at three times the platform's signal resistance and one and a half
+  times its capacitance (at 2.5 and 1.5 times the estimate gave those 30 pins 132 to 285 ps, at 3
+  and 1.6 times 144 to 354 ps), and slew is repaired again after
+  setup repair, whose resizing re-estimates the nets around each resized cell. The repair
+  inserted 133 buffers on 71 nets for slew, then resized 189 cells, inserted 30 buffers and cloned
+  2 gates for setup (-11.5 ps left on the estimate), buffered 12 more nets for slew and placed 40
+  hold buffers (334 cells new, resized or moved; 600 nets touched). Its detailed route fell to 45
+  violations by round 14 and held there through round 16:
+
+  .. code-block:: text
+
+     41008 13751 12691 3071 1302 616 441 340 236 128 63 49 48 45 45 45
+
+  The router then grew to 30 GB in its stubborn-tile rounds (10 violations left at 80% of the
+  first) while the top's sign-off ran beside it, and the kernel killed it; it wrote nothing. Its
+  timing after routing is therefore not known.
+
+Sign-off's routing check on the top's ECO (see the top's routing record) found that the ECO
+wrote its database after its own extraction, which drops the router's patches, and the lane's
+``eco-2`` database has the same fault: ``signoff run signoff/fhc_lane.toml --only lvs`` found 19
+wires of the database missing from the GDS. The stage now writes the database before that
+extraction. ``eco-2`` is in ``build/`` as the lane's finished database, but it is not the lane's
+signed result: the lane's last whole sign-off run is still that of ``route-6``. The ECO with the
+pessimistic estimate and the corrected write was started again after this record was written.
+
 .. figure:: fhc_lane_route.png
 
    The routed lane of ``route-6`` after the flow's finish (``scripts/layout_png.py`` on

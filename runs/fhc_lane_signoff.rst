@@ -146,3 +146,38 @@ about two hours with its detailed route (101 minutes for ``route-6``).
 The split gates raised the hold buffers of the tree stage from 4,120 to 5,303, and with 10 ps of
 hold margin after global routing the lane's hold buffers take 9.58% of its cell area against
 the 8% target (``scripts/targets/cell_budgets.py``; see the targets record).
+
+Sign-off groups of the lane's ECO
+---------------------------------
+
+The lane's ``eco-2`` (see the route record) was judged only in the groups it was meant to mend
+(``signoff run signoff/fhc_lane.toml --only slack,clocks,electrical -j 6``) and in LVS
+(``--only lvs``); no whole run was made on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-6 (whole run)
+     - eco-2 (groups)
+   * - setup, func, SS
+     - -39.9 ps, 14 endpoints
+     - -37.1 ps, 3 endpoints (``u_bfp/pool_rd_re`` to ``u_stage/pool_rd_data``), 67.5 ps in all
+   * - hold, FF
+     - -1.6 ps, 3 endpoints
+     - -1.1 ps, 2 endpoints (scan hops in the pool)
+   * - slew, SS
+     - 46 pins, 0.477 ns
+     - 30 pins, 0.418 ns, on the select nets that the ECO split
+   * - clocks
+     - passed
+     - passed
+   * - LVS
+     - passed
+     - failed: 19 wires of the database missing from the GDS
+
+The slew and setup misses moved to the new select nets, which the repair had split on the
+placement estimate (84 to 101 ps at the pins that extraction then put at 321 to 418 ps). The LVS
+fault comes from the stage's write after its own extraction, which drops the router's patches;
+the stage now writes first. ``signoff/pending`` keeps the rows of ``route-6``, the lane's last
+whole run.

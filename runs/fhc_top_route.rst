@@ -308,6 +308,48 @@ capture 120 ps after the gate and two hold paths from ``u_regs`` miss by up to 7
 driver level under the large gates (a buffer per group of drivers, as the lane builds) or
 drivers placed nearer the gate would remove both; neither was run.
 
+Timing ECO on route-4
+---------------------
+
+The top's misses of ``route-4`` are repaired on its routed database by the same scripted stage as
+the lane's (``flow/common/eco.tcl``, ``make top-eco``), with edits of the top's own
+(``flow/fhc_top/eco_edits.tcl``) ahead of the repair: the repair leaves clock nets alone, so
+every cluster driver of a large gate whose input slew is over 90% of the limit at SS gets a
+BUFx16f half-way from its gate. Only ``clk_gate_driver141`` qualified (0.347 ns, 200 um from
+``u_framer/u_bytes_gate``); at 80% four more would have, three of them under the gate of
+``u_ctab``'s answer registers, whose paths into ``u_lane3`` hold the worst skew across the
+hierarchy, so those were left as the tree was balanced. The top's stage ran on the lane views of
+``route-6`` from before the lane's ECO, with 15 ps of setup, 4 ps of hold and 25% of slew in hand.
+
+* ``eco-1``: the repair buffered 56 nets for slew (57 buffers, 8 long wires), resized 2 cells for
+  setup and placed 96 hold buffers for six endpoints, the worst of them ``u_framer/chunk_bytes``
+  registers behind the repeated driver, whose hold the estimate put at -47.9 ps once the repeater
+  was in: the platform's clock-wire estimate (51 ohm/um) made the repeater's two nets 40 ps slower
+  than the routed net they replaced. Detailed routing ended clean after five rounds (``20304 2468
+  1653 33 0``). On the extracted wires the repeated clock came earlier than estimated, and
+  sign-off's timing and electrical groups (``--only slack,clocks,electrical``) found slew passed
+  and hold passed, but setup missed by 22.3 ps on those two paths (u_regs eAxC values to
+  ``u_framer/chunk_bytes``).
+
+  The whole run on ``eco-1`` (``signoff run signoff/fhc_top.toml -j 8 --record``, with the lane's
+  views and GDS of its own ``eco-2``) ended ``SIGNOFF FAIL`` with 24 groups passed. Setup is open
+  as above (hold +4.9 ps at FF); electrical, clocks, IR (1.08% and 1.03%), macros, power and the
+  function groups passed. Routing failed on the rules of M2 to M7 (30,724 M2 minimum-area markers,
+  3,773 M3 corner-spacing markers and more), DRC on 50,471 V1.M2.EN.2 and 5,391 corner-to-corner
+  spacing markers in the windows it drew, LVS on 16 wires of the database missing from the GDS,
+  and levels because no whole run of the lane has judged its ``eco-2`` GDS. Sign-off's routing
+  note gives the cause of the first three: no wire had a patch, since ``extract_parasitics`` drops
+  them, and the stage wrote its database after its own extraction for the log. The stage now
+  writes the database before that extraction.
+* ``eco-2``: the edits estimate new clock wires on M6, as the top's tree stage does
+  (``flow/fhc_top/cts.tcl``). The repair then found no hold violation and left 60 cells new,
+  resized or moved. Its detailed route was stopped in its third round, when less than 2 GB of
+  memory was left, so that the lane's ECO beside it could go on; it wrote nothing.
+
+The top's ECO with the M6 clock estimate and the corrected write was started again, after the
+lane's, when this record was written; its result is not recorded here. ``eco-1`` is in ``build/``
+as the top's finished database.
+
 .. figure:: fhc_top_route.png
 
    The routed top of ``route-4`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes

@@ -540,3 +540,48 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0 after round 7 (56 min)
      - see the top's routing record
 
+   * - eco-1
+     - fhc_lane
+     - timing ECO on route-6 with only the touched nets' wires taken up before the detailed route
+     - -39.9 before the repair (extracted)
+     - -272.6
+     - -1.6 before the repair
+     - not measured
+     - stopped in round 0 (1,203,954 violations at 30%, 27 GB)
+     - not measured
+   * - eco-2
+     - fhc_lane
+     - timing ECO on route-6 at the platform's wire estimate, 25 ps setup, 4 ps hold and 25% slew in hand, whole lane routed again in detail at 6 threads
+     - -37.1 (3 endpoints, extracted after routing)
+     - -67.5
+     - -1.1 (2 endpoints)
+     - not measured
+     - 0 after round 14 (90 min); database written after extraction, without the router's patches
+     - see the route record
+   * - eco-3
+     - fhc_lane
+     - as eco-2 with changed nets estimated at 3x resistance and 1.5x capacitance and slew repaired again after setup repair
+     - -11.5 on the estimate before routing
+     - not measured
+     - +4.0 on the estimate
+     - not measured
+     - 45 after round 16, killed in its stubborn-tile rounds (30 GB)
+     - not measured
+   * - eco-1
+     - fhc_top
+     - timing ECO on route-4: a repeater on the clock branch to clk_gate_driver141, 15 ps setup, 4 ps hold and 25% slew in hand, whole top routed again in detail at 6 threads
+     - -22.3 (2 endpoints, extracted after routing)
+     - -29.1
+     - +4.9
+     - not measured
+     - 0 after round 5; database written after extraction, without the router's patches
+     - see the top's routing record
+   * - eco-2
+     - fhc_top
+     - as eco-1 with new clock wires estimated on M6
+     - +15.8 on the estimate before routing
+     - 0
+     - no violation on the estimate
+     - not measured
+     - stopped in round 3 to free memory for the lane's ECO
+     - not measured

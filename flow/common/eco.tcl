@@ -156,12 +156,18 @@ if {$markers > 0 || ![design_is_routed]} {
   error "ECO: detailed routing left $markers violations (see $drc_report) or open nets"
 }
 
-# Fill again
+# Fill again and write the database
+# Written ahead of the extraction below, which drops the router's patches from the wires (as
+# sign-off's routing check notes): the ECO databases written after it (lane eco-2, top eco-1)
+# failed sign-off's routing rules (30,724 M2 minimum-area markers at the top) and left 16 and 19
+# wires out of the GDS.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+puts "ECO: wrote 5_4_eco.odb"
 
-# Timing on the wires as routed now
+# Timing on the wires as routed now, for the log
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_after.spef
 write_spef $spef
@@ -169,6 +175,3 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 fhc_eco_report "on the extracted wires after the ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-puts "ECO: wrote 5_4_eco.odb"

@@ -8,8 +8,9 @@
 # 0.418 ns. On that routed database the estimate gave those 30 pins 84 to 101 ps of slew where
 # extraction gave 321 to 418 ps: a 16-load net of a BUFx16f across 86 um of the pool's bit slices
 # carried 39.4 fF of wire and 9.27 kOhm in 208 segments, about 1.5 times the wire of its Steiner
-# tree at 40 ohm/um with its vias, against 32 ohm/um in the estimate. At three times the
-# resistance and one and a half times the capacitance the estimate gave 144 to 354 ps, so with
-# the repair's 25% slew margin every such net is split to within the limit.
+# tree at 40 ohm/um with its vias, against 32 ohm/um in the estimate. On the same database the
+# estimate gave those pins 132 to 285 ps at 2.5 times the resistance and 1.5 times the
+# capacitance, and 144 to 354 ps at 3 and 1.6 times; with 3 and 1.5 times and the repair's 25%
+# slew margin, such nets are split further.
 set_wire_rc -signal -resistance [expr {3.0 * 3.23151E-02}] -capacitance [expr {1.5 * 1.73323E-01}]
 puts "ECO: signal wires of changed nets estimated at 3x resistance and 1.5x capacitance"

@@ -11,6 +11,12 @@
 # the worst skew across the hierarchy; branches inside the limit keep the delays that the tree was
 # balanced with.
 set limit 0.320
+
+# Estimate new clock wires as the tree stage does (flow/fhc_top/cts.tcl)
+# At the platform's clock estimate (51 ohm/um), the repeater's two nets put the cluster's clock
+# 40 ps later than before and the hold repair delayed two u_regs paths into u_framer by about as
+# much; once routed and extracted the clock came earlier and those paths missed setup by 22.3 ps.
+set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 
 # Find the slow branches first, all on the extracted wires
