@@ -138,7 +138,18 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_3_fillcell.odb $(LANE_ECO_INPUTS)
 lane-eco: $(LANE)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_4_eco.log
 
-$(LANE)/6_final.gds: $(LANE)/5_4_eco.odb
+# The lane is finished from its route unless LANE_ECO=1: the ECO's last run on it (eco-4) did
+# not end its detailed route clean (6 violations left from round 20 on; see the lane's routing
+# record), and the stage stops on any violation, so the lane's finish does not wait for it.
+LANE_ECO ?= 0
+ifeq ($(LANE_ECO),1)
+LANE_FINISH_FROM := $(LANE)/5_4_eco.odb
+else
+LANE_FINISH_FROM := $(LANE)/5_3_fillcell.odb
+endif
+
+$(LANE)/6_final.gds: $(LANE_FINISH_FROM)
+	$(if $(filter 1,$(LANE_ECO)),,$(call orfs,fhc_lane) do-5_route)
 	$(call orfs,fhc_lane) clean_finish
 	$(call orfs,fhc_lane) finish
 

@@ -479,9 +479,30 @@ Sign-off's routing check on the top's ECO (see the top's routing record) found t
 wrote its database after its own extraction, which drops the router's patches, and the lane's
 ``eco-2`` database has the same fault: ``signoff run signoff/fhc_lane.toml --only lvs`` found 19
 wires of the database missing from the GDS. The stage now writes the database before that
-extraction. ``eco-2`` is in ``build/`` as the lane's finished database, but it is not the lane's
-signed result: the lane's last whole sign-off run is still that of ``route-6``. The ECO with the
-pessimistic estimate and the corrected write was started again after this record was written.
+extraction.
+
+* ``eco-4`` (``make lane-eco``: the repair of ``eco-3``, with the corrected write). At a fixed
+  thread count the stage repeated ``eco-3`` exactly: the same 334 cells new, resized or moved and
+  600 nets touched, and the same counts in each of the first 16 rounds. The stubborn-tile rounds
+  then brought the violations down slowly, and not to zero:
+
+  .. code-block:: text
+
+     41008 13751 12691 3071 1302 616 441 340 236 128 63 49 48 45 45 45
+     6 6 6 6 6 6 6 6 6 6 6 6 6 5 5 5 4 4
+
+  The four left after round 34 were two shorts (M2, M3), one M3 spacing and one V3 cut spacing.
+  The rounds took one to four minutes each at 25 to 30 GB. In round 37, two hours and ten minutes
+  in, the lane's finish and the top's ECO had been started beside it, and a memory guard of its
+  own stopped it when less than 6 GB was free; it wrote nothing. The stage stops on any violation
+  left, so even a run to the router's last round would have written no database unless those
+  four cleared. Not tried: taking up the wires of the nets in the last markers and routing them
+  again in the same session.
+
+The lane is therefore finished from ``route-6`` (``make lane-final`` leaves the ECO out unless
+``LANE_ECO=1``): its ``5_3_fillcell.odb`` was finished again with the flow's finish and the
+lane's views were written again from it, one corner a session, and the top's ECO ran on those
+views. The whole lane run on that finish is in the lane's sign-off record.
 
 .. figure:: fhc_lane_route.png
 

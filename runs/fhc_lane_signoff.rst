@@ -181,3 +181,25 @@ placement estimate (84 to 101 ps at the pins that extraction then put at 321 to 
 fault comes from the stage's write after its own extraction, which drops the router's patches;
 the stage now writes first. ``signoff/pending`` keeps the rows of ``route-6``, the lane's last
 whole run.
+
+Whole run on route-6 finished again
+-----------------------------------
+
+The lane's ECO (``eco-4``) did not route clean (see the route record), so the lane was finished
+again from ``route-6``'s routed database (``5_3_fillcell.odb`` copied to ``5_route.odb`` and the
+flow's finish run), its views written again from that finish, and the whole run repeated on it
+(``signoff run signoff/fhc_lane.toml -j 6 --record``, 17 minutes). It ended as the run on
+``route-6``'s first finish did, with the same figures:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        30 of 33 items passed
+   SIGNOFF OPEN fhc_lane (not signed off): 25 passed; open: slack, electrical; not applicable:
+   frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup is -39.9 ps at SS on 14 endpoints (``u_bfp/pool_rd_buf[4]`` to
+``u_stage/pool_rd_data[22]``, 272.6 ps in all), hold -1.6 ps at FF on 3 scan hops in the pool,
+and slew is over on 46 pins at SS (0.477 ns at worst), 33 at TT and 28 at FF, in both modes. The
+figures it wrote to ``runs/signoff.csv`` equal those there before. This is the lane in the top's
+GDS and the lane whose views the top's ECO read.

@@ -567,6 +567,15 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
      - 45 after round 16, killed in its stubborn-tile rounds (30 GB)
      - not measured
+   * - eco-4
+     - fhc_lane
+     - as eco-3, with the database written before the stage's own extraction
+     - -11.5 on the estimate before routing
+     - not measured
+     - +4.0 on the estimate
+     - not measured
+     - 4 after round 34, stopped in round 37 by a memory guard (2 h 10 min); wrote nothing
+     - not measured
    * - eco-1
      - fhc_top
      - timing ECO on route-4: a repeater on the clock branch to clk_gate_driver141, 15 ps setup, 4 ps hold and 25% slew in hand, whole top routed again in detail at 6 threads
