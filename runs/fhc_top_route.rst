@@ -346,13 +346,52 @@ hierarchy, so those were left as the tree was balanced. The top's stage ran on t
   resized or moved. Its detailed route was stopped in its third round, when less than 2 GB of
   memory was left, so that the lane's ECO beside it could go on; it wrote nothing.
 
-The top's ECO with the M6 clock estimate and the corrected write was started again, after the
-lane's, when this record was written; its result is not recorded here. ``eco-1`` is in ``build/``
-as the top's finished database.
+* ``eco-3``: ``eco-2``'s settings with the corrected write, run through the flow's own targets
+  (``run`` with ``flow/common/eco.tcl``, then ``clean_finish``, ``do-finish`` and ``do-gds`` with
+  the lane's GDS), since the outer make would synthesize the top again on views newer than its
+  synthesis. It read the lane's views written again from ``route-6``'s finish (see the lane's
+  route record), the same views as the top's ``route-4`` was built on. The repair put the
+  repeater on the branch to ``clk_gate_driver141`` (0.347 ns of slew before), buffered 56 nets
+  for slew (57 buffers) and found nothing to repair for setup or hold on the estimate: 60 cells
+  new, resized or moved and 123 nets touched. Detailed routing of the whole top ended clean after
+  eight rounds:
+
+  .. code-block:: text
+
+     20423 2602 1697 54 5 5 14 0
+
+  On the extracted wires afterwards the stage read +8.3 ps of setup, +5.4 ps of hold and no slew
+  violator. Sign-off's timing and electrical groups (``--only slack,electrical,clocks``) passed:
+  setup +11.8 ps at SS (``scan_in[56]`` to ``u_lane3/scan_in[8]``), hold +5.4 ps at FF in both
+  modes, electrical 13 of 13 and clocks 22 of 22. ``eco-3`` is the top's finished database in
+  ``build/``.
+
+The whole run on ``eco-3`` (``signoff run signoff/fhc_top.toml -j 8 --record``, 44 minutes, DRC
+43 of them), after the lane's whole run on the same lane and with the rows for the top's slack,
+routing, DRC and LVS taken out of ``signoff/pending``, ended ``SIGNOFF OPEN``:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 2589 s
+   OPEN  levels       0 of 1 items passed
+         fail fhc_lane: build/signoff/fhc_lane/report.json says OPEN
+   SIGNOFF OPEN fhc_top (not signed off): 28 passed; open: levels; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+Setup is +11.8 ps at SS (``scan_in[56]`` into ``u_lane3``), hold +5.4 ps at FF, slew and
+capacitance within their limits (0.288 ns and 18.1 fF at worst), port skew within its limits on
+every clock, and IR drop 1.22% on VDD and 1.27% on VSS. Power on the workload run at TT is
+184.4 mW (164.2 mW of it in the macros' views), as on ``route-4``; the 110.3 mW of the run on
+``eco-1`` was read with the lane's ``eco-2`` views and was not examined further. The only open
+group is levels, since the lane's own whole run is open.
 
 .. figure:: fhc_top_route.png
 
-   The routed top of ``route-4`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
+   The routed top of ``route-4`` with its ECO ``eco-3`` (``scripts/layout_png.py`` on
+   6_final.odb): the four lanes
    along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
    west end.
 

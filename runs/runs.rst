@@ -594,3 +594,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
      - stopped in round 3 to free memory for the lane's ECO
      - not measured
+   * - eco-3
+     - fhc_top
+     - as eco-2 with the database written before the stage's own extraction, on the lane views of route-6 finished again
+     - +11.8 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - not measured
+     - 0 after round 8
+     - see the top's routing record

@@ -11,55 +11,53 @@ scan-shift mode.
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
 The design is **not signed off**. Both levels are routed and have GDS, and each has had a whole
-sign-off run. The lane's last whole run, on `route-6`, ends `SIGNOFF OPEN` with 25 groups passed:
-it misses setup by 39.9 ps on 14 endpoints of its pool read, hold by 1.6 ps on 3, and the slew
-limit on 46 pins of six pool-read select nets (see `runs/fhc_lane_signoff.rst`).
+sign-off run on the data that is now final in `build/`:
 
-A timing ECO stage on the routed databases of both levels (`flow/common/eco.tcl`, `make lane-eco`,
-`make top-eco`) was added after those runs. It repairs on the extracted wires and routes the
-block again along its global routes. Its results so far are in `build/` and are not signed off:
+- the lane (`route-6`, finished from its route) ends `SIGNOFF OPEN` with 25 groups passed: it
+  misses setup by 39.9 ps on 14 endpoints of its pool read, hold by 1.6 ps on 3, and the slew
+  limit on 46 pins of six pool-read select nets (see `runs/fhc_lane_signoff.rst`);
+- the top (`route-4` with its timing ECO `eco-3`, built on the lane views of `route-6`, its GDS
+  holding that lane) ends `SIGNOFF OPEN` with 28 groups passed: setup +11.8 ps, hold +5.4 ps,
+  routing, DRC, LVS, IR (1.22% and 1.27%), clocks and electrical pass, and only levels is open,
+  because the lane's own run is open (see `runs/fhc_top_route.rst`).
 
-- the lane's `eco-2` moved its misses onto the select nets it split on the platform's estimate
-  (setup -37.1 ps on 3 endpoints, hold -1.1 ps on 2, slew on 30 pins, in sign-off's timing and
-  electrical groups); `eco-3`, which estimates the nets it changes pessimistically, was killed
-  for memory in its last routing rounds;
-- the top's `eco-1` (on `route-4`, with the lane's `eco-2` views) mended the top's slew and hold,
-  and its whole run ended `SIGNOFF FAIL` with 24 groups passed: setup is open at -22.3 ps on 2
-  endpoints, and routing, DRC and LVS fail because the stage wrote its database after its own
-  extraction, which drops the router's patches (the lane's `eco-2` has the same LVS fault); levels fails since no whole lane run has
-  judged the lane's `eco-2` GDS.
-
-The stage now writes the database before that extraction; the corrected ECOs were started but have
-not run to the end (see `runs/fhc_lane_route.rst` and `runs/fhc_top_route.rst`). `signoff/pending`
-lists every open item of the last whole run of each level with its figure and cause, and the
-project's own misses too. The RTL is frozen (see the specification's RTL freeze); the one change
-since, in `top_apb`, fixed the failing `apb_reset` run, which is now one of the top bench's runs.
-The figures below come from the runs listed in `runs/runs.rst`; the project's own target scripts
-were not run again on the ECO databases. `make signoff` has not yet been run end to end from a
-clean checkout: the results here were built stage by stage.
+The timing ECO stage on the routed databases (`flow/common/eco.tcl`, `make lane-eco`,
+`make top-eco`) repairs on the extracted wires and routes the block again along its global
+routes. At the top it closed setup, hold and slew. On the lane it has not yet given a clean
+route: its last run (`eco-4`) held four to six routing violations from round 20 on and was
+stopped in round 37, so `make lane-final` finishes the lane from its route unless `LANE_ECO=1`
+(see `runs/fhc_lane_route.rst`). `signoff/pending` lists every open item of the last whole run
+of each level with its figure and cause, and the project's own misses too. The RTL is frozen
+(see the specification's RTL freeze); the one change since, in `top_apb`, fixed the failing
+`apb_reset` run, which is now one of the top bench's runs. The figures below come from the runs
+listed in `runs/runs.rst`. `make signoff` has not been run end to end from a clean checkout: the
+results here were built stage by stage. A clean clone run through the lane's global route
+(`make lane-cts`, then the flow's `grt` step with `lane-route`'s settings) gave logs equal to
+those of `route-6` line for line, apart from file paths, run times and checksums; its detailed
+route and everything after it were not run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane setup -39.9 ps (14 endpoints), top +3.5 ps on route-4 and -22.3 ps (2 endpoints) after its ECO (eco-1); flat timing of both levels -104.4 ps on 115 endpoints, worst from the top's `scan_in` ports into the lanes' chains in the functional mode (see `runs/fhc_targets.rst`) | lane route-6, top route-4 and eco-1, `scripts/targets/flat_timing.py` on lane route-6 in top route-4 |
-| hold | no negative slack | sign-off at FF: lane -1.6 ps (3 endpoints), top -7.9 ps (2) on route-4 and +4.9 ps after its ECO (eco-1); flat -9.1 ps (17, a lane port register into a top scan output) | as above |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane setup -39.9 ps (14 endpoints of its pool read), top +11.8 ps; flat timing of both levels -96.8 ps on 115 endpoints, worst from the top's `scan_in` ports into the lanes' chains in the functional mode (see `runs/fhc_targets.rst`) | whole sign-off runs of lane route-6 and top route-4 with its ECO (eco-3), `scripts/targets/flat_timing.py` on lane route-6 in top route-4 with its ECO (eco-3) |
+| hold | no negative slack | sign-off at FF: lane -1.6 ps (3 endpoints), top +5.4 ps; flat -9.1 ps (14, a lane port register into a top scan output, and the lane's pool scan hops) | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s | top bench `+test=workload` |
 | lane cells | about 44,000 (planned, corrected from 22,000) | 45,138 cells, 14,712 flops (synthesis) | `make lane-sizes` |
-| top cells of its own | about 30,000 (planned) | 45,618 (synthesis) | sign-off of top route-4 |
+| top cells of its own | about 30,000 (planned) | 45,618 (synthesis) | sign-off of top route-4 with eco-3 |
 | lane starting utilization | 58% | 58.1% | `scripts/targets/cell_budgets.py`, lane route-6 |
-| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top route-4 |
-| SLVT share | at most 28% of cells | 13.3% lane, 16.3% top | as above |
+| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | as above, top route-4 with eco-3 |
+| SLVT share | at most 28% of cells | 13.3% lane, 16.2% top | as above |
 | hold buffers | lane under 8%, top under 10% of cell area | 9.58% lane (missed: the split byte gates and 10 ps of hold margin), 2.02% top | as above |
-| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every chain of both levels shifts in simulation | `scripts/scan_sim/scan_sim.py` on lane route-6 and top route-4 |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.25% and 98.80% | sign-off of lane route-6 and top route-4 |
+| scan chains | at most about 1,000 flops, one clock each | lane 15 of 923 or 924 and one of 828; top 11 of 948 or 949, 163 and 82; every chain of both levels shifts in simulation | `scripts/scan_sim/scan_sim.py` and `scripts/check_floorplan.py` on lane route-6 and top route-4 with eco-3 |
+| coverage | 90% of lines and branches | lane 100% and 99.74%; top 99.25% and 98.80% | whole sign-off runs of lane route-6 and top route-4 with eco-3 |
 | mutants | 26 of 30 and 14 of 20 | lane 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | as above |
-| core_clk insertion at lane flops | at most 590 ps | 545.5 ps at SS | `scripts/targets/clock_tree.py`, flat, lane route-6 in top route-4 |
-| core_clk insertion at top flops | at most 350 ps | 499.6 ps at SS, 362.8 ps at FF | as above |
-| skew within a partition | at most 80 ps | 175.3 ps in each lane at SS (port registers on their early branch), 120.2 ps at the top | as above |
-| skew across the hierarchy | at most 100 ps | 106.9 ps at SS, 94.6 ps at TT, 89.8 ps at FF | as above |
-| IR drop | lane 1%, top 2% of the supply | sign-off: lane 0.42% VDD and 0.58% VSS, top 1.22% and 1.27% (route-4), 1.08% and 1.03% (eco-1); own split (sum of both levels) 1.64% and 1.85% of 3% | sign-off of lane route-6 and top route-4, `scripts/targets/ir_split.py` |
+| core_clk insertion at lane flops | at most 590 ps | 545.5 ps at SS | `scripts/targets/clock_tree.py`, flat, lane route-6 in top route-4 with its ECO (eco-3) |
+| core_clk insertion at top flops | at most 350 ps | 473.8 ps at SS, 383.4 ps at TT, 338.9 ps at FF | as above |
+| skew within a partition | at most 80 ps | 175.3 ps in each lane at SS (port registers on their early branch), 94.7 ps at the top | as above |
+| skew across the hierarchy | at most 100 ps | 109.4 ps at SS, 96.6 ps at TT, 91.5 ps at FF | as above |
+| IR drop | lane 1%, top 2% of the supply | sign-off: lane 0.42% VDD and 0.58% VSS, top 1.22% and 1.27%; own split (sum of both levels) 1.64% and 1.85% of 3% | whole sign-off runs of lane route-6 and top route-4 with eco-3, `scripts/targets/ir_split.py` |
 
 ## Tools
 
@@ -75,7 +73,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
-| `make lane-final`, `make top-final` | a level through clock tree, routing, the timing ECO and GDS |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the top through its timing ECO, the lane only with `LANE_ECO=1` |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (hours; outside CI) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, flat timing, clock-tree insertion and skew, cell budgets and IR split |
