@@ -15,7 +15,11 @@ export FHC_RTL
 
 # DFFHQx4 has no scan twin, and the platform's own list would drop the clock gate and scan
 # flops that the flow places on purpose, so the list is given on make's command line.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# The weak xp cells stay out, except the hold cells HB1xp67 to HB4xp67: hold repair takes the
+# buffer with the most delay at FF, and HB4xp67 gives 34 ps for 0.102 um2 where BUFx2 gives
+# 13 ps for 0.073 um2.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(FHC_ROOT)/flow/$(1)/config.mk \
@@ -69,13 +73,12 @@ lane-place: $(LANE)/3_place.odb
 # Lane clock tree, routing and GDS
 # Each stage starts from the database that the one before saved, so a change of a stage's
 # scripts reruns that stage and the ones after it.
-# Hold is repaired to 5 ps of slack after the tree and after global routing, which flat timing
-# across the hierarchy may take back. With the chains stitched by location, every scan hop
-# between two leaf buffers carried the OCV derate on both branches, and even a 10 ps margin put a
-# hold buffer on about 10,000 of them; the chains are now stitched again in tree order after the
-# tree (flow/common/scan.tcl).
+# Hold is repaired after the tree with no margin beyond the 8 ps of hold uncertainty. With the
+# chains stitched by location, every scan hop between two leaf buffers carried the OCV derate on
+# both branches, and even a 10 ps margin put a hold buffer on about 10,000 of them; the chains
+# are now stitched again in tree order after the tree (flow/common/scan.tcl).
 LANE_CTS_INPUTS := flow/fhc_lane/cts.tcl flow/fhc_lane/post_cts.tcl flow/common/scan.tcl
-LANE_HOLD_MARGIN := HOLD_SLACK_MARGIN=5
+LANE_HOLD_MARGIN := HOLD_SLACK_MARGIN=0
 
 # The routing hook is given here rather than in config.mk, whose every change restarts the
 # lane at the floorplan.

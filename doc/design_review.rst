@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by reviewers who had no part in it and worked
-concrete cases through it. Every case below held against the plan as it then stood. The
+concrete cases through it. The later change to the clock plan and to the pool's read was reviewed
+the same way before it was built. Every case below held against the plan as it then stood. The
 specification carries each fix, and the last column names the test or run that covers it.
 
 First review
@@ -137,3 +138,80 @@ Second review
      - ``TABLE_LO`` loads a holding register, and ``TABLE_HI`` writes the whole row in one SRAM
        cycle.
      - top bench ``test=first_symbol``
+
+Review of the clock plan and the pool read
+------------------------------------------
+
+The change gave every clock sink a window at SS, TT and FF, derived the lane's port budgets from
+those windows, and reorganised the pool so that each PRB buffer has its own read multiplexer
+and one clock gate per RE slot. The review worked the budgets through at each corner and the
+pool read cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The lane's output budget of 540 ps left the data 401 ps after the pin, but the lane needs
+       395 ps before OCV and the setup uncertainty, 443 ps with both, so its own check fails by
+       up to 42 ps at SS, and the two levels together take 963 ps of a 941 ps period.
+     - serious
+     - Output budget 495 ps, derived with the late derate and the setup uncertainty; every
+       budget's derivation states both.
+     - the lane's sign-off (port budgets and setup at SS) and the flat-timing script
+   * - C2
+     - The TT and FF windows scaled the SS window by 0.83 and 0.74, while the insertions they
+       come from give 0.836 and 0.754, so the FF windows were 3 to 6 ps low and the scan output's
+       hold budget used part of the hold uncertainty.
+     - minor
+     - Ratios 0.84 and 0.75, the FF reference 56 to 72 ps after the lane pin, scan output
+       minimum -75 ps.
+     - the clock-tree script's windows at TT and FF
+   * - C3
+     - The scan ports' budgets (550, 370, 4,170 and 3,990 ps) did not follow from their stated
+       derivations (531, 361, 4,155 and 3,985 ps).
+     - minor
+     - The derived values are used in the lane's SDC and in the sign-off port entries.
+     - the lane's sign-off (port budgets) and the flat-timing script
+   * - C4
+     - A trunk that is 60 ps faster moves pins from 266 to 298 ps to 206 to 238 ps, a 32 ps spread
+       that takes 8 ps of the 10 ps margin on skew across the hierarchy.
+     - minor
+     - The trunk is balanced to put the four lane pins within 20 ps, and the clock-tree script
+       reports the spread against the window.
+     - the clock-tree script's lane-pin window
+   * - C5
+     - The architecture section, the size table and the RTL-freeze note still described the
+       byte-gated pool, and the floorplan's cell area came from the old netlist.
+     - minor
+     - The pool's description, the architecture section and the RTL-freeze note describe the slot
+       gates and the per-buffer select. The size table and the floorplan's cell area follow the
+       next synthesis of the lane.
+     - the lane's synthesis and the floorplan script
+   * - C6
+     - With insertion read on late arrival, the top window's end of 340 ps becomes 357 ps with the
+       5% derate, over the 350 ps limit.
+     - minor
+     - Insertion and skew are judged on the mean of early and late arrival, as the specification
+       now states.
+     - the clock-tree script
+   * - C7
+     - The SRAM clock window was unbounded: a queue SRAM 40 ps ahead of registers at 270 ps
+       lies 110 ps before the hold registers that drive its data.
+     - minor
+     - Queue SRAM clock pins at 285 to 300 ps, 40 ps ahead of the hold registers at 325 to
+       340 ps, with a row in the margin table.
+     - the clock-tree script's SRAM table
+   * - C8
+     - One minimum input delay for every corner, derived at FF, asks at SS for about 18 ps more
+       hold delay on each lane input bit than SS alone would.
+     - minor
+     - None. One SDC serves the flow's repair, in which both corners are loaded at once, and the
+       cost is small against the lane's hold-buffer budget.
+     - the hold-buffer report of the cell-budget script
+

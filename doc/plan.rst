@@ -241,6 +241,179 @@ All clocks are asynchronous to each other. In scan shift every clock runs at 100
      - 300 ps
      - 8 ps
 
+Clock arrival windows
+~~~~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the south-west corner of the die and reaches every register of the block
+through one tree. Four limits of the specification bind it together: at most 350 ps of insertion
+at the top's registers, 590 ps at the lanes' registers, 80 ps of skew within a partition and
+100 ps of skew on paths across the hierarchy. A top register that exchanges data with a lane must
+therefore lie within 100 ps of the lane's port registers, and every other register of that lane
+within 80 ps of them, so the lane's whole window must end no later than about 450 ps. The tree is
+built to the windows below, which keep at least 10 ps of margin on each limit. Times count from
+the top's core_clk port at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - TT
+     - FF
+   * - lane core_clk pins
+     - 210 to 230 ps
+     - 176 to 193 ps
+     - 158 to 173 ps
+   * - lane registers, port registers included
+     - pin plus 120 to 185 ps, so 330 to 415 ps
+     - 277 to 349 ps
+     - 248 to 311 ps
+   * - top registers
+     - 270 to 340 ps
+     - 227 to 286 ps
+     - 203 to 255 ps
+   * - top registers on paths to or from a lane
+     - 325 to 340 ps
+     - 273 to 286 ps
+     - 244 to 255 ps
+   * - queue SRAM clock pins
+     - 285 to 300 ps, 40 ps ahead of the hold registers that drive their data
+     - 239 to 252 ps
+     - 214 to 225 ps
+   * - section-table SRAM clock pins
+     - 40 ps ahead of the registers that drive their inputs
+     -
+     -
+
+The TT and FF columns scale the SS window by 0.84 and 0.75, the ratios of the lane's insertion at
+those corners to its insertion at SS on the flat timing of lane ``route-6`` in top ``route-4``
+with its ECO (545.5, 455.9 and 411.2 ps). They are estimates; the clock-tree script measures every
+window at all three corners. Arrival is the mean of the early and the late arrival at each clock
+pin, in which the OCV derates cancel to first order, and insertion and skew are judged on it. The
+trunk is balanced so that the four lane pins lie within 20 ps of each other; a wider spread takes
+its excess from the 10 ps margin on skew across the hierarchy, and the clock-tree script reports
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - window at SS
+     - margin
+   * - insertion at lane registers
+     - 590 ps
+     - 415 ps
+     - 175 ps
+   * - insertion at top registers
+     - 350 ps
+     - 340 ps
+     - 10 ps
+   * - skew within a lane
+     - 80 ps
+     - 65 ps
+     - 15 ps
+   * - skew within the top
+     - 80 ps
+     - 70 ps
+     - 10 ps
+   * - skew across the hierarchy
+     - 100 ps
+     - 90 ps (415 - 325)
+     - 10 ps
+   * - skew from a queue SRAM to its drivers
+     - 100 ps
+     - 55 ps (340 - 285)
+     - 45 ps
+
+The lane's port registers get no branch of their own. They lie in the lane's window like every
+other register, so the lane's port budgets count the whole window. Two changes make the windows
+reachable. The trunk runs to a core_clk pin at the middle of each lane's south edge, on wide M6
+and M7 wires, so that it is about 60 ps faster than the corner-fed trunk to pins at 266 to 298 ps.
+Each PRB buffer of the pool is placed as one compact group with one clock gate per RE slot next to
+its 32 registers, so that the lane's tree needs no extra levels under its slot gates and ends about
+110 ps sooner than the 295 ps after the pin of ``route-6``.
+
+Port budgets on lane paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's SDC counts its core_clk port budgets from its clock pin. With the windows above, a top
+register on a lane path launches 95 to 130 ps after the lane's pin edge at SS (325 - 230 and
+340 - 210), and about 70 ps after it at FF. The budgets follow from that, with 70 ps of
+clock-to-output at SS and 10 ps at FF, the setup uncertainty of 28.24 ps and the 5% OCV derate on
+the late path. One SDC serves every corner, so each minimum is derived at FF and holds at SS too,
+where it asks for about 18 ps more hold delay on each input bit than SS alone would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - delay
+     - value
+     - derivation
+   * - ``sec_r*``, ``rl_offset``, ``cfg_`` inputs
+     - input, max
+     - 480 ps
+     - 130 ps launch, 70 ps clock to output, 280 ps of top wiring and logic (about 265 ps before
+       the OCV derate)
+   * - the same
+     - input, min
+     - 60 ps
+     - the 70 ps launch at FF and 10 ps clock to output, less 20 ps
+   * - ``q_``, ``sec_`` requests, ``cfg_`` outputs
+     - output, max
+     - 495 ps
+     - the port register launches at most 185 ps after the pin and needs 70 ps clock to output
+       and 140 ps to the pin, 415 ps with the OCV derate; with the setup uncertainty the period
+       leaves 498 ps, and the top gets 495 ps and the 95 ps by which its registers follow the pin
+   * - the same
+     - output, min
+     - -90 ps
+     - top registers capture at most 130 ps after the pin at SS, behind at least 40 ps of top wiring
+
+The scan ports of the lane face the top's scan ports through one port buffer and the wire from
+the lane's south edge. The top's budget of these ports counts from the mean arrival of the top's
+registers, 75 to 95 ps after the lane's pin at SS and 56 to 72 ps after it at FF, and
+the two levels' budgets add up to one period in the functional mode and to one shift period in
+the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - mode
+     - input or output, max and min
+     - derivation
+   * - core ``scan_in``
+     - functional
+     - input 531 ps and 60 ps
+     - 95 ps to the top's reference, the top's 376 ps (40% of the period), 60 ps of port buffer
+       and wire; at least 56 ps to the reference and 4 ps of wire at FF
+   * - core ``scan_out``
+     - functional
+     - output 361 ps and -75 ps
+     - the top's 376 ps and 60 ps of wire, less the reference's least lead of 75 ps at SS; at FF
+       the reference follows the pin by at most 72 ps, and the top holds the data for 0 ps after
+       its reference
+   * - core ``scan_in``
+     - shift
+     - input 4,155 ps and 60 ps
+     - as in the functional mode, with the top's 4,000 ps
+   * - core ``scan_out``
+     - shift
+     - output 3,985 ps and -75 ps
+     - as in the functional mode, with the top's 4,000 ps
+
+Hold repair
+~~~~~~~~~~~
+
+Scan chains are stitched again after the tree so that consecutive registers of a chain share a
+leaf buffer or a slot gate wherever the chain allows, and only the hops between leaf groups cross
+branches of the tree. Hold is repaired with no margin beyond the 8 ps of hold uncertainty, except
+where a report shows what detailed routing takes back, and with the kit's hold cells
+(``HB1xp67`` to ``HB4xp67``), which give up to 1.9 times the delay of a ``BUFx2`` for the same
+area at FF.
+
 Crossings
 ~~~~~~~~~
 
@@ -325,8 +498,10 @@ APB logic.
      - west
    * - ``core_clk``
      - south-west corner
-   * - lane ``q_``, ``sec_``, ``rl_``, ``cfg_`` and ``core_clk``
+   * - lane ``q_``, ``sec_``, ``rl_`` and ``cfg_``
      - south edge of the lane
+   * - lane ``core_clk``
+     - middle of the lane's south edge
    * - lane ``dfe_``
      - north edge of the lane
 

@@ -22,55 +22,55 @@ against = "pin"
 
 [[timing.port]]
 name = "sec_r*"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "rl_offset*"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "cfg_req"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "cfg_write"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "cfg_addr*"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "cfg_wdata*"
-input_ns = [0.06, 0.45]
+input_ns = [0.06, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "q_*"
-output_ns = [-0.06, 0.56]
+output_ns = [-0.09, 0.495]
 load_ff = 5
 against = "pin"
 
 [[timing.port]]
 name = "sec_*"
-output_ns = [-0.06, 0.56]
+output_ns = [-0.09, 0.495]
 load_ff = 5
 against = "pin"
 
 [[timing.port]]
 name = "cfg_*"
-output_ns = [-0.06, 0.56]
+output_ns = [-0.09, 0.495]
 load_ff = 5
 against = "pin"
 
@@ -91,28 +91,28 @@ against = "pin"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_ns = [0.06, 0.531]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.376]
+output_ns = [-0.075, 0.361]
 load_ff = 5
 against = "pin"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.06, 4.155]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.075, 3.985]
 load_ff = 5
 against = "pin"
 
@@ -131,18 +131,6 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
-
-# Port registers clocked ahead of the others
-# The lane's port budgets count from its clock pin, and the tree hangs its 206 port registers on
-# a branch from the root, 120 to 140 ps after the pin at SS, while the other registers sit near
-# 255 ps. Clocked 80 to 100 ps later, the outputs missed their budgets by up to 61 ps (cts-5).
-# Of claim_time only bit 3 is a port register, but a pattern with an index matched nothing, so
-# the whole field is named.
-[[timing.offset]]
-name = ["answer_*", "offset*", "u_packer/q_*", "u_regs/cfg_*", "u_regs/request*",
-        "u_unpack/claim_parity*", "u_unpack/claim_port*", "u_unpack/claim_time*",
-        "u_unpack/claim_valid*", "u_unpack/sec_symbol*"]
-reason = "port registers on the early branch of core_clk for pin timing; the lane's port budgets count from its clock pin"
 
 [[mode]]
 name = "func"

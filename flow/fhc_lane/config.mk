@@ -49,9 +49,12 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FHC_ROOT)/flow/fhc_lane/stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FHC_ROOT)/flow/common/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FHC_ROOT)/flow/fhc_lane/pool_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FHC_ROOT)/flow/common/place_repair.tcl
 export PLACE_DENSITY = 0.66
+# The pool's placement regions stop timing-driven global placement: its rebuffering failed with
+# RSZ-2008 (wire step options empty) on a port buffer. Placement then repairs timing on its own.
+export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 

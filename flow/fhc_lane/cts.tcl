@@ -118,7 +118,7 @@ foreach iterm [$root_net getITerms] {
 puts "Clock tree: core_clk reaches [llength $registers] registers and [llength $gates] clock gates"
 
 # Build a small tree under each clock gate
-# A gate of at most twelve registers, such as each byte of a pool slot, drives them itself from
+# A gate of at most 32 registers, such as each RE slot of a pool buffer, drives them itself from
 # their centroid, in place of a leaf buffer. A larger gate gets leaf buffers over at most 16
 # registers, mid buffers over pairs of leaves, and a driver beside it where it has several mids.
 # A single net from a driver to leaves across the lane reached 78 fF and 256 ps at FF after
@@ -141,11 +141,10 @@ foreach gate $gates {
   }
 
   # Move the gate to the centroid of its registers
-  # The placer puts a pool gate beside the pool's control logic at one side of the lane, while
-  # its registers are spread over all bit slices. The enable has a cycle to spare.
+  # The enable has a cycle to spare.
   lassign [fhc_centroid $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  if {[llength $loads] <= 12} {
+  if {[llength $loads] <= 32} {
     # Split a gate whose registers span 50 um or more between it and a copy
     # Driven from one ICGx5, registers of such gates saw clock-pin slews of 60 to 104 ps at TT
     # after routing (40 gates), against at most 55 ps below that span (route-5). The copy takes
@@ -178,84 +177,50 @@ foreach gate $gates {
   }
   lappend big_gates $gate
 
-  set leaves [fhc_level clk_gate${gate_number}_leaf BUFx16f_ASAP7_75t_SL $loads 16 90]
-  set mids [fhc_level clk_gate${gate_number}_mid BUFx16f_ASAP7_75t_SL $leaves 2 80]
-  if {[llength $mids] > 1} {
-    set driver [fhc_tree_buffer clk_gate${gate_number}_drive BUFx24_ASAP7_75t_SL $x $y]
-    fhc_drive $driver $mids
-    [$driver findITerm A] connect $gated_net
+  # Drive up to eight leaves from the gate itself, and more through mid buffers
+  set leaves [fhc_level clk_gate${gate_number}_leaf BUFx16f_ASAP7_75t_SL $loads 24 60]
+  if {[llength $leaves] <= 8} {
+    foreach leaf $leaves {
+      $leaf connect $gated_net
+    }
   } else {
-    [lindex $mids 0] connect $gated_net
+    set mids [fhc_level clk_gate${gate_number}_mid BUFx16f_ASAP7_75t_SL $leaves 4 80]
+    foreach mid $mids {
+      $mid connect $gated_net
+    }
   }
   incr gate_leaves [llength $leaves]
   incr gate_number
 }
 puts "Clock tree: [llength $gates] clock gates, $split_gates of them split in two, [llength $direct_gates] gates driving their registers, the rest $gate_leaves leaf buffers"
 
-# Feed the small clock gates in groups, with sub-taps and taps as over the free registers
-# The gates stand where the free registers' leaf buffers do, so their feed has one level fewer.
+# Feed the small clock gates in groups through taps and two hubs
+# The tree has as few levels as the lane's size allows: every level costs about 20 ps at SS, and
+# the lane's window ends 185 ps after its pin. At the clock-tree stage of the first run with the
+# pool in compact groups, the deeper tree of route-6 put the registers 182 to 247 ps after the
+# pin (tree-1).
 set feeds [fhc_level clk_gate_feed BUFx16f_ASAP7_75t_SL [lmap gate $direct_gates {$gate findITerm CLK}] 24 40]
-set feed_subs [fhc_level clk_gate_sub BUFx16f_ASAP7_75t_SL $feeds 4 60]
-set feed_taps [fhc_level clk_gate_tap BUFx16f_ASAP7_75t_SL $feed_subs 4 80]
-puts "Clock tree: [llength $feed_taps] taps, [llength $feed_subs] sub-taps and [llength $feeds] feed buffers drive the small clock gates"
+set feed_taps [fhc_level clk_gate_tap BUFx16f_ASAP7_75t_SL $feeds 6 80]
+set gate_hubs [fhc_level clk_gate_hub BUFx24_ASAP7_75t_SL $feed_taps [expr {([llength $feed_taps] + 1) / 2}] 1000]
+puts "Clock tree: [llength $gate_hubs] hubs, [llength $feed_taps] taps and [llength $feeds] feed buffers drive the small clock gates"
 
 # Feed the large gates from a hub of their own through one level of feed buffers
-# Their own trees below them have up to three levels, so at the clock-tree stage of the first
-# byte-gated run they came 35 to 55 ps after the free registers when fed like the small gates.
 set big_feeds [fhc_level clk_big_feed BUFx16f_ASAP7_75t_SL [lmap gate $big_gates {$gate findITerm CLK}] 24 40]
 set big_hubs [fhc_level clk_big_hub BUFx24_ASAP7_75t_SL $big_feeds 1000 1000]
 puts "Clock tree: [llength $big_hubs] hub and [llength $big_feeds] feed buffers drive the large clock gates"
 
-# Find the registers that face the top
-# They launch q_, sec_ and cfg_ outputs or capture the inputs, and get a branch of their own so
-# that their arrival can be set apart from the rest, toward the top's registers.
-set outputs [get_ports {q_* sec_req sec_port* sec_symbol* sec_parity cfg_ack cfg_rdata*}]
-set inputs [get_ports {sec_r* rl_offset* cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set facing {}
-foreach cell [concat [get_fanin -to $outputs -startpoints_only -only_cells -flat] \
-                     [get_fanout -from $inputs -endpoints_only -only_cells -flat]] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL"} {
-    dict set facing [$inst getName] 1
-  }
-}
-set port_registers {}
-set inner_registers {}
-foreach iterm $registers {
-  if {[dict exists $facing [[$iterm getInst] getName]]} {
-    lappend port_registers $iterm
-  } else {
-    lappend inner_registers $iterm
-  }
-}
-# The port registers' branch starts at the root, two levels above the rest, and has no sub-taps,
-# so that they launch and capture about 140 ps after the pin, as the port budgets assume. At the
-# clock-tree stage of the first byte-gated run, through the hub, they sat at 217 to 238 ps.
-set port_leaves [fhc_level clk_port_leaf BUFx12f_ASAP7_75t_SL $port_registers 24 40]
-set port_taps [fhc_level clk_port_tap BUFx16f_ASAP7_75t_SL $port_leaves 4 80]
-set port_branch [fhc_level clk_port_branch BUFx16f_ASAP7_75t_SL $port_taps 12 1000]
-puts "Clock tree: [llength $port_taps] taps and [llength $port_leaves] leaf buffers drive [llength $port_registers] port registers"
-
-# Cluster the free registers under leaf buffers, then sub-taps, taps and branches, with even
-# fanout at each level so that the levels have even delay.
-set leaves [fhc_level clk_leaf BUFx12f_ASAP7_75t_SL $inner_registers 24 40]
-set subs [fhc_level clk_sub BUFx16f_ASAP7_75t_SL $leaves 4 60]
-set taps [fhc_level clk_tap BUFx16f_ASAP7_75t_SL $subs 4 80]
-set branches [fhc_level clk_branch BUFx16f_ASAP7_75t_SL $taps 4 1000]
+# Cluster the free registers under leaf buffers, then taps and branches, with even fanout at
+# each level so that the levels have even delay
+# The port registers get no branch of their own: the lane's port budgets count the whole
+# window of its registers.
+set leaves [fhc_level clk_leaf BUFx12f_ASAP7_75t_SL $registers 24 40]
+set taps [fhc_level clk_tap BUFx16f_ASAP7_75t_SL $leaves 6 80]
+set branches [fhc_level clk_branch BUFx24_ASAP7_75t_SL $taps 8 1000]
 puts "Clock tree: [llength $branches] branches, [llength $taps] taps and [llength $leaves] leaf buffers drive the free registers"
 
 # Drive the branches from the centre of the core
 set hub [fhc_tree_buffer clk_hub BUFx24_ASAP7_75t_SL [expr {$core_x + $core_w / 2}] [expr {$core_y + $core_h / 2}]]
 fhc_drive $hub $branches
-
-# Delay the free registers' hub by one stage
-# At the clock-tree stage of the first byte-gated run the free registers came at 219 to 238 ps,
-# about 20 ps ahead of the pool, whose gates they feed data to.
-set hub_feed [fhc_tree_buffer clk_hub_feed BUFx24_ASAP7_75t_SL [expr {$core_x + $core_w / 2}] [expr {$core_y + $core_h / 2}]]
-fhc_drive $hub_feed [list [$hub findITerm A]]
-
-# Feed the gate groups from two more hubs
-set gate_hubs [fhc_level clk_gate_hub BUFx24_ASAP7_75t_SL $feed_taps [expr {([llength $feed_taps] + 1) / 2}] 1000]
 
 # Put the root right at the core_clk pin
 # The port then drives one short wire, so the top's trunk sees a small load.
@@ -265,10 +230,8 @@ set pin_y [expr {max([$pin_box yCenter] / double($dbu), $core_y)}]
 set root [fhc_tree_buffer clk_root BUFx24_ASAP7_75t_SL $pin_x $pin_y]
 [$root findITerm A] connect $root_net
 
-# Repeat the trunk halfway to the core centre, where the hubs are
-set trunk [fhc_tree_buffer clk_trunk BUFx24_ASAP7_75t_SL [expr {($pin_x + $core_x + $core_w / 2) / 2}] [expr {($pin_y + $core_y + $core_h / 2) / 2}]]
-fhc_drive $root [concat [list [$trunk findITerm A]] $port_branch]
-fhc_drive $trunk [concat [list [$hub_feed findITerm A]] $gate_hubs $big_hubs]
+# Drive the hubs from the root
+fhc_drive $root [concat [list [$hub findITerm A]] $gate_hubs $big_hubs]
 
 # Give dfe_clk a root at its pin and leave the rest to the tree builder
 set dfe_net [$block findNet dfe_clk]

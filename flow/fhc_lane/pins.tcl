@@ -10,7 +10,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   if {[string match dfe_* [$bterm getName]]} {
     lappend north [$bterm getName]
-  } else {
+  } elseif {[$bterm getName] ne "core_clk"} {
     lappend south [$bterm getName]
   }
 }
@@ -18,3 +18,11 @@ puts "Pins: [llength $north] on the north edge, [llength $south] on the south ed
 
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
+
+# Put core_clk at the middle of the south edge
+# The top's trunk then ends at the lane's centre line, and the lane's tree reaches both halves
+# of the lane alike.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x [expr {[$die yMin] / double($dbu)}]] -force_to_die_boundary

@@ -18,13 +18,17 @@ CLOCK = "core_clk"
 # Limits of the specification, in ps
 LIMITS = {"lane_insertion": 590.0, "top_insertion": 350.0, "skew": 80.0, "cross_skew": 100.0}
 
-# Windows of the plan at SS in ps, which are reported and not judged
-LANE_PIN = (250.0, 280.0)
-LANE_FLOP_AFTER_PIN = (110.0, 160.0)
-LANE_FLOP_MAX = 440.0
-PORT_REGISTER_AFTER_PIN = 140.0
-TOP_FLOP = (280.0, 350.0)
-TOP_LANE_FLOP = (330.0, 350.0)
+# Windows of the specification's clock arrival windows in ps, by corner, which are reported and
+# not judged: lane pins, lane flops after their pin (port registers included), lane flops, top
+# flops and top flops on lane paths
+WINDOWS = {
+    "SS": {"lane_pin": (210.0, 230.0), "after_pin": (120.0, 185.0), "lane": (330.0, 415.0),
+           "top": (270.0, 340.0), "top_lane": (325.0, 340.0)},
+    "TT": {"lane_pin": (176.0, 193.0), "after_pin": (101.0, 155.0), "lane": (277.0, 349.0),
+           "top": (227.0, 286.0), "top_lane": (273.0, 286.0)},
+    "FF": {"lane_pin": (158.0, 173.0), "after_pin": (90.0, 139.0), "lane": (248.0, 311.0),
+           "top": (203.0, 255.0), "top_lane": (244.0, 255.0)},
+}
 SRAM_LEAD = 40.0
 
 LANE_OUTPUTS = re.compile(r"(q_|sec_req|sec_port|sec_symbol|sec_parity|cfg_ack|cfg_rdata)")
@@ -223,6 +227,10 @@ def main():
         top_worst = max(top_flops, key=top_flops.get)
         skews = partition_skews(data)
         skew_key = max(skews, key=lambda key: spread(skews[key]))
+        # Every partition and clock over the limit is a miss of its own
+        for key, values in sorted(skews.items()):
+            if key != skew_key and spread(values) > limits["skew"]:
+                failures.append(f"{corner} skew {spread(values):.1f} ps over {limits['skew']:g} ps in {key[0]} {key[1]}")
         pairs = data.crossings()
         if not pairs:
             flat.log(TOOL, f"FAIL: {corner} shows no register path across a lane boundary")
@@ -250,22 +258,25 @@ def main():
     print("\narrival by partition and clock at SS")
     print(flat.table(rows, ("partition", "clock", "flops", "earliest", "latest", "skew")))
 
-    # Windows of the plan at SS
-    rows = []
-    pins = {lane: data.pin_arrival(lane) for lane in flat.LANES}
-    rows.append(window_row("lane core_clk pins", list(pins.values()), *LANE_PIN))
-    for lane in flat.LANES:
-        after = [value - pins[lane] for value in data.flops(lane).values()]
-        rows.append(window_row(f"{lane} flops after its pin", after, *LANE_FLOP_AFTER_PIN))
-    lane_flops = [value for lane in flat.LANES for value in data.flops(lane).values()]
-    rows.append(window_row("lane flops", lane_flops, 0.0, LANE_FLOP_MAX))
-    for lane in flat.LANES:
-        after = [value - pins[lane] for value in data.port_registers(lane).values()]
-        rows.append(window_row(f"{lane} port registers after its pin", after, 0.0, PORT_REGISTER_AFTER_PIN))
-    rows.append(window_row("top flops", list(data.flops("top").values()), *TOP_FLOP))
-    rows.append(window_row("top flops on lane paths", list(data.top_lane_registers().values()), *TOP_LANE_FLOP))
-    print("\nwindows of the plan at SS (reported, not judged)")
-    print(flat.table(rows, ("sinks", "window (ps)", "min", "max", "count", "result")))
+    # Windows of the specification at each corner
+    for corner, data in corners.items():
+        window = WINDOWS[corner]
+        rows = []
+        pins = {lane: data.pin_arrival(lane) for lane in flat.LANES}
+        rows.append(window_row("lane core_clk pins", list(pins.values()), *window["lane_pin"]))
+        for lane in flat.LANES:
+            after = [value - pins[lane] for value in data.flops(lane).values()]
+            rows.append(window_row(f"{lane} flops after its pin", after, *window["after_pin"]))
+        for lane in flat.LANES:
+            after = [value - pins[lane] for value in data.port_registers(lane).values()]
+            rows.append(window_row(f"{lane} port registers after its pin", after, *window["after_pin"]))
+        lane_flops = [value for lane in flat.LANES for value in data.flops(lane).values()]
+        rows.append(window_row("lane flops", lane_flops, *window["lane"]))
+        rows.append(window_row("top flops", list(data.flops("top").values()), *window["top"]))
+        rows.append(window_row("top flops on lane paths", list(data.top_lane_registers().values()), *window["top_lane"]))
+        print(f"\nclock arrival windows of the specification at {corner} (reported, not judged)")
+        print(flat.table(rows, ("sinks", "window (ps)", "min", "max", "count", "result")))
+    data = corners["SS"]
 
     # SRAM clock pins against the registers that drive them
     rows = []
