@@ -9,6 +9,7 @@
     "rtl/lane/lane_rx.sv",
     "rtl/lane/lane_unpack.sv",
     "rtl/lane/lane_energy.sv",
+    "rtl/lane/lane_pool_buffer.sv",
     "rtl/lane/lane_stage.sv",
     "rtl/lane/lane_widthsel.sv",
     "rtl/lane/lane_bfp.sv",

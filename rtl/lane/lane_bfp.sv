@@ -19,8 +19,8 @@ module lane_bfp (
   input  logic        job_close_after,
   input  logic        job_release,
 
-  output logic [4:0]  pool_rd_buf,
-  output logic [3:0]  pool_rd_re,
+  output logic [4:0]  pool_rd_next_buf,
+  output logic [3:0]  pool_rd_next_re,
   input  logic [31:0] pool_rd_data,
   output logic        pool_free,
   output logic [4:0]  pool_free_buf,
@@ -160,7 +160,6 @@ module lane_bfp (
       current_marker <= 1'b0;
       current_port <= '0;
       current_parity <= 1'b0;
-      current_buf <= '0;
       current_prb <= '0;
       current_width <= 5'd16;
       current_exponent <= '0;
@@ -169,14 +168,12 @@ module lane_bfp (
       current_close_before <= 1'b0;
       current_close_after <= 1'b0;
       current_release <= 1'b0;
-      current_index <= '0;
     end
     else if (take_pending) begin
       current_valid <= 1'b1;
       current_marker <= pending_marker;
       current_port <= pending_port;
       current_parity <= pending_parity;
-      current_buf <= pending_buf;
       current_prb <= pending_prb;
       current_width <= pending_width;
       current_exponent <= pending_exponent;
@@ -185,19 +182,38 @@ module lane_bfp (
       current_close_before <= pending_close_before;
       current_close_after <= pending_close_after;
       current_release <= pending_release;
-      current_index <= '0;
     end
     else if (current_done) begin
       current_valid <= 1'b0;
     end
-    else if (current_valid) begin
-      current_index <= current_index + 4'd1;
+  end
+
+  // Step the pool read
+  // The pool registers its read select from the next buffer and RE. They ignore rst_n, so the
+  // read in the first cycle of a reset may come from any slot, which the read stage, held in
+  // reset, drops.
+  always_comb begin
+    pool_rd_next_buf = current_buf;
+    pool_rd_next_re = current_index;
+    if (take_pending) begin
+      pool_rd_next_buf = pending_buf;
+      pool_rd_next_re = '0;
+    end
+    else if (current_valid & ~current_done) begin
+      pool_rd_next_re = current_index + 4'd1;
     end
   end
 
-  // Read the pool
-  assign pool_rd_buf = current_buf;
-  assign pool_rd_re = current_index;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      current_buf <= '0;
+      current_index <= '0;
+    end
+    else begin
+      current_buf <= pool_rd_next_buf;
+      current_index <= pool_rd_next_re;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

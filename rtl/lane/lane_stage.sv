@@ -52,8 +52,8 @@ module lane_stage #(
   output logic [14:0]             tok_peak,
   output logic                    tok_last,
 
-  input  logic [4:0]              pool_rd_buf,
-  input  logic [3:0]              pool_rd_re,
+  input  logic [4:0]              pool_rd_next_buf,
+  input  logic [3:0]              pool_rd_next_re,
   output logic [31:0]             pool_rd_data,
   input  logic                    pool_free,
   input  logic [4:0]              pool_free_buf,
@@ -370,7 +370,7 @@ module lane_stage #(
 
   // Buffer pool and per-buffer sums
 
-  logic [12*BUFFERS-1:0][31:0]    pool;
+  logic [BUFFERS-1:0][31:0]       buffer_data;
   logic [BUFFERS-1:0][16:0]       sum_low;
   logic [BUFFERS-1:0]             sum_carry;
   logic [BUFFERS-1:0][17:0]       sum_high;
@@ -458,47 +458,29 @@ module lane_stage #(
     assign buffer_prb[b] = prb;
     assign buffer_last[b] = last;
 
-    // One clock gate per byte of an RE slot
-    // The read select gathers each bit of all 216 slots, so placement lays the pool out in bit
-    // slices and a slot's 32 registers spread over most of the lane. A gate per byte keeps each
-    // gated clock net to eight registers in neighbouring slices, which the gate drives itself.
-    for (genvar re = 0; re < 12; re++) begin : g_slot
-      logic [31:0] value;
-
-      for (genvar part = 0; part < 4; part++) begin : g_byte
-        logic byte_clk;
-
-        fhc_clkgate u_slot_gate (
-          .clk     (core_clk),
-          .en      (write_valid & write_select[b] & write_re_select[re]),
-          .test_en (scan_en),
-          .gclk    (byte_clk)
-        );
-
-        always_ff @(posedge byte_clk) begin
-          value[8*part +: 8] <= write_iq[8*part +: 8];
-        end
-      end
-
-      assign pool[12*b+re] = value;
-    end
+    // Hold the REs and read them
+    lane_pool_buffer #(
+      .BUFFER (b)
+    ) u_buffer (
+      .core_clk        (core_clk),
+      .scan_en         (scan_en),
+      .write_enable    (write_valid & write_select[b]),
+      .write_re_select (write_re_select),
+      .write_iq        (write_iq),
+      .read_next_buf   (pool_rd_next_buf),
+      .read_next_re    (pool_rd_next_re),
+      .read_data       (buffer_data[b])
+    );
   end
 
   // Pool read port
-  // The read address must come straight from flops, because the 216-way select fills the cycle.
-  logic [BUFFERS-1:0] read_select;
-  logic [11:0]        read_re_select;
-  logic [31:0]        read_value;
-
-  assign read_select = BUFFERS'(1) << pool_rd_buf;
-  assign read_re_select = 12'd1 << pool_rd_re;
+  // OR the buffers' words, all zero but the one read
+  logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     for (int b = 0; b < BUFFERS; b++) begin
-      for (int re = 0; re < 12; re++) begin
-        read_value = read_value | (pool[12*b+re] & {32{read_select[b] & read_re_select[re]}});
-      end
+      read_value = read_value | buffer_data[b];
     end
   end
 
