@@ -61,8 +61,9 @@ marker of its symbol does (below). A section with ``numPrb`` 0 or ``startPrb`` a
 its entry at its own start of symbol.
 
 The pool holds ``2*LANE_PORTS+2`` PRB buffers, one being filled for each port and ten completed
-ones waiting for the compressor. If no buffer is free when a PRB starts, that PRB is dropped, and
-the packet rule on consecutive PRBs below keeps every packet's PRB numbering true.
+ones waiting for the compressor. Each buffer holds the twelve REs of one PRB, and the compressor
+reads one RE a cycle from it. If no buffer is free when a PRB starts, that PRB is dropped, and the
+packet rule on consecutive PRBs below keeps every packet's PRB numbering true.
 
 Muting and energy
 ~~~~~~~~~~~~~~~~~
@@ -375,6 +376,15 @@ request that its reset cuts short and keeps an acknowledge that it has already g
 side waits for that answer. Of the accesses that the reset cuts short, a write that the core has
 taken ends normally and every other access ends with PSLVERR, so the ``apb_reset`` run passes.
 
+The second change reorganized the lane's pool read, for the misses of the lane's route-6 (Lane
+sign-off, section Sign-off of route-6). Setup failed by 39.9 ps at SS on 14 endpoints of the pool
+read, and 46 pins on six of its select nets were over the slew limit. The read had been a single
+216-way AND-OR, selected by ``current_buf`` and ``current_index`` of ``lane_bfp`` in the read
+cycle. Placement therefore laid the pool out in bit slices, each select net reached every slice,
+and each slot's registers spread over the lane. Each buffer is now a ``lane_pool_buffer`` with
+its own read select, registered a cycle ahead, and one clock gate per RE slot in place of one per
+byte. The read keeps its latency, so nothing changes at the lane's ports.
+
 
 Scan and reset checks
 ---------------------
@@ -435,13 +445,18 @@ Lane units
    * - ``lane_energy``
      - ``I*I + Q*Q`` in two pipeline stages, and muting
    * - ``lane_stage``
-     - port contexts with two section entries each, the pool of ``2*LANE_PORTS+2`` PRB buffers of
-       12 REs in flops with a free list, and the queue of completed PRBs and close markers
+     - port contexts with two section entries each, the pool of ``2*LANE_PORTS+2`` PRB buffers
+       with its free list, per-buffer sums and read register, and the queue of completed PRBs and
+       close markers
+   * - ``lane_pool_buffer``
+     - one PRB buffer of the pool: 12 RE slots of 32 bits in flops, a clock gate per slot, and a
+       read select registered a cycle ahead
    * - ``lane_widthsel``
      - width, packet start and packet close for each PRB, computed while the previous PRB is
        compressed
    * - ``lane_bfp``
-     - exponent, then shift, round and saturate, one RE a cycle
+     - exponent, then shift, round and saturate, one RE a cycle, and the pool address of the next
+       cycle's read
    * - ``lane_packer``
      - per-port packing into 64-bit words and the descriptors
    * - ``lane_regs``
@@ -474,7 +489,14 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``fhc_sram_256x128`
 ``fhc_sram_256x64``, ``fhc_clkgate``, ``fhc_sync`` and ``fhc_rstsync``. Reset synchronizers are
 bypassed by ``test_mode``.
 
-Registers that load on an enable are clock-gated. The lane's pool gates each byte of an RE slot
-on its own (864 gates of eight registers): its read select gathers each bit of all 216 slots, so
-placement lays the pool out in bit slices, and one gate per slot drove 32 registers spread over
-most of the lane, which no clock tree of the lane could balance after global routing.
+Registers that load on an enable are clock-gated. In the lane's pool each RE slot has one gate of
+its own (216 gates of 32 registers).
+
+Each PRB buffer of the pool is one ``lane_pool_buffer`` instance, ``u_stage/g_buffer[b].u_buffer``
+for buffer ``b``, so that synthesis keeps its cells under one instance path and placement can keep
+them together. The compressor gives the buffer and RE that it will read in the next cycle
+(``pool_rd_next_buf`` and ``pool_rd_next_re``). From them every buffer registers a one-hot select
+of its twelve slots, which is all zero unless the buffer is the one read. In the read cycle each
+buffer's 12-way AND-OR gives the selected RE or zero, and the OR of the 18 buffers is registered
+as ``pool_rd_data``. The read select thus starts at a flop inside each buffer, and
+``pool_rd_data`` holds the RE in the cycle after the compressor addresses it.
