@@ -15,11 +15,7 @@ export FHC_RTL
 
 # DFFHQx4 has no scan twin, and the platform's own list would drop the clock gate and scan
 # flops that the flow places on purpose, so the list is given on make's command line.
-# The weak xp cells stay out, except the hold cells HB1xp67 to HB4xp67: hold repair takes the
-# buffer with the most delay at FF, and HB4xp67 gives 34 ps for 0.102 um2 where BUFx2 gives
-# 13 ps for 0.073 um2.
-DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4_ASAP7*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(FHC_ROOT)/flow/$(1)/config.mk \
@@ -394,14 +390,21 @@ targets:
 	python3 scripts/targets/ir_split.py || failed=1; \
 	exit $$failed
 
+# The lane's sign-off runs beside the top's flow, which needs only the lane's views: the two
+# take 14 threads and about 35 GB together, and the whole target stays within one working day.
 signoff:
-	$(MAKE) --no-print-directory lane-final
-	$(MAKE) --no-print-directory lane-abstract LANE_VIEW_STAGE=6_final
-	$(MAKE) --no-print-directory top-final
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-lane || failed=1; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lane-final || exit 1; \
+	$(MAKE) --no-print-directory lane-abstract LANE_VIEW_STAGE=6_final || exit 1; \
+	mkdir -p $(BUILD); \
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-lane > $(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory top-final || failed=1; \
+	wait $$lane || failed=1; \
+	tail -5 $(BUILD)/signoff_lane.log; \
 	$(MAKE) --no-print-directory signoff-top || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$failed
 
 # Bench run alone: core resets swept across a TABLE_HI write and a read of its row

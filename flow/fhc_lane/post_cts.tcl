@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 # slices, where tree order added 64 mm of wire and the detailed route did not converge
 # (route-2). Each pool buffer now lies in one group, so a slot's registers sit together.
 source $::env(FHC_ROOT)/flow/common/scan.tcl
+source $::env(FHC_ROOT)/flow/common/hold_cells.tcl
 fhc_restitch_chains {
   core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
   dfe_clk {15}
@@ -20,7 +21,7 @@ fhc_restitch_chains {
 # delay for the part of the tree's insertion that its budget does not cover.
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+fhc_with_hold_cells {repair_timing_helper -hold}
 
 # Legalize the repair buffers
 detailed_placement

@@ -22,7 +22,8 @@ export SDC_FILE = $(FHC_ROOT)/flow/fhc_top/flow.sdc
 export FHC_FUNC_SDC = $(FHC_ROOT)/constraints/fhc_top.func.sdc
 
 # Macros: the kit's SRAMs and the lane's views from its own run
-FHC_LANE_VIEWS = $(FHC_ROOT)/build/fhc_lane/results/asap7/fhc_lane/base
+# The lane's folder sits beside the top's in the same build folder.
+FHC_LANE_VIEWS = $(abspath $(WORK_HOME)/../fhc_lane/results/asap7/fhc_lane/base)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(FHC_LANE_VIEWS)/fhc_lane.lef
