@@ -2,267 +2,514 @@ Integration notes
 =================
 
 Ghaghara-FHC is one hard macro, ``fhc_top``, which you place once in the SoC between the four DFE
-clusters, the MAC and the APB fabric. It contains four hardened copies of ``fhc_lane`` and ten
-SRAMs, and the rest is standard cells of the top's own. Every signal, register and frame format
-is given in the interface description, and the function, clocking and floorplan in the
-specification.
+clusters, the MAC and the APB fabric. It contains four hardened copies of the lane partition
+``fhc_lane`` and ten SRAMs, and the rest of its area is the top's own standard cells. The
+interface description gives every port, register and frame format, and the specification gives
+the function, clocking and floorplan. The block is not signed off, and the open items are listed
+at the end of this note.
 
-==========================  ===================  =================  ===========================
-instance                    master               size (um)          placement
-==========================  ===================  =================  ===========================
-``u_lane0`` to ``u_lane3``  ``fhc_lane``         123.984 x 123.930  north edge, west to east
-                                                                    in DFE order, R0
-``u_qram0`` to ``u_qram7``  ``fakeram_256x128``  16.72 x 84         upright under lane N,
-                                                                    ``u_qram(2N)`` MY and
-                                                                    ``u_qram(2N+1)`` R0
-``u_ctab0``, ``u_ctab1``    ``fakeram_256x64``   16.72 x 42         stacked at the west end, MY
-==========================  ===================  =================  ===========================
+The figures below come from the current final pair of databases: the lane of ``route-6``, finished
+again from its route, and the top of ``route-4`` with its timing ECO ``eco-3``, whose GDS holds that
+lane. Each figure names its run.
 
-Hand-off views
+Macro contents
 --------------
 
-The flow writes every view under ``build/LEVEL/results/asap7/LEVEL/base/``, and ``build/`` is never
-committed. Both levels are only placed today (runs place-2 of the lane and place-3 of the top).
-No clock tree, routing, extraction or finishing stage has run, and the Makefile has no target for
-those stages or for the top's own views. The design is not signed off.
-
-=========================  ==============================================  =======================
-view                       file and target                                 state today
-=========================  ==============================================  =======================
-synthesized netlist        ``1_2_yosys.v``                                 built
-                           (``make lane-synth``, ``make top-synth``)
-placed database            ``3_place.odb``                                 built
-                           (``make lane-place``, ``make top-place``)
-lane Liberty (SS, TT, FF)  ``fhc_lane_slow.lib``, ``fhc_lane_typ.lib``,    built from the placed
-                           ``fhc_lane_fast.lib`` (``make lane-abstract``)  lane with ideal clocks,
-                                                                           so an estimate
-lane LEF                   ``fhc_lane.lef`` (``make lane-abstract``)       built from the placed
-                                                                           lane
-SDC per mode               ``constraints/LEVEL.func.sdc``,                 in the repository
-                           ``constraints/LEVEL.shift.sdc``
-GDS, final database        ``6_final.gds``, ``6_final.odb``                not built
-routed netlist, SPEF       none yet                                        not built
-top LEF and Liberty        none yet                                        not built
-=========================  ==============================================  =======================
-
-Clocks
-------
-
-Every clock enters on its own pin and has its own tree inside the block. All clocks are
-asynchronous to each other.
-
-============  =============  ===========  =================  ========================
-clock         period         setup        source             pin
-                             uncertainty
-============  =============  ===========  =================  ========================
-``core_clk``  941.18 ps      28.24 ps     RU PLL             south edge, within 10 um
-              (1.0625 GHz)                                   of the south-west corner
-``dfe_clkN``  2,034.51 ps    61.04 ps     DFE cluster N,     north edge, above lane N
-              (491.52 MHz)                sent with its bus
-``mac_clk``   2,560 ps       76.8 ps      MAC                east edge
-              (390.625 MHz)
-``apb_clk``   10,000 ps      300 ps       APB fabric         west edge
-              (100 MHz)
-============  =============  ===========  =================  ========================
-
-Hold uncertainty is 8 ps on every clock. The core_clk tree runs from the corner to the far lane,
-and its insertion is limited to 590 ps at lane flops and 350 ps at top flops.
-
-Three crossings leave or enter core_clk: the lane input FIFOs from ``dfe_clkN``, the output FIFO
-into ``mac_clk``, and the APB request and acknowledge from ``apb_clk``. The constraints bound each
-direction with ``set_max_delay -ignore_clock_latency`` (one core_clk period in functional mode, one
-shift period in scan shift) and drop hold with ``set_false_path -hold``. Reset ports are bounded to
-one core_clk period into their synchronizers in the same way. Carry these exceptions into the SoC's
-SDC as they are. Do not put the block's clocks into ``set_clock_groups -asynchronous``, because that
-removes the bounds on the crossings.
-
-Port budgets
-------------
-
-The functional constraints (``constraints/fhc_top.func.sdc``) split each port path between the
-block and the SoC as below. The SoC's share is the external delay in the SDC, and the block keeps
-the rest of the period less its setup uncertainty. Every minimum delay is 0, so an input must not
-change before the reference edge.
+The die is 530.388 x 236.520 um with a core margin of 2.16 um. The instances below are read from
+the top's final database (top ``route-4`` with ``eco-3``).
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - reference edge
-     - SoC share
-     - block share
-   * - ``dfeN_valid``, ``dfeN_data``, ``dfeN_port``, ``dfeN_sos``, ``dfeN_time``
-     - ``dfe_clkN`` at the block pin
-     - 915 ps
-     - 1,119.51 ps
-   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``
-     - mean mac_clk arrival at the block's registers
-     - 1,280 ps
-     - 1,280 ps
-   * - ``m_axis_tready``
-     - as above
-     - 1,020 ps
-     - 1,540 ps
-   * - ``apb_p`` inputs and outputs
-     - mean apb_clk arrival at the block's registers
-     - 4.0 ns each way
-     - 6.0 ns each way
+   * - instance
+     - master
+     - size (um)
+     - orientation
+     - lower-left corner (um)
+   * - ``u_lane0`` to ``u_lane3``
+     - ``fhc_lane``
+     - 123.984 x 123.930
+     - R0
+     - x = 2.16, 136.08, 270.00 and 403.92, y = 103.95
+   * - ``u_qram0/u_ram``, ``u_qram2/u_ram``, ``u_qram4/u_ram``, ``u_qram6/u_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - MY
+     - 25 um inside the west edge of lane N, y = 15.12
+   * - ``u_qram1/u_ram``, ``u_qram3/u_ram``, ``u_qram5/u_ram``, ``u_qram7/u_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - R0
+     - 25 um inside the east edge of lane N, y = 15.12
+   * - ``u_ctab0/u_ram``, ``u_ctab1/u_ram``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - MY
+     - x = 2.168, y = 58.32 and 15.12
 
-The DFE delays use ``-clock dfe_clkN`` alone, because each cluster sends its clock with its bus.
-You must route each bus and its clock together so that the bus changes between 0 and 915 ps after
-the clock edge at the block's pins. The other budgets use ``at_mean_arrival``, a procedure of the
-sign-off installation that returns ``-clock CLOCK -reference_pin PIN`` for the register nearest the
-mean arrival once the tree is built, and ``-clock CLOCK`` before it. Replace it by the reference pin
-or by the mean insertion delay from the block's final timing when you write the SoC's SDC. Every
-port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, so drive each port at least
-as strongly and load it no more.
+The lanes sit along the north edge in DFE order, west to east, with channels of 9.936 um between
+them and a strip of 6.48 um of rows above them for the DFE input buffers. The queue SRAMs of lane
+N (``u_qram(2N)`` and ``u_qram(2N+1)``) stand 4.83 um below it, and the framer and output FIFO
+fill a strip along the south edge. The top holds 45,618 cells of its own after synthesis and
+8,021.3 um2 of standard cells after routing, and a lane holds 10,288.8 um2 (whole sign-off runs of
+top ``route-4`` with ``eco-3`` and of lane ``route-6``).
 
-The functional mode holds ``scan_en`` and ``test_mode`` at 0. In that mode the scan ports are still
-timed at 40% of their chain's clock period (376 ps on core_clk, 814 ps on dfe_clkN, 1,024 ps on
-mac_clk and 4.0 ns on apb_clk).
+Pins
+----
 
-The scan shift constraints (``constraints/fhc_top.shift.sdc``) run every clock at 100 MHz with
-300 ps of setup uncertainty and hold ``scan_en``, ``test_mode`` and every reset at 1. The scan ports
-take 4.0 ns each way from their clock's mean register arrival, and the functional ports keep their
-budgets. Scan-shift hold is signed off at SS, TT and FF.
+The top's final database (top ``route-4`` with ``eco-3``) holds 770 signal pins and 42 supply
+straps each of VDD and VSS. Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - north
+     - M5
+     - ``dfeN_valid``, ``dfeN_data``, ``dfeN_port``, ``dfeN_sos``, ``dfeN_time``, ``dfe_clkN`` and
+       ``dfe_rst_nN`` of every lane
+     - 376
+   * - east
+     - M4
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``mac_clk`` and ``mac_rst_n``
+     - 149
+   * - west
+     - M4
+     - ``apb_p*``, ``apb_clk`` and ``apb_rst_n``
+     - 87
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+     - 158
+   * - over the core
+     - M9
+     - ``VDD`` and ``VSS``, 42 straps each
+     - 84
+
+The pins of each group lie as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - position
+   * - ``dfeN_`` (92), ``dfe_clkN`` and ``dfe_rst_nN``
+     - north edge, straight above the lane's own pins, from x = 2.94 + 133.92N to
+       15.90 + 133.92N um
+   * - ``m_axis_``, ``mac_clk`` and ``mac_rst_n`` (``mac_clk`` at y = 42.732 um)
+     - east edge, from y = 1.93 to 48.78 um
+   * - ``apb_p*``, ``apb_clk`` and ``apb_rst_n`` (``apb_clk`` at y = 98.412 um)
+     - west edge, from y = 82.00 to 98.41 um, except the unread ``apb_paddr[1:0]`` at
+       y = 235.6 um
+   * - ``core_clk``
+     - south edge at x = 3.756 um, at the south-west corner
+   * - ``core_rst_n``, ``scan_en`` and ``test_mode``
+     - south edge at x = 9.228, 4.044 and 19.980 um
+   * - ``scan_in`` and ``scan_out`` bits 16N to 16N+15
+     - south edge under lane N
+   * - ``scan_in`` and ``scan_out`` bits 64 to 76
+     - south edge, from x = 115.7 to 461.7 um
+
+Clocks
+------
+
+Every clock enters on its own pin and has its own tree inside the block, and all clocks are
+asynchronous to each other. Arrival times in this section count from the block's own clock pin,
+so your tree sees the block as one sink per clock pin whose registers lie later by the arrivals
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - pin
+     - port budgets count from
+   * - ``core_clk``
+     - 941.18 ps (1.0625 GHz)
+     - 28.24 ps
+     - south edge, south-west corner
+     - mean arrival at the top's core_clk registers
+   * - ``dfe_clk0`` to ``dfe_clk3``
+     - 2,034.51 ps (491.52 MHz)
+     - 61.04 ps
+     - north edge, above lane N
+     - the ``dfe_clkN`` pin
+   * - ``mac_clk``
+     - 2,560 ps (390.625 MHz)
+     - 76.8 ps
+     - east edge
+     - mean arrival at the top's mac_clk registers
+   * - ``apb_clk``
+     - 10,000 ps (100 MHz)
+     - 300 ps
+     - west edge
+     - mean arrival at the top's apb_clk registers
+
+Hold uncertainty is 8 ps on every clock. In scan shift every clock runs at 100 MHz with 300 ps of
+setup uncertainty.
+
+core_clk tree
+~~~~~~~~~~~~~
+
+core_clk enters at the south-west corner. A trunk on M6 and M7 runs from the pin through two feed
+buffers to a buffer at the die's centre, then to a west and an east branch, which feed the column
+nodes over the top's register taps and a stub below each lane's core_clk pin. The specification
+(section Clock arrival windows) plans the trunk to reach the lane pins 210 to 230 ps after the
+block's pin at SS, and each lane's tree to add 120 to 185 ps to its registers. The table compares
+the windows with the flat timing of the final pair (Own target checks on the final databases,
+section Clock tree, on lane ``route-6`` in top ``route-4`` with ``eco-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - window at SS
+     - window at TT
+     - window at FF
+     - measured at SS
+   * - lane core_clk pins
+     - 210 to 230 ps
+     - 176 to 193 ps
+     - 158 to 173 ps
+     - not measured on the final pair
+   * - lane registers
+     - 330 to 415 ps
+     - 277 to 349 ps
+     - 248 to 311 ps
+     - 370.2 to 545.5 ps (``u_lane0``)
+   * - top registers
+     - 270 to 340 ps
+     - 227 to 286 ps
+     - 203 to 255 ps
+     - 379.1 to 473.8 ps
+
+The same check puts the latest lane register at 545.5 ps at SS, 455.9 ps at TT and 411.2 ps at
+FF against the limit of 590 ps, and the latest top register at 473.8, 383.4 and 338.9 ps against
+350 ps. Skew is 175.3 ps within a lane and 94.7 ps within the top against 80 ps, and 109.4 ps
+across the hierarchy against 100 ps, all at SS. In the final pair the trunk ends at each lane's
+core_clk pin at the lane's south-west corner. The top's clock stage (Top clock tree, section
+Result, run ``cts-2``) read the trunk's arrival at the four lane pins as 266 to 298 ps at SS on the
+placement estimate.
+
+A new clock plan is being built. It moves each lane's core_clk pin to the middle of the lane's
+south edge and runs the trunk to it on wide M6 and M7 wires. It places every PRB buffer of the
+pool as one group with its slot gates and gives the lane's port registers no branch of their
+own, so that the arrivals fall into the windows above. Every arrival, insertion and mean in this
+section will change with it.
+
+Reference points of the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets on the mac_clk, apb_clk and core_clk ports count from the mean clock arrival at the
+top's own registers of that clock. The whole sign-off run of top ``route-4`` with ``eco-3``
+measured these means on the extracted final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean register arrival at SS
+     - at TT
+     - at FF
+     - register arrivals at SS (Own target checks on the final databases)
+   * - ``core_clk``
+     - 411.9 ps
+     - 331.2 ps
+     - 288.8 ps
+     - 379.1 to 473.8 ps
+   * - ``mac_clk``
+     - 131.5 ps
+     - 97.9 ps
+     - 80.7 ps
+     - 69.2 to 146.5 ps
+   * - ``apb_clk``
+     - 74.3 ps
+     - 55.6 ps
+     - 46.4 ps
+     - 72.2 to 76.4 ps
+
+To time your side of an interface, count its budget from the block's pin plus this mean, or
+balance your registers on that interface to arrive that much after the block's clock pin. The
+top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin, and
+dfe_clk0 reaches lane 0's registers 107.5 to 183.6 ps after it at SS (same record). The top's SDC
+finds each reference today with the sign-off installation's ``at_mean_arrival`` procedure, and
+it will carry these means as numbers.
 
 Resets
 ------
 
 Every reset is active low, asserts asynchronously and is released through a synchronizer in each
 domain that uses it. Data-path flops take the synchronized reset synchronously, so the clocks must
-run while a reset is held. ``test_mode`` bypasses the synchronizers and must be 0 in functional
-operation.
+run while a reset is held. Each reset must be held for at least four cycles of the slowest clock
+that it reaches.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum length
-     - effect when asserted alone
+     - what it clears
    * - ``dfe_rst_nN``
      - 4 dfe_clk cycles (8.14 ns)
-     - clears lane N's input registers and both pointers of its input FIFO. Lane N closes each
+     - lane N's DFE input registers and both pointers of its input FIFO. The lane closes every
        open packet after its last complete PRB and drops each port until its next start of symbol.
    * - ``core_rst_n``
      - 4 apb_clk cycles (40 ns)
-     - clears every core_clk flop of the lanes and the top and the queue, so queued packets are
-       lost. The output stage holds a waiting beat and ends an open frame with a ``tlast`` beat
-       whose ``tkeep`` is zero. APB accesses to core registers end with PSLVERR.
+     - every core_clk flop of the lanes and the top, both pointers of every asynchronous FIFO, and
+       the queue, so queued packets are lost. The output stage holds a waiting beat and ends an
+       open frame with a ``tlast`` beat whose ``tkeep`` is zero.
    * - ``mac_rst_n``
      - 4 mac_clk cycles (10.24 ns)
-     - clears the output stage and the output FIFO. Frames under way are discarded, and the framer
-       restarts with the next packet.
+     - the output stage and both pointers of the output FIFO. Frames under way are discarded and
+       the framer restarts with the next packet.
    * - ``apb_rst_n``
      - 4 apb_clk cycles (40 ns)
-     - clears the APB slave. An access in progress is abandoned, and the core side completes at
-       most the one access that it had already started.
+     - the APB slave. An access in progress is abandoned, and the core side completes at most the
+       one access that it had already started.
 
-Use this power-up sequence:
+You can release the resets in any order. An asynchronous FIFO accepts no write until both of its
+sides are out of reset. Start the first APB access at least three apb_clk cycles after both
+``core_rst_n`` and ``apb_rst_n`` are released, because an earlier access to a core register can
+end with PSLVERR. DFE words within 10 dfe_clk cycles of the release of a DFE or core reset may be
+dropped, and each port then waits for its next start of symbol. The SRAMs have no reset, so
+software writes every section-table row that an enabled port uses. ``test_mode`` bypasses the
+reset synchronizers and must be 0 in functional operation.
 
-1. Drive ``scan_en`` and ``test_mode`` low, and assert all seven resets.
-2. Start all seven clocks and hold every reset for at least 40 ns after the last clock is stable.
-3. Release the resets in any order. An asynchronous FIFO accepts no write until both of its sides
-   are out of reset.
-4. Start the first APB access at least three apb_clk cycles after both ``core_rst_n`` and
-   ``apb_rst_n`` are released. An earlier access to a core register can end with PSLVERR.
-5. Run the software bring-up below. DFE traffic may run throughout. Words within 10 dfe_clk cycles
-   of a DFE or core reset release may be dropped, and each port waits for its next start of symbol.
+The constraints bound the wire from every reset port to its synchronizers to one core_clk period
+(``set_max_delay -ignore_clock_latency``) and drop hold on it. The scan shift mode holds every
+reset released.
 
 Power
 -----
 
-The block has one supply domain with ``VDD`` and ``VSS`` only, and its pins are on M9. The top
-routes signals up to M7. Its grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, sparse
-M7 straps, and an M8 and M9 mesh of 1.6 um straps at a 25.2 um pitch. The M6 straps leave tracks
-for the core_clk trunk. Each lane has M1 and M2 rails, M5 straps and its supply pins on M5, and
-routes signals up to M5. The top joins the lanes from M6 and the SRAMs' M4 bars from M5. Keep
-your own M8 and M9 routing clear of the block.
+The block has one supply domain with ``VDD`` and ``VSS``. Its supply pins are 42 VDD and 42 VSS
+straps on M9, 1.6 um wide at a pitch of 12.6 um, which run the height of the core (y = 2.151 to
+234.369 um). Connect your grid to every strap, since the drops below were computed with a source
+on each. The top routes signals on M2 to M7 and uses M8 and M9 for power over the whole core, so
+route your own signals around the block.
 
-The static IR-drop limit of 3% per rail is split as 1% inside a lane and 2% at the top, with
-6 mW taken for each SRAM. The SoC's grid drop comes on top of it. No IR-drop figure exists yet,
-and any that rests on the 6 mW figure will be an estimate.
+.. list-table::
+   :header-rows: 1
 
-Outline and pins
-----------------
+   * - level
+     - grid
+     - supply pins
+   * - top
+     - M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um) at 5.4 um, M7 straps
+       (0.544 um) and an M8 and M9 mesh (1.6 um) at 12.6 um
+     - M9
+   * - lane
+     - M1 and M2 rails, M5 straps (0.12 um) at 5.4 um
+     - M5, joined from the top's M6 straps
+   * - SRAMs
+     - their own M4 supply bars
+     - M4, joined from the top's M5 straps
 
-The die is 530.388 x 236.520 um with a 2.16 um core margin. The lanes sit along the north edge, below a 6.48 um strip of rows, with
-9.936 um channels, the queue SRAMs under them, and the framer and output FIFO in a strip along the
-south edge. Pins are on M5 on the north and south edges and on M4 on the east and west edges.
+The M6 straps leave tracks free for the east-west legs of the core_clk trunk. The static IR-drop
+limit of 3% per rail is shared as 1% inside a lane and 2% at the top, with 6 mW taken for each
+SRAM. Your own grid's drop comes on top of it.
 
-=====================================================  ========================================
-pins                                                   edge
-=====================================================  ========================================
-``dfeN_``, ``dfe_clkN``, ``dfe_rst_nN``                north, each straight above its lane pin,
-                                                       within x = 2.16 + 134.028N to
-                                                       126.144 + 134.028N um
-``m_axis_``, ``mac_clk``, ``mac_rst_n``                east
-``apb_p``, ``apb_clk``, ``apb_rst_n``                  west
-``core_clk``, ``core_rst_n``                           south, within 10 um of the
-                                                       south-west corner
-``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  south
-=====================================================  ========================================
+.. list-table::
+   :header-rows: 1
 
-Scan
-----
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - lane
+     - 1%
+     - 0.42%
+     - 0.58%
+     - whole sign-off run of lane ``route-6``
+   * - top
+     - 2%
+     - 1.22%
+     - 1.27%
+     - whole sign-off run of top ``route-4`` with ``eco-3``
+   * - both, added
+     - 3%
+     - 1.64% (11.47 mV)
+     - 1.85% (12.93 mV)
+     - ``scripts/targets/ir_split.py`` on the same pair
 
-Every flop outside the synchronizers is a scan flop in a chain, and every clock gate opens on
-``scan_en``. Each chain holds flops of one clock and never crosses a level boundary, so all
-chains can shift together with the clocks in any phase. The bits of ``scan_in`` and ``scan_out``
-are assigned per lane and per clock as the interface description gives under "Top ports". The
-lanes' chains reach the top's ports directly, and the top stitches its own core_clk, mac_clk and
-apb_clk chains by placement. At both levels every chain is stitched again after the clock tree
-is built, in the tree's order: flops under one leaf buffer or clock gate follow each other, so
-that a scan hop between two leaves, whose hold carries their skew, comes only where a leaf ends.
-The order of flops in a chain therefore follows the final clock tree and is read from the final
-netlist, not from the RTL. Chains of one clock are balanced, and none may hold more than 1,000
-flops (``scripts/scan_sim/scan_sim.py``, which also flushes a pattern through every chain).
+The same top run read 184.4 mW at TT on the testbench's workload, of which 164.2 mW is in the
+views of the lanes and SRAMs.
 
-Software bring-up
------------------
+Port budgets
+------------
 
-Port ``P`` is ``8N + p`` for port ``p`` of lane N. The lane registers of port ``p`` sit at
-``0x1000 + 0x400N + 16p`` (NOISE_FLOOR), ``+ 4`` (GRANT) and ``+ 8`` (ENABLE).
+The functional constraints (``constraints/fhc_top.func.sdc``) split each port path between the
+block and the SoC as below. The external delay is your share. The block keeps the period less
+your share and the clock's setup uncertainty. Every minimum delay is 0 ps, so your inputs must
+hold until the reference edge, and the block's outputs change no earlier than it.
 
-1. Read ID (0x0000) and check 0x46484301.
-2. For every port that you will enable, write its section-table row for every symbol number that
-   its DFE sends. Write TABLE_LO (``0x4000 + 8(16P + S)``) and then TABLE_HI (``+ 4``). The rows
-   have no reset. For example, a full-carrier section with ID 5 is TABLE_LO 0x00005FFF and
-   TABLE_HI 0x00000444 (startPrb 0, numPrb 273).
-3. Write EAXC_ID (``0x0400 + 4P``) of every enabled port, so that its first frame carries it.
-4. Write NOISE_FLOOR and GRANT of each port, and then set ENABLE. The port starts at its next
-   start of symbol.
-5. Leave RL_CTRL (0x0010, reset 0x0000_0601) and RL_TARGET (0x0014, reset 512) at their reset
-   values, which enable the rate loop.
+.. list-table::
+   :header-rows: 1
 
-Software must follow these rules of "Where requests meet" in the interface description:
+   * - ports
+     - reference edge
+     - external delay, max
+     - left to the block
+   * - ``dfeN_valid``, ``dfeN_data``, ``dfeN_port``, ``dfeN_sos``, ``dfeN_time`` (inputs)
+     - ``dfe_clkN`` at the block's pin
+     - 915 ps
+     - 1,058.47 ps
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast`` (outputs)
+     - mean mac_clk register arrival
+     - 1,280 ps
+     - 1,203.2 ps
+   * - ``m_axis_tready`` (input)
+     - mean mac_clk register arrival
+     - 1,020 ps
+     - 1,463.2 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` (inputs)
+     - mean apb_clk register arrival
+     - 4,000 ps
+     - 5,700 ps
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (outputs)
+     - mean apb_clk register arrival
+     - 4,000 ps
+     - 5,700 ps
+   * - ``scan_in`` and ``scan_out`` on core_clk (bits 16N to 16N+14, and 64 to 74)
+     - mean core_clk register arrival
+     - 376 ps
+     - 536.94 ps
+   * - ``scan_in`` and ``scan_out`` bit 16N+15
+     - ``dfe_clkN`` at the block's pin
+     - 814 ps
+     - 1,159.47 ps
+   * - ``scan_in[75]`` and ``scan_out[75]``
+     - mean mac_clk register arrival
+     - 1,024 ps
+     - 1,459.2 ps
+   * - ``scan_in[76]`` and ``scan_out[76]``
+     - mean apb_clk register arrival
+     - 4,000 ps
+     - 5,700 ps
 
-- TABLE_LO only loads one holding register for the whole table, and TABLE_HI writes the row. Keep
-  the two writes of a row together, from one master, with no other table write between them.
-- A start of symbol uses a new row only if it reads the row after the TABLE_HI write has
-  completed. To change a live section, write row ``{P, S}`` between two uses of symbol ``S``.
-- A SEQ_ID write in the cycle of a frame of that port leaves that frame with the old value and
-  keeps the written one.
-- Clearing FIFO_OVF in the cycle of a new overflow leaves it set.
-- Clearing ENABLE in mid-symbol drops the port's REs from the next word and closes its packet.
-- A new rate-loop offset, RL_MANUAL included, takes effect at each port's next packet.
-- An access to a core register while core_clk's logic is in reset ends with PSLVERR and has no
-  effect.
+Each DFE cluster sends its clock with its bus. Route each bus and its clock together, so that the
+bus changes between 0 and 915 ps after the clock edge at the block's pins. The functional mode
+holds ``scan_en`` and ``test_mode`` at 0, and its scan ports are timed at 40% of their chain's
+period. The scan shift constraints (``constraints/fhc_top.shift.sdc``) hold ``scan_en``,
+``test_mode`` and every reset at 1 and time every scan port at 4,000 ps each way from the same
+reference, while the functional ports keep their budgets.
 
-Known limitations
------------------
+Every port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a load of 5 fF, so drive each port at
+least as strongly and load it no more. The crossings between clocks are bounded with
+``set_max_delay -ignore_clock_latency`` to one core_clk period (one shift period in scan shift)
+and have hold dropped. Carry these exceptions into your SDC as they are. Do not put the block's
+clocks into ``set_clock_groups -asynchronous``, because that removes the bounds.
 
-- The design is not signed off. Both levels are only placed, and the top's WNS of -0.3 ps at SS
-  (place-3) rests on ideal clocks and on lane views without a clock tree, so it is an estimate.
-- Clock insertion, skew, hold, hold-buffer area, IR drop, DRC and LVS are not measured. The block's
-  mean mac_clk and apb_clk arrivals, which anchor your budgets, are unknown until its tree is
-  built. A trial stock tree on the placed lane, noted in the placement record, put 330 to 390 ps
-  of insertion inside the lane against the 110 to 160 ps that the specification plans.
-- The SRAMs have an abstract, typical-only model, so every timing and power figure that involves
-  them is an estimate.
-- Only the functional and scan-shift modes are constrained.
-- The block is larger than first planned. Synthesis (``make lane-sizes`` and ``make top-synth``)
-  counts 45,138 cells a lane and 45,584 of the top's own, about 226,000 in all, and the outline is
-  about 2.2:1.
-- The DFE bus has no backpressure. Words lost to a full input FIFO set FIFO_OVF, and packets that
-  find no free queue page are dropped and counted in QDROP.
+Views
+-----
+
+``make handoff`` writes the views of each level under ``build/handoff/<level>/``. It writes them
+from the final database of each level, so the views and every figure that they carry come from
+the runs named below. The lane's views are written too, since the top is built on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - how it is made
+     - run
+   * - GDS
+     - the flow's finish of the top, with the lane's GDS merged into it
+     - top ``route-4`` with ``eco-3``, holding lane ``route-6``
+   * - LEF abstract
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the supply pins
+     - lane ``route-6`` and top ``route-4`` with ``eco-3``
+   * - Liberty at SS, TT and FF
+     - ``write_timing_model`` on the final database with its parasitics and propagated clocks,
+       one corner per session, from the functional SDC without ``set_driving_cell``. The supply
+       pins are taken out of the timing model.
+     - as above
+   * - Verilog netlist
+     - the final netlist, with the lanes and SRAMs as instances
+     - as above
+   * - SPEF
+     - extraction of the final database, one file per corner
+     - as above
+   * - SDC
+     - one file per mode (functional and scan shift) that stands alone, with each budget's
+       reference written as a number
+     - as above
+
+The Liberty views are written without the port drivers because ``write_timing_model`` would
+count a clock port's driving cell into every arc, which hides hold at the level above. Their
+arcs count from the clock pins and include the block's own clock insertion. ``make handoff`` has
+not yet run on the final pair. Until it does, the GDS, netlist and SPEF of each level are the
+flow's own results, the lane's LEF and Liberty come from ``make lane-abstract``, and the top's
+LEF, Liberty and stand-alone SDC have not been written.
+
+Estimates
+---------
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``, which have one typical view
+only. The constraints derate their cell delays by 10% early and late at every corner, and the IR
+and power analyses take 6 mW for each SRAM, which is an assumption. The following figures rest
+on that model and are estimates:
+
+- Setup and hold on every path to or from an SRAM, at SS and FF, in the top's sign-off run of
+  ``route-4`` with ``eco-3`` and in the flat timing of the final pair.
+- The top's IR drop (1.22% and 1.27%) and the sum of both levels (1.64% and 1.85%).
+- The power of 184.4 mW at TT of the same top run.
+
+The top's own sign-off times the lanes by their Liberty views. The flat timing of both levels
+(Own target checks on the final databases, section Flat timing) times the lanes with their own
+netlists and parasitics.
+
+Open items
+----------
+
+The last whole sign-off run of each level ends ``SIGNOFF OPEN``. The lane's run on ``route-6``,
+finished again from its route, passed 25 groups and left slack and electrical open. The top's
+run on ``route-4`` with ``eco-3`` passed 28 groups and left only levels open, because the lane's
+own run is open. Each open item has a row in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - lane slack
+     - setup -39.9 ps at SS on 14 endpoints of the pool read, hold -1.6 ps at FF on 3 scan hops in
+       the pool (lane ``route-6``)
+     - a pool-read select net of 13 loads crosses the pool, and its routed wire is slower than
+       the estimate that the repair after global routing met
+   * - lane electrical
+     - slew over 0.32 ns on 46 pins at SS, 0.477 ns at worst (lane ``route-6``)
+     - six pool-read select nets, whose routed resistance exceeds the repair's estimate
+   * - top levels
+     - lane run open (top ``route-4`` with ``eco-3``)
+     - the lane in the top's GDS has not passed a whole run of its own
+   * - flat timing
+     - setup -96.8 ps at SS on 115 endpoints, hold -9.1 ps at FF on 14 (lane ``route-6`` in top
+       ``route-4`` with ``eco-3``)
+     - the functional budgets of the top's and the lane's scan ports add up in one path. The pool
+       read misses as in the lane, and hold misses from a lane port register into a top scan
+       output and on the pool's scan hops
+   * - top core_clk insertion
+     - 473.8 ps at SS and 383.4 ps at TT against 350 ps (same pair)
+     - the top's registers are tied to the lanes' registers by the skew limit across the
+       hierarchy
+   * - lane core_clk skew
+     - 175.3 ps at SS against 80 ps (same pair)
+     - the lane's port registers sit on an early branch of the lane's tree
+   * - skew across the hierarchy
+     - 109.4 ps at SS against 100 ps (same pair)
+     - the top's section-table answer registers against lane 3's answer row
+   * - lane hold buffers
+     - 9.58% of cell area against 8% (lane ``route-6``)
+     - the split byte gates and 10 ps of hold margin after global routing
+   * - lane utilization
+     - 69.4% on the final database against 52% to 68% (lane ``route-6``)
+     - the tree, repair and hold buffers added after placement, which measured 57.6%
