@@ -9,8 +9,8 @@ U-plane packets, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop
 backlog and lowers every lane's compressed width when the output cannot keep up. The block is
 built in ASAP7 at 1.0625 GHz with about 103,000 cells and ten SRAMs.
 
-The ports, registers and the buses between the levels are given in the interface description
-(doc/interface.rst). This document gives the function, the architecture, the clocking and the
+The ports, registers and the buses between the levels are given in the interface description.
+This document gives the function, the architecture, the clocking and the
 floorplan, and derives the sizes and margins.
 
 Data rates
@@ -189,7 +189,7 @@ held for at least four cycles of the slowest clock that it reaches.
      - minimum length
      - what it clears
    * - ``dfe_rst_nN``
-     - 4 dfe_clk cycles (8.2 ns)
+     - 4 dfe_clk cycles (8.14 ns)
      - the lane's DFE input registers and both pointers of its input FIFO. The lane's core logic
        closes every port's open packet after its last complete PRB, frees partial PRB buffers, and
        drops each port until its next start of symbol.
