@@ -2,7 +2,6 @@
 # Hold buffers, threshold mix, lane utilization and top channels
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -10,19 +9,18 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat  # noqa: E402
+import hold_buffers  # noqa: E402
 
 TOOL = "cell_budgets"
 
 # Limits of the specification
-HOLD_SHARE = {"fhc_lane": 8.0, "fhc_top": 10.0}
+HOLD_SHARE = hold_buffers.HOLD_SHARE
 SLVT_SHARE = 28.0
 LANE_UTILIZATION = 58.0
 CHANNEL_UM = 12.0
 
-# Hold repair names each buffer that it inserts hold<N> (repair_timing -hold in OpenROAD)
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
-PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
-PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_TYPES = hold_buffers.PHYSICAL_TYPES
+PHYSICAL_NAMES = hold_buffers.PHYSICAL_NAMES
 
 
 def measure(database, target):
@@ -39,7 +37,6 @@ def measure(database, target):
         return [rect.xMin() / scale, rect.yMin() / scale, rect.xMax() / scale, rect.yMax() / scale]
 
     masters = {}
-    hold = {}
     macros = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -51,10 +48,8 @@ def measure(database, target):
         area = master.getWidth() * master.getHeight() / scale ** 2
         entry = masters.setdefault(name, {"count": 0, "area": area, "type": master.getType()})
         entry["count"] += 1
-        if HOLD_NAME.search(inst.getName()):
-            hold[name] = hold.get(name, 0) + 1
     result = {"database": database, "block": block.getName(), "die": box(block.getDieArea()),
-              "core": box(block.getCoreArea()), "masters": masters, "hold": hold, "macros": macros}
+              "core": box(block.getCoreArea()), "masters": masters, "macros": macros}
     with open(target, "w") as handle:
         json.dump(result, handle)
 
@@ -74,22 +69,6 @@ def read_database(database, work, label):
 def logic_cells(figures):
     return {name: entry for name, entry in figures["masters"].items()
             if entry["type"] not in PHYSICAL_TYPES and not PHYSICAL_NAMES.match(name)}
-
-
-def logged_hold_buffers(folder, stage):
-    """Hold buffers that the flow's logs say were inserted up to the stage."""
-    last = "6" if stage == "final" else stage.split("_")[0]
-    total = 0
-    found = []
-    for path in sorted(glob.glob(os.path.join(folder, "[0-9]_*.log"))):
-        if os.path.basename(path)[0] > last:
-            continue
-        with open(path, errors="replace") as handle:
-            counts = [int(count) for count in re.findall(r"RSZ-0032\] Inserted (\d+) hold buffers", handle.read())]
-        if counts:
-            found.append(f"{os.path.basename(path)} {sum(counts)}")
-            total += sum(counts)
-    return total, found
 
 
 def main():
@@ -131,6 +110,8 @@ def main():
         for label, database in databases.items():
             flat.log(TOOL, f"reading {database}")
             figures[label] = read_database(database, args.work, label)
+        traced = {level: hold_buffers.analyse(level, databases[level], getattr(args, level[4:] + "_logs"), args.work)
+                  for level in flat.LEVELS}
     except flat.Unreadable as problem:
         flat.log(TOOL, f"FAIL: {problem}")
         return flat.UNREAD
@@ -141,9 +122,7 @@ def main():
         if figures[label]["block"] != level:
             unread.append(f"{figures[label]['database']} holds {figures[label]['block']}, not {level}")
     for level in flat.LEVELS:
-        odd = sorted(name for name in figures[level]["hold"] if not re.match(r"(BUF|HB)", name))
-        if odd:
-            unread.append(f"{level}: instances named hold<N> are {', '.join(odd)}, which are no buffers")
+        unread += [f"{level}: {line}" for line in traced[level]["unexplained"]]
 
     # Hold buffers and threshold mix per level
     hold_rows = []
@@ -155,20 +134,14 @@ def main():
         if not count:
             unread.append(f"{level} holds no standard cells")
             continue
-        hold = figures[level]["hold"]
-        hold_count = sum(hold.values())
-        hold_area = sum(number * cells[name]["area"] for name, number in hold.items())
-        share = 100 * hold_area / area
-        logged, sources = logged_hold_buffers(getattr(args, level[4:] + "_logs"), args.stage)
-        if logged and not hold_count:
-            unread.append(f"{level}: the logs report {logged} hold buffers ({', '.join(sources)}) "
-                          f"but no instance is named hold<N>, so they cannot be told apart")
+        hold = traced[level]
+        share = 100 * hold["hold_area"] / area
         verdict = "ok" if share < limit else "FAIL"
         if verdict != "ok":
             missed.append(f"{level} hold buffers take {share:.2f}% of cell area, limit under {limit:g}%")
-        kinds = ", ".join(f"{number} {name}" for name, number in sorted(hold.items(), key=lambda item: -item[1])[:3])
-        hold_rows.append((level, hold_count, logged, f"{hold_area:.1f}", f"{area:.1f}", f"{share:.2f}",
-                          f"< {limit:g}", verdict, kinds or "-"))
+        stages = ", ".join(f"{row['kept']} {row['step']}" for row in hold["stages"] if row["kept"])
+        hold_rows.append((level, hold["count"], f"{hold['hold_area']:.1f}", f"{area:.1f}", f"{share:.2f}",
+                          f"< {limit:g}", verdict, stages or "-"))
 
         slvt = sum(entry["count"] for name, entry in cells.items() if name.endswith("_SL"))
         slvt_share = 100 * slvt / count
@@ -178,8 +151,11 @@ def main():
         slvt_rows.append((level, count, slvt, f"{slvt_share:.1f}", f"<= {args.slvt:g}", verdict))
 
     print("\nhold buffers (instances named hold<N> by the flow's hold repair) against standard-cell area")
-    print(flat.table(hold_rows, ("level", "buffers", "in logs", "area um2", "cell area um2", "share %", "limit",
-                                 "result", "cells")))
+    print(flat.table(hold_rows, ("level", "buffers", "area um2", "cell area um2", "share %", "limit", "result",
+                                 "by stage")))
+    for level in flat.LEVELS:
+        print()
+        print(hold_buffers.report(traced[level]), end="")
     print("\nSLVT cells against all standard cells (taps, fill and decap left out)")
     print(flat.table(slvt_rows, ("level", "cells", "SLVT", "share %", "limit", "result")))
 
