@@ -28,7 +28,7 @@ TOP := $(BUILD)/fhc_top/results/asap7/fhc_top/base
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets"
+	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets handoff"
 
 # Lane synthesis
 # A change of the settings in config.mk restarts the flow at the floorplan; run clean-lane to
@@ -400,6 +400,49 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
 	exit $$failed
+
+# Hand-off views of both levels, from their final databases
+# Each level gets its GDS, abstract, netlists, per-mode constraints, and parasitics and a timing
+# model at SS, TT and FF, each corner in an openroad session of its own. The top's views are
+# written on the lane's, and its constraints stand alone: the sign-off helper's reference
+# points become the mean clock arrival that scripts/handoff/reference_points.py measures on the
+# final layout. The hold-buffer report of each level goes with its views. Point HANDOFF_LANE
+# and HANDOFF_TOP (and the log folders) at another build's results to hand that one off.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LANE ?= $(LANE)
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_LANE_LOGS ?= $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base
+HANDOFF_TOP_LOGS ?= $(BUILD)/fhc_top/logs/asap7/fhc_top/base
+HANDOFF_CORES := NUM_CORES=2
+PYTHON_EXE ?= python3
+
+handoff_views = for corner in slow typ fast; do \
+		$(call orfs,$(1)) $(HANDOFF_CORES) $(3) run RUN_SCRIPT=$(FHC_ROOT)/flow/common/handoff.tcl \
+			RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner FHC_HANDOFF_DB=$(2)/6_final.odb \
+			FHC_HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).func.sdc FHC_HANDOFF_DIR=$(HANDOFF)/$(1) || exit 1; \
+	done
+
+.PHONY: handoff
+handoff:
+	@for file in $(HANDOFF_LANE)/6_final.odb $(HANDOFF_LANE)/6_final.gds $(HANDOFF_TOP)/6_final.odb \
+		$(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.spef; do \
+		test -f $$file || { echo "HANDOFF FAIL: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fhc_lane $(HANDOFF)/fhc_top $(HANDOFF_WORK)
+	cp constraints/fhc_lane.func.sdc constraints/fhc_lane.shift.sdc $(HANDOFF)/fhc_lane/
+	$(call handoff_views,fhc_lane,$(HANDOFF_LANE))
+	python3 scripts/handoff/reference_points.py --top-db $(HANDOFF_TOP)/6_final.odb \
+		--lane-lib $(HANDOFF)/fhc_lane/fhc_lane_slow.lib --work $(HANDOFF_WORK)/reference_points \
+		--write $(HANDOFF)/fhc_top
+	$(call handoff_views,fhc_top,$(HANDOFF_TOP),FHC_LANE_VIEWS=$(HANDOFF)/fhc_lane)
+	$(PYTHON_EXE) scripts/handoff/gds.py --lane $(HANDOFF_LANE)/6_final.gds --top $(HANDOFF_TOP)/6_final.gds \
+		--out $(HANDOFF)
+	python3 scripts/targets/hold_buffers.py --lane-results $(HANDOFF_LANE) --top-results $(HANDOFF_TOP) \
+		--lane-logs $(HANDOFF_LANE_LOGS) --top-logs $(HANDOFF_TOP_LOGS) --work $(HANDOFF_WORK)/hold_buffers \
+		--out $(HANDOFF)
+	python3 scripts/handoff/check_views.py $(HANDOFF)
 
 # Bench run alone: core resets swept across a TABLE_HI write and a read of its row
 # It passes on the current RTL and is one of the bench's runs in designs/fhc_top.json, whose
