@@ -135,9 +135,9 @@ def export_level(level, database, work):
             "source": database}
 
 
-def signed_off_level(level, work):
+def signed_off_level(level, work, signoff=None):
     """The final netlist and the extracted parasitics that signoff wrote for one level."""
-    folder = os.path.join(ROOT, "build", "signoff", level)
+    folder = os.path.join(signoff or os.path.join(ROOT, "build", "signoff"), level)
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
         raise Unreadable(f"{level} has no signoff report {report}; run signoff on the final database first")
@@ -160,13 +160,38 @@ def signed_off_level(level, work):
     return {"netlist": netlist, "spef": spefs, "source": final[0]}
 
 
-def prepare(stage, work, overrides, tool):
+HANDOFF_CORNERS = {"SS": "slow", "TT": "typ", "FF": "fast"}
+
+
+def handed_off_level(level, folder, work):
+    """The netlist and the parasitics of each corner that make handoff wrote for one level."""
+    source = os.path.join(folder, level)
+    netlist = os.path.join(source, f"{level}.v")
+    if not os.path.isfile(netlist):
+        raise Unreadable(f"{level} has no hand-off netlist {netlist}")
+    target = os.path.join(work, "levels", level)
+    os.makedirs(target, exist_ok=True)
+    spefs = {}
+    for corner, name in HANDOFF_CORNERS.items():
+        path = os.path.join(source, f"{level}_{name}.spef")
+        if not os.path.isfile(path):
+            raise Unreadable(f"{level} has no hand-off parasitics {path}")
+        spefs[corner] = sta_spef(path, os.path.join(target, f"{corner}.spef"))
+    return {"netlist": netlist, "spef": spefs, "source": source}
+
+
+def prepare(stage, work, overrides, tool, handoff=None, signoff=None):
     """Netlists and parasitics of both levels for the given stage."""
     levels = {}
+    if handoff:
+        for level in LEVELS:
+            log(tool, f"{level}: hand-off netlist and parasitics from {handoff}")
+            levels[level] = handed_off_level(level, handoff, work)
+        return levels
     if stage == "final":
         for level in LEVELS:
             log(tool, f"{level}: final netlist and extracted parasitics from signoff")
-            levels[level] = signed_off_level(level, work)
+            levels[level] = signed_off_level(level, work, signoff)
         return levels
     databases = {level: stage_database(level, stage, overrides.get(level)) for level in LEVELS}
     with concurrent.futures.ThreadPoolExecutor(2) as pool:

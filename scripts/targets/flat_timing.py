@@ -35,21 +35,32 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sta sessions at a time")
     parser.add_argument("--paths", type=int, default=10, help="worst paths listed for each check")
     parser.add_argument("--margin", type=float, default=0.0, help="slack in ps that each path must keep")
-    parser.add_argument("--constraints", default=os.path.join(flat.ROOT, "constraints"),
-                        help="folder of fhc_top.func.sdc and fhc_top.shift.sdc")
+    parser.add_argument("--constraints", help="folder of fhc_top.func.sdc and fhc_top.shift.sdc "
+                        "(default: constraints, or the top's folder of the hand-off views)")
+    parser.add_argument("--signoff", metavar="FOLDER", help="signoff's output folder for the final stage "
+                        "(default: build/signoff)")
+    parser.add_argument("--handoff", metavar="FOLDER",
+                        help="time the views that make handoff wrote there: netlists, parasitics and constraints")
     args = parser.parse_args()
+    if args.handoff:
+        if args.stage != "final" or args.lane_db or args.top_db or args.signoff:
+            flat.log(TOOL, "FAIL: --handoff times the hand-off views and takes no stage, database or signoff folder")
+            return flat.UNREAD
+        args.constraints = args.constraints or os.path.join(args.handoff, "fhc_top")
+    args.constraints = args.constraints or os.path.join(flat.ROOT, "constraints")
     if args.margin < 0:
         flat.log(TOOL, "FAIL: a negative margin would accept negative slack")
         return flat.UNREAD
 
     os.makedirs(args.work, exist_ok=True)
-    flat.log(TOOL, f"stage {args.stage}, work folder {args.work}")
+    flat.log(TOOL, f"stage {args.stage}, work folder {args.work}, constraints from {args.constraints}")
     if args.stage != "final":
         flat.log(TOOL, "parasitics are placement estimates, not extracted")
     if not flat.tree_built(args.stage):
         flat.log(TOOL, "the clock tree is not built at this stage, so clocks are ideal")
     try:
-        levels = flat.prepare(args.stage, args.work, {"fhc_lane": args.lane_db, "fhc_top": args.top_db}, TOOL)
+        levels = flat.prepare(args.stage, args.work, {"fhc_lane": args.lane_db, "fhc_top": args.top_db}, TOOL,
+                              handoff=args.handoff, signoff=args.signoff)
         results = flat.sessions(levels, args.stage, CASES, args.work, args.jobs, TOOL, paths=max(args.paths, 50),
                                 constraints=args.constraints)
     except flat.Unreadable as problem:
