@@ -241,6 +241,59 @@ All clocks are asynchronous to each other. In scan shift every clock runs at 100
      - 300 ps
      - 8 ps
 
+Budget reference points
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's AXI4-Stream, APB and scan budgets count from the mean arrival of their clock at the
+top's own flip-flops. The constraints in ``constraints/`` find that point at every corner through
+sign-off's ``at_mean_arrival``. They must keep it, because sign-off takes a port delay as written
+before the tree and restates it against the mean arrival of each corner after it, so a typed SS
+figure would break the budgets at TT and FF. The hand-off constraints that ``make handoff``
+writes source nothing and carry the point as a number instead, one ``set arrival(CLOCK)`` line a
+clock, and every delay that counted from it is shifted by that number.
+
+Each number is the mean, over every edge-triggered flip-flop of the top that the clock reaches, of
+the clock pin's arrival midway between its early and late value. It is read at SS with OCV derates
+and extracted parasitics on the final layout (top ``route-4`` with its ECO ``eco-3``, on the lane
+views of ``route-6``), with the lanes and SRAMs left out, since they are timed through their own
+views. Both modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - flip-flops
+     - mean arrival at SS
+     - arrival range at SS
+     - number in the hand-off SDC
+   * - ``core_clk``
+     - 10,446
+     - 411.9 ps
+     - 379.1 to 473.8 ps
+     - 412
+   * - ``mac_clk``
+     - 175
+     - 131.5 ps
+     - 69.2 to 146.5 ps
+     - 131
+   * - ``apb_clk``
+     - 88
+     - 74.3 ps
+     - 72.2 to 76.4 ps
+     - 74
+   * - ``dfe_clk0`` to ``dfe_clk3``
+     - none
+     - none
+     - none
+     - 0, counted from the clock port
+
+The means equal the clock arrival figures of sign-off's whole run of the same layout at SS. That
+run gives 331 ps and 289 ps for ``core_clk`` at TT and FF. The hand-off constraints keep the SS
+number at every corner, so at TT and FF they read hold optimistically at inputs and
+pessimistically at outputs. When the clock tree is rebuilt, you can print the new numbers with
+``python3 scripts/handoff/reference_points.py``, which reads the final database, and
+``make handoff`` writes them into the hand-off constraints.
+
 Crossings
 ~~~~~~~~~
 
