@@ -1,9 +1,9 @@
 Hand-off views and hold buffers
 ===============================
 
-``make handoff`` was run once on the final pair: the lane of ``route-6`` (finished again from its
+``make handoff`` was run on the final pair: the lane of ``route-6`` (finished again from its
 route) and the top of ``route-4`` with its timing ECO ``eco-3``, with ``HANDOFF_LANE``,
-``HANDOFF_TOP`` and the two log folders pointed at that build. It took 14 minutes with two
+``HANDOFF_TOP`` and the two log folders pointed at that build. It took about eight minutes with two
 threads and wrote, with ``scripts/handoff/check_views.py`` passing on the result:
 
 .. code-block:: text
