@@ -404,10 +404,11 @@ signoff:
 # Hand-off views of both levels, from their final databases
 # Each level gets its GDS, abstract, netlists, per-mode constraints, and parasitics and a timing
 # model at SS, TT and FF, each corner in an openroad session of its own. The top's views are
-# written on the lane's, and its constraints stand alone: the sign-off helper's reference
-# points become the mean clock arrival that scripts/handoff/reference_points.py measures on the
-# final layout. The hold-buffer report of each level goes with its views. Point HANDOFF_LANE
-# and HANDOFF_TOP (and the log folders) at another build's results to hand that one off.
+# written on the lane's. Its constraints stand alone, with the mean clock arrival that
+# scripts/handoff/reference_points.py measures on the final layout in place of sign-off's
+# reference points. The hold-buffer report of each level goes with its views. Point
+# HANDOFF_LANE and HANDOFF_TOP (and the log folders) at another build's results to hand that
+# one off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LANE ?= $(LANE)

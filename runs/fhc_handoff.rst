@@ -178,6 +178,6 @@ Not checked
 
 The hand-off views were not read by sign-off, and no tool above the top read its LEF and Liberty.
 Flat timing ran at SS and FF only. The checks of ``check_views.py`` were seen to fail on a lane
-LEF without its supply pins, on the top's constraints from ``constraints/`` (which source the
-sign-off helper) and on the slow timing model given as the fast one. ``hold_buffers.py`` was
+LEF without its supply pins, on the top's constraints from ``constraints/`` (which source
+sign-off's SDC procedures) and on the slow timing model given as the fast one. ``hold_buffers.py`` was
 seen to fail when the top's databases were read against the lane's logs.

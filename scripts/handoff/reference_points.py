@@ -17,7 +17,7 @@ MODES = ("func", "shift")
 RESULTS = os.path.join(flat.ROOT, "build", "fhc_top", "results", "asap7", "fhc_top", "base")
 LANE_RESULTS = flat.results_dir("fhc_lane")
 
-HELPER = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
+SOURCED = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 BINDING = re.compile(r"^(\s*)set (\w+) \[at_mean_arrival (\S+)\]\s*$")
 DELAY = re.compile(r"^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$")
 
@@ -30,13 +30,13 @@ ARRIVAL_NOTE = """\
 
 
 def standalone(text, arrivals, source):
-    """The SDC with each reference point of the sign-off helper replaced by a number."""
+    """The SDC with each reference point of sign-off's at_mean_arrival replaced by a number."""
     lines = []
     bound = set()
-    helper = 0
+    sourced = 0
     for number, line in enumerate(text.splitlines(), 1):
-        if HELPER.match(line):
-            helper += 1
+        if SOURCED.match(line):
+            sourced += 1
             lines.append(ARRIVAL_NOTE)
             lines += [f"set arrival({clock}) {value}" for clock, value in arrivals.items()]
             continue
@@ -54,10 +54,10 @@ def standalone(text, arrivals, source):
             continue
         if re.search(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|\bsource\b", line) or \
                 any(f"${name}" in line for name in bound):
-            raise flat.Unreadable(f"{source}:{number} uses the sign-off helper in a form that is not rewritten: {line.strip()}")
+            raise flat.Unreadable(f"{source}:{number} uses sign-off's procedures in a form that is not rewritten: {line.strip()}")
         lines.append(line)
-    if helper != 1:
-        raise flat.Unreadable(f"{source} sources the sign-off helper {helper} times, not once")
+    if sourced != 1:
+        raise flat.Unreadable(f"{source} sources sign-off's SDC procedures {sourced} times, not once")
     return "\n".join(lines) + "\n"
 
 
