@@ -209,3 +209,84 @@ scope"). ``cts-7`` is the clock tree that the lane's routing starts from.
    The lane after the clock tree of ``cts-8`` (``scripts/layout_png.py``). ``lane_stage`` and
    its pool (yellow) fill most of the core, the packer (pink) sits in the south-east, and the
    input FIFO (orange), unpacker, energy and width selection run down the west side.
+
+Clock plan with the pool in groups
+----------------------------------
+
+The specification's clock arrival windows ask for every lane register 120 to 185 ps after the
+lane's pin, with the port registers inside that window rather than on a branch of their own. Two
+changes made the tree shallower. Each PRB buffer of the pool is placed as one group
+(``flow/fhc_lane/pool_groups.tcl``, regions that hold during global placement only), and the
+core_clk pin sits at the middle of the lane's south edge. The runs ``tree-1`` to ``tree-6`` built
+only the tree, on one placement of the frozen RTL with its byte gates (``place-10``), and read the
+arrivals with ``flow/fhc_lane/clock_groups.tcl``; ``cts-11`` is the clock-tree stage of the lane
+with the pool read by buffer and one gate per RE slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - all registers (ps)
+     - free (ps)
+     - pool (ps)
+     - port registers (ps)
+   * - tree-1
+     - the tree of ``cts-7`` without the port branch
+     - 182.3 to 247.1
+     - 202.5 to 221.6
+     - 182.3 to 218.7
+     - 204.3 to 221.3
+   * - tree-2
+     - no sub-taps, taps of six leaves, root drives the hub, gate hubs and large gates' feeds
+     - 152.4 to 252.5
+     - 225.5 to 252.5
+     - 208.8 to 247.6
+     - 235.3 to 249.3
+   * - tree-3
+     - as tree-2, trunk buffer halfway to the hub
+     - 153.4 to 253.8
+     - 226.2 to 253.8
+     - 193.1 to 247.8
+     - 236.0 to 250.5
+   * - tree-4
+     - as tree-3, four BUFx24 branches of eight taps
+     - 153.4 to 250.8
+     - 226.6 to 247.4
+     - 193.1 to 247.8
+     - 226.8 to 247.0
+   * - tree-5
+     - as tree-4, large gates' feeds on a hub of their own
+     - 178.6 to 219.9
+     - 191.7 to 212.4
+     - 178.6 to 208.3
+     - 191.9 to 212.1
+   * - tree-6
+     - as tree-5 without the trunk buffer
+     - 171.2 to 212.5
+     - 184.0 to 204.9
+     - 171.2 to 200.2
+     - 184.2 to 204.5
+   * - cts-11
+     - tree-6 on the lane with slot gates of 32 registers
+     - 173.5 to 223.5
+     - 189.0 to 223.5
+     - 187.3 to 213.6
+     - 189.2 to 209.2
+
+Long clock wires, not the number of levels, set the delay. In ``tree-2`` the root drove 16 loads
+across the lane and its hub 70 fF over eight branches, and the hub alone took 111 ps:
+
+.. code-block:: text
+
+     16   98.8   55.6   27.7   33.4 ^ clk_root/Y (BUFx24_ASAP7_75t_SL)
+      8   70.0   54.3  111.3  144.7 ^ clk_hub/Y (BUFx24_ASAP7_75t_SL)
+      4   15.1   24.1   70.1  214.8 ^ clk_branch2/Y (BUFx16f_ASAP7_75t_SL)
+
+With the hubs driving four loads each (``tree-5`` and ``tree-6``) the spread fell to 41 ps. In
+``cts-11`` the lane's skew is 50 ps against 80 ps, but its registers sit 173 to 224 ps after the
+pin, about 40 ps later than the window: the pin-to-hub and hub-to-branch legs of about 60 um each
+take 67 and 51 ps on single-width M5. The chains, stitched again in tree order, change leaf group
+50 times in a chain of 939 flops, and the repair after the tree inserted 399 hold buffers, where
+the clock-tree stage of ``route-6`` left 6,617 in its database (its log reports 5,303, see the
+hand-off record).

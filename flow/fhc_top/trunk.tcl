@@ -146,14 +146,13 @@ set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
 
-# Drive the trunk from the south-west corner to the die's centre
-# Two feed buffers split the corner leg into thirds, about the best repeater spacing on M6.
+# Drive the trunk from the south-west corner to the die's centre in one leg
+# On the trunk's wide wires a buffer's own delay outweighs the wire's, so the corner leg of
+# about 310 um has no repeater. With two, each stage took about 51 ps at the clock-tree stage
+# (cts-9).
 set root_y [expr {[microns [$core yMin]] + 4.0}]
 set root [trunk_buffer clk_trunk_root BUFx24_ASAP7_75t_SL [list $port_x $root_y] $clock_net]
-set leg [expr {$centre_x - $port_x + $trunk_y - $root_y}]
-set first [trunk_buffer clk_trunk_feed0 BUFx24_ASAP7_75t_SL [list [expr {$port_x + $leg / 3}] $root_y] $root]
-set second [trunk_buffer clk_trunk_feed1 BUFx24_ASAP7_75t_SL [list [expr {min($centre_x, $port_x + 2 * $leg / 3)}] [expr {$root_y + max(0, 2 * $leg / 3 - ($centre_x - $port_x))}]] $first]
-set centre [trunk_buffer clk_trunk_centre BUFx24_ASAP7_75t_SL [list $centre_x $trunk_y] $second]
+set centre [trunk_buffer clk_trunk_centre BUFx24_ASAP7_75t_SL [list $centre_x $trunk_y] $root]
 
 # Split east and west
 set west [trunk_buffer clk_trunk_west BUFx24_ASAP7_75t_SL [list $west_x $trunk_y] $centre]
@@ -176,10 +175,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # the top's insertion limit cannot afford. Small gates become SLVT cells that drive their
 # registers directly and are kept out of the tree builder: ICGx2 up to 12 registers, and ICGx5
 # above, since as ICGx2 the gates of 16 to 19 registers saw clock-pin slews up to 91 ps at TT
-# after routing against 60 ps (493 pins, route-2). Large gates become ICGx4 cells that
+# after routing against 60 ps (493 pins, route-2). Large gates become ICGx5 cells that
 # drive a BUFx16f at the centre of every cluster of up to 24 of their registers within 40 um
 # (with 48, clusters of 36 registers in u_axis saw 63 ps of clock-pin slew at TT, route-3),
-# which the builder takes as existing buffers.
+# which the builder takes as existing buffers. As ICGx4, a u_framer gate of nine such drivers
+# had 104 ps of output slew and 53 ps of delay at the clock-tree stage, the latest group of the
+# top (cts-9).
 set small_gates 0
 set large_gates 0
 set gate_drivers 0
@@ -194,7 +195,7 @@ foreach inst [$block getInsts] {
     incr small_gates
     continue
   }
-  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   foreach iterm $sinks {
     $iterm disconnect
   }
