@@ -410,9 +410,9 @@ signoff:
 # Hand-off views of both levels, from their final databases
 # Each level gets its GDS, abstract, netlists, per-mode constraints, and parasitics and a timing
 # model at SS, TT and FF, each corner in an openroad session of its own. The top's views are
-# written on the lane's. Its constraints stand alone, with the mean clock arrival that
-# scripts/handoff/reference_points.py measures on the final layout in place of sign-off's
-# reference points. The hold-buffer report of each level goes with its views. Point
+# written on the lane's. Its constraints stand alone, with the mean clock arrival of each corner
+# that scripts/handoff/reference_points.py measures on the final layout in place of sign-off's
+# reference points, and fhc_corner selects the corner. The hold-buffer report of each level goes with its views. Point
 # HANDOFF_LANE and HANDOFF_TOP (and the log folders) at another build's results to hand that
 # one off.
 HANDOFF := $(BUILD)/handoff
@@ -441,7 +441,7 @@ handoff:
 	cp constraints/fhc_lane.func.sdc constraints/fhc_lane.shift.sdc $(HANDOFF)/fhc_lane/
 	$(call handoff_views,fhc_lane,$(HANDOFF_LANE))
 	python3 scripts/handoff/reference_points.py --top-db $(HANDOFF_TOP)/6_final.odb \
-		--lane-lib $(HANDOFF)/fhc_lane/fhc_lane_slow.lib --work $(HANDOFF_WORK)/reference_points \
+		--lane-views $(HANDOFF)/fhc_lane --work $(HANDOFF_WORK)/reference_points \
 		--write $(HANDOFF)/fhc_top
 	$(call handoff_views,fhc_top,$(HANDOFF_TOP),FHC_LANE_VIEWS=$(HANDOFF)/fhc_lane)
 	$(PYTHON_EXE) scripts/handoff/gds.py --lane $(HANDOFF_LANE)/6_final.gds --top $(HANDOFF_TOP)/6_final.gds \

@@ -19,7 +19,7 @@ set spef $out/${name}_$corner.spef
 write_spef $spef
 puts "Handoff: wrote [file tail $spef]"
 
-# Read the functional constraints without the port drivers
+# Read the functional constraints without the port drivers, at the corner's reference points
 # write_timing_model would count a clock port's driving cell into every arc, which hides hold
 # at the level above.
 set handle [open $::env(FHC_HANDOFF_SDC)]
@@ -33,6 +33,7 @@ set view_sdc $out/views_$corner.sdc
 set handle [open $view_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
+set fhc_corner [dict get {slow SS typ TT fast FF} $corner]
 read_sdc $view_sdc
 file delete $view_sdc
 

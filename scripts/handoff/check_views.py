@@ -10,6 +10,8 @@ import sys
 TOOL = "check_views"
 CORNERS = ("slow", "typ", "fast")
 VOLTAGES = {"slow": 0.63, "typ": 0.70, "fast": 0.77}
+SDC_CORNERS = ("SS", "TT", "FF")
+CORNER_VARIABLE = "fhc_corner"
 
 # Layers of each level: where its signal pins may lie and where its supply pins must
 LEVELS = {
@@ -149,9 +151,36 @@ def check_sdc(text):
         for number, line in enumerate(text.splitlines(), 1):
             if re.search(pattern, line) and not line.lstrip().startswith("#"):
                 problems.append(f"line {number} {what}: {line.strip()}")
-    used = set(re.findall(r"\$arrival\((\$?\w+)\)", text))
-    if used and not re.findall(r"^set arrival\((\w+)\) -?\d+$", text, re.M):
-        problems.append("uses reference points that it does not set")
+    if re.search(r"\$arrival\(", text):
+        problems += check_reference_points(text)
+    return problems
+
+
+def check_reference_points(text):
+    """Problems of the reference points by corner and of their selection by fhc_corner."""
+    problems = []
+    tables = {}
+    for corner, pairs in re.findall(r"^\s*(\w+) \{array set arrival \{([^}]*)\}\}\s*$", text, re.M):
+        words = pairs.split()
+        if len(words) % 2 or not all(re.fullmatch(r"-?\d+", value) for value in words[1::2]):
+            problems.append(f"reference points of {corner} are not pairs of clock and number: {pairs}")
+            continue
+        tables[corner] = dict(zip(words[::2], (int(value) for value in words[1::2])))
+    if sorted(tables) != sorted(SDC_CORNERS):
+        return problems + [f"sets reference points for {sorted(tables) or 'no corner'}, not for {', '.join(SDC_CORNERS)}"]
+    clocks = [sorted(tables[corner]) for corner in SDC_CORNERS]
+    if any(names != clocks[0] for names in clocks):
+        problems.append(f"corners set different clocks: {dict(zip(SDC_CORNERS, clocks))}")
+    for clock in clocks[0]:
+        values = [tables[corner].get(clock, 0) for corner in SDC_CORNERS]
+        if any(later > earlier for earlier, later in zip(values, values[1:])):
+            problems.append(f"the reference point of {clock} does not fall from {' to '.join(SDC_CORNERS)}: {values}")
+    if not re.search(rf"^if \{{!\[info exists ::{CORNER_VARIABLE}\]\}}", text, re.M):
+        problems.append(f"has no default for {CORNER_VARIABLE}")
+    if not re.search(rf"^switch -exact -- \$::{CORNER_VARIABLE} \{{", text, re.M):
+        problems.append(f"does not select its reference points by {CORNER_VARIABLE}")
+    if not re.search(r"^\s*default \{error ", text, re.M):
+        problems.append(f"accepts a {CORNER_VARIABLE} that it has no figures for")
     return problems
 
 

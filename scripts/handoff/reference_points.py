@@ -14,6 +14,7 @@ import flat  # noqa: E402
 
 TOOL = "reference_points"
 MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
 RESULTS = os.path.join(flat.ROOT, "build", "fhc_top", "results", "asap7", "fhc_top", "base")
 LANE_RESULTS = flat.results_dir("fhc_lane")
 
@@ -22,15 +23,29 @@ BINDING = re.compile(r"^(\s*)set (\w+) \[at_mean_arrival (\S+)\]\s*$")
 DELAY = re.compile(r"^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$")
 
 ARRIVAL_NOTE = """\
-# Mean arrival of each clock at the top's own flip-flops, ps at SS
+# Mean arrival of each clock at the top's own flip-flops, ps by corner
 # The figures come from the final layout (scripts/handoff/reference_points.py). A clock that
-# reaches none of these flip-flops counts from its port. Every corner uses the SS figure, while
-# the registers see each clock earlier at TT and FF, so there hold is read optimistically at
-# inputs and pessimistically at outputs."""
+# reaches none of these flip-flops counts from its port. Set fhc_corner to SS, TT or FF before
+# reading this file, because each clock reaches the registers earlier at TT and FF, where the SS
+# figure would read hold optimistically at inputs and pessimistically at outputs. The file reads
+# SS when fhc_corner is not set."""
+
+
+def selection(arrivals):
+    """Tcl lines that set each clock's reference point for the corner that fhc_corner names."""
+    variable = f"::{flat.CORNER_VARIABLE}"
+    lines = [f"if {{![info exists {variable}]}} {{", f"  set {variable} {CORNERS[0]}", "}",
+             f"switch -exact -- ${variable} {{"]
+    for corner in CORNERS:
+        pairs = " ".join(f"{clock} {value}" for clock, value in sorted(arrivals[corner].items()))
+        lines.append(f"  {corner} {{array set arrival {{{pairs}}}}}")
+    lines.append(f"  default {{error \"{flat.CORNER_VARIABLE} is ${variable}, not {', '.join(CORNERS[:-1])} or {CORNERS[-1]}\"}}")
+    lines.append("}")
+    return lines
 
 
 def standalone(text, arrivals, source):
-    """The SDC with each reference point of sign-off's at_mean_arrival replaced by a number."""
+    """The SDC with each reference point of sign-off's at_mean_arrival replaced by a number of each corner."""
     lines = []
     bound = set()
     sourced = 0
@@ -38,7 +53,7 @@ def standalone(text, arrivals, source):
         if SOURCED.match(line):
             sourced += 1
             lines.append(ARRIVAL_NOTE)
-            lines += [f"set arrival({clock}) {value}" for clock, value in arrivals.items()]
+            lines += selection(arrivals)
             continue
         match = BINDING.match(line)
         if match:
@@ -61,8 +76,8 @@ def standalone(text, arrivals, source):
     return "\n".join(lines) + "\n"
 
 
-def measure(mode, database, spef, libraries, work):
-    """Mean arrival of each clock at the top's flip-flops in one mode, from the final layout at SS."""
+def measure(mode, corner, database, spef, libraries, work):
+    """Mean arrival of each clock at the top's flip-flops in one mode and corner, from the final layout."""
     source = os.path.join(flat.ROOT, "constraints", f"fhc_top.{mode}.sdc")
     with open(source) as handle:
         text = handle.read()
@@ -74,15 +89,16 @@ def measure(mode, database, spef, libraries, work):
     names = sorted(names)
     sdc = os.path.join(work, f"fhc_top.{mode}.zero.sdc")
     with open(sdc, "w") as handle:
-        handle.write(standalone(text, {name: 0 for name in names}, source))
-    table = os.path.join(work, f"arrivals_{mode}.tsv")
+        handle.write(standalone(text, {each: {name: 0 for name in names} for each in CORNERS}, source))
+    stem = f"arrivals_{mode}_{corner}"
+    table = os.path.join(work, f"{stem}.tsv")
     env = dict(os.environ, REFERENCE_LIBS=" ".join(libraries), REFERENCE_DB=database, REFERENCE_SPEF=spef,
                REFERENCE_SDC=sdc, REFERENCE_OUT=table)
-    flat.log(TOOL, f"{mode}: measuring {', '.join(names)} at SS")
+    flat.log(TOOL, f"{mode} {corner}: measuring {', '.join(names)}")
     output = flat.run(["openroad", "-exit", "-no_splash", "-threads", "2", os.path.join(HERE, "reference_points.tcl")],
-                      os.path.join(work, f"arrivals_{mode}.log"), env)
+                      os.path.join(work, f"{stem}.log"), env)
     if "Reference: done" not in output:
-        raise flat.Unreadable(f"the {mode} session stopped early; see {work}/arrivals_{mode}.log")
+        raise flat.Unreadable(f"the {mode} {corner} session stopped early; see {work}/{stem}.log")
     found = {name: [] for name in names}
     with open(table) as handle:
         for line in handle:
@@ -99,53 +115,84 @@ def measure(mode, database, spef, libraries, work):
     return rows
 
 
+def inconsistent(measured):
+    """Figures that disagree across corners, which points at a wrong library in one session."""
+    problems = []
+    for mode, corners in measured.items():
+        for name in corners[CORNERS[0]]:
+            counts = {corner: corners[corner][name]["registers"] for corner in CORNERS}
+            if len(set(counts.values())) > 1:
+                problems.append(f"{mode} {name}: flip-flops differ by corner {counts}")
+            means = [corners[corner][name]["mean"] for corner in CORNERS]
+            if any(later > earlier for earlier, later in zip(means, means[1:])):
+                problems.append(f"{mode} {name}: the mean does not fall from {' to '.join(CORNERS)} "
+                                f"({', '.join(f'{value:.1f}' for value in means)} ps)")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-db", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--top-spef", help="the database's extracted parasitics (default: 6_final.spef beside it)")
-    parser.add_argument("--lane-lib", default=os.path.join(LANE_RESULTS, "fhc_lane_slow.lib"),
-                        help="the lane's SS view that the top is timed with")
+    parser.add_argument("--lane-views", default=LANE_RESULTS,
+                        help="folder of the lane's timing models fhc_lane_slow.lib, _typ.lib and _fast.lib")
     parser.add_argument("--work", default=os.path.join(flat.ROOT, "build", "handoff", "reference_points"))
     parser.add_argument("--write", metavar="FOLDER", help="also write both modes' standalone SDC of the top there")
     args = parser.parse_args()
     spef = args.top_spef or os.path.join(os.path.dirname(args.top_db), "6_final.spef")
-    for path in (args.top_db, spef, args.lane_lib):
+    lane_libs = {corner: os.path.join(args.lane_views, f"fhc_lane_{name}.lib") for corner, name in flat.HANDOFF_CORNERS.items()}
+    if set(lane_libs) != set(CORNERS):
+        raise flat.Unreadable(f"the lane's views name the corners {sorted(lane_libs)}, not {', '.join(CORNERS)}")
+    for path in [args.top_db, spef] + list(lane_libs.values()):
         if not os.path.isfile(path):
             raise flat.Unreadable(f"missing {path}")
 
-    # Measure each mode with its own case analysis
+    # Measure each mode and corner in a session of its own
     os.makedirs(args.work, exist_ok=True)
-    libraries = flat.corner_libraries("SS", args.work) + [args.lane_lib]
-    measured = {mode: measure(mode, args.top_db, spef, libraries, args.work) for mode in MODES}
-
-    rows = []
-    for mode, clocks in measured.items():
-        for name, figures in clocks.items():
-            rows.append((mode, name, figures["registers"], f"{figures['mean']:.1f}", round(figures["mean"]),
-                         f"{figures['first']:.1f} to {figures['last']:.1f}" if figures["registers"] else "-"))
-    print()
-    print(flat.table(rows, ("mode", "clock", "flip-flops", "mean at SS (ps)", "in the SDC", "range (ps)")))
-    print()
-    for mode, clocks in measured.items():
-        print(f"# fhc_top.{mode}.sdc")
-        for name, figures in clocks.items():
-            print(f"set arrival({name}) {round(figures['mean'])}")
-        print()
+    measured = {mode: {} for mode in MODES}
+    for corner in CORNERS:
+        libraries = flat.corner_libraries(corner, args.work) + [lane_libs[corner]]
+        for mode in MODES:
+            measured[mode][corner] = measure(mode, corner, args.top_db, spef, libraries, args.work)
     with open(os.path.join(args.work, "reference_points.json"), "w") as handle:
-        json.dump({"database": args.top_db, "spef": spef, "lane_lib": args.lane_lib, "modes": measured}, handle, indent=1)
+        json.dump({"database": args.top_db, "spef": spef, "lane_libs": lane_libs, "modes": measured}, handle, indent=1)
+
+    # Print the figures and the lines that the constraints get
+    rows = []
+    for mode, corners in measured.items():
+        for name in corners[CORNERS[0]]:
+            for corner in CORNERS:
+                figures = corners[corner][name]
+                rows.append((mode, name, corner, figures["registers"], f"{figures['mean']:.1f}", round(figures["mean"]),
+                             f"{figures['first']:.1f} to {figures['last']:.1f}" if figures["registers"] else "-"))
+    print()
+    print(flat.table(rows, ("mode", "clock", "corner", "flip-flops", "mean (ps)", "in the SDC", "range (ps)")))
+    print()
+    numbers = {mode: {corner: {name: round(figures["mean"]) for name, figures in clocks.items()}
+                      for corner, clocks in corners.items()} for mode, corners in measured.items()}
+    for mode in MODES:
+        print(f"# fhc_top.{mode}.sdc")
+        print("\n".join(selection(numbers[mode])))
+        print()
+    problems = inconsistent(measured)
+    for problem in problems:
+        flat.log(TOOL, f"problem: {problem}")
+    if problems:
+        raise flat.Unreadable(f"{len(problems)} reference points disagree across corners; see {args.work}")
 
     # Write the standalone constraints
     if args.write:
         os.makedirs(args.write, exist_ok=True)
-        for mode, clocks in measured.items():
+        for mode in MODES:
             source = os.path.join(flat.ROOT, "constraints", f"fhc_top.{mode}.sdc")
             with open(source) as handle:
-                text = standalone(handle.read(), {name: round(figures["mean"]) for name, figures in clocks.items()}, source)
+                text = standalone(handle.read(), numbers[mode], source)
             target = os.path.join(args.write, f"fhc_top.{mode}.sdc")
             with open(target, "w") as handle:
                 handle.write(text)
             flat.log(TOOL, f"wrote {target}")
-    flat.log(TOOL, f"PASS: reference points of {len(rows)} clocks in both modes from {args.top_db}")
+    flat.log(TOOL, f"PASS: reference points of {len(numbers['func'][CORNERS[0]])} clocks in both modes "
+             f"at {', '.join(CORNERS)} from {args.top_db}")
     return flat.PASS
 
 

@@ -161,6 +161,7 @@ def signed_off_level(level, work, signoff=None):
 
 
 HANDOFF_CORNERS = {"SS": "slow", "TT": "typ", "FF": "fast"}
+CORNER_VARIABLE = "fhc_corner"
 
 
 def handed_off_level(level, folder, work):
@@ -203,8 +204,11 @@ def prepare(stage, work, overrides, tool, handoff=None, signoff=None):
 
 
 def session(levels, stage, mode, corner, work, paths=20, slack=True, clocks=False, slew=False, constraints=None,
-            tool="flat"):
-    """One sta session of the flat design in one mode and corner. Returns its figures and folder."""
+            corner_variable=None, tool="flat"):
+    """One sta session of the flat design in one mode and corner. Returns its figures and folder.
+
+    corner_variable names a Tcl variable that is set to the corner before the constraints are read.
+    """
     log(tool, f"session {mode} {corner} started")
     out = os.path.join(work, "sessions", f"{mode}_{corner}")
     os.makedirs(out, exist_ok=True)
@@ -218,7 +222,7 @@ def session(levels, stage, mode, corner, work, paths=20, slack=True, clocks=Fals
                TARGETS_LANES=" ".join(LANES), TARGETS_SDC=sdc, TARGETS_ROOT=ROOT, TARGETS_OUT=out,
                TARGETS_MODE=mode, TARGETS_CORNER=corner, TARGETS_TREE="1" if tree_built(stage) else "0",
                TARGETS_PATHS=str(paths), TARGETS_SLACK="1" if slack else "0", TARGETS_CLOCKS="1" if clocks else "0",
-               TARGETS_SLEW="1" if slew else "0")
+               TARGETS_SLEW="1" if slew else "0", TARGETS_CORNER_VARIABLE=corner_variable or "")
     text = run(["sta", "-no_splash", "-exit", os.path.join(HERE, "flat_session.tcl")],
                os.path.join(out, "sta.log"), env)
     if "Flat: done" not in text:
