@@ -62,8 +62,18 @@ puts "Flat: parasitics read after [expr {[clock seconds] - $start}] s"
 # Register clock pins see the built tree only from the clock tree stage on.
 set ::clock_tree_built $::env(TARGETS_TREE)
 set sdc $::env(TARGETS_SDC)
+
+# Select the corner's reference points of the hand-off constraints
+set corner_variable $::env(TARGETS_CORNER_VARIABLE)
+if {$corner_variable ne ""} {
+  set ::$corner_variable $::env(TARGETS_CORNER)
+}
+
 cd $::env(TARGETS_ROOT)
 source $sdc
+if {$corner_variable ne ""} {
+  puts "Flat: $corner_variable $::env(TARGETS_CORNER), reference points [lsort -stride 2 [array get arrival]]"
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

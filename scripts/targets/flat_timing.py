@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat  # noqa: E402
 
 TOOL = "flat_timing"
-CASES = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
+CASES = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "TT"), ("shift", "FF")]
 
 
 def partition(name):
@@ -47,6 +47,16 @@ def main():
             flat.log(TOOL, "FAIL: --handoff times the hand-off views and takes no stage, database or signoff folder")
             return flat.UNREAD
         args.constraints = args.constraints or os.path.join(args.handoff, "fhc_top")
+
+        # Refuse constraints that give every corner the same reference points
+        for mode in ("func", "shift"):
+            path = os.path.join(args.constraints, f"fhc_top.{mode}.sdc")
+            if not os.path.isfile(path):
+                continue
+            with open(path) as handle:
+                if f"$::{flat.CORNER_VARIABLE}" not in handle.read():
+                    flat.log(TOOL, f"FAIL: {path} selects no reference points by {flat.CORNER_VARIABLE}")
+                    return flat.UNREAD
     args.constraints = args.constraints or os.path.join(flat.ROOT, "constraints")
     if args.margin < 0:
         flat.log(TOOL, "FAIL: a negative margin would accept negative slack")
@@ -62,7 +72,8 @@ def main():
         levels = flat.prepare(args.stage, args.work, {"fhc_lane": args.lane_db, "fhc_top": args.top_db}, TOOL,
                               handoff=args.handoff, signoff=args.signoff)
         results = flat.sessions(levels, args.stage, CASES, args.work, args.jobs, TOOL, paths=max(args.paths, 50),
-                                constraints=args.constraints)
+                                constraints=args.constraints,
+                                corner_variable=flat.CORNER_VARIABLE if args.handoff else None)
     except flat.Unreadable as problem:
         flat.log(TOOL, f"FAIL: {problem}")
         return flat.UNREAD
@@ -82,7 +93,8 @@ def main():
     rows = []
     missed = []
     for (mode, corner), (figures, folder) in results.items():
-        for check in ("setup", "hold"):
+        # Scan-shift hold is also held at TT, where setup adds nothing to SS
+        for check in ("hold",) if corner == "TT" else ("setup", "hold"):
             worst = figures.get(f"{check}_wns")
             if worst is None:
                 continue
@@ -116,7 +128,7 @@ def main():
     if missed:
         flat.log(TOOL, f"FAIL: {len(missed)} checks have negative slack")
         return flat.MISSED
-    flat.log(TOOL, "PASS: setup and hold met in both modes at SS and FF")
+    flat.log(TOOL, "PASS: setup and hold met in both modes at SS and FF, and shift hold at TT")
     return flat.PASS
 
 
