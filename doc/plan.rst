@@ -423,14 +423,17 @@ top's own flip-flops. The constraints in ``constraints/`` find that point at eve
 sign-off's ``at_mean_arrival``. They must keep it, because sign-off takes a port delay as written
 before the tree and restates it against the mean arrival of each corner after it, so a typed SS
 figure would break the budgets at TT and FF. The hand-off constraints that ``make handoff``
-writes source nothing and carry the point as a number instead, one ``set arrival(CLOCK)`` line a
-clock, and every delay that counted from it is shifted by that number.
+writes source nothing and carry the point as a number instead, one for each clock at each of SS,
+TT and FF. Every delay that counted from the point is shifted by the number of the corner that you
+select. Set the Tcl variable ``fhc_corner`` to ``SS``, ``TT`` or ``FF`` before you read the file.
+It reads SS when the variable is not set and stops with an error on any other value.
 
 Each number is the mean, over every edge-triggered flip-flop of the top that the clock reaches, of
-the clock pin's arrival midway between its early and late value. It is read at SS with OCV derates
-and extracted parasitics on the final layout (top ``route-4`` with its ECO ``eco-3``, on the lane
-views of ``route-6``), with the lanes and SRAMs left out, since they are timed through their own
-views. Both modes give the same figures.
+the clock pin's arrival midway between its early and late value. It is read at each corner in a
+session of its own, with OCV derates and extracted parasitics on the final layout (top
+``route-4`` with its ECO ``eco-3``, on the lane views of ``route-6`` of the same corner), with
+the lanes and SRAMs left out, since they are timed through their own views. Both modes give the
+same figures.
 
 .. list-table::
    :header-rows: 1
@@ -438,33 +441,41 @@ views. Both modes give the same figures.
    * - clock
      - flip-flops
      - mean arrival at SS
+     - at TT
+     - at FF
      - arrival range at SS
-     - number in the hand-off SDC
+     - numbers in the hand-off SDC (SS, TT, FF)
    * - ``core_clk``
      - 10,446
      - 411.9 ps
+     - 331.2 ps
+     - 288.8 ps
      - 379.1 to 473.8 ps
-     - 412
+     - 412, 331, 289
    * - ``mac_clk``
      - 175
      - 131.5 ps
+     - 97.9 ps
+     - 80.7 ps
      - 69.2 to 146.5 ps
-     - 131
+     - 131, 98, 81
    * - ``apb_clk``
      - 88
      - 74.3 ps
+     - 55.6 ps
+     - 46.4 ps
      - 72.2 to 76.4 ps
-     - 74
+     - 74, 56, 46
    * - ``dfe_clk0`` to ``dfe_clk3``
      - none
      - none
      - none
-     - 0, counted from the clock port
+     - none
+     - none
+     - 0 at every corner, counted from the clock port
 
-The means equal the clock arrival figures of sign-off's whole run of the same layout at SS. That
-run gives 331 ps and 289 ps for ``core_clk`` at TT and FF. The hand-off constraints keep the SS
-number at every corner, so at TT and FF they read hold optimistically at inputs and
-pessimistically at outputs. When the clock tree is rebuilt, you can print the new numbers with
+The means equal the clock arrival figures of sign-off's whole run of the same layout at each
+corner. When the clock tree is rebuilt, you can print the new numbers of all three corners with
 ``python3 scripts/handoff/reference_points.py``, which reads the final database, and
 ``make handoff`` writes them into the hand-off constraints.
 
