@@ -173,11 +173,111 @@ of the SS figures (289, 81 and 46 ps), left -1.6 ps on 12 endpoints, all of them
 scan hops that the lane's sign-off reports, so those 68 misses are the SS figure's pessimism at
 FF and not the layout's.
 
+Reference points at each corner
+-------------------------------
+
+The hand-off constraints now carry each clock's reference point at SS, TT and FF, and the Tcl
+variable ``fhc_corner`` selects the corner before the file is read. ``make handoff`` was run again
+on the same pair with the same variables. It took 9 min 18 s with two threads, since
+``reference_points.py`` now measures both modes at each corner in a session of its own, and
+``check_views.py`` passed on the 26 views. The means agree with sign-off's clock arrivals of the
+top at every corner, and both modes give the same figures:
+
+.. code-block:: text
+
+   mode   clock     corner  flip-flops  mean (ps)  in the SDC  range (ps)
+   func   core_clk  SS      10446       411.9      412         379.1 to 473.8
+   func   core_clk  TT      10446       331.2      331         301.8 to 383.4
+   func   core_clk  FF      10446       288.8      289         261.7 to 338.9
+
+``mac_clk`` gives 131.5, 97.9 and 80.7 ps, and ``apb_clk`` 74.3, 55.6 and 46.4 ps.
+
+The top's timing models came out equal to the earlier ones byte for byte, because
+``write_timing_model`` leaves the port delays out. ``flat_timing.py --handoff build/handoff``
+now sets ``fhc_corner`` in each session, and both of its modes also time scan-shift hold at TT.
+Each session logs the numbers that it read:
+
+.. code-block:: text
+
+   Flat: fhc_corner TT, reference points apb_clk 56 core_clk 331 dfe_clk0 0 dfe_clk1 0 dfe_clk2 0 dfe_clk3 0 mac_clk 98
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - hand-off views, SS numbers
+     - hand-off views, numbers by corner
+     - final files, ``at_mean_arrival``
+   * - setup, func, SS
+     - -39.9 ps on 56 endpoints
+     - -39.9 ps on 56 endpoints
+     - -96.8 ps on 115 endpoints
+   * - hold, func, SS
+     - +19.8 ps
+     - +19.8 ps
+     - +19.8 ps
+   * - setup, func, FF
+     - +128.3 ps
+     - +251.3 ps
+     - +153.9 ps
+   * - hold, func, FF
+     - -85.6 ps on 68 endpoints
+     - -1.6 ps on 12 endpoints
+     - -9.1 ps on 14 endpoints
+   * - setup, shift, SS
+     - +5,179.2 ps
+     - +5,179.2 ps
+     - +5,066.2 ps
+   * - hold, shift, SS
+     - +19.8 ps
+     - +19.8 ps
+     - +19.8 ps
+   * - hold, shift, TT
+     - not run
+     - +6.9 ps
+     - +3.1 ps
+   * - setup, shift, FF
+     - +5,291.4 ps
+     - +5,414.4 ps
+     - +5,317.0 ps
+   * - hold, shift, FF
+     - -85.6 ps on 68 endpoints
+     - -1.6 ps on 12 endpoints
+     - -9.1 ps on 14 endpoints
+
+With the FF numbers the 68 misses at the top's scan outputs are gone, and what is left at FF is
+the lanes' pool scan hops that the lane's sign-off reports, three in each copy, as the scratch
+session above found:
+
+.. code-block:: text
+
+   -1.6   core_clk  u_lane3 -> u_lane3  u_lane3/u_stage/g_buffer[5].prb[5]$_DFF_P_/QN  u_lane3/u_stage/g_buffer[14].g_slot[7].value[16]$_DFF_P_/SI
+
+The same hops set the worst hold at TT (+6.9 ps). The final files repeat their earlier figures in
+every case that ran before, and give +3.1 ps at TT into ``scan_out[60]``, since the flat
+session's ``at_mean_arrival`` still averages the lanes' registers.
+
 Not checked
 -----------
 
 The hand-off views were not read by sign-off, and no tool above the top read its LEF and Liberty.
-Flat timing ran at SS and FF only. The checks of ``check_views.py`` were seen to fail on a lane
-LEF without its supply pins, on the top's constraints from ``constraints/`` (which source
-sign-off's SDC procedures) and on the slow timing model given as the fast one. ``hold_buffers.py`` was
-seen to fail when the top's databases were read against the lane's logs.
+Flat timing ran at SS and FF, and at TT for scan-shift hold only. The checks of
+``check_views.py`` were seen to fail on a lane LEF without its supply pins, on the top's
+constraints from ``constraints/`` (which source sign-off's SDC procedures) and on the slow timing
+model given as the fast one. ``hold_buffers.py`` was seen to fail when the top's databases were
+read against the lane's logs.
+
+The selection by corner was seen to fail as follows. An openroad session that read the top's
+functional hand-off constraints at SS, TT and FF wrote ``scan_in[64]`` with a maximum input delay
+of 788, 707 and 665 ps, and then stopped with exit status 1 when ``fhc_corner`` was ``XX``:
+
+.. code-block:: text
+
+   Error: fhc_top.func.sdc, 52 fhc_corner is XX, not SS, TT or FF
+
+``flat_timing.py --handoff`` refused the earlier hand-off constraints, which have one number per
+clock, with exit status 2 before any session started. ``check_views.py`` failed on a copy with
+the TT and FF figures swapped in one mode and without the error branch in the other.
+``reference_points.py`` failed on a lane folder without the TT timing model, and its check
+across corners reported swapped SS and TT figures and a flip-flop count that differed by corner
+when fed such figures.
