@@ -384,7 +384,8 @@ targets:
 	python3 scripts/scan_sim/scan_sim.py fhc_lane --database $(LANE)/6_final.odb || failed=1; \
 	python3 scripts/scan_sim/scan_sim.py fhc_top --database $(TOP)/6_final.odb \
 		--lane-database $(LANE)/6_final.odb || failed=1; \
-	python3 scripts/targets/flat_timing.py --stage final || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	python3 scripts/targets/flat_timing.py --handoff $(HANDOFF) || failed=1; \
 	python3 scripts/targets/clock_tree.py --stage final || failed=1; \
 	python3 scripts/targets/cell_budgets.py --stage 6_final || failed=1; \
 	python3 scripts/targets/ir_split.py || failed=1; \
@@ -412,9 +413,9 @@ signoff:
 # model at SS, TT and FF, each corner in an openroad session of its own. The top's views are
 # written on the lane's. Its constraints stand alone, with the mean clock arrival of each corner
 # that scripts/handoff/reference_points.py measures on the final layout in place of sign-off's
-# reference points, and fhc_corner selects the corner. The hold-buffer report of each level goes with its views. Point
-# HANDOFF_LANE and HANDOFF_TOP (and the log folders) at another build's results to hand that
-# one off.
+# reference points, and fhc_corner selects the corner. The hold-buffer report of each level goes
+# with its views. Point HANDOFF_LANE and HANDOFF_TOP (and the log folders) at another build's
+# results to hand that one off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LANE ?= $(LANE)
