@@ -146,13 +146,14 @@ set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
 
-# Drive the trunk from the south-west corner to the die's centre in one leg
-# On the trunk's wide wires a buffer's own delay outweighs the wire's, so the corner leg of
-# about 310 um has no repeater. With two, each stage took about 51 ps at the clock-tree stage
-# (cts-9).
+# Drive the trunk from the south-west corner to the die's centre
+# Two feed buffers split the corner leg into thirds, about the best repeater spacing on M6.
 set root_y [expr {[microns [$core yMin]] + 4.0}]
 set root [trunk_buffer clk_trunk_root BUFx24_ASAP7_75t_SL [list $port_x $root_y] $clock_net]
-set centre [trunk_buffer clk_trunk_centre BUFx24_ASAP7_75t_SL [list $centre_x $trunk_y] $root]
+set leg [expr {$centre_x - $port_x + $trunk_y - $root_y}]
+set first [trunk_buffer clk_trunk_feed0 BUFx24_ASAP7_75t_SL [list [expr {$port_x + $leg / 3}] $root_y] $root]
+set second [trunk_buffer clk_trunk_feed1 BUFx24_ASAP7_75t_SL [list [expr {min($centre_x, $port_x + 2 * $leg / 3)}] [expr {$root_y + max(0, 2 * $leg / 3 - ($centre_x - $port_x))}]] $first]
+set centre [trunk_buffer clk_trunk_centre BUFx24_ASAP7_75t_SL [list $centre_x $trunk_y] $second]
 
 # Split east and west
 set west [trunk_buffer clk_trunk_west BUFx24_ASAP7_75t_SL [list $west_x $trunk_y] $centre]
@@ -280,11 +281,13 @@ set gated_nets [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchi
 set_cts_config -skip_nets [concat $gated_nets [get_nets $gate_taps]]
 
 # Keep the trunk apart and on the upper layers
-# Nets between clock buffers route on M6 (east-west) and M7 (north-south). The trunk's nets are
-# 0.16 um wide, the kit's next width after 0.032 um, with three times the spacing: a fifth of the
-# resistance brings the lane pins about 60 ps sooner, as the specification's clock windows need.
+# Nets between clock buffers route on M6 (east-west) and M7 (north-south), and the trunk's nets
+# get twice the M6 and M7 spacing to avoid coupling onto the long legs. Wires of 0.16 um, the
+# kit's next width, would bring the lane pins about 30 to 50 ps sooner on the estimate, but with
+# them the global router stopped with GRT-0228 (edge usage 65,345 against 3,300, an underflow
+# in its cost of wide nets; grt-16).
 set_routing_layers -clock M6-M7
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.096}
+create_ndr -name clock_trunk -spacing {M6:M7 0.096}
 foreach name $::fhc_trunk_nets {
   if {[string match clk_trunk_* $name]} {
     assign_ndr -ndr clock_trunk -net $name
