@@ -150,3 +150,86 @@ that the placement estimate only roughly predicts.
 Not checked here: arrivals on extracted parasitics, the TT and FF corners, and the shift mode.
 The project's clock-tree script (``scripts/targets/clock_tree.py``) needs signoff's extraction
 of both levels and was not run.
+
+Clock plan with the lane pin mid-south
+--------------------------------------
+
+The specification's clock arrival windows ask for the lane pins at 210 to 230 ps and the top's
+registers at 270 to 340 ps at SS. These runs rebuilt the top's tree on the views of the lane's
+clock-tree stage ``cts-11`` (pool in groups, core_clk pin at the middle of each lane's south
+edge), and read the windows with ``scripts/targets/clock_tree.py --stage 4_cts`` on both levels
+(placement parasitics, clock wires as single-width M5). The wide-wire figures rerun the same
+script with the top's clock wires estimated as 0.16 um M6 (2.37 ohm and 0.32 fF per um), which
+also counts the leaf nets as wide and so bounds the gain from below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - lane pins (ps)
+     - top registers (ps)
+     - lane registers (ps)
+     - cross skew (ps)
+   * - cts-9
+     - lane views of ``cts-11``, trunk wires 0.16 um wide
+     - 312.5 to 323.6
+     - 455.6 to 525.9
+     - 483.8 to 539.7
+     - 41.4
+   * - cts-10
+     - as cts-9, large clock gates ICGx5 in place of ICGx4
+     - 312.5 to 323.6
+     - 448.7 to 519.4
+     - 483.8 to 539.7
+     - 42.6
+   * - cts-10, wide estimate
+     - as cts-10
+     - 266.0 to 268.4
+     - 419.1 to 470.8
+     - 437.0 to 483.8
+     - 36.7
+   * - cts-11, wide estimate
+     - as cts-10, one corner leg of about 310 um with no repeater
+     - 236.7 to 239.1
+     - 389.8 to 441.4
+     - 407.6 to 454.4
+     - 36.7
+   * - grt-16
+     - global route of cts-11
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+
+The cross skew meets with about 60 ps to spare and the top's own skew with 10 ps, but every
+register is 90 to 180 ps later than its window. The top's latest group shows where the time goes
+(``cts-9``, placement parasitics):
+
+.. code-block:: text
+
+      1   19.7   20.7   51.2   85.7 ^ clk_trunk_feed0/Y (BUFx24_ASAP7_75t_SL)
+      1   19.7   20.8   51.6  137.2 ^ clk_trunk_feed1/Y (BUFx24_ASAP7_75t_SL)
+      2   50.7   31.6   55.9  193.1 ^ clk_trunk_centre/Y (BUFx24_ASAP7_75t_SL)
+      6   52.4   38.8   71.7  264.8 ^ clk_trunk_east/Y (BUFx24_ASAP7_75t_SL)
+     16   39.6   36.3   73.7  338.5 ^ clk_trunk_node4/Y (BUFx24_ASAP7_75t_SL)
+      1    2.4   16.1   37.5  376.0 ^ clk_delay_tap41_1_0/Y (BUFx4_ASAP7_75t_SL)
+     18   15.1   18.0   22.7  398.7 ^ clk_top_tap41/Y (BUFx16f_ASAP7_75t_SL)
+      1    2.2   14.3   27.3  426.0 ^ clk_delay_gate182_0/Y (BUFx4_ASAP7_75t_SL)
+      9   36.2  103.9   53.3  479.3 ^ u_framer/u_desc_gate/u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+      3    6.3   17.8   37.1  516.4 ^ clk_gate_driver148/Y (BUFx16f_ASAP7_75t_SL)
+
+The trunk takes 265 ps to the east node, and the top's own tree below it 190 ps more: a node,
+a tap, a gate and its cluster drivers, and 60 ps of delay buffers that balance each group to
+the latest one (groups spread over 345 to 455 ps before balancing). Even with every top clock
+wire wide, the lanes' registers end at 454 ps, so the top's registers on lane paths could not lie
+within 100 ps of them and below 350 ps at once. The wide trunk could not be routed: the global
+router stopped with
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (652, 136) usage=65345 limit=3300
+
+a value just under 65,536, which points at an underflow in the router's cost of wide nets rather
+than at congestion, so the trunk went back to single-width wires with double spacing and its
+two feed buffers for the top that was routed (``route-5``).
