@@ -34,3 +34,9 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_lane_re_per_kcycle"
 min = 990
+
+# Outline at 58% starting utilization of the frozen RTL's scan-swapped cell area, with room for
+# the closure changes to the pool read
+[[goal]]
+figure = "die_area_um2"
+max = 15800

@@ -94,3 +94,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_axis_gbps"
 min = 47.5
+
+# Outline: four lanes at their 58% outline along the north edge, channels of at most 12 um,
+# the queue SRAMs upright below them
+[[goal]]
+figure = "die_area_um2"
+max = 127500
