@@ -103,6 +103,20 @@ load_ff = 5
 against = "pin"
 
 [[timing.port]]
+name = "scan_in[15]"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+against = "pin"
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 5
+against = "pin"
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.06, 4.155]

@@ -14,3 +14,27 @@
 # slew margin, such nets are split further.
 set_wire_rc -signal -resistance [expr {3.0 * 3.23151E-02}] -capacitance [expr {1.5 * 1.73323E-01}]
 puts "ECO: signal wires of changed nets estimated at 3x resistance and 1.5x capacitance"
+
+# Give the slot gates whose registers see a slow clock edge the kit's stronger gate
+# A slot gate drives its 32 registers itself. After the detailed route of route-7, 172 clock pins
+# under a few such ICGx5 gates saw up to 72 ps of slew at TT against sign-off's 60 ps. A gate
+# whose loads see more than 70 ps at SS on the extracted wires becomes an ICGx6p67DC, which has
+# the same pins and twice the drive.
+set stronger [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_SL]
+set swapped 0
+foreach cell [get_cells -hierarchical -filter "ref_name == ICGx5_ASAP7_75t_SL"] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match *u_slot_gate* [$inst getName]]} {
+    continue
+  }
+  set worst 0.0
+  set gclk [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 70.0} {
+    $inst swapMaster $stronger
+    incr swapped
+  }
+}
+puts "ECO: $swapped slot gates swapped for ICGx6p67DC"
