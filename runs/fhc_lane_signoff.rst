@@ -203,3 +203,36 @@ Setup is -39.9 ps at SS on 14 endpoints (``u_bfp/pool_rd_buf[4]`` to
 and slew is over on 46 pins at SS (0.477 ns at worst), 33 at TT and 28 at FF, in both modes. The
 figures it wrote to ``runs/signoff.csv`` equal those there before. This is the lane in the top's
 GDS and the lane whose views the top's ECO read.
+
+Sign-off of route-7
+-------------------
+
+``route-7`` is the lane with the pool read by buffer (one gate per RE slot, the read select
+registered in each buffer a cycle ahead), the pool placed as one group per buffer, the core_clk
+pin at the middle of the south edge and the tree of ``cts-11``. Its detailed route ended clean in
+8 rounds and 50 minutes at 20.9 GB (25,808 violations after the first round, 4,669, 3,904, 173, 18,
+4, 14, 0), against 16 rounds and 108 minutes at 28.9 GB for ``route-6``. The whole run
+(``signoff run signoff/fhc_lane.toml -j 6 --record``, 15 minutes) ended:
+
+.. code-block:: text
+
+   FAIL  lock         1 of 2 items passed
+   FAIL  electrical   13 of 14 items passed
+   OPEN  slack        30 of 33 items passed
+         fail setup/func/SS: -0.003602 ns (at least 0), u_widthsel/job_valid$_SDFFE_PN0P_/QN to u_stage/tok_prb[1]$_DFFE_PP_/D; 3 of 30156 endpoints miss
+         fail hold/func/FF: -0.000986 ns (at least 0), u_packer/emit_second_port[0]$_SDFF_PN0_/QN to u_packer/g_queue[1].port[0]$_DFF_P_/D; 3 of 30142 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 72.084 ps (at most 60), u_stage/g_buffer[17].u_buffer/g_slot[8].value[29]$_DFF_P_/CLK; 172 of 14928 pins over
+   FAIL  sdc          19 of 21 items passed
+   SIGNOFF FAIL fhc_lane (not signed off): 22 passed; failed: lock, clocks, electrical, sdc; open: slack
+
+Every signal pin now meets the slew limit, so electrical failed only because its pending row
+had nothing left to excuse. The pool read, which missed by 39.9 ps, now meets setup; the worst
+path is 3.6 ps short, from the width selector's job flag to the stage's token PRB, and hold misses
+by 1.0 ps on three packer paths at FF. The slot gates' registers saw up to 72 ps of clock slew at
+TT on 172 pins: an ICGx5 drives its 32 registers itself. Lock failed because the locked limits
+with the new outline goals had not yet been copied in; sdc failed because the shift-mode entry
+for the core scan ports also matched the DFE-domain port ``scan_in[15]``, which keeps its own
+budget. Both configuration faults were fixed. The run gave 9,289.7 um2 of cells, 16.0 mW, a die
+of 15,365 um2 against the goal of 15,800 um2, and 691 hold buffers (0.76% of the cell area,
+``scripts/targets/hold_buffers.py``).

@@ -603,3 +603,66 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
      - 0 after round 8
      - see the top's routing record
+   * - place-10
+     - fhc_lane
+     - placement of the frozen RTL with the pool in 18 placement regions, core_clk mid-south
+     - -11.4
+     - -30.7
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - tree-1 to tree-6
+     - fhc_lane
+     - clock tree only on place-10, six tree structures (lane clock-tree record)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-11
+     - fhc_lane
+     - pool read by buffer, slot gates of 32 registers, tree-6, chains in tree order, hold with HB cells at zero margin
+     - -57.2 (outputs)
+     - -3,289.2
+     - 399 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-15
+     - fhc_lane
+     - global route of cts-11, 30 ps setup, 10 ps hold and 20% slew in hand
+     - -11.1 (outputs, own report)
+     - -122.3
+     - 292 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-7
+     - fhc_lane
+     - detailed route of grt-15 (8 rounds, 50 minutes, 20.9 GB), finished
+     - -3.6 (sign-off, SS)
+     - -7.2
+     - -1.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,289.7
+   * - cts-9 to cts-11
+     - fhc_top
+     - trees on the lane views of cts-11 (top clock-tree record)
+     - -108.6 (scan inputs into lanes)
+     - -2,368.5
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - grt-16
+     - fhc_top
+     - global route of cts-11 with 0.16 um trunk wires
+     - stopped by GRT-0228
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured

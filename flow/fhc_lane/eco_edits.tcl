@@ -20,7 +20,7 @@ puts "ECO: signal wires of changed nets estimated at 3x resistance and 1.5x capa
 # under a few such ICGx5 gates saw up to 72 ps of slew at TT against sign-off's 60 ps. A gate
 # whose loads see more than 70 ps at SS on the extracted wires becomes an ICGx6p67DC, which has
 # the same pins and twice the drive.
-set stronger [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_SL]
+set stronger [lindex [get_lib_cells */ICGx6p67DC_ASAP7_75t_SL] 0]
 set swapped 0
 foreach cell [get_cells -hierarchical -filter "ref_name == ICGx5_ASAP7_75t_SL"] {
   set inst [sta::sta_to_db_inst $cell]
@@ -33,8 +33,16 @@ foreach cell [get_cells -hierarchical -filter "ref_name == ICGx5_ASAP7_75t_SL"] 
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$worst > 70.0} {
-    $inst swapMaster $stronger
+    replace_cell $cell $stronger
     incr swapped
   }
 }
 puts "ECO: $swapped slot gates swapped for ICGx6p67DC"
+
+# Set up the parasitics again as the ECO stage did after its extraction
+# A cell replaced outside the repair left it with EST-0104 (inconsistent parasitics state); the
+# extracted wires of the swapped gates' nets still hold, since their pins did not change.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
