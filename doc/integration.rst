@@ -238,8 +238,10 @@ To time your side of an interface, count its budget from the block's pin plus th
 balance your registers on that interface to arrive that much after the block's clock pin. The
 top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin, and
 dfe_clk0 reaches lane 0's registers 107.5 to 183.6 ps after it at SS (same record). The top's SDC
-finds each reference today with the sign-off installation's ``at_mean_arrival`` procedure, and
-it will carry these means as numbers.
+finds each reference with the sign-off installation's ``at_mean_arrival`` procedure. The
+hand-off SDC carries the means of SS, TT and FF as numbers instead, and the Tcl variable
+``fhc_corner`` (``SS``, ``TT`` or ``FF``, ``SS`` when unset) picks the set: set it before you read
+the SDC for each corner.
 
 Resets
 ------
@@ -438,16 +440,14 @@ the runs named below. The lane's views are written too, since the top is built o
      - extraction of the final database, one file per corner
      - as above
    * - SDC
-     - one file per mode (functional and scan shift) that stands alone, with each budget's
-       reference written as a number
+     - one file per mode (functional and scan shift) that sources nothing, with each budget's
+       reference written as a number for each corner and chosen by ``fhc_corner``
      - as above
 
 The Liberty views are written without the port drivers because ``write_timing_model`` would
 count a clock port's driving cell into every arc, which hides hold at the level above. Their
-arcs count from the clock pins and include the block's own clock insertion. ``make handoff`` has
-not yet run on the final pair. Until it does, the GDS, netlist and SPEF of each level are the
-flow's own results, the lane's LEF and Liberty come from ``make lane-abstract``, and the top's
-LEF, Liberty and stand-alone SDC have not been written.
+arcs count from the clock pins and include the block's own clock insertion. The hand-off
+record lists each file with its size, and how the views were checked.
 
 Estimates
 ---------
