@@ -222,6 +222,11 @@ Lane buses
    4 or 5 cycles. The lane delays its REs by 8 cycles before masking, which covers the 5 cycles
    and the entry write.
 
+   A start of symbol that reaches an idle lane (its input FIFO empty and no word being unpacked)
+   raises ``sec_req`` at the fourth core_clk edge after the dfe_clk edge that writes the word into
+   the FIFO, or at the fifth when the crossing's synchronizer resolves late. The write edge is the
+   dfe_clk edge after the one that samples ``dfe_sos``.
+
 ``cfg_``
    ``cfg_req`` is high for one cycle, and the next request comes only after ``cfg_ack``. The lane
    raises ``cfg_ack`` for one cycle exactly two cycles after ``cfg_req`` and then holds the read

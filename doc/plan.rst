@@ -258,6 +258,14 @@ Crossings
    * - resets and reset status
      - reset synchronizers and two-flop synchronizers
 
+A DFE word is registered at the dfe_clk edge that samples the lane's bus and written into its FIFO
+entry at the next dfe_clk edge, together with the write pointer. The pointer reaches core_clk
+through a two-flop synchronizer, so the word can be read after the second core_clk edge that
+follows the write edge, or after the third when the first flop resolves late. The crossing
+therefore takes one dfe_clk cycle and two to three core_clk edges, which is 3.0 to 4.9 ns from the
+sampling edge at the specified clocks. The interface description gives the latency that this
+makes visible at ``sec_req``.
+
 Size
 ----
 

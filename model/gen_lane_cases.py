@@ -16,10 +16,12 @@ from fhc_lane_model import (  # noqa: E402
 
 # Bench commands, one 128-bit hex word a line, opcode in bits 127:120
 #   CONFIG     95:32 core_clk period in fs (0: +period_ns), 31:0 watchdog in ns
-#   WORD       90:87 port, 86 sos, 85:64 time, 63:0 data
+#   WORD       91 time the crossing, 90:87 port, 86 sos, 85:64 time, 63:0 data
 #   IDLE       31:0 dfe_clk cycles without a word
 #   CFG_WRITE  71:64 word address, 31:0 data
-#   CFG_READ   105 at most, 104 against the PRBs seen, 103:96 address, 95:64 mask, 31:0 value
+#   CFG_READ   107 upper half reached, 106 plus the starts of symbol of the burst that raised no
+#              section read, 105 at most, 104 against the PRBs seen, 103:96 address, 95:64 mask,
+#              31:0 value
 #   RL         3:0 rl_offset
 #   TABLE      70:64 row {port, symbol}, 63:0 row
 #   WAIT       31:0 core_clk cycles
@@ -31,6 +33,8 @@ from fhc_lane_model import (  # noqa: E402
 #   SILENT     7:0 ports that must send nothing
 #   STATS      119:90 packets, 89:60 runs, 59:30 PRBs, 29:0 payload bytes since the last STATS
 #   MEASURE    8:4 iqWidth, 0 start (1) or stop (0)
+#   BURST      119:112 kind, 31:0 count; SOS 34:32 port; SYMBOLS 63:48 amplitude, 47:40 PRBs a
+#              symbol, 39:32 ports
 OP_CONFIG = 0x0F
 OP_WORD = 0x01
 OP_IDLE = 0x02
@@ -46,6 +50,11 @@ OP_SILENT = 0x0B
 OP_STATS = 0x0C
 OP_MEASURE = 0x0D
 OP_END = 0x0E
+OP_BURST = 0x10
+
+BURST_BADPORT = 1
+BURST_SOS = 2
+BURST_SYMBOLS = 3
 
 # Expected-stream records, 80 bits a line, tag in bits 79:72
 #   SEGMENT  1:0 mode
@@ -83,6 +92,13 @@ POOL_LOST_LAST_MIN = 1
 SEGMENT_TIMEOUT = 20000
 SEGMENT_QUIET = 300
 
+# A start of symbol after this many idle dfe_clk cycles finds the FIFO empty and the unpacker idle,
+# so the bench times its crossing
+CROSSING_QUIET = 12
+
+# Counts that carry the status counters into their upper halves
+UPPER_HALF = 1 << 16
+
 
 def symbol_time(frame, subframe, slot, symbol):
     return (frame & 0xFF) << 14 | (subframe & 0xF) << 10 | (slot & 0x3F) << 4 | (symbol & 0xF)
@@ -104,6 +120,8 @@ class Case:
         self.mode = MODE_EXACT
         self.trace = None
         self.snapshot = None
+        self.quiet = 0
+        self.crossings = 0
         self.command(OP_CONFIG, (core_period_fs << 32) | (watchdog_us * 1000))
 
     # Model hooks
@@ -126,16 +144,26 @@ class Case:
     def word(self, port, data, sos=False, time=0, overrun=False):
         self.words_sent += 1
         self.elapsed += 1
-        self.command(OP_WORD, (port & 0xF) << 87 | int(sos) << 86 | (time & 0x3FFFFF) << 64 | data)
+        timed = sos and not overrun and self.crossing_clear(port)
+        self.crossings += int(timed)
+        self.quiet = 0
+        self.command(OP_WORD, int(timed) << 91 | (port & 0xF) << 87 | int(sos) << 86 | (time & 0x3FFFFF) << 64 | data)
         self._apply("word", port, data, sos, time, overrun)
+
+    def crossing_clear(self, port):
+        """A start of symbol that the lane accepts from an idle state, which the bench times."""
+        return (self.trace is None and self.quiet >= CROSSING_QUIET and port < LANE_PORTS
+                and self.model.ports[port].enable)
 
     def idle(self, cycles):
         if cycles > 0:
             self.elapsed += cycles
+            self.quiet += cycles
             self.command(OP_IDLE, cycles)
 
     def wait_core(self, cycles):
         self.elapsed += cycles // 2
+        self.quiet += cycles * 4 // 9
         self.command(OP_WAIT, cycles)
 
     def cfg_write(self, address, value):
@@ -155,6 +183,17 @@ class Case:
         """PRBS against the bench's own count of PRBs in descriptors."""
         self.command(OP_CFG_READ, 1 << 104 | REG_PRBS << 96)
 
+    def cfg_read_upper(self, address, value, overruns=False):
+        """A counter that must have reached its upper half: value exactly, or with overruns
+        value plus the starts of symbol of the last burst that raised no section read."""
+        self.command(OP_CFG_READ, 1 << 107 | int(overruns) << 106 | (address & 0xFF) << 96
+                     | 0xFFFFFFFF << 64 | (value & 0xFFFFFFFF))
+
+    def burst(self, kind, count, fields=0):
+        """Words that the bench builds itself: bad ports, starts of symbol, or whole symbols."""
+        self.command(OP_BURST, kind << 112 | (fields & 0xFFFFFFFF) << 32 | (count & 0xFFFFFFFF))
+        self.quiet = 0
+
     def rl(self, value):
         self.command(OP_RL, value & 0xF)
         self.offset_changes.append(self.elapsed)
@@ -171,10 +210,12 @@ class Case:
         value = (post_edges & 0xFF) << 104 | int(post_core) << 103 | int(blocking) << 98 | which << 96
         value |= (delay_ps & 0xFFFFFFFF) << 64 | (core_ps & 0xFFFFFFFF) << 32 | (dfe_ps & 0xFFFFFFFF)
         self.command(OP_RESET, value)
+        self.quiet = 0
 
     def after_reset(self, post_edges=3, post_core=True):
         """Wait until every reset has ended, then post_edges edges of core_clk or dfe_clk."""
         self.command(OP_RESET, (post_edges & 0xFF) << 104 | int(post_core) << 103 | 1 << 98)
+        self.quiet = 0
 
     def model_word(self, port, data, sos=False, time=0):
         """A word that the model takes but the bench never sends (completes a
@@ -325,7 +366,8 @@ class Case:
             handle.write(header)
             for value in self.records:
                 handle.write(f"{value:020x}\n")
-        print(f"{self.name}: {len(self.commands)} commands, {len(self.records)} expected records")
+        print(f"{self.name}: {len(self.commands)} commands, {len(self.records)} expected records, "
+              f"{self.crossings} starts of symbol timed across the crossing")
 
 
 def run_op(model, op, args):

@@ -26,6 +26,11 @@ module fhc_lane_tb;
   localparam logic [7:0] OP_MEASURE = 8'h0D;
   localparam logic [7:0] OP_END = 8'h0E;
   localparam logic [7:0] OP_CONFIG = 8'h0F;
+  localparam logic [7:0] OP_BURST = 8'h10;
+
+  localparam int BURST_BADPORT = 1;
+  localparam int BURST_SOS = 2;
+  localparam int BURST_SYMBOLS = 3;
 
   localparam logic [7:0] REC_WORD = 8'h01;
   localparam logic [7:0] REC_SEGMENT = 8'h10;
@@ -149,6 +154,19 @@ module fhc_lane_tb;
   int core_resets_pending = 0;
   int dfe_resets_pending = 0;
   logic cfg_active = 1'b0;
+
+  // Crossing latency of starts of symbol sent to an idle lane, in core_clk edges after the FIFO write
+  localparam int CROSSING_EDGES_MIN = 4;
+  localparam int CROSSING_EDGES_MAX = 5;
+  logic crossing_armed = 1'b0;
+  longint crossing_write_cycle = 0;
+  int crossing_sent = 0;
+  int crossing_seen [CROSSING_EDGES_MIN:CROSSING_EDGES_MAX];
+
+  // Long bursts for the status counters
+  longint read_total = 0;
+  longint burst_read_mark = 0;
+  longint burst_sos = 0;
 
   // Packet structure per port
   int open_words [LANE_PORTS];
@@ -569,10 +587,38 @@ module fhc_lane_tb;
         answer_due[answer_count] = due;
         answer_data[answer_count] = {sec_port, sec_parity, table_row[{sec_port, sec_symbol}]};
         answer_count++;
+        read_total++;
         check_read(int'(sec_port), int'(sec_symbol));
+      end
+
+      // The start of symbol crosses in two or three core_clk edges and takes two more to reach sec_req
+      if (crossing_armed) begin
+        longint edges;
+        edges = core_cycles - crossing_write_cycle;
+        if (sec_req) begin
+          if (edges < CROSSING_EDGES_MIN || edges > CROSSING_EDGES_MAX) begin
+            fail($sformatf("sec_req %0d core_clk edges after the FIFO write of a start of symbol, expected %0d to %0d",
+                           edges, CROSSING_EDGES_MIN, CROSSING_EDGES_MAX));
+          end
+          crossing_seen[int'(edges)]++;
+          crossing_armed = 1'b0;
+        end
+        else if (edges >= CROSSING_EDGES_MAX) begin
+          fail($sformatf("no sec_req %0d core_clk edges after the FIFO write of a start of symbol", edges));
+        end
       end
     end
   end
+
+  // Time a start of symbol from the dfe_clk edge that writes it into the FIFO, one after the edge that samples it
+  task automatic watch_crossing();
+    if (crossing_armed) fail("a crossing measurement is still open");
+    crossing_sent++;
+    @(posedge dfe_clk);
+    @(posedge dfe_clk);
+    crossing_write_cycle = core_cycles;
+    crossing_armed = 1'b1;
+  endtask
 
   task automatic check_read(input int port, input int symbol);
     logic [8:0] entry;
@@ -736,6 +782,66 @@ module fhc_lane_tb;
     end
   endtask
 
+  // Drive one word of a burst
+  task automatic burst_word(input int port, input logic sos, input logic [21:0] time_value, input logic [63:0] data);
+    @(negedge dfe_clk);
+    dfe_valid = 1'b1;
+    dfe_port = 4'(port);
+    dfe_sos = sos;
+    dfe_time = time_value;
+    dfe_data = data;
+    bus_driven = 1'b1;
+  endtask
+
+  // REs of equal energy, so that every PRB of a burst gets one width
+  function automatic logic [63:0] burst_data(input logic [15:0] amplitude);
+    logic [63:0] data;
+    logic [3:0] signs;
+    signs = 4'(next_idle());
+    for (int value = 0; value < 4; value++) begin
+      data[16*value +: 16] = signs[value] ? -amplitude : amplitude;
+    end
+    return data;
+  endfunction
+
+  // Long bursts built here rather than read from the case, which would take a line a word
+  task automatic burst(input int kind, input logic [111:0] fields);
+    int count;
+    count = int'(fields[31:0]);
+    case (kind)
+      BURST_BADPORT: begin
+        $display("%0.1f ns: burst of %0d words with bad ports", $realtime, count);
+        for (int index = 0; index < count; index++) begin
+          burst_word(8 + index % 8, index % 3 == 0, 22'(index), {next_idle(), next_idle()});
+        end
+      end
+      BURST_SOS: begin
+        $display("%0.1f ns: burst of %0d starts of symbol on port %0d", $realtime, count, fields[34:32]);
+        burst_read_mark = read_total;
+        burst_sos = longint'(count);
+        for (int index = 0; index < count; index++) begin
+          burst_word(int'(fields[34:32]), 1'b1, 22'(index), {next_idle(), next_idle()});
+        end
+      end
+      BURST_SYMBOLS: begin
+        logic [7:0] ports;
+        int prbs;
+        ports = fields[39:32];
+        prbs = int'(fields[47:40]);
+        $display("%0.1f ns: burst of %0d symbols of %0d PRBs on ports %b", $realtime, count, prbs, ports);
+        for (int symbol = 0; symbol < count; symbol++) begin
+          for (int index = 0; index < 6 * prbs; index++) begin
+            for (int port = 0; port < LANE_PORTS; port++) begin
+              if (ports[port]) burst_word(port, index == 0, 22'(symbol), burst_data(fields[63:48]));
+            end
+          end
+        end
+      end
+      default: fail($sformatf("unknown burst kind %0d", kind));
+    endcase
+    release_bus();
+  endtask
+
   task automatic execute();
     logic [127:0] command;
     logic [31:0] read_data;
@@ -757,6 +863,11 @@ module fhc_lane_tb;
           dfe_time = command[85:64];
           dfe_data = command[63:0];
           bus_driven = 1'b1;
+          if (command[91]) begin
+            fork
+              watch_crossing();
+            join_none
+          end
         end
         OP_IDLE: begin
           if (bus_driven) begin
@@ -781,6 +892,17 @@ module fhc_lane_tb;
           mask = command[95:64];
           expect_value = command[104] ? bench_prbs[31:0] : command[31:0];
           if (command[104]) mask = 32'hFFFF_FFFF;
+
+          // A start of symbol that raised no section read found both entries busy
+          if (command[106]) begin
+            expect_value = command[31:0] + 32'(burst_sos - (read_total - burst_read_mark));
+            $display("%0.1f ns: %0d starts of symbol in the burst, %0d section reads", $realtime, burst_sos,
+                     read_total - burst_read_mark);
+          end
+          if (command[107]) begin
+            $display("%0.1f ns: lane word %0d reads %0d", $realtime, command[103:96], read_data);
+            if (read_data[31:16] == '0) fail($sformatf("lane word %0d reads %0d, below the upper half", command[103:96], read_data));
+          end
           if (command[105]) begin
             if (read_data > expect_value) fail($sformatf("lane word %0d reads %0d, expected at most %0d", command[103:96], read_data, expect_value));
           end
@@ -858,6 +980,9 @@ module fhc_lane_tb;
           stat_prbs = 0;
           stat_bytes = 0;
         end
+        OP_BURST: begin
+          burst(int'(command[119:112]), command[111:0]);
+        end
         OP_MEASURE: begin
           measure(command[0], int'(command[8:4]));
         end
@@ -933,6 +1058,10 @@ module fhc_lane_tb;
     repeat (4) @(posedge core_clk);
 
     execute();
+    if (crossing_armed) fail("the last crossing measurement did not end");
+    $display("test %s: %0d starts of symbol timed across the crossing, %0d at %0d and %0d at %0d core_clk edges after the FIFO write",
+             test_name, crossing_sent, crossing_seen[CROSSING_EDGES_MIN], CROSSING_EDGES_MIN,
+             crossing_seen[CROSSING_EDGES_MAX], CROSSING_EDGES_MAX);
     $display("test %s: %0d q_ words, %0d segments", test_name, total_words, segment);
     $display("BENCH PASS");
     $finish;
