@@ -137,3 +137,30 @@ Second review
      - ``TABLE_LO`` loads a holding register, and ``TABLE_HI`` writes the whole row in one SRAM
        cycle.
      - top bench ``test=first_symbol``
+
+Correction from verification
+----------------------------
+
+The first review held that the pool of ``2*LANE_PORTS+2`` PRB buffers covers the worst backlog. The
+lane testbench found traffic that it does not cover, and the specification now gives the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Every port ends every symbol early after two PRBs on a busy DFE bus. Each 96 words bring
+       16 PRBs and 8 close markers, 216 compressor cycles in 207.5 core cycles, so the backlog
+       grows and PRBs are dropped after about eight symbols.
+     - minor
+     - No change to the lane, because a larger pool only delays the loss while the backlog grows,
+       after which the section entries refuse starts of symbol. The specification gives the rule
+       (at most ``LANE_PORTS + n/24`` close markers in ``n`` dfe_clk cycles) and the drop, which
+       leaves the PRB out of ``PRBS`` and out of its packet.
+     - lane bench ``test=interleave`` (four-PRB symbols with no drop, two-PRB symbols with drops
+       checked against ``PRBS``) and ``test=saturate`` (pool run dry at 983.04 MHz)

@@ -60,9 +60,26 @@ other. An entry is released when the last PRB of its symbol leaves the packer, o
 marker of its symbol does (below). A section with ``numPrb`` 0 or ``startPrb`` above 272 releases
 its entry at its own start of symbol.
 
-The pool holds ``2*LANE_PORTS+2`` PRB buffers, one being filled for each port and ten completed
-ones waiting for the compressor. If no buffer is free when a PRB starts, that PRB is dropped, and
-the packet rule on consecutive PRBs below keeps every packet's PRB numbering true.
+The pool holds ``2*LANE_PORTS+2`` PRB buffers. A port takes a buffer at RE 0 of a PRB, and the
+compressor frees it once it has read the PRB. The compressor spends 12 core cycles on a PRB and 3
+on a close marker (see Packing and packets), and after a run of markers it waits a few more cycles
+for the next PRB's width. A PRB takes 6 DFE words, or 12.97 core cycles at the specified clocks,
+so the compressor gains 0.16 core cycles on every word of a busy bus. Traffic without close markers
+therefore never holds more than ``2*LANE_PORTS`` buffers: one being filled for each port, and one
+completed PRB for each port when all ports complete PRBs in the same few words. Close markers are
+paid for from the two other buffers and from the time gained on later words:
+
+- The pool never runs out while every stretch of ``n`` dfe_clk cycles on the lane's bus causes at
+  most ``LANE_PORTS + n/24`` close markers. Every port can then end every symbol early after four
+  PRBs.
+- Beyond this the backlog can grow without bound. If every port ends its symbols early after two
+  PRBs on a busy bus, 96 words bring 216 cycles of work in 207.5 core cycles, and PRBs are dropped
+  after about eight symbols.
+
+If no buffer is free when a PRB starts, that PRB is dropped. It is not counted in ``PRBS``, and the
+packet rule on consecutive PRBs below keeps every packet's PRB numbering true. The rule holds for
+core_clk at 1.0625 GHz. With core_clk at twice the DFE clock (983.04 MHz), the compressor gains
+nothing on a busy bus, and steady close markers empty the pool.
 
 Muting and energy
 ~~~~~~~~~~~~~~~~~

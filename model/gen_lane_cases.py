@@ -89,6 +89,12 @@ OFFSET_LATENCY_WORDS = 60
 POOL_DROPS_MIN = 4
 POOL_LOST_LAST_MIN = 1
 
+# Early starts of symbol on every port in step: four PRBs a symbol keep to the pool rule, and the
+# two-PRB symbols that break it run the pool dry after about eight symbols
+POOL_SAFE_PRBS = 4
+POOL_SAFE_SYMBOLS = 8
+POOL_DRY_SYMBOLS = 24
+
 SEGMENT_TIMEOUT = 20000
 SEGMENT_QUIET = 300
 
@@ -591,7 +597,90 @@ def case_interleave(seed):
     case.cfg_read(REG_BADPORT, 0)
     case.cfg_read(REG_SOS_OVERRUN, 0)
     case.cfg_read(REG_FIFO_OVF, 0)
+
+    # Every port ends every symbol early after four PRBs, at the rule's limit: no PRB is dropped
+    for port in range(LANE_PORTS):
+        case.cfg_write(REG_GRANT(port), 10)
+    early_symbols(case, rng, POOL_SAFE_PRBS, POOL_SAFE_SYMBOLS, first_symbol=13, start_prb=0, num_prb=8,
+                  section_base=0x900)
+    drain(case)
+    case.end_segment()
+    case.cfg_read(REG_PRBS)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_SOS_OVERRUN, 0)
+
+    # Every port ends every symbol early after two PRBs, beyond the rule: PRBs are dropped
+    exhaust_at_nominal(case, rng)
+    case.cfg_read(REG_FIFO_OVF, 0)
     return case
+
+
+def early_symbols(case, rng, prbs, count, first_symbol, start_prb, num_prb, section_base):
+    """Symbols of a few PRBs on every port, each ended early by the next, with all ports completing
+    their PRBs in the same round of words. A last start of symbol closes the last symbols."""
+    for number in range(count + 1):
+        symbol = (first_symbol + number) % 16
+        for port in range(LANE_PORTS):
+            case.table(port, symbol, encode_section_row(0xFFF, section_base | port << 4 | symbol, start_prb, num_prb))
+    for number in range(count + 1):
+        symbol = (first_symbol + number) % 16
+        time = symbol_time(202, 0, number, symbol)
+        words = [symbol_words(traffic_prbs(rng, prbs, 5000)) for _ in range(LANE_PORTS)]
+        for port in range(LANE_PORTS):
+            case.word(port, words[port][0], sos=True, time=time)
+        if number == count:
+            break
+        for prb in range(prbs):
+            for port in range(LANE_PORTS):
+                for index in range(max(1, 6 * prb), 6 * prb + 5):
+                    case.word(port, words[port][index])
+            for port in range(LANE_PORTS):
+                case.word(port, words[port][6 * prb + 5])
+
+
+def exhaust_at_nominal(case, rng):
+    """At the specified clocks, symbols of two PRBs in sections of three on every port in step,
+    which brings 16 PRBs and 8 close markers for the compressor in every 96 words: more than the
+    rule allows, so the pool runs dry and any PRB may be dropped."""
+    prbs = 2
+    symbols = [[] for _ in range(LANE_PORTS)]
+    for number in range(POOL_DRY_SYMBOLS + 1):
+        symbol = number % 16
+        time = symbol_time(203, 1, number // 16, symbol)
+        for port in range(LANE_PORTS):
+            if number < 16:
+                case.table(port, symbol, encode_section_row(0xFFF, 0xA00 | port << 4 | symbol, 0, 3))
+            data = symbol_words(traffic_prbs(rng, prbs, 5000))
+            if number == POOL_DRY_SYMBOLS:
+                data = data[:1]
+            symbols[port].append(([(value, index == 0, time, False) for index, value in enumerate(data)], 3))
+
+    case.begin(MODE_ALT)
+    before = case.snapshot.prbs
+    chunks = {port: pool_chunks(case.snapshot, port, symbols[port]) for port in range(LANE_PORTS)}
+    for number in range(POOL_DRY_SYMBOLS + 1):
+        words = [symbols[port][number][0] for port in range(LANE_PORTS)]
+        for port in range(LANE_PORTS):
+            value, sos, time, overrun = words[port][0]
+            case.word(port, value, sos=sos, time=time, overrun=overrun)
+        if number == POOL_DRY_SYMBOLS:
+            break
+        for prb in range(prbs):
+            for port in range(LANE_PORTS):
+                for index in range(max(1, 6 * prb), 6 * prb + 5):
+                    value, sos, time, overrun = words[port][index]
+                    case.word(port, value, sos=sos, time=time, overrun=overrun)
+            for port in range(LANE_PORTS):
+                value, sos, time, overrun = words[port][6 * prb + 5]
+                case.word(port, value, sos=sos, time=time, overrun=overrun)
+    drain(case)
+    case.end_segment(chunks=chunks)
+    print(f"{case.name}: {case.model.prbs - before} PRBs sent beyond the pool rule")
+
+    # Demand drops, each missing from PRBS, and no symbol refused
+    case.cfg_read_at_most(REG_PRBS, case.model.prbs - POOL_DROPS_MIN)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_SOS_OVERRUN, 0)
 
 
 def case_extremes(seed):

@@ -8,7 +8,7 @@ module fhc_lane_tb;
   localparam int COMMAND_MAX = 32768;
   localparam int RECORD_MAX = 16384;
   localparam int SEGMENT_MAX = 64;
-  localparam int ALT_MAX = 64;
+  localparam int ALT_MAX = 128;
   localparam int PACKET_WORDS_MAX = 62;
 
   localparam logic [7:0] OP_WORD = 8'h01;
@@ -904,6 +904,7 @@ module fhc_lane_tb;
             if (read_data[31:16] == '0) fail($sformatf("lane word %0d reads %0d, below the upper half", command[103:96], read_data));
           end
           if (command[105]) begin
+            $display("%0.1f ns: lane word %0d reads %0d, at most %0d", $realtime, command[103:96], read_data, expect_value);
             if (read_data > expect_value) fail($sformatf("lane word %0d reads %0d, expected at most %0d", command[103:96], read_data, expect_value));
           end
           else if ((read_data & mask) != (expect_value & mask)) begin
