@@ -102,8 +102,12 @@ SEGMENT_QUIET = 300
 # so the bench times its crossing
 CROSSING_QUIET = 12
 
-# Counts that carry the status counters into their upper halves
+# Counts that carry the status counters into their upper halves. About one start of symbol in
+# seven in a steady stream on one port finds an entry free.
 UPPER_HALF = 1 << 16
+COUNTER_MARGIN = 1000
+COUNTER_SOS_WORDS = 80000
+COUNTER_SYMBOL_PRBS = 4
 
 
 def symbol_time(frame, subframe, slot, symbol):
@@ -1469,6 +1473,44 @@ def pool_chunks(model, port, symbols):
     return chunks
 
 
+def case_counters(seed):
+    """BADPORT, SOS_OVERRUN and PRBS carried into their upper halves by long bursts."""
+    case = Case("counters", seed, watchdog_us=1500)
+
+    # Words with a bad port, each counted
+    badport = UPPER_HALF + COUNTER_MARGIN
+    case.begin(MODE_FREE)
+    case.burst(BURST_BADPORT, badport)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_BADPORT, badport)
+
+    # Starts of symbol in every word: those that raise no section read are refused
+    case.setup_port(0, grant=8)
+    for port in range(LANE_PORTS):
+        for symbol in range(16):
+            case.table(port, symbol, encode_section_row(0xFFF, 0xC00 | port << 4 | symbol, 0, COUNTER_SYMBOL_PRBS))
+    case.begin(MODE_FREE)
+    case.burst(BURST_SOS, COUNTER_SOS_WORDS, 0)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_SOS_OVERRUN, 0, overruns=True)
+
+    # Whole symbols on every port with no close marker, which the pool rule keeps free of drops
+    for port in range(LANE_PORTS):
+        case.setup_port(port, grant=8)
+    symbols = UPPER_HALF // (LANE_PORTS * COUNTER_SYMBOL_PRBS) + COUNTER_MARGIN // LANE_PORTS
+    case.begin(MODE_FREE)
+    case.burst(BURST_SYMBOLS, symbols, 4000 << 16 | COUNTER_SYMBOL_PRBS << 8 | (1 << LANE_PORTS) - 1)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_PRBS, LANE_PORTS * COUNTER_SYMBOL_PRBS * symbols)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_FIFO_OVF, 0)
+    case.cfg_read_upper(REG_BADPORT, badport)
+    return case
+
+
 CASES = {
     "interleave": case_interleave,
     "extremes": case_extremes,
@@ -1480,6 +1522,7 @@ CASES = {
     "reset_dfe": case_reset_dfe,
     "reset_both": case_reset_both,
     "saturate": case_saturate,
+    "counters": case_counters,
 }
 
 

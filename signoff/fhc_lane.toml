@@ -144,6 +144,21 @@ name = ["answer_*", "offset*", "u_packer/q_*", "u_regs/cfg_*", "u_regs/request*"
         "u_unpack/claim_valid*", "u_unpack/sec_symbol*"]
 reason = "port registers on the early branch of core_clk for pin timing; the lane's port budgets count from its clock pin"
 
+# Status counters carried into their upper halves by about 66,000 events each. The run takes 1.1 ms
+# of traffic, which is kept out of the bench's own runs and so out of gate-level simulation.
+[[extra_bench]]
+top = "fhc_lane_tb"
+files = ["tb/lane/fhc_lane_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=counters"]
+
+# Mutants
+# The width selector's energy_msb_held loads only in STEP_ENCODE. A mutant that loads it in
+# STEP_IDLE instead (lane_widthsel.sv, 'step == STEP_ENCODE' with bit 0 of the constant inverted)
+# changes no output: the step leaves STEP_IDLE for STEP_ENCODE only with a token waiting, and the
+# token register holds that token until the job is sent, so both cycles load the same energy. The
+# proof does not settle this within its time, and the mutant stays a survivor.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhc_lane.func.sdc"]
