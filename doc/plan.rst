@@ -178,6 +178,13 @@ the U-plane application header (4 bytes), and for each width run a section heade
 followed by the run's PRBs. The frame starts on a new beat and its last beat has ``tlast``, with
 ``tkeep`` marking the valid bytes. The pages of the packet are freed once its last entry is read.
 
+The framer keeps at most three payload entries between its queue reads and its beat builder, and
+an entry takes four core cycles from its read request to the cycle in which the beat builder takes
+it. A packet's payload therefore streams at three entries in four core cycles (102 Gb/s at
+1.0625 GHz), and each packet adds about six cycles for its descriptor and headers. Packets of 32
+entries leave the queue at about 0.68 entries a cycle (93 Gb/s), so the framer keeps ahead of the
+50 Gb/s output.
+
 Rate loop
 ~~~~~~~~~
 

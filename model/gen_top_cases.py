@@ -41,6 +41,9 @@ OP_EXPECT_ROWS = 17
 OP_DFE_PERIOD = 18
 OP_WAIT_RELEASE = 19
 OP_EXPECT_CUT_READS = 20
+OP_MAC_PERIOD = 21
+OP_FRAMER_START = 22
+OP_FRAMER_STOP = 23
 OP_END = 255
 
 # Reset mask bits and minimum lengths in ps
@@ -67,6 +70,14 @@ DFE_BARRIER = 2
 DFE_MARK = 3
 
 NO_PRBS = 0xFFFFFFFF
+
+# The framer reads three queue entries in four core cycles while a packet streams. Its rate is
+# taken with mac_clk at 0.7 ns, where the output takes more than a beat a core cycle.
+FRAMER_ENTRIES_PER_KCYCLE = 750
+FRAMER_TOLERANCE = 15
+FRAMER_MAC_PERIOD_PS = 700
+FRAMER_PACKET_PRBS = 10
+FRAMER_FRAMES_MIN = 20
 
 
 class Case:
@@ -776,8 +787,9 @@ def run_widths():
 def run_overflow():
     """The output runs slow until every lane's queue drops packets, many of them holding one to three
     pages; QDROP must count exactly the missing ones. Then, with the output stalled, every lane must
-    take packets up to all 64 of its pages without a drop, which shows that every page came back."""
-    case = Case("overflow", 14, 25000)
+    take packets up to all 64 of its pages without a drop, which shows that every page came back.
+    Last, full packets are drained as fast as the framer can, for its entry rate."""
+    case = Case("overflow", 14, 35000)
     start(case, ready=0)
     case.log("configure")
     case.rate(0, manual=0)
@@ -845,6 +857,7 @@ def run_overflow():
     case.tready(1)
     case.drain()
     case.op(OP_CHECK_QDROP, a=0xF)
+    framer_rate(case)
     case.end()
     return case
 
@@ -1034,6 +1047,36 @@ def run_workload():
         case.read(REG_QDROP(lane), 0)
     case.end()
     return case
+
+
+def framer_rate(case):
+    """The framer's entry rate: every lane's queue filled with packets of 31 payload entries while
+    the output stalls, then drained with mac_clk fast enough that the framer sets the pace."""
+    case.log("framer rate")
+    case.tready(0)
+    for port in range(PORTS):
+        case.row(port, 4, 0xFFF, 0x400 + port, 0, FRAMER_PACKET_PRBS)
+
+    # Ten PRBs at iqWidth 16 close a packet at 490 bytes, 31 entries and four pages
+    plans = {}
+    for port in range(PORTS):
+        plan(plans, port, case.next_time(port, 4), settled(case, 0, FRAMER_PACKET_PRBS, lambda prb: 20000.0))
+    block(case, plans)
+    frames = case.collect()
+    if len(frames) != PORTS or any(len(frame.runs) != 1 or frame.payload_bytes != 490 for frame in frames):
+        raise ValueError("framer rate: packets are not single runs of 490 bytes")
+    case.wait_ns(500)
+
+    # Let the frames already in the output FIFO leave before the rate is taken
+    case.op(OP_MAC_PERIOD, b=FRAMER_MAC_PERIOD_PS)
+    case.wait_ns(50)
+    case.tready(1)
+    case.wait_ns(150)
+    case.op(OP_FRAMER_START)
+    case.drain()
+    case.op(OP_FRAMER_STOP, b=FRAMER_FRAMES_MIN, c=FRAMER_ENTRIES_PER_KCYCLE, d=FRAMER_TOLERANCE)
+    case.op(OP_MAC_PERIOD, b=0)
+    case.op(OP_CHECK_QDROP, a=0xF)
 
 
 def reconfigure(case, ports, manual):

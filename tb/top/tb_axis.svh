@@ -35,6 +35,31 @@ longint figure_stall_cycles = 0;
 realtime figure_start_ns = 0.0;
 realtime figure_stop_ns = 0.0;
 
+// Framer rate measurement
+bit framer_on = 1'b0;
+bit framer_frame = 1'b0;
+longint framer_frames = 0;
+longint framer_beats = 0;
+longint framer_entries = 0;
+longint frame_beats = 0;
+real framer_span_ns = 0.0;
+real framer_first_ns = -1.0;
+real framer_last_ns = 0.0;
+real frame_first_ns = 0.0;
+
+// Queue entries of a frame: its descriptor, then its payload after the headers, 16 bytes an entry
+function automatic int frame_entries(input int length);
+  int offset = 12;
+  int payload = 0;
+  while (offset + 6 <= length) begin
+    int width = int'(frame_buf[offset + 4][7:4]);
+    int run = int'(frame_buf[offset + 3]) * (1 + 3 * (width == 0 ? 16 : width));
+    payload += run;
+    offset += 6 + run;
+  end
+  return 1 + (payload + 15) / 16;
+endfunction
+
 function automatic bit keep_contiguous(input logic [15:0] keep);
   return ((keep + 17'd1) & {1'b0, keep}) == 17'd0;
 endfunction
@@ -113,7 +138,11 @@ always @(posedge mac_clk) begin
         end
         if (frame_len == 0) begin
           frame_epoch = present_epoch;
+          framer_frame = framer_on;
+          frame_first_ns = $realtime;
+          frame_beats = 0;
         end
+        frame_beats++;
         valid_bytes = keep_count(m_axis_tkeep);
         if (frame_len + valid_bytes > FRAME_BYTES) begin
           fail($sformatf("frame longer than %0d bytes", FRAME_BYTES));
@@ -141,6 +170,14 @@ always @(posedge mac_clk) begin
           else begin
             frames_seen++;
             check_frame(frame_len, 1'b0, frame_epoch != core_epoch);
+            if (framer_frame && framer_on) begin
+              framer_frames++;
+              framer_beats += frame_beats - 1;
+              framer_span_ns += $realtime - frame_first_ns;
+              framer_entries += frame_entries(frame_len);
+              if (framer_first_ns < 0.0) framer_first_ns = frame_first_ns;
+              framer_last_ns = $realtime;
+            end
           end
           frame_len = 0;
           frame_dump_length = 0;

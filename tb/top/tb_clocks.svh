@@ -17,13 +17,25 @@ initial begin : core_clock
   end
 end
 
+// A run may speed up mac_clk so that the output no longer limits the framer
+real mac_period_set = 0.0;
+
 initial begin : mac_clock
   longint edges = 0;
-  #(0.437);
+  real start_ns = 0.437;
+  real period_ns = mac_period_ns;
+  #(start_ns);
   forever begin
     mac_clk = ~mac_clk;
+
+    // Take a new period from a rising edge on
+    if (mac_clk && (mac_period_set > 0.0 ? mac_period_set : mac_period_ns) != period_ns) begin
+      period_ns = mac_period_set > 0.0 ? mac_period_set : mac_period_ns;
+      start_ns = $realtime;
+      edges = 0;
+    end
     edges++;
-    #(edge_delay(0.437, mac_period_ns, edges));
+    #(edge_delay(start_ns, period_ns, edges));
   end
 end
 

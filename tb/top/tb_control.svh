@@ -20,6 +20,9 @@ localparam int OP_EXPECT_ROWS = 17;
 localparam int OP_DFE_PERIOD = 18;
 localparam int OP_WAIT_RELEASE = 19;
 localparam int OP_EXPECT_CUT_READS = 20;
+localparam int OP_MAC_PERIOD = 21;
+localparam int OP_FRAMER_START = 22;
+localparam int OP_FRAMER_STOP = 23;
 localparam int OP_END = 255;
 
 localparam int RESET_CORE = 0;
@@ -328,6 +331,37 @@ task automatic run_sequence();
         if (figure_valid_cycles * 1000 < longint'(b) * figure_cycles) begin
           fail($sformatf("output busy in %0d of %0d mac cycles, below %0d per mille", figure_valid_cycles,
                          figure_cycles, b));
+        end
+      end
+      OP_MAC_PERIOD: begin
+        mac_period_set = b * 1.0e-3;
+      end
+      OP_FRAMER_START: begin
+        framer_frames = 0;
+        framer_beats = 0;
+        framer_span_ns = 0.0;
+        framer_entries = 0;
+        framer_first_ns = -1.0;
+        framer_on = 1'b1;
+      end
+      OP_FRAMER_STOP: begin
+        longint rate;
+        real cycles;
+        framer_on = 1'b0;
+        if (framer_frames < b) begin
+          fail($sformatf("framer rate taken over %0d frames, expected %0d", framer_frames, b));
+        end
+
+        // Payload entries stream as one beat each after the frame's first
+        rate = longint'(1000.0 * framer_beats * core_period_ns / framer_span_ns + 0.5);
+        cycles = (framer_last_ns - framer_first_ns) / core_period_ns;
+        $display("[%0t] framer: %0d frames, %0d beats after their first in %0.1f core cycles, %0d queue entries in %0.1f core cycles from the first beat to the last",
+                 $time, framer_frames, framer_beats, framer_span_ns / core_period_ns, framer_entries, cycles);
+        $display("[%0t] framer: %0.3f queue entries a core cycle with each packet's descriptor and headers",
+                 $time, framer_entries / cycles);
+        $display("FIGURE framer_entries_per_kcycle %0d", rate);
+        if (rate < longint'(c) - longint'(d) || rate > longint'(c) + longint'(d)) begin
+          fail($sformatf("framer streams %0d entries per 1000 core cycles, expected %0d within %0d", rate, c, d));
         end
       end
       OP_DFE_PERIOD: begin
