@@ -162,6 +162,22 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
 
+# FRAMES carried into its upper half by 65,636 frames. The run takes 0.48 ms of traffic and about a
+# minute, so it stays out of the bench's own runs and out of gate-level simulation.
+[[extra_bench]]
+top = "fhc_top_count_tb"
+files = ["tb/top/fhc_top_count_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frames"]
+
+# Mutants
+# A lane's answer_valid stuck at 1 (fhc_lane.sv, in u_lane0) changes no output of the top. The lane
+# then writes the entry of the last answer in every cycle, but top_ctab loads each lane's answer
+# port, parity and row only with an answer and holds them until the next, so the entry gets the
+# row that it already holds. The lane's own bench drives noise on the answer bus between answers
+# and catches the same fault there. The proof does not settle this within its time, and the mutant
+# stays a survivor.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhc_top.func.sdc"]

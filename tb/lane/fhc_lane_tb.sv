@@ -155,7 +155,7 @@ module fhc_lane_tb;
   int dfe_resets_pending = 0;
   logic cfg_active = 1'b0;
 
-  // Crossing latency of starts of symbol sent to an idle lane, in core_clk edges after the FIFO write
+  // Crossing latency in core_clk edges after the FIFO write
   localparam int CROSSING_EDGES_MIN = 4;
   localparam int CROSSING_EDGES_MAX = 5;
   logic crossing_armed = 1'b0;
@@ -610,7 +610,7 @@ module fhc_lane_tb;
     end
   end
 
-  // Time a start of symbol from the dfe_clk edge that writes it into the FIFO, one after the edge that samples it
+  // Time a start of symbol from its FIFO write, the dfe_clk edge after the sampling one
   task automatic watch_crossing();
     if (crossing_armed) fail("a crossing measurement is still open");
     crossing_sent++;
