@@ -60,10 +60,26 @@ other. An entry is released when the last PRB of its symbol leaves the packer, o
 marker of its symbol does (below). A section with ``numPrb`` 0 or ``startPrb`` above 272 releases
 its entry at its own start of symbol.
 
-The pool holds ``2*LANE_PORTS+2`` PRB buffers, one being filled for each port and ten completed
-ones waiting for the compressor. Each buffer holds the twelve REs of one PRB, and the compressor
-reads one RE a cycle from it. If no buffer is free when a PRB starts, that PRB is dropped, and the
-packet rule on consecutive PRBs below keeps every packet's PRB numbering true.
+The pool holds ``2*LANE_PORTS+2`` PRB buffers. A port takes a buffer at RE 0 of a PRB, and the
+compressor frees it once it has read the PRB. The compressor spends 12 core cycles on a PRB and 3
+on a close marker (see Packing and packets), and after a run of markers it waits a few more cycles
+for the next PRB's width. A PRB takes 6 DFE words, or 12.97 core cycles at the specified clocks,
+so the compressor gains 0.16 core cycles on every word of a busy bus. Traffic without close markers
+therefore never holds more than ``2*LANE_PORTS`` buffers: one being filled for each port, and one
+completed PRB for each port when all ports complete PRBs in the same few words. Close markers are
+paid for from the two other buffers and from the time gained on later words:
+
+- The pool never runs out while every stretch of ``n`` dfe_clk cycles on the lane's bus causes at
+  most ``LANE_PORTS + n/24`` close markers. Every port can then end every symbol early after four
+  PRBs.
+- Beyond this the backlog can grow without bound. If every port ends its symbols early after two
+  PRBs on a busy bus, 96 words bring 216 cycles of work in 207.5 core cycles, and PRBs are dropped
+  after about eight symbols.
+
+If no buffer is free when a PRB starts, that PRB is dropped. It is not counted in ``PRBS``, and the
+packet rule on consecutive PRBs below keeps every packet's PRB numbering true. The rule holds for
+core_clk at 1.0625 GHz. With core_clk at twice the DFE clock (983.04 MHz), the compressor gains
+nothing on a busy bus, and steady close markers empty the pool.
 
 Muting and energy
 ~~~~~~~~~~~~~~~~~
@@ -161,6 +177,13 @@ one packet at a time. Each packet becomes one AXI4-Stream frame: the eCPRI commo
 the U-plane application header (4 bytes), and for each width run a section header of 6 bytes
 followed by the run's PRBs. The frame starts on a new beat and its last beat has ``tlast``, with
 ``tkeep`` marking the valid bytes. The pages of the packet are freed once its last entry is read.
+
+The framer keeps at most three payload entries between its queue reads and its beat builder, and
+an entry takes four core cycles from its read request to the cycle in which the beat builder takes
+it. A packet's payload therefore streams at three entries in four core cycles (102 Gb/s at
+1.0625 GHz), and each packet adds about six cycles for its descriptor and headers. Packets of 32
+entries leave the queue at about 0.68 entries a cycle (93 Gb/s), so the framer keeps ahead of the
+50 Gb/s output.
 
 Rate loop
 ~~~~~~~~~
@@ -495,6 +518,14 @@ Crossings
      - four-phase request and acknowledge; address and data held stable meanwhile
    * - resets and reset status
      - reset synchronizers and two-flop synchronizers
+
+A DFE word is registered at the dfe_clk edge that samples the lane's bus and written into its FIFO
+entry at the next dfe_clk edge, together with the write pointer. The pointer reaches core_clk
+through a two-flop synchronizer, so the word can be read after the second core_clk edge that
+follows the write edge, or after the third when the first flop resolves late. The crossing
+therefore takes one dfe_clk cycle and two to three core_clk edges, which is 3.0 to 4.9 ns from the
+sampling edge at the specified clocks. The interface description gives the latency that this
+makes visible at ``sec_req``.
 
 Size
 ----

@@ -16,10 +16,12 @@ from fhc_lane_model import (  # noqa: E402
 
 # Bench commands, one 128-bit hex word a line, opcode in bits 127:120
 #   CONFIG     95:32 core_clk period in fs (0: +period_ns), 31:0 watchdog in ns
-#   WORD       90:87 port, 86 sos, 85:64 time, 63:0 data
+#   WORD       91 time the crossing, 90:87 port, 86 sos, 85:64 time, 63:0 data
 #   IDLE       31:0 dfe_clk cycles without a word
 #   CFG_WRITE  71:64 word address, 31:0 data
-#   CFG_READ   105 at most, 104 against the PRBs seen, 103:96 address, 95:64 mask, 31:0 value
+#   CFG_READ   107 upper half reached, 106 plus the starts of symbol of the burst that raised no
+#              section read, 105 at most, 104 against the PRBs seen, 103:96 address, 95:64 mask,
+#              31:0 value
 #   RL         3:0 rl_offset
 #   TABLE      70:64 row {port, symbol}, 63:0 row
 #   WAIT       31:0 core_clk cycles
@@ -31,6 +33,8 @@ from fhc_lane_model import (  # noqa: E402
 #   SILENT     7:0 ports that must send nothing
 #   STATS      119:90 packets, 89:60 runs, 59:30 PRBs, 29:0 payload bytes since the last STATS
 #   MEASURE    8:4 iqWidth, 0 start (1) or stop (0)
+#   BURST      119:112 kind, 31:0 count; SOS 34:32 port; SYMBOLS 63:48 amplitude, 47:40 PRBs a
+#              symbol, 39:32 ports
 OP_CONFIG = 0x0F
 OP_WORD = 0x01
 OP_IDLE = 0x02
@@ -46,6 +50,11 @@ OP_SILENT = 0x0B
 OP_STATS = 0x0C
 OP_MEASURE = 0x0D
 OP_END = 0x0E
+OP_BURST = 0x10
+
+BURST_BADPORT = 1
+BURST_SOS = 2
+BURST_SYMBOLS = 3
 
 # Expected-stream records, 80 bits a line, tag in bits 79:72
 #   SEGMENT  1:0 mode
@@ -80,8 +89,25 @@ OFFSET_LATENCY_WORDS = 60
 POOL_DROPS_MIN = 4
 POOL_LOST_LAST_MIN = 1
 
+# Early starts of symbol on every port in step: four PRBs a symbol keep to the pool rule, and the
+# two-PRB symbols that break it run the pool dry after about eight symbols
+POOL_SAFE_PRBS = 4
+POOL_SAFE_SYMBOLS = 8
+POOL_DRY_SYMBOLS = 24
+
 SEGMENT_TIMEOUT = 20000
 SEGMENT_QUIET = 300
+
+# A start of symbol after this many idle dfe_clk cycles finds the FIFO empty and the unpacker idle,
+# so the bench times its crossing
+CROSSING_QUIET = 12
+
+# Counts that carry the status counters into their upper halves. About one start of symbol in
+# seven in a steady stream on one port finds an entry free.
+UPPER_HALF = 1 << 16
+COUNTER_MARGIN = 1000
+COUNTER_SOS_WORDS = 80000
+COUNTER_SYMBOL_PRBS = 4
 
 
 def symbol_time(frame, subframe, slot, symbol):
@@ -104,6 +130,8 @@ class Case:
         self.mode = MODE_EXACT
         self.trace = None
         self.snapshot = None
+        self.quiet = 0
+        self.crossings = 0
         self.command(OP_CONFIG, (core_period_fs << 32) | (watchdog_us * 1000))
 
     # Model hooks
@@ -126,16 +154,26 @@ class Case:
     def word(self, port, data, sos=False, time=0, overrun=False):
         self.words_sent += 1
         self.elapsed += 1
-        self.command(OP_WORD, (port & 0xF) << 87 | int(sos) << 86 | (time & 0x3FFFFF) << 64 | data)
+        timed = sos and not overrun and self.crossing_clear(port)
+        self.crossings += int(timed)
+        self.quiet = 0
+        self.command(OP_WORD, int(timed) << 91 | (port & 0xF) << 87 | int(sos) << 86 | (time & 0x3FFFFF) << 64 | data)
         self._apply("word", port, data, sos, time, overrun)
+
+    def crossing_clear(self, port):
+        """A start of symbol that the lane accepts from an idle state, which the bench times."""
+        return (self.trace is None and self.quiet >= CROSSING_QUIET and port < LANE_PORTS
+                and self.model.ports[port].enable)
 
     def idle(self, cycles):
         if cycles > 0:
             self.elapsed += cycles
+            self.quiet += cycles
             self.command(OP_IDLE, cycles)
 
     def wait_core(self, cycles):
         self.elapsed += cycles // 2
+        self.quiet += cycles * 4 // 9
         self.command(OP_WAIT, cycles)
 
     def cfg_write(self, address, value):
@@ -155,6 +193,17 @@ class Case:
         """PRBS against the bench's own count of PRBs in descriptors."""
         self.command(OP_CFG_READ, 1 << 104 | REG_PRBS << 96)
 
+    def cfg_read_upper(self, address, value, overruns=False):
+        """A counter that must have reached its upper half: value exactly, or with overruns
+        value plus the starts of symbol of the last burst that raised no section read."""
+        self.command(OP_CFG_READ, 1 << 107 | int(overruns) << 106 | (address & 0xFF) << 96
+                     | 0xFFFFFFFF << 64 | (value & 0xFFFFFFFF))
+
+    def burst(self, kind, count, fields=0):
+        """Words that the bench builds itself: bad ports, starts of symbol, or whole symbols."""
+        self.command(OP_BURST, kind << 112 | (fields & 0xFFFFFFFF) << 32 | (count & 0xFFFFFFFF))
+        self.quiet = 0
+
     def rl(self, value):
         self.command(OP_RL, value & 0xF)
         self.offset_changes.append(self.elapsed)
@@ -171,10 +220,12 @@ class Case:
         value = (post_edges & 0xFF) << 104 | int(post_core) << 103 | int(blocking) << 98 | which << 96
         value |= (delay_ps & 0xFFFFFFFF) << 64 | (core_ps & 0xFFFFFFFF) << 32 | (dfe_ps & 0xFFFFFFFF)
         self.command(OP_RESET, value)
+        self.quiet = 0
 
     def after_reset(self, post_edges=3, post_core=True):
         """Wait until every reset has ended, then post_edges edges of core_clk or dfe_clk."""
         self.command(OP_RESET, (post_edges & 0xFF) << 104 | int(post_core) << 103 | 1 << 98)
+        self.quiet = 0
 
     def model_word(self, port, data, sos=False, time=0):
         """A word that the model takes but the bench never sends (completes a
@@ -325,7 +376,8 @@ class Case:
             handle.write(header)
             for value in self.records:
                 handle.write(f"{value:020x}\n")
-        print(f"{self.name}: {len(self.commands)} commands, {len(self.records)} expected records")
+        print(f"{self.name}: {len(self.commands)} commands, {len(self.records)} expected records, "
+              f"{self.crossings} starts of symbol timed across the crossing")
 
 
 def run_op(model, op, args):
@@ -549,7 +601,90 @@ def case_interleave(seed):
     case.cfg_read(REG_BADPORT, 0)
     case.cfg_read(REG_SOS_OVERRUN, 0)
     case.cfg_read(REG_FIFO_OVF, 0)
+
+    # Every port ends every symbol early after four PRBs, at the rule's limit: no PRB is dropped
+    for port in range(LANE_PORTS):
+        case.cfg_write(REG_GRANT(port), 10)
+    early_symbols(case, rng, POOL_SAFE_PRBS, POOL_SAFE_SYMBOLS, first_symbol=13, start_prb=0, num_prb=8,
+                  section_base=0x900)
+    drain(case)
+    case.end_segment()
+    case.cfg_read(REG_PRBS)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_SOS_OVERRUN, 0)
+
+    # Every port ends every symbol early after two PRBs, beyond the rule: PRBs are dropped
+    exhaust_at_nominal(case, rng)
+    case.cfg_read(REG_FIFO_OVF, 0)
     return case
+
+
+def early_symbols(case, rng, prbs, count, first_symbol, start_prb, num_prb, section_base):
+    """Symbols of a few PRBs on every port, each ended early by the next, with all ports completing
+    their PRBs in the same round of words. A last start of symbol closes the last symbols."""
+    for number in range(count + 1):
+        symbol = (first_symbol + number) % 16
+        for port in range(LANE_PORTS):
+            case.table(port, symbol, encode_section_row(0xFFF, section_base | port << 4 | symbol, start_prb, num_prb))
+    for number in range(count + 1):
+        symbol = (first_symbol + number) % 16
+        time = symbol_time(202, 0, number, symbol)
+        words = [symbol_words(traffic_prbs(rng, prbs, 5000)) for _ in range(LANE_PORTS)]
+        for port in range(LANE_PORTS):
+            case.word(port, words[port][0], sos=True, time=time)
+        if number == count:
+            break
+        for prb in range(prbs):
+            for port in range(LANE_PORTS):
+                for index in range(max(1, 6 * prb), 6 * prb + 5):
+                    case.word(port, words[port][index])
+            for port in range(LANE_PORTS):
+                case.word(port, words[port][6 * prb + 5])
+
+
+def exhaust_at_nominal(case, rng):
+    """At the specified clocks, symbols of two PRBs in sections of three on every port in step,
+    which brings 16 PRBs and 8 close markers for the compressor in every 96 words: more than the
+    rule allows, so the pool runs dry and any PRB may be dropped."""
+    prbs = 2
+    symbols = [[] for _ in range(LANE_PORTS)]
+    for number in range(POOL_DRY_SYMBOLS + 1):
+        symbol = number % 16
+        time = symbol_time(203, 1, number // 16, symbol)
+        for port in range(LANE_PORTS):
+            if number < 16:
+                case.table(port, symbol, encode_section_row(0xFFF, 0xA00 | port << 4 | symbol, 0, 3))
+            data = symbol_words(traffic_prbs(rng, prbs, 5000))
+            if number == POOL_DRY_SYMBOLS:
+                data = data[:1]
+            symbols[port].append(([(value, index == 0, time, False) for index, value in enumerate(data)], 3))
+
+    case.begin(MODE_ALT)
+    before = case.snapshot.prbs
+    chunks = {port: pool_chunks(case.snapshot, port, symbols[port]) for port in range(LANE_PORTS)}
+    for number in range(POOL_DRY_SYMBOLS + 1):
+        words = [symbols[port][number][0] for port in range(LANE_PORTS)]
+        for port in range(LANE_PORTS):
+            value, sos, time, overrun = words[port][0]
+            case.word(port, value, sos=sos, time=time, overrun=overrun)
+        if number == POOL_DRY_SYMBOLS:
+            break
+        for prb in range(prbs):
+            for port in range(LANE_PORTS):
+                for index in range(max(1, 6 * prb), 6 * prb + 5):
+                    value, sos, time, overrun = words[port][index]
+                    case.word(port, value, sos=sos, time=time, overrun=overrun)
+            for port in range(LANE_PORTS):
+                value, sos, time, overrun = words[port][6 * prb + 5]
+                case.word(port, value, sos=sos, time=time, overrun=overrun)
+    drain(case)
+    case.end_segment(chunks=chunks)
+    print(f"{case.name}: {case.model.prbs - before} PRBs sent beyond the pool rule")
+
+    # Demand drops, each missing from PRBS, and no symbol refused
+    case.cfg_read_at_most(REG_PRBS, case.model.prbs - POOL_DROPS_MIN)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_SOS_OVERRUN, 0)
 
 
 def case_extremes(seed):
@@ -1338,6 +1473,44 @@ def pool_chunks(model, port, symbols):
     return chunks
 
 
+def case_counters(seed):
+    """BADPORT, SOS_OVERRUN and PRBS carried into their upper halves by long bursts."""
+    case = Case("counters", seed, watchdog_us=1500)
+
+    # Words with a bad port, each counted
+    badport = UPPER_HALF + COUNTER_MARGIN
+    case.begin(MODE_FREE)
+    case.burst(BURST_BADPORT, badport)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_BADPORT, badport)
+
+    # Starts of symbol in every word: those that raise no section read are refused
+    case.setup_port(0, grant=8)
+    for port in range(LANE_PORTS):
+        for symbol in range(16):
+            case.table(port, symbol, encode_section_row(0xFFF, 0xC00 | port << 4 | symbol, 0, COUNTER_SYMBOL_PRBS))
+    case.begin(MODE_FREE)
+    case.burst(BURST_SOS, COUNTER_SOS_WORDS, 0)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_SOS_OVERRUN, 0, overruns=True)
+
+    # Whole symbols on every port with no close marker, which the pool rule keeps free of drops
+    for port in range(LANE_PORTS):
+        case.setup_port(port, grant=8)
+    symbols = UPPER_HALF // (LANE_PORTS * COUNTER_SYMBOL_PRBS) + COUNTER_MARGIN // LANE_PORTS
+    case.begin(MODE_FREE)
+    case.burst(BURST_SYMBOLS, symbols, 4000 << 16 | COUNTER_SYMBOL_PRBS << 8 | (1 << LANE_PORTS) - 1)
+    drain(case)
+    case.end_segment()
+    case.cfg_read_upper(REG_PRBS, LANE_PORTS * COUNTER_SYMBOL_PRBS * symbols)
+    case.cfg_read_prbs()
+    case.cfg_read(REG_FIFO_OVF, 0)
+    case.cfg_read_upper(REG_BADPORT, badport)
+    return case
+
+
 CASES = {
     "interleave": case_interleave,
     "extremes": case_extremes,
@@ -1349,6 +1522,7 @@ CASES = {
     "reset_dfe": case_reset_dfe,
     "reset_both": case_reset_both,
     "saturate": case_saturate,
+    "counters": case_counters,
 }
 
 
