@@ -277,7 +277,16 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
 top-eco: $(TOP)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_4_eco.log
 
-$(TOP)/6_final.gds: $(TOP)/5_4_eco.odb $(LANE)/6_final.gds
+# TOP_ECO=0 finishes the top from its route, as LANE_ECO=0 does the lane.
+TOP_ECO ?= 1
+ifeq ($(TOP_ECO),1)
+TOP_FINISH_FROM := $(TOP)/5_4_eco.odb
+else
+TOP_FINISH_FROM := $(TOP)/5_3_fillcell.odb
+endif
+
+$(TOP)/6_final.gds: $(TOP_FINISH_FROM) $(LANE)/6_final.gds
+	$(if $(filter 1,$(TOP_ECO)),,$(call orfs,fhc_top) do-5_route)
 	$(call orfs,fhc_top) clean_finish
 	$(call orfs,fhc_top) $(TOP_GDS_SETTINGS) finish
 
