@@ -160,6 +160,11 @@ plusargs = ["+test=counters"]
 # changes no output: the step leaves STEP_IDLE for STEP_ENCODE only with a token waiting, and the
 # token register holds that token until the job is sent, so both cycles load the same energy. The
 # proof does not settle this within its time, and the mutant stays a survivor.
+# The unpacker's delay line clears its valid bits on the core reset. A mutant that drops that
+# clear (lane_unpack.sv, 'delay_valid[stage] <= 1'b0' with the reset stuck inactive) changes no
+# output: while the reset is held every source of stage 0 is in reset and low, so the line shifts
+# in zeros and is empty after its 8 stages, and the core reset's minimum length is 40 ns, about 42
+# core_clk cycles. No test can reach the difference without breaking that minimum.
 
 [[mode]]
 name = "func"
