@@ -530,9 +530,11 @@ makes visible at ``sec_req``.
 Size
 ----
 
-The first synthesis in ASAP7 (``make lane-sizes`` and ``make top-synth``, before scan flops are
-swapped in) counts the lane at the three accepted values of ``LANE_PORTS``, with the pool gated
-a byte at a time:
+The synthesis in ASAP7 (``make lane-sizes`` and ``make top-synth``, before scan flops are
+swapped in) counts the lane at the three accepted values of ``LANE_PORTS``. The figures below are
+those of the pool read by buffer, with one clock gate per RE slot and a registered read select
+in each buffer. The first synthesis, with the pool gated a byte at a time, gave 38,494, 45,138
+and 50,546 cells.
 
 .. list-table::
    :header-rows: 1
@@ -542,21 +544,21 @@ a byte at a time:
      - flops
      - cell area (um2)
    * - 6
-     - 38,494
-     - 12,130
-     - 6,307
+     - 38,289
+     - 12,298
+     - 6,336
    * - 8
-     - 45,138
-     - 14,712
-     - 7,547
+     - 45,091
+     - 14,928
+     - 7,584
    * - 10
-     - 50,546
-     - 16,851
-     - 8,583
+     - 50,494
+     - 17,115
+     - 8,608
 
 The design is built at ``LANE_PORTS = 8``, the only value that serves the cluster's eight ports
 without contexts that have no queue pages, table rows or eAxC IDs. The lane is twice the first
-estimate of 22,000 cells. The pool holds 6,912 flops as planned, but the per-buffer energy sums,
+estimate of 22,000 cells. The pool holds 6,912 data flops as planned and 216 read-select flops, but the per-buffer energy sums,
 the sixteen section entries, the 34-deep token queue, the packer's per-port words and the scan
 flops' size were not in that estimate. The planned size is therefore corrected to about 45,000
 cells a lane, and the function is kept whole. The top holds 45,584 cells of its own, of which the
