@@ -558,12 +558,12 @@ and 50,546 cells.
 
 The design is built at ``LANE_PORTS = 8``, the only value that serves the cluster's eight ports
 without contexts that have no queue pages, table rows or eAxC IDs. The lane is twice the first
-estimate of 22,000 cells. The pool holds 6,912 data flops as planned and 216 read-select flops, but the per-buffer energy sums,
-the sixteen section entries, the 34-deep token queue, the packer's per-port words and the scan
-flops' size were not in that estimate. The planned size is therefore corrected to about 45,000
-cells a lane, and the function is kept whole. The top holds 45,584 cells of its own, of which the
-queue manager (hold registers, commit queues and page release) is the largest part. The block holds
-about 226,000 cells.
+estimate of 22,000 cells. The pool holds 6,912 data flops as planned and 216 read-select flops, but
+the per-buffer energy sums, the sixteen section entries, the 34-deep token queue, the packer's
+per-port words and the scan flops' size were not in that estimate. The planned size is therefore
+corrected to about 45,000 cells a lane, and the function is kept whole. The top holds 45,584 cells
+of its own, of which the queue manager (hold registers, commit queues and page release) is the
+largest part. The block holds about 226,000 cells.
 
 Floorplan
 ---------
