@@ -52,14 +52,14 @@ set_input_delay -clock dfe_clk -min 0 $dfe_inputs
 # Chains never shift in this mode, but the ports stay timed. The top's budget of its scan ports
 # counts from the mean arrival of its registers, 75 to 95 ps after this pin at SS and 56 to 72 ps
 # after it at FF, so the two levels' budgets add up to one period: 95 ps to that reference, the
-# top's 376 ps and 60 ps of port buffer and wire make 531 ps in, and 376 ps and 60 ps less the
-# reference's least lead of 75 ps make 361 ps out. Data must reach the top's outputs after its
+# top's 235 ps and 60 ps of port buffer and wire make 390 ps in, and 235 ps and 60 ps less the
+# reference's least lead of 75 ps make 220 ps out. Data must reach the top's outputs after its
 # reference at FF.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock core_clk -max 531 $core_scan_in
+set_input_delay -clock core_clk -max 390 $core_scan_in
 set_input_delay -clock core_clk -min 60 $core_scan_in
-set_output_delay -clock core_clk -max 361 $core_scan_out
+set_output_delay -clock core_clk -max 220 $core_scan_out
 set_output_delay -clock core_clk -min -75 $core_scan_out
 set_input_delay -clock dfe_clk -max 814 [get_ports {scan_in[15]}]
 set_input_delay -clock dfe_clk -min 0 [get_ports {scan_in[15]}]

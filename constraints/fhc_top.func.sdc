@@ -61,7 +61,9 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata[*] apb_pready 
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan ports
-# Chains never shift in this mode, but the ports stay timed at 40% of their clock's period.
+# Chains never shift in this mode, but the ports stay timed: core_clk's at 25% of the period, so
+# that with the lanes' own budgets for these ports the two levels take one period (see the lane's
+# SDC), and the others at 40% of their clock's period.
 set core_scan_bits {64 65 66 67 68 69 70 71 72 73 74}
 foreach lane {0 1 2 3} {
   set dfe_outside [at_mean_arrival dfe_clk$lane]
@@ -75,9 +77,9 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$dfe_outside -min 0 [get_ports "scan_out\[$dfe_bit\]"]
 }
 foreach bit $core_scan_bits {
-  set_input_delay {*}$core_outside -max 376 [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$core_outside -max 235 [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$core_outside -min 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$core_outside -max 376 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$core_outside -max 235 [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$core_outside -min 0 [get_ports "scan_out\[$bit\]"]
 }
 set_input_delay {*}$mac_outside -max 1024 [get_ports {scan_in[75]}]

@@ -399,7 +399,10 @@ The scan ports of the lane face the top's scan ports through one port buffer and
 the lane's south edge. The top's budget of these ports counts from the mean arrival of the top's
 registers, 75 to 95 ps after the lane's pin at SS and 56 to 72 ps after it at FF, and
 the two levels' budgets add up to one period in the functional mode and to one shift period in
-the shift mode.
+the shift mode. The chains never shift in the functional mode, and a chain's first register can
+lie anywhere in a lane, so the top's functional budget for its core_clk scan ports is 25% of the
+period (235 ps): at 40%, the top's global route of ``route-5`` missed setup by 56 ps on 13 scan
+inputs into the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -410,13 +413,13 @@ the shift mode.
      - derivation
    * - core ``scan_in``
      - functional
-     - input 531 ps and 60 ps
-     - 95 ps to the top's reference, the top's 376 ps (40% of the period), 60 ps of port buffer
+     - input 390 ps and 60 ps
+     - 95 ps to the top's reference, the top's 235 ps (25% of the period), 60 ps of port buffer
        and wire; at least 56 ps to the reference and 4 ps of wire at FF
    * - core ``scan_out``
      - functional
-     - output 361 ps and -75 ps
-     - the top's 376 ps and 60 ps of wire, less the reference's least lead of 75 ps at SS; at FF
+     - output 220 ps and -75 ps
+     - the top's 235 ps and 60 ps of wire, less the reference's least lead of 75 ps at SS; at FF
        the reference follows the pin by at most 72 ps, and the top holds the data for 0 ps after
        its reference
    * - core ``scan_in``

@@ -91,14 +91,14 @@ against = "pin"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.06, 0.531]
+input_ns = [0.06, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
 against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.075, 0.361]
+output_ns = [-0.075, 0.22]
 load_ff = 5
 against = "pin"
 

@@ -104,13 +104,13 @@ load_ff = 5
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.376]
+input_ns = [0.0, 0.235]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.376]
+output_ns = [0.0, 0.235]
 load_ff = 5
 
 [[timing.port]]
