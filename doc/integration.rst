@@ -381,8 +381,8 @@ hold until the reference edge, and the block's outputs change no earlier than it
      - 5,700 ps
    * - ``scan_in`` and ``scan_out`` on core_clk (bits 16N to 16N+14, and 64 to 74)
      - mean core_clk register arrival
-     - 376 ps
-     - 536.94 ps
+     - 235 ps
+     - 677.94 ps
    * - ``scan_in`` and ``scan_out`` bit 16N+15
      - ``dfe_clkN`` at the block's pin
      - 814 ps
