@@ -137,10 +137,9 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_3_fillcell.odb $(LANE_ECO_INPUTS)
 lane-eco: $(LANE)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_4_eco.log
 
-# The lane is finished from its route unless LANE_ECO=1: the ECO's last run on it (eco-4) did
-# not end its detailed route clean (6 violations left from round 20 on; see the lane's routing
-# record), and the stage stops on any violation, so the lane's finish does not wait for it.
-LANE_ECO ?= 0
+# The lane is finished from its timing ECO unless LANE_ECO=0: on route-7 the ECO (eco-5) routed
+# clean in 10 rounds and cleared the slot gates' clock slew (see the lane's routing record).
+LANE_ECO ?= 1
 ifeq ($(LANE_ECO),1)
 LANE_FINISH_FROM := $(LANE)/5_4_eco.odb
 else
@@ -277,8 +276,9 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
 top-eco: $(TOP)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_4_eco.log
 
-# TOP_ECO=0 finishes the top from its route, as LANE_ECO=0 does the lane.
-TOP_ECO ?= 1
+# The top is finished from its route unless TOP_ECO=1, as route-5 was: its ECO (eco-3 on route-4)
+# takes about an hour, which the run of make signoff could not spare.
+TOP_ECO ?= 0
 ifeq ($(TOP_ECO),1)
 TOP_FINISH_FROM := $(TOP)/5_4_eco.odb
 else
