@@ -504,8 +504,46 @@ The lane is therefore finished from ``route-6`` (``make lane-final`` leaves the 
 lane's views were written again from it, one corner a session, and the top's ECO ran on those
 views. The whole lane run on that finish is in the lane's sign-off record.
 
+Route of the pool in groups and its ECO
+---------------------------------------
+
+``route-7`` routes the lane with the pool read by buffer and the pool placed as one group per
+buffer (``cts-11``, ``grt-15``). Its global route ended with no overflow at 57% of M2 and 54% of
+M3, and the repair after it took 10 minutes against 35 for ``route-6``. The detailed route ended
+clean in 8 rounds, 50 minutes and 20.9 GB:
+
+.. code-block:: text
+
+   25808 4669 3904 173 18 4 14 0
+
+Its whole sign-off run (see the lane's sign-off record) left setup 3.6 ps short on 3 endpoints,
+hold 1.0 ps short on 3, and the clock pins of 172 slot registers over 60 ps of slew at TT
+(72.1 ps): an ICGx5 drives a slot's 32 registers itself.
+
+The timing ECO ``eco-5`` (``make lane-eco``) ran on ``route-7`` with one edit more: every slot
+gate whose registers saw over 70 ps of clock slew at SS on the extracted wires became an
+ICGx6p67DC (132 of 216). A gate replaced outside the repair left the estimator inconsistent
+(EST-0104) until the stage read its extraction again after the edit. The repair inserted 446
+buffers on 169 nets for slew and 22 hold buffers (1,546 cells new, resized or moved; 2,418 nets
+touched), and the detailed route of the whole lane along its global routes ended clean in 10
+rounds:
+
+.. code-block:: text
+
+   30191 5983 5333 527 208 84 70 20 20 0
+
+Both of its aims were missed. On its own extraction after the route, setup was -9.9 ps and hold
+-14.9 ps; sign-off gave -9.9 ps on 4 endpoints (``u_stage/sum_select[14]`` to
+``g_buffer[2].largest[0]``), hold -14.9 ps at FF on 9 scan hops between slots of one buffer whose
+gates the edit left unequal (ICGx6p67DC against ICGx5), and 187 clock pins over 60 ps at TT
+(78.1 ps): the detailed route of the whole lane laid the slot clock nets out afresh, and the
+stronger gates did not make up for the longer wires. ``route-7``'s own routed database was
+removed by a later make run whose dependencies had changed, so the lane is finished from
+``eco-5``. The next change is at the tree: a slot gate of more than 16 registers gets a copy
+that takes half of them, as a gate spanning 50 um already does.
+
 .. figure:: fhc_lane_route.png
 
-   The routed lane of ``route-6`` after the flow's finish (``scripts/layout_png.py`` on
-   6_final.odb). The pool (yellow) fills the north, the packer (pink) the south-east, and the
-   input FIFO, unpacker, energy, width selection and registers run down the west side.
+   The routed lane of ``eco-5`` after the flow's finish (``scripts/layout_png.py`` on
+   6_final.odb). The pool (yellow) lies in 18 groups over the west 60% of the core, the packer
+   (pink) in the east, and the input FIFO and unpacker along the north edge.
