@@ -137,8 +137,9 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_3_fillcell.odb $(LANE_ECO_INPUTS)
 lane-eco: $(LANE)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_4_eco.log
 
-# The lane is finished from its timing ECO unless LANE_ECO=0: on route-7 the ECO (eco-5) routed
-# clean in 10 rounds and cleared the slot gates' clock slew (see the lane's routing record).
+# The lane is finished from its timing ECO unless LANE_ECO=0, as the final lane (eco-5 on
+# route-7) was: the ECO routed clean in 10 rounds, though it did not clear the slot gates' clock
+# slew (see the lane's routing record).
 LANE_ECO ?= 1
 ifeq ($(LANE_ECO),1)
 LANE_FINISH_FROM := $(LANE)/5_4_eco.odb
