@@ -236,3 +236,27 @@ for the core scan ports also matched the DFE-domain port ``scan_in[15]``, which 
 budget. Both configuration faults were fixed. The run gave 9,289.7 um2 of cells, 16.0 mW, a die
 of 15,365 um2 against the goal of 15,800 um2, and 691 hold buffers (0.76% of the cell area,
 ``scripts/targets/hold_buffers.py``).
+
+Sign-off of eco-5
+-----------------
+
+The lane's timing ECO on ``route-7`` (``eco-5``, see the lane's routing record) was finished and
+its views written one corner a session, and the whole run repeated with the locked limits copied
+in and the port entries of the DFE-domain scan ports fixed (``signoff run signoff/fhc_lane.toml -j
+6 --record``, 16 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row fhc_lane:electrical: remove the row
+   OPEN  slack        28 of 33 items passed
+         fail setup/func/SS: -0.009856 ns (at least 0), u_stage/sum_select[14]$_SDFF_PP0_/QN to u_stage/g_buffer[2].largest[0]$_DFF_P_/D; 4 of 30156 endpoints miss
+         fail hold/func/FF: -0.014922 ns (at least 0), u_stage/g_buffer[7].u_buffer/g_slot[5].value[13]$_DFF_P_/QN to u_stage/g_buffer[7].u_buffer/g_slot[7].value[13]$_DFF_P_/SI; 9 of 30142 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 78.073 ps (at most 60), u_stage/g_buffer[8].u_buffer/g_slot[8].value[7]$_DFF_P_/CLK; 187 of 14928 pins over
+   SIGNOFF FAIL fhc_lane (not signed off): 24 passed; failed: clocks, electrical; open: slack
+
+Lock, sdc, DRC, LVS, IR, gate-level simulation, coverage and mutants passed. The ECO made setup,
+hold and clock slew worse than on ``route-7``, as the routing record explains, and its cell area
+rose to 9,478.2 um2 (16.6 mW). The electrical row was then removed from ``signoff/pending``, and
+the slack and clocks rows give these figures.
