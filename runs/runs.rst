@@ -666,3 +666,39 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
      - not routed
      - not measured
+   * - eco-5
+     - fhc_lane
+     - timing ECO on route-7: 132 slot gates ICGx6p67DC, slew, setup and hold repair, whole lane routed again in detail (10 rounds)
+     - -9.9 (sign-off, SS)
+     - -22.5
+     - -14.9 (sign-off, FF)
+     - not measured
+     - 0
+     - 9,478.2
+   * - place-10
+     - fhc_top
+     - placement on the lane views of route-7
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-12
+     - fhc_top
+     - trunk of cts-10 with its two feed buffers and double spacing, ICGx5 large gates; 414 groups balanced from 339 to 451 ps, 612 delay buffers
+     - not measured
+     - not measured
+     - 1,574 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-17
+     - fhc_top
+     - global route of cts-12 (64 minutes, most in hold repair at 12 ps)
+     - -56.4 (13 scan inputs into the lanes, 40% budget)
+     - -8,525.7
+     - 1,507 hold buffers
+     - 0
+     - not routed
+     - not measured
