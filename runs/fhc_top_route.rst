@@ -388,14 +388,49 @@ every clock, and IR drop 1.22% on VDD and 1.27% on VSS. Power on the workload ru
 ``eco-1`` was read with the lane's ``eco-2`` views and was not examined further. The only open
 group is levels, since the lane's own whole run is open.
 
-.. figure:: fhc_top_route.png
-
-   The routed top of ``route-4`` with its ECO ``eco-3`` (``scripts/layout_png.py`` on
-   6_final.odb): the four lanes
-   along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
-   west end.
-
 The whole run on ``route-4`` (``signoff run signoff/fhc_top.toml -j 10 --record``), with the
 rows for macros, IR and clock slew taken out of ``signoff/pending``, ended ``SIGNOFF OPEN``:
 26 groups passed, and slack, electrical and levels are open (levels because the lane's own run
 is open). DRC took 32 minutes of the run's 36.
+
+Route on the lane of eco-5
+--------------------------
+
+``route-5`` rebuilt the top from synthesis on the views of the lane's ``eco-5`` (core_clk pin at
+the middle of each lane's south edge), with the trunk of ``cts-12`` (see the top's clock-tree
+record). Its global route ended with no overflow after the router took the double-spacing rule
+off one node net (GRT-0273), and its repair took 64 minutes, most of it in hold repair: 1,673
+endpoints at a 12 ps margin, of which one (``u_ctab/g_answer[2].answer_parity``, 106.6 ps short,
+behind an SRAM clocked early) stayed worst for most of the run. It left setup 56.4 ps short on 13
+scan inputs into the lanes at the old 40% budget. The detailed route ended clean in 6 rounds
+(20,551, 2,594, 1,737, 74, 3, 3, 0), about 70 minutes of routing at 18 GB, 15 of them held
+while the lane's ECO routed beside it. The timing ECO was not run: the top was finished from its
+route (``TOP_ECO=0``) so that its sign-off could run in this pass.
+
+The whole run left out the bench, coverage, mutants, gate-level simulation and DRC groups for
+lack of time (``signoff run signoff/fhc_top.toml --only`` the other groups, ``-j 8``, 11
+minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 33 pins over; worst clk_gate_driver94/A 0.4085 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/SS: -0.011697 ns (at least 0), u_framer/buffer_head[0]$_SDFFE_PN0P_/QN to u_framer/stage_data[84]$_DFF_P_/D; 3 of 23835 endpoints miss
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 219.83 ps (at most 60), u_qmgr/g_lane[1].g_port[0].hold[44]$_DFF_P_/CLK; 12 of 10709 pins over
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF FAIL fhc_top (not signed off): 17 passed; failed: slack, clocks, electrical, goals; open: levels
+
+Hold passes at +5.5 ps, and equivalence, crossings, LVS (traced metal), routing, IR (1.10% on
+VDD and 1.14% on VSS), power (176.1 mW), sdc, constrained and exceptions pass. The slew misses
+are the branch from a large clock gate to its cluster drivers that the ECO's repeater mended on
+``route-4`` (``eco-3``); goals failed only because the bench, which measures ``bench_axis_gbps``,
+was left out. The top holds 5,247 hold buffers, 4.62% of its 8,276.6 um2 of cells.
+
+.. figure:: fhc_top_route.png
+
+   The routed top of ``route-5`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
+   along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
+   west end.
+
