@@ -702,3 +702,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - not routed
      - not measured
+   * - route-5
+     - fhc_top
+     - detailed route of grt-17 (6 rounds), finished from its route without the ECO, on the lane of eco-5
+     - -11.7 (sign-off, SS)
+     - -15.1
+     - +5.5 (sign-off, FF)
+     - 0
+     - not run
+     - 8,276.6
