@@ -16,7 +16,12 @@ sign-off run on the data that is now final in `build/`, built at commit `@COMMIT
 - the lane (`route-7` with its timing ECO `eco-5`) ends `SIGNOFF FAIL` with 24 groups passed:
   setup misses by 9.9 ps on 4 endpoints, hold by 14.9 ps on 9 scan hops at FF, and 187 clock pins
   of pool slot registers are over the 60 ps slew limit at TT (see `runs/fhc_lane_signoff.rst`);
-- the top (`route-5`, finished from its route, on the lane views of `eco-5`) @TOP_VERDICT@
+- the top (`route-5`, finished from its route without its timing ECO, on the lane views of
+  `eco-5`, its GDS holding that lane) ends `SIGNOFF FAIL` with 17 groups passed in a run that left
+  out the bench, coverage, mutants, gate-level simulation and DRC for lack of time: setup misses
+  by 11.7 ps on 3 endpoints, 33 signal pins and 12 clock pins are over their slew limits on the
+  branches from large clock gates that the ECO mended on route-4, and hold, LVS, routing, IR and
+  equivalence pass (see `runs/fhc_top_route.rst`).
 
 Since the last release of these figures the pool's read was split by buffer and the pool placed
 as one group per buffer, which closed the pool-read setup and slew misses and cut the lane's hold
@@ -32,7 +37,28 @@ stage by stage, and the lane's route and ECO took 50 and 55 minutes.
 
 ## Targets and results
 
-@TABLE@
+| target | specification | measured | run |
+|---|---|---|---|
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane -9.9 ps (4 endpoints), top -11.7 ps (3 endpoints, u_framer); flat timing on the hand-off views -11.7 ps on 19 endpoints (the same misses in each copy; the scan-input misses of the last pair are gone) | whole runs of lane eco-5 and top route-5; `scripts/targets/flat_timing.py --handoff` |
+| hold | no negative slack | sign-off at FF: lane -14.9 ps (9 scan hops between pool slots), top +5.5 ps; flat -14.9 ps on 36 (the lanes' pool scan hops) | as above |
+| scan-shift hold | clean at SS, TT and FF | lane sign-off: -14.9 ps at FF, -4.2 ps at TT (the same hops); flat -14.9 ps at FF and -4.2 ps at TT (the same hops), +9.1 ps at SS | as above |
+| lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (function checks; not measured in route-5's run, which left the bench out) | top bench `+test=workload` |
+| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | `make lane-sizes` |
+| top cells of its own | about 45,600 | 45,618 (synthesis) | top route-5 |
+| outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of lane eco-5 and top route-5 |
+| lane starting utilization | 58% | 58.1% (scan netlist in the core); final 63.9% | `scripts/check_floorplan.py`, lane eco-5 |
+| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | top floorplan |
+| SLVT share | at most 28% of cells | lane 25.5%, top 15.2% | `scripts/targets/cell_budgets.py` |
+| hold buffers | lane under 8%, top under 10% of cell area | lane 0.77% (713 hold cells, 72.7 um2, 99.8% HB4xp67); top 4.62% (5,247 BUFx2; the top's repair does not use the HB cells) | own count on lane eco-5; `scripts/targets/hold_buffers.py` on lane route-7 (0.76%) |
+| scan chains | at most about 1,000 flops, one clock each | lane 15 of 938 or 939 and one of 828, all shift in simulation; top 11 of 948 or 949, 163 and 82, all shift in simulation (70,275 flops) | `scripts/scan_sim/scan_sim.py`, `scripts/check_floorplan.py` |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.36% and 98.93% | lane whole run of eco-5; top function check of the test branch |
+| mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20 (both survivors explained); top 29 of 30 and 20 of 20 | as above |
+| core_clk insertion at lane flops | at most 590 ps | 501.6 ps at SS (423.5 TT, 384.6 FF) | `scripts/targets/clock_tree.py` |
+| core_clk insertion at top flops | at most 350 ps | 508.9 ps at SS, 430.6 TT, 392.3 FF (missed) | as above |
+| skew within a partition | at most 80 ps | 77.5 ps in each lane at SS (was 175.3); top 145.0 ps (missed) | as above |
+| skew across the hierarchy | at most 100 ps | 82.7 ps at SS, 81.4 TT, 82.0 FF (was 109.4) | as above |
+| IR drop | lane 1%, top 2% of the supply | lane 0.45% VDD and 0.45% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.54% and 1.59% of 3% | whole runs; `scripts/targets/ir_split.py` |
 
 ## Tools
 
