@@ -11,7 +11,8 @@ scan-shift mode.
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
 The design is **not signed off**. Both levels are routed and have GDS, and each has had a whole
-sign-off run on the data that is now final in `build/`, built at commit `@COMMIT@`:
+sign-off run on the data that is now final in `build/`; the figures below come from those runs,
+made with the constraints and sign-off settings of commit `977a0c3`:
 
 - the lane (`route-7` with its timing ECO `eco-5`) ends `SIGNOFF FAIL` with 24 groups passed:
   setup misses by 9.9 ps on 4 endpoints, hold by 14.9 ps on 9 scan hops at FF, and 187 clock pins
@@ -23,14 +24,15 @@ sign-off run on the data that is now final in `build/`, built at commit `@COMMIT
   branches from large clock gates that the ECO mended on route-4, and hold, LVS, routing, IR and
   equivalence pass (see `runs/fhc_top_route.rst`).
 
-Since the last release of these figures the pool's read was split by buffer and the pool placed
+Since the previous pair (lane `route-6`, top `route-4` with `eco-3`) the pool's read was split by buffer and the pool placed
 as one group per buffer, which closed the pool-read setup and slew misses and cut the lane's hold
 buffers from 9.58% to under 1% of its cell area. The specification now gives every core_clk sink
 an arrival window at SS, TT and FF that meets the four clock limits together, and the lane's
 port and scan budgets are derived from them (see the specification's clocks section and its
-review). The windows are not met yet: the lane's tree puts its registers 173 to 224 ps after its
-pin, and the corner-fed trunk and the top's tree put the top's registers about 100 to 180 ps
-later than 350 ps (see `runs/fhc_top_cts.rst`). `signoff/pending` lists every open item of the
+review). The lane's own skew (77.5 ps) and the skew across the hierarchy (82.7 ps) now meet their
+limits, but the windows are not met: on the final layout the lane's registers lie 181 to 259 ps
+after its pin, which the trunk reaches at 235 to 243 ps, and the top's registers 364 to 509 ps
+from the root against 350 ps (see `runs/fhc_top_cts.rst` and `runs/fhc_targets.rst`). `signoff/pending` lists every open item of the
 last whole run of each level with its figure and cause, and the project's own misses too.
 `make signoff` has not been run end to end from a clean checkout: the results here were built
 stage by stage, and the lane's route and ECO took 50 and 55 minutes.
@@ -74,10 +76,11 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
-| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the top through its timing ECO, the lane only with `LANE_ECO=1` |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane through its timing ECO unless `LANE_ECO=0`, the top only with `TOP_ECO=1` |
+| `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (hours; outside CI) |
-| `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, flat timing, clock-tree insertion and skew, cell budgets and IR split |
+| `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, clock-tree insertion, skew and windows, cell budgets and IR split |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
 | `make xcheck-rtl` | four-state reset check of both levels' RTL in Icarus |
