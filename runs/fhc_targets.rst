@@ -151,3 +151,55 @@ placement it reads 57.6%, as CI checks it. The growth is the tree, repair and ho
 ``route-6``.
 ``scripts/check_floorplan.py fhc_top`` on the top's final database passes (11 core_clk chains of
 948 or 949 flops, one mac_clk chain of 163 and one apb_clk chain of 82).
+
+Final pair of the clock plan
+----------------------------
+
+The same scripts on the lane of ``eco-5`` in the top of ``route-5``. Flat timing now reads the
+hand-off views that ``make handoff`` wrote (netlists, parasitics at each corner, and the
+stand-alone SDC with each corner's reference points), ``flat_timing.py --handoff build/handoff``,
+and times the shift mode's hold at TT too:
+
+.. code-block:: text
+
+   mode   corner  check  WNS (ps)  TNS (ps)  failing  result  worst endpoint
+   func   SS      setup  -11.7     -105.1    19       FAIL    top -> top, u_framer/stage_data[84]$_DFF_P_/D
+   func   SS      hold   9.1       0.0       0        ok      u_lane0 -> u_lane0, u_lane0/u_stage/g_buffer[7].u_buffer/g_slot[7].value[13]$_DFF_P_/SI
+   func   FF      setup  234.2     0.0       0        ok      top -> top, u_ctab/g_answer[3].answer_data[5]$_DFF_P_/D
+   func   FF      hold   -14.9     -169.4    36       FAIL    u_lane0 -> u_lane0, u_lane0/u_stage/g_buffer[7].u_buffer/g_slot[7].value[13]$_DFF_P_/SI
+   shift  SS      setup  5104.4    0.0       0        ok      top -> u_lane0, u_lane0/u_bfp/read_control[22]$_SDFF_PN0_/SI
+   shift  TT      hold   -4.2      -16.8     4        FAIL    u_lane0 -> u_lane0, u_lane0/u_stage/g_buffer[7].u_buffer/g_slot[7].value[13]$_DFF_P_/SI
+   shift  FF      hold   -14.9     -169.4    36       FAIL    u_lane0 -> u_lane0, u_lane0/u_stage/g_buffer[7].u_buffer/g_slot[7].value[13]$_DFF_P_/SI
+
+Every miss is one that the levels' own sign-off runs report: the top's three ``u_framer``
+endpoints and, in each lane copy, the four ``u_stage`` setup endpoints and nine pool scan hops.
+The scan inputs that missed by up to 96.8 ps on the last pair now meet, since the two levels'
+scan budgets add up to one period. ``clock_tree.py --stage final``:
+
+.. code-block:: text
+
+   corner  figure          ps     limit  result  worst at
+   SS      lane insertion  501.6  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
+   SS      top insertion   508.9  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
+   SS      skew            145.0  80     FAIL    top core_clk
+   SS      cross skew      82.7   100    ok      u_regs/cfg_req[0]$_SDFF_PN0_ -> u_lane0/u_regs/request_wdata[1]$_SDFFE_PN0P_
+   TT      top insertion   430.6  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
+   FF      top insertion   392.3  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
+   FF      cross skew      82.0   100    ok      u_regs/g_cfg[2].lane_wdata[1]... (see the script's output)
+
+   sinks                                 window (ps)  min    max    result
+   lane core_clk pins                    210 to 230   235.0  242.9  4 outside
+   u_lane0 flops after its pin           120 to 185   181.0  258.6  14057 outside
+   lane flops                            330 to 415   416.0  501.6  56344 outside
+
+Each lane's skew is 77.5 ps (175.3 on the last pair) and the skew across the hierarchy 82.7 ps
+(109.4), both within their limits at every corner. The top's registers lie 363.9 to 508.9 ps from
+the root, and the top's own skew is 145.0 ps: at the clock-tree stage its groups were balanced to
+70 ps on the placement estimate, and the section-table and queue SRAMs' early branches and the
+large gates' cluster drivers came out slower once routed. The SRAM leads range from 63 ps late
+(``u_ctab1``) to 103 ps early (``u_qram5``). Hold buffers: the lane 713 (0.77% of its cell area,
+99.8% HB4xp67), the top 5,247 (4.62%), with the lane's stage tracing incomplete (see
+``signoff/pending``). The IR split gives 1.54% on VDD and 1.59% on VSS of 3% for both levels
+together. The floorplan checks and the scan shift simulation pass at both levels: the lane's
+final utilization is 63.9%, and 16 lane chains of 14,900 flops and 77 top chains of 70,275 flops
+shift.
