@@ -183,14 +183,19 @@ scan budgets add up to one period. ``clock_tree.py --stage final``:
    SS      top insertion   508.9  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
    SS      skew            145.0  80     FAIL    top core_clk
    SS      cross skew      82.7   100    ok      u_regs/cfg_req[0]$_SDFF_PN0_ -> u_lane0/u_regs/request_wdata[1]$_SDFFE_PN0P_
+   TT      lane insertion  423.5  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
    TT      top insertion   430.6  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
+   TT      skew            139.2  80     FAIL    top core_clk
+   TT      cross skew      81.4   100    ok      u_regs/cfg_req[0]$_SDFF_PN0_ -> u_lane0/u_regs/request_wdata[1]$_SDFFE_PN0P_
+   FF      lane insertion  384.6  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
    FF      top insertion   392.3  350    FAIL    u_ctab/g_answer[2].answer_data[22]$_DFF_P_
-   FF      cross skew      82.0   100    ok      u_regs/g_cfg[2].lane_wdata[1]... (see the script's output)
-
-   sinks                                 window (ps)  min    max    result
-   lane core_clk pins                    210 to 230   235.0  242.9  4 outside
-   u_lane0 flops after its pin           120 to 185   181.0  258.6  14057 outside
-   lane flops                            330 to 415   416.0  501.6  56344 outside
+   FF      skew            138.0  80     FAIL    top core_clk
+   FF      cross skew      82.0   100    ok      u_regs/cfg_req[0]$_SDFF_PN0_ -> u_lane0/u_regs/request_wdata[1]$_SDFFE_PN0P_
+   
+   sinks                                 window (ps)  min    max    count  result
+   lane core_clk pins                    210 to 230   235.0  242.9  4      4 outside
+   u_lane0 flops after its pin           120 to 185   181.0  258.6  14086  14057 outside
+   u_lane1 flops after its pin           120 to 185   181.2  258.7  14086  14059 outside
 
 Each lane's skew is 77.5 ps (175.3 on the last pair) and the skew across the hierarchy 82.7 ps
 (109.4), both within their limits at every corner. The top's registers lie 363.9 to 508.9 ps from
