@@ -8,9 +8,12 @@ interface description gives every port, register and frame format, and the speci
 the function, clocking and floorplan. The block is not signed off, and the open items are listed
 at the end of this note.
 
-The figures below come from the current final pair of databases: the lane of ``route-6``, finished
+Most figures below come from the previous pair of databases: the lane of ``route-6``, finished
 again from its route, and the top of ``route-4`` with its timing ECO ``eco-3``, whose GDS holds that
-lane. Each figure names its run.
+lane. Each figure names its run. The final pair is now the lane of ``eco-5`` (the timing ECO on
+``route-7``) in the top of ``route-5``, with the lane's core_clk pin at the middle of its south edge;
+its sign-off figures are in the README and the run records, and this note has not yet been
+brought up to it.
 
 Macro contents
 --------------
