@@ -626,11 +626,13 @@ offset. The top testbench configures everything through APB and parses every fra
    * - lane
      - ``interleave`` (two seeds), ``extremes``, ``threshold``, ``first_symbol``, ``rl_offset``,
        ``registers``, ``reset_core``, ``reset_dfe`` (two seeds, one in test mode), ``reset_both``,
-       ``saturate`` (prints ``lane_re_per_kcycle``)
+       ``saturate`` (prints ``lane_re_per_kcycle``), and ``counters`` as an extra run that carries
+       the status counters into their upper halves
    * - top
-     - ``ordinary``, ``extremes``, ``widths``, ``overflow``, ``first_symbol``, ``reset_core``,
-       ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload`` (prints ``axis_gbps``),
-       ``apb_reset``
+     - ``ordinary``, ``extremes``, ``widths``, ``overflow`` (prints ``framer_entries_per_kcycle``),
+       ``first_symbol``, ``reset_core``, ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload``
+       (prints ``axis_gbps``), ``apb_reset``, and the counter bench ``fhc_top_count_tb`` as an extra
+       run that carries ``FRAMES`` into its upper half
 
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
 mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets
