@@ -24,18 +24,19 @@ made with the constraints and sign-off settings of commit `977a0c3`:
   branches from large clock gates that the ECO mended on route-4, and hold, LVS, routing, IR and
   equivalence pass (see `runs/fhc_top_route.rst`).
 
-Since the previous pair (lane `route-6`, top `route-4` with `eco-3`) the pool's read was split by buffer and the pool placed
-as one group per buffer, which closed the pool-read setup and slew misses and cut the lane's hold
-buffers from 9.58% to under 1% of its cell area. The specification now gives every core_clk sink
-an arrival window at SS, TT and FF that meets the four clock limits together, and the lane's
-port and scan budgets are derived from them (see the specification's clocks section and its
-review). The lane's own skew (77.5 ps) and the skew across the hierarchy (82.7 ps) now meet their
-limits, but the windows are not met: on the final layout the lane's registers lie 181 to 259 ps
-after its pin, which the trunk reaches at 235 to 243 ps, and the top's registers 364 to 509 ps
-from the root against 350 ps (see `runs/fhc_top_cts.rst` and `runs/fhc_targets.rst`). `signoff/pending` lists every open item of the
-last whole run of each level with its figure and cause, and the project's own misses too.
-`make signoff` has not been run end to end from a clean checkout: the results here were built
-stage by stage, and the lane's route and ECO took 50 and 55 minutes.
+Since the previous pair (lane `route-6`, top `route-4` with `eco-3`) the pool's read was split by
+buffer and the pool placed as one group per buffer, which closed the pool-read setup and slew
+misses and cut the lane's hold buffers from 9.58% to under 1% of its cell area. The specification
+now gives every core_clk sink an arrival window at SS, TT and FF that meets the four clock limits
+together, and the lane's port and scan budgets are derived from them (see the specification's
+clocks section and its review). The lane's own skew (77.5 ps) and the skew across the hierarchy
+(82.7 ps) now meet their limits, but the windows are not met: on the final layout the lane's
+registers lie 181 to 259 ps after its pin, which the trunk reaches at 235 to 243 ps, and the top's
+registers 364 to 509 ps from the root against 350 ps (see `runs/fhc_top_cts.rst` and
+`runs/fhc_targets.rst`). `signoff/pending` lists every open item of the last whole run of each
+level with its figure and cause, and the project's own misses too. `make signoff` has not been run
+end to end from a clean checkout: the results here were built stage by stage, and the lane's route
+and ECO took 50 and 55 minutes.
 
 ## Targets and results
 
@@ -45,17 +46,17 @@ stage by stage, and the lane's route and ECO took 50 and 55 minutes.
 | hold | no negative slack | sign-off at FF: lane -14.9 ps (9 scan hops between pool slots), top +5.5 ps; flat -14.9 ps on 36 (the lanes' pool scan hops) | as above |
 | scan-shift hold | clean at SS, TT and FF | lane sign-off: -14.9 ps at FF, -4.2 ps at TT (the same hops); flat -14.9 ps at FF and -4.2 ps at TT (the same hops), +9.1 ps at SS | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
-| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (function checks; not measured in route-5's run, which left the bench out) | top bench `+test=workload` |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench `+test=workload` in `.ci/run` on commit `7868cdd` |
 | lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | `make lane-sizes` |
 | top cells of its own | about 45,600 | 45,618 (synthesis) | top route-5 |
 | outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of lane eco-5 and top route-5 |
 | lane starting utilization | 58% | 58.1% (scan netlist in the core); final 63.9% | `scripts/check_floorplan.py`, lane eco-5 |
 | top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | top floorplan |
-| SLVT share | at most 28% of cells | lane 25.5%, top 15.2% | `scripts/targets/cell_budgets.py` |
+| SLVT share | at most 28% of cells | lane 25.5%, top 15.2% | own count of cells by threshold on the final databases (`scripts/targets/cell_budgets.py` stops at the lane's hold-buffer tracing) |
 | hold buffers | lane under 8%, top under 10% of cell area | lane 0.77% (713 hold cells, 72.7 um2, 99.8% HB4xp67); top 4.62% (5,247 BUFx2; the top's repair does not use the HB cells) | own count on lane eco-5; `scripts/targets/hold_buffers.py` on lane route-7 (0.76%) |
 | scan chains | at most about 1,000 flops, one clock each | lane 15 of 938 or 939 and one of 828, all shift in simulation; top 11 of 948 or 949, 163 and 82, all shift in simulation (70,275 flops) | `scripts/scan_sim/scan_sim.py`, `scripts/check_floorplan.py` |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.36% and 98.93% | lane whole run of eco-5; top function check of the test branch |
-| mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 18 of 20 (both survivors explained); top 29 of 30 and 20 of 20 | as above |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | `.ci/run` on commit `7868cdd` |
+| mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20, top 29 of 30 and 19 of 20; every survivor is explained in its sign-off configuration | as above |
 | core_clk insertion at lane flops | at most 590 ps | 501.6 ps at SS (423.5 TT, 384.6 FF) | `scripts/targets/clock_tree.py` |
 | core_clk insertion at top flops | at most 350 ps | 508.9 ps at SS, 430.6 TT, 392.3 FF (missed) | as above |
 | skew within a partition | at most 80 ps | 77.5 ps in each lane at SS (was 175.3); top 145.0 ps (missed) | as above |
