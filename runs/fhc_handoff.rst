@@ -281,3 +281,24 @@ the TT and FF figures swapped in one mode and without the error branch in the ot
 ``reference_points.py`` failed on a lane folder without the TT timing model, and its check
 across corners reported swapped SS and TT figures and a flip-flop count that differed by corner
 when fed such figures.
+
+Hand-off of the final pair
+--------------------------
+
+``make handoff`` ran on the lane of ``eco-5`` and the top of ``route-5``. It wrote every view of
+both levels (lane GDS 91.4 MB, LEF 56.6 kB, Liberty about 264 kB a corner, SPEF 114.1 MB a corner;
+top GDS 186.6 MB with the lane merged, LEF 125.1 kB, Liberty about 578 kB a corner, SPEF 97.7 MB a
+corner) and the stand-alone SDC with the reference points of each corner (core_clk 407, 328 and
+287 ps). The target then stopped at the hold-buffer report:
+
+.. code-block:: text
+
+   not reconciled: 6_final: 314 hold buffers appear in a stage that does no hold repair
+   hold_buffers: FAIL: 1 levels have hold buffers that their logs do not account for
+
+The lane's global-route and detailed-route databases of ``route-7`` had been removed by a make run
+whose dependencies had changed, so the report cannot give the 314 hold buffers of the repair after
+global routing and of the ECO their stage; it counts 713 hold buffers, 0.77% of the lane's cell
+area, and the top's 5,247, 4.62%. ``python3 scripts/handoff/check_views.py build/handoff``, run
+by hand after the stop, passed on all 26 views, and flat timing read them (see the target
+record).
