@@ -19,7 +19,8 @@ made with the constraints and sign-off settings of commit `977a0c3`:
   of pool slot registers are over the 60 ps slew limit at TT (see `runs/fhc_lane_signoff.rst`);
 - the top (`route-5`, finished from its route without its timing ECO, on the lane views of
   `eco-5`, its GDS holding that lane) ends `SIGNOFF FAIL` with 17 groups passed in a run that left
-  out the bench, coverage, mutants, gate-level simulation and DRC for lack of time: setup misses
+  out the bench, coverage, mutants and gate-level simulation for lack of time (DRC, run on its
+  own afterwards, passed): setup misses
   by 11.7 ps on 3 endpoints, 33 signal pins and 12 clock pins are over their slew limits on the
   branches from large clock gates that the ECO mended on route-4, and hold, LVS, routing, IR and
   equivalence pass (see `runs/fhc_top_route.rst`).
