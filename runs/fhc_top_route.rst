@@ -427,7 +427,7 @@ VDD and 1.14% on VSS), power (176.1 mW), sdc, constrained and exceptions pass. T
 are the branch from a large clock gate to its cluster drivers that the ECO's repeater mended on
 ``route-4`` (``eco-3``); goals failed only because the bench, which measures ``bench_axis_gbps``,
 was left out. The top holds 5,247 hold buffers, 4.62% of its 8,276.6 um2 of cells. DRC ran
-afterwards on its own (``signoff run signoff/fhc_top.toml --only drc -j 8``, 36 minutes) and
+afterwards on its own (``signoff run signoff/fhc_top.toml --only drc -j 8``, 32 minutes) and
 passed on the 260 windows that the deck drew; bench, coverage, mutants and gate-level simulation
 were not run on this layout.
 
