@@ -5,10 +5,12 @@ export FHC_ROOT
 
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned by stage, since the router's results change with them: 4 through the
-# clock tree, 6 for the lane's routing and for the top's.
+# clock tree, 12 for the lane's routing and ECO and for the top's. In make signoff each detailed
+# route runs alone (the lane's sign-off, beside the top's flow, ends before the top's global
+# route does); at 6 threads the two detailed routes took 50 and 87 minutes (route-7, route-5).
 NUM_CORES ?= 4
-LANE_ROUTE_CORES := NUM_CORES=6
-TOP_ROUTE_CORES := NUM_CORES=6
+LANE_ROUTE_CORES := NUM_CORES=12
+TOP_ROUTE_CORES := NUM_CORES=12
 BUILD := $(FHC_ROOT)/build
 FHC_RTL ?= $(FHC_ROOT)/rtl
 export FHC_RTL
@@ -379,13 +381,14 @@ ci:
 # signoff writes build/signoff/NAME, where the flat timing and clock-tree scripts read its final
 # netlists and extracted parasitics.
 SIGNOFF_JOBS ?= 8
+TOP_SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff signoff-lane signoff-top targets
 signoff-lane: $(LANE)/6_final.gds
 	signoff run signoff/fhc_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/6_final.gds
-	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fhc_top.toml -j $(TOP_SIGNOFF_JOBS)
 
 targets:
 	@failed=0; \
@@ -402,7 +405,8 @@ targets:
 	exit $$failed
 
 # The lane's sign-off runs beside the top's flow, which needs only the lane's views: the two
-# take 14 threads and about 35 GB together, and the whole target stays within one working day.
+# take 12 threads (8 and 4) until the top's detailed route, and the lane's run ends first. The
+# top's sign-off and the own scripts then run alone. The target prints its time in minutes.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory lane-final || exit 1; \

@@ -149,8 +149,11 @@ foreach gate $gates {
     # Driven from one ICGx5, registers of such gates saw clock-pin slews of 60 to 104 ps at TT
     # after routing (40 gates), against at most 55 ps below that span (route-5). The copy takes
     # the same clock, enable and test enable, and the half of the registers further along the
-    # longer side; each gate then stands at the centre of its half.
-    if {[fhc_span $loads] >= 50.0} {
+    # longer side; each gate then stands at the centre of its half. A pool slot gate of 32
+    # registers in one compact region is split too: as one ICGx5 its registers saw up to 72.1 ps
+    # of clock-pin slew at TT after routing (172 pins, route-7), and split in halves of 16 they
+    # came 178 to 225 ps after the pin with 47 ps of skew at the clock-tree stage (trial run).
+    if {[fhc_span $loads] >= 50.0 || [llength $loads] > 16} {
       lassign [fhc_split $loads [expr {([llength $loads] + 1) / 2}] 1000] first second
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy"]
       foreach pin {CLK ENA SE} {

@@ -185,6 +185,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set small_gates 0
 set large_gates 0
 set gate_drivers 0
+set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -206,9 +207,28 @@ foreach inst [$block getInsts] {
       $iterm connect $driven
     }
   }
+  # Move a gate that stands far from its cluster drivers to their centre
+  # On route-5 the gate of u_ctab's answer[2] registers stood 106 to 125 um from five of its
+  # eight drivers, and their inputs reached 0.409 ns of slew at SS against 0.32 ns (33 pins),
+  # which held 12 of their registers' clock pins at up to 220 ps of slew at TT. The gate's
+  # enable net, which the repair buffers, grows instead of its clock net, which it leaves alone.
+  lassign [$inst getLocation] gate_x gate_y
+  set farthest 0.0
+  set driver_pins [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+  foreach iterm $driver_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]])}]
+  }
+  if {$farthest > 80.0} {
+    lassign [clear_of_macros {*}[centre_of $driver_pins]] x y
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "Trunk: gate %s moved to %.1f %.1f, its drivers' centre (farthest was %.1f um)" [$inst getName] $x $y $farthest]
+    incr moved_gates
+  }
   incr large_gates
 }
-puts "Trunk: $small_gates small clock gates drive their registers, $large_gates large ones through $gate_drivers buffers"
+puts "Trunk: $small_gates small clock gates drive their registers, $large_gates large ones through $gate_drivers buffers ($moved_gates gates moved)"
 
 # Give every cluster of registers and of clock gates its own tap in its column
 # Each column has two nodes, one for the taps west of its centre and one for those east of it.
