@@ -8,18 +8,15 @@ interface description gives every port, register and frame format, and the speci
 the function, clocking and floorplan. The block is not signed off, and the open items are listed
 at the end of this note.
 
-Most figures below come from the previous pair of databases: the lane of ``route-6``, finished
-again from its route, and the top of ``route-4`` with its timing ECO ``eco-3``, whose GDS holds that
-lane. Each figure names its run. The final pair is now the lane of ``eco-5`` (the timing ECO on
-``route-7``) in the top of ``route-5``, with the lane's core_clk pin at the middle of its south edge;
-its sign-off figures are in the README and the run records, and this note has not yet been
-brought up to it.
+Every figure in this note comes from the final pair of databases: the lane of ``eco-5`` (the
+timing ECO on ``route-7``) inside the top of ``route-5``, whose GDS holds that lane. Each figure
+names its run, and ``make handoff`` writes the views from the same pair.
 
 Macro contents
 --------------
 
 The die is 530.388 x 236.520 um with a core margin of 2.16 um. The instances below are read from
-the top's final database (top ``route-4`` with ``eco-3``).
+the top's final database (top ``route-5``).
 
 .. list-table::
    :header-rows: 1
@@ -54,14 +51,14 @@ The lanes sit along the north edge in DFE order, west to east, with channels of 
 them and a strip of 6.48 um of rows above them for the DFE input buffers. The queue SRAMs of lane
 N (``u_qram(2N)`` and ``u_qram(2N+1)``) stand 4.83 um below it, and the framer and output FIFO
 fill a strip along the south edge. The top holds 45,618 cells of its own after synthesis and
-8,021.3 um2 of standard cells after routing, and a lane holds 10,288.8 um2 (whole sign-off runs of
-top ``route-4`` with ``eco-3`` and of lane ``route-6``).
+8,276.6 um2 of standard cells after routing (whole sign-off run of top ``route-5``), and a lane
+holds 9,478.2 um2 (whole sign-off run of lane ``eco-5``).
 
 Pins
 ----
 
-The top's final database (top ``route-4`` with ``eco-3``) holds 770 signal pins and 42 supply
-straps each of VDD and VSS. Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
+The top's final database (top ``route-5``) holds 770 signal pins and 42 supply straps each of VDD
+and VSS. Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +90,29 @@ straps each of VDD and VSS. Signal pins are on M5 on the north and south edges a
      - ``VDD`` and ``VSS``, 42 straps each
      - 84
 
-The pins of each group lie as follows.
+The pins of each group lie as follows (top ``route-5``).
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - position
-   * - ``dfeN_`` (92), ``dfe_clkN`` and ``dfe_rst_nN``
-     - north edge, straight above the lane's own pins, from x = 2.94 + 133.92N to
-       15.90 + 133.92N um
-   * - ``m_axis_``, ``mac_clk`` and ``mac_rst_n`` (``mac_clk`` at y = 42.732 um)
-     - east edge, from y = 1.93 to 48.78 um
-   * - ``apb_p*``, ``apb_clk`` and ``apb_rst_n`` (``apb_clk`` at y = 98.412 um)
-     - west edge, from y = 82.00 to 98.41 um, except the unread ``apb_paddr[1:0]`` at
-       y = 235.6 um
+   * - ``dfeN_`` (92), ``dfe_clkN`` and ``dfe_rst_nN`` (``dfe_clkN`` at x = 103.068 + 133.92N um)
+     - north edge, straight above the lane's own pins, from x = 79.740 + 133.92N to
+       103.836 + 133.92N um
+   * - ``m_axis_``, ``mac_clk`` and ``mac_rst_n`` (``mac_clk`` at y = 41.580 um)
+     - east edge, from y = 1.932 to 50.316 um
+   * - ``apb_p*``, ``apb_clk`` and ``apb_rst_n`` (``apb_clk`` at y = 97.836 um)
+     - west edge, from y = 74.316 to 98.316 um, except the unread ``apb_paddr[1:0]`` at
+       y = 235.596 and 235.692 um
    * - ``core_clk``
-     - south edge at x = 3.756 um, at the south-west corner
+     - south edge at x = 9.900 um, at the south-west corner
    * - ``core_rst_n``, ``scan_en`` and ``test_mode``
-     - south edge at x = 9.228, 4.044 and 19.980 um
+     - south edge at x = 9.996, 4.044 and 86.988 um
    * - ``scan_in`` and ``scan_out`` bits 16N to 16N+15
      - south edge under lane N
    * - ``scan_in`` and ``scan_out`` bits 64 to 76
-     - south edge, from x = 115.7 to 461.7 um
+     - south edge, from x = 114.156 to 466.188 um
 
 Clocks
 ------
@@ -160,91 +157,151 @@ setup uncertainty.
 core_clk tree
 ~~~~~~~~~~~~~
 
-core_clk enters at the south-west corner. A trunk on M6 and M7 runs from the pin through two feed
-buffers to a buffer at the die's centre, then to a west and an east branch, which feed the column
-nodes over the top's register taps and a stub below each lane's core_clk pin. The specification
-(section Clock arrival windows) plans the trunk to reach the lane pins 210 to 230 ps after the
-block's pin at SS, and each lane's tree to add 120 to 185 ps to its registers. The table compares
-the windows with the flat timing of the final pair (Own target checks on the final databases,
-section Clock tree, on lane ``route-6`` in top ``route-4`` with ``eco-3``).
+core_clk enters at the south-west corner and reaches every register of the block through one tree.
+A root buffer beside the pin drives a trunk of ``BUFx24`` buffers: two feed buffers along the south
+strip, a centre buffer at the middle of the die at half the height of the queue SRAMs, and a west
+and an east branch, each midway between the columns of two lanes. Each branch drives the column
+nodes, which feed the top's register taps, and, for each of its two lanes, a ``BUFx12`` stub 5 um
+below the lane's core_clk pin. That pin lies at the middle of the lane's south edge (x = 61.98 um
+in the lane). The trunk nets route on M6 and M7 with twice the usual spacing. Wider trunk wires of
+0.16 um could not be routed (Top clock tree, section Clock plan with the lane pin mid-south).
+Inside a lane, each PRB buffer of the pool is placed as one group, with one clock gate per RE slot
+beside its 32 registers.
+
+The specification (section Clock arrival windows) gives every core_clk sink a window at SS, TT
+and FF, counted from the block's core_clk pin, and the four clock limits that the windows serve.
+The table sets them against the arrivals that ``scripts/targets/clock_tree.py --stage final``
+read on lane ``eco-5`` in top ``route-5`` (Own target checks on the final databases, section
+Final pair of the clock plan). Arrival is the mean of the early and the late arrival at each
+clock pin. The record gives the lane pins and the lane windows at SS only.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
+   * - sinks or figure
      - window at SS
-     - window at TT
-     - window at FF
+     - at TT
+     - at FF
+     - limit
      - measured at SS
+     - at TT
+     - at FF
    * - lane core_clk pins
      - 210 to 230 ps
      - 176 to 193 ps
      - 158 to 173 ps
-     - not measured on the final pair
+     -
+     - 235.0 to 242.9 ps
+     - not recorded
+     - not recorded
+   * - lane registers, from their lane's pin
+     - 120 to 185 ps
+     -
+     -
+     -
+     - 181.0 to 258.7 ps (lanes 0 and 1)
+     - not recorded
+     - not recorded
    * - lane registers
      - 330 to 415 ps
      - 277 to 349 ps
      - 248 to 311 ps
-     - 370.2 to 545.5 ps (``u_lane0``)
+     - 590 ps
+     - latest 501.6 ps
+     - latest 423.5 ps
+     - latest 384.6 ps
    * - top registers
      - 270 to 340 ps
      - 227 to 286 ps
      - 203 to 255 ps
-     - 379.1 to 473.8 ps
+     - 350 ps
+     - 363.9 to 508.9 ps
+     - latest 430.6 ps
+     - latest 392.3 ps
+   * - skew within a lane
+     - 65 ps
+     -
+     -
+     - 80 ps
+     - 77.5 ps
+     - within the limit
+     - within the limit
+   * - skew within the top
+     - 70 ps
+     -
+     -
+     - 80 ps
+     - 145.0 ps
+     - 139.2 ps
+     - 138.0 ps
+   * - skew across the hierarchy
+     - 90 ps
+     -
+     -
+     - 100 ps
+     - 82.7 ps
+     - 81.4 ps
+     - 82.0 ps
 
-The same check puts the latest lane register at 545.5 ps at SS, 455.9 ps at TT and 411.2 ps at
-FF against the limit of 590 ps, and the latest top register at 473.8, 383.4 and 338.9 ps against
-350 ps. Skew is 175.3 ps within a lane and 94.7 ps within the top against 80 ps, and 109.4 ps
-across the hierarchy against 100 ps, all at SS. In the final pair the trunk ends at each lane's
-core_clk pin at the lane's south-west corner. The top's clock stage (Top clock tree, section
-Result, run ``cts-2``) read the trunk's arrival at the four lane pins as 266 to 298 ps at SS on the
-placement estimate.
-
-A new clock plan is being built. It moves each lane's core_clk pin to the middle of the lane's
-south edge and runs the trunk to it on wide M6 and M7 wires. It places every PRB buffer of the
-pool as one group with its slot gates and gives the lane's port registers no branch of their
-own, so that the arrivals fall into the windows above. Every arrival, insertion and mean in this
-section will change with it.
+The trunk reaches every lane pin 5 to 13 ps after its window, and the four pins lie within the
+20 ps that the specification allows between them. Each lane's tree then takes up to 74 ps longer
+than its window, so the lane's registers end later than planned but stay well inside the 590 ps
+limit, and both skew limits that involve the lanes are met. The clock-tree script reports the
+windows and does not judge them. The top's registers miss their window and the 350 ps limit at
+every corner, and their own skew misses 80 ps. The top's register groups had been balanced to 70 ps
+on the placement estimate at the clock stage, and the early branches to the section-table and queue
+SRAMs and the cluster drivers of the large clock gates came out slower once routed. Both top misses
+are open items.
 
 Reference points of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets on the mac_clk, apb_clk and core_clk ports count from the mean clock arrival at the
-top's own registers of that clock. The whole sign-off run of top ``route-4`` with ``eco-3``
-measured these means on the extracted final layout.
+top's own registers of that clock. ``scripts/handoff/reference_points.py`` measured these means
+on the extracted final layout in the hand-off run of top ``route-5``, on the lane views of
+``eco-5``, with each corner in a session of its own. They equal the clock arrivals of the whole
+sign-off run of the same layout, and both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean register arrival at SS
+     - flip-flops
+     - mean arrival at SS
      - at TT
      - at FF
-     - register arrivals at SS (Own target checks on the final databases)
+     - arrival range at SS
    * - ``core_clk``
-     - 411.9 ps
-     - 331.2 ps
-     - 288.8 ps
-     - 379.1 to 473.8 ps
+     - 10,446
+     - 406.7 ps
+     - 328.1 ps
+     - 287.2 ps
+     - top registers in the core_clk tree table
    * - ``mac_clk``
-     - 131.5 ps
-     - 97.9 ps
-     - 80.7 ps
-     - 69.2 to 146.5 ps
+     - 175
+     - 127.3 ps
+     - 95.6 ps
+     - 79.4 ps
+     - 66.0 to 143.0 ps
    * - ``apb_clk``
-     - 74.3 ps
-     - 55.6 ps
-     - 46.4 ps
-     - 72.2 to 76.4 ps
+     - 88
+     - 77.6 ps
+     - 58.8 ps
+     - 49.8 ps
+     - 71.1 to 82.0 ps
 
 To time your side of an interface, count its budget from the block's pin plus this mean, or
 balance your registers on that interface to arrive that much after the block's clock pin. The
-top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin, and
-dfe_clk0 reaches lane 0's registers 107.5 to 183.6 ps after it at SS (same record). The top's SDC
-finds each reference with the sign-off installation's ``at_mean_arrival`` procedure. The
-hand-off SDC carries the means of SS, TT and FF as numbers instead, and the Tcl variable
-``fhc_corner`` (``SS``, ``TT`` or ``FF``, ``SS`` when unset) picks the set: set it before you read
-the SDC for each corner.
+top's SDC finds each reference with the sign-off installation's ``at_mean_arrival`` procedure.
+The hand-off SDC carries the means of SS, TT and FF as whole picoseconds instead, and the Tcl
+variable ``fhc_corner`` (``SS``, ``TT`` or ``FF``, ``SS`` when unset) picks the set. Set it before
+you read the SDC for each corner.
+
+The top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin.
+That pin is wired straight to lane N's ``dfe_clk`` pin 8.64 um below it, with no buffer between.
+The lane's whole sign-off run of ``eco-5`` puts the mean dfe_clk arrival at its registers 144.3 ps
+after its own pin at SS, 106.8 ps at TT and 87.5 ps at FF. The arrival from the top's pin was not
+read on its own on the final pair.
 
 Resets
 ------
@@ -311,13 +368,13 @@ route your own signals around the block.
      - M9
    * - lane
      - M1 and M2 rails, M5 straps (0.12 um) at 5.4 um
-     - M5, joined from the top's M6 straps
+     - 23 VDD and 23 VSS straps on M5, joined from the top's M6 straps
    * - SRAMs
      - their own M4 supply bars
      - M4, joined from the top's M5 straps
 
 The M6 straps leave tracks free for the east-west legs of the core_clk trunk. The static IR-drop
-limit of 3% per rail is shared as 1% inside a lane and 2% at the top, with 6 mW taken for each
+limit of 3% per rail is divided into 1% inside a lane and 2% at the top, with 6 mW taken for each
 SRAM. Your own grid's drop comes on top of it.
 
 .. list-table::
@@ -330,22 +387,23 @@ SRAM. Your own grid's drop comes on top of it.
      - run
    * - lane
      - 1%
-     - 0.42%
-     - 0.58%
-     - whole sign-off run of lane ``route-6``
+     - 0.45% (3.14 mV)
+     - 0.45% (3.17 mV)
+     - whole sign-off run of lane ``eco-5``
    * - top
      - 2%
-     - 1.22%
-     - 1.27%
-     - whole sign-off run of top ``route-4`` with ``eco-3``
+     - 1.10% (7.66 mV)
+     - 1.14% (7.95 mV)
+     - whole sign-off run of top ``route-5``
    * - both, added
      - 3%
-     - 1.64% (11.47 mV)
-     - 1.85% (12.93 mV)
-     - ``scripts/targets/ir_split.py`` on the same pair
+     - 1.54%
+     - 1.59%
+     - ``scripts/targets/ir_split.py`` on lane ``eco-5`` in top ``route-5``
 
-The same top run read 184.4 mW at TT on the testbench's workload, of which 164.2 mW is in the
-views of the lanes and SRAMs.
+The same top run read about 176 mW at TT on the testbench's workload, of which 156.6 mW is in the
+views of the lanes and SRAMs. Each lane counts there with the 16.6 mW of its own run (lane
+``eco-5``).
 
 Port budgets
 ------------
@@ -401,10 +459,17 @@ hold until the reference edge, and the block's outputs change no earlier than it
 
 Each DFE cluster sends its clock with its bus. Route each bus and its clock together, so that the
 bus changes between 0 and 915 ps after the clock edge at the block's pins. The functional mode
-holds ``scan_en`` and ``test_mode`` at 0, and its scan ports are timed at 40% of their chain's
-period. The scan shift constraints (``constraints/fhc_top.shift.sdc``) hold ``scan_en``,
-``test_mode`` and every reset at 1 and time every scan port at 4,000 ps each way from the same
-reference, while the functional ports keep their budgets.
+holds ``scan_en`` and ``test_mode`` at 0. It times the core_clk scan ports at 25% of the period,
+so that together with the lanes' own budgets for their scan pins the two levels take one period,
+and the other scan ports at 40% of their clock's period. The scan shift constraints
+(``constraints/fhc_top.shift.sdc``) hold ``scan_en``, ``test_mode`` and every reset at 1 and time
+every scan port at 4,000 ps each way from the same reference, while the functional ports keep
+their budgets.
+
+The chains behind the scan ports hold 938 or 939 flops on the core_clk bits of each lane, 828 on
+its dfe_clk bit, 948 or 949 on bits 64 to 74, 163 on bit 75 and 82 on bit 76, 70,275 flops in
+all. Every chain shifted in the scan shift simulation of the final pair
+(``scripts/scan_sim/scan_sim.py`` on lane ``eco-5`` and top ``route-5``).
 
 Every port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a load of 5 fF, so drive each port at
 least as strongly and load it no more. The crossings between clocks are bounded with
@@ -415,9 +480,9 @@ clocks into ``set_clock_groups -asynchronous``, because that removes the bounds.
 Views
 -----
 
-``make handoff`` writes the views of each level under ``build/handoff/<level>/``. It writes them
-from the final database of each level, so the views and every figure that they carry come from
-the runs named below. The lane's views are written too, since the top is built on them.
+``make handoff`` writes the views of each level under ``build/handoff/<level>/`` from the final
+database of each level, so the views and every figure that they carry come from lane ``eco-5``
+and top ``route-5``. The lane's views are written too, since the top is built on them.
 
 .. list-table::
    :header-rows: 1
@@ -427,17 +492,18 @@ the runs named below. The lane's views are written too, since the top is built o
      - run
    * - GDS
      - the flow's finish of the top, with the lane's GDS merged into it
-     - top ``route-4`` with ``eco-3``, holding lane ``route-6``
+     - top ``route-5``, holding lane ``eco-5``
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the supply pins
-     - lane ``route-6`` and top ``route-4`` with ``eco-3``
+       and obstructions on M1 to M9 (top) and M1 to M5 (lane)
+     - lane ``eco-5`` and top ``route-5``
    * - Liberty at SS, TT and FF
      - ``write_timing_model`` on the final database with its parasitics and propagated clocks,
        one corner per session, from the functional SDC without ``set_driving_cell``. The supply
        pins are taken out of the timing model.
      - as above
    * - Verilog netlist
-     - the final netlist, with the lanes and SRAMs as instances
+     - the final netlist, with the lanes and SRAMs as instances, with and without supply pins
      - as above
    * - SPEF
      - extraction of the final database, one file per corner
@@ -446,11 +512,20 @@ the runs named below. The lane's views are written too, since the top is built o
      - one file per mode (functional and scan shift) that sources nothing, with each budget's
        reference written as a number for each corner and chosen by ``fhc_corner``
      - as above
+   * - hold-buffer report
+     - ``scripts/targets/hold_buffers.py``, which traces each hold buffer of the final database
+       to the stage that first holds it. The lane holds 713 hold buffers (72.7 um2, 0.77% of its
+       cell area, nearly all ``HB4xp67``) against 8%, and the top 5,247 (382.5 um2, 4.62%)
+       against 10%.
+     - as above
 
 The Liberty views are written without the port drivers because ``write_timing_model`` would
 count a clock port's driving cell into every arc, which hides hold at the level above. Their
-arcs count from the clock pins and include the block's own clock insertion. The hand-off
-record lists each file with its size, and how the views were checked.
+arcs count from the clock pins and include the block's own clock insertion. On the final pair
+``make handoff`` wrote every view and then stopped at the hold-buffer report, whose stage tracing
+is an open item. ``scripts/handoff/check_views.py``, run after the stop, passed on all 26 views
+(Hand-off views and hold buffers, section Hand-off of the final pair). The top's LEF and Liberty
+have not yet been read by any tool above the top.
 
 Estimates
 ---------
@@ -460,22 +535,27 @@ only. The constraints derate their cell delays by 10% early and late at every co
 and power analyses take 6 mW for each SRAM, which is an assumption. The following figures rest
 on that model and are estimates:
 
-- Setup and hold on every path to or from an SRAM, at SS and FF, in the top's sign-off run of
-  ``route-4`` with ``eco-3`` and in the flat timing of the final pair.
-- The top's IR drop (1.22% and 1.27%) and the sum of both levels (1.64% and 1.85%).
-- The power of 184.4 mW at TT of the same top run.
+- Setup and hold on every path to or from an SRAM, at SS, TT and FF, in the top's whole sign-off
+  run of ``route-5`` and in the flat timing of the final pair.
+- The top's IR drop and the sum of both levels in the section on power.
+- The power of the top's run of ``route-5`` in the same section.
 
 The top's own sign-off times the lanes by their Liberty views. The flat timing of both levels
-(Own target checks on the final databases, section Flat timing) times the lanes with their own
-netlists and parasitics.
+(``scripts/targets/flat_timing.py --handoff``) times the lanes with their own netlists and
+parasitics from the hand-off views, and the top with its stand-alone SDC at each corner's
+reference points.
 
 Open items
 ----------
 
-The last whole sign-off run of each level ends ``SIGNOFF OPEN``. The lane's run on ``route-6``,
-finished again from its route, passed 25 groups and left slack and electrical open. The top's
-run on ``route-4`` with ``eco-3`` passed 28 groups and left only levels open, because the lane's
-own run is open. Each open item has a row in ``signoff/pending``.
+The last whole sign-off run of each level ends ``SIGNOFF FAIL``. The lane's run on ``eco-5``
+passed 24 groups, failed clocks and electrical, and left slack open. Electrical failed only
+because its row in ``signoff/pending`` had nothing left to excuse, and that row has since been
+removed. The top's run on ``route-5`` passed 17 groups, failed slack, clocks, electrical and
+goals, and left levels open. It left out the bench, coverage, mutants and gate-level simulation
+for lack of time, and DRC passed in a run of its own. Each open item of these runs, and each miss
+of the project's own target scripts, has a row in ``signoff/pending``, named in the first column.
+``make signoff`` has not been run end to end from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -483,36 +563,59 @@ own run is open. Each open item has a row in ``signoff/pending``.
    * - item
      - figure
      - cause
-   * - lane slack
-     - setup -39.9 ps at SS on 14 endpoints of the pool read, hold -1.6 ps at FF on 3 scan hops in
-       the pool (lane ``route-6``)
-     - a pool-read select net of 13 loads crosses the pool, and its routed wire is slower than
-       the estimate that the repair after global routing met
-   * - lane electrical
-     - slew over 0.32 ns on 46 pins at SS, 0.477 ns at worst (lane ``route-6``)
-     - six pool-read select nets, whose routed resistance exceeds the repair's estimate
-   * - top levels
-     - lane run open (top ``route-4`` with ``eco-3``)
-     - the lane in the top's GDS has not passed a whole run of its own
-   * - flat timing
-     - setup -96.8 ps at SS on 115 endpoints, hold -9.1 ps at FF on 14 (lane ``route-6`` in top
-       ``route-4`` with ``eco-3``)
-     - the functional budgets of the top's and the lane's scan ports add up in one path. The pool
-       read misses as in the lane, and hold misses from a lane port register into a top scan
-       output and on the pool's scan hops
-   * - top core_clk insertion
-     - 473.8 ps at SS and 383.4 ps at TT against 350 ps (same pair)
-     - the top's registers are tied to the lanes' registers by the skew limit across the
-       hierarchy
-   * - lane core_clk skew
-     - 175.3 ps at SS against 80 ps (same pair)
-     - the lane's port registers sit on an early branch of the lane's tree
-   * - skew across the hierarchy
-     - 109.4 ps at SS against 100 ps (same pair)
-     - the top's section-table answer registers against lane 3's answer row
-   * - lane hold buffers
-     - 9.58% of cell area against 8% (lane ``route-6``)
-     - the split byte gates and 10 ps of hold margin after global routing
-   * - lane utilization
-     - 69.4% on the final database against 52% to 68% (lane ``route-6``)
-     - the tree, repair and hold buffers added after placement, which measured 57.6%
+   * - ``fhc_lane:slack``
+     - setup -9.9 ps at SS on 4 endpoints (``u_stage/sum_select[14]`` to
+       ``g_buffer[2].largest[0]``), hold -14.9 ps at FF and -4.2 ps at TT on 9 scan hops in the
+       pool (lane ``eco-5``)
+     - The ECO's detailed route of the whole lane moved wires that ``route-7`` had met. The hops
+       run between RE slots of one pool buffer whose gates the ECO left unequal (ICGx6p67DC
+       against ICGx5).
+   * - ``fhc_lane:clocks``
+     - 187 clock pins of pool slot registers over the 60 ps slew limit at TT, 78.1 ps at worst
+       (lane ``eco-5``)
+     - Each slot gate drives its 32 registers itself. The ECO's stronger gates on 132 slots did
+       not make up for the slot clock nets that its route laid out afresh.
+   * - ``fhc_top:levels``
+     - the lane's whole run ends ``SIGNOFF FAIL`` (top ``route-5``, lane ``eco-5``)
+     - The lane in the top's GDS has not passed a whole run of its own.
+   * - ``fhc_top:slack``
+     - setup -11.7 ps at SS on 3 endpoints in ``u_framer`` (``buffer_head`` to ``stage_data``),
+       hold +5.5 ps at FF (top ``route-5``)
+     - The top was finished from its route without its timing ECO.
+   * - ``fhc_top:electrical``
+     - 33 pins over the 0.32 ns slew limit at SS, 0.409 ns at worst (top ``route-5``)
+     - The inputs of the cluster drivers behind large clock gates (``clk_gate_driver94`` and
+       ``95``) and their nets. The top's ECO mended this kind of branch on ``route-4`` with a
+       repeater, and it was not run on ``route-5``.
+   * - ``fhc_top:clocks``
+     - 12 clock pins over the 60 ps slew limit at TT, 219.8 ps at worst on ``u_qmgr`` hold
+       registers of lane 1 port 0 (top ``route-5``)
+     - They hang behind the slow cluster-driver branches of ``fhc_top:electrical``.
+   * - ``fhc_top:goals``
+     - ``bench_axis_gbps`` not measured (top ``route-5``)
+     - The whole run left out the bench. The function checks of the same RTL give 48.48 Gb/s.
+   * - ``flat-timing``
+     - setup -11.7 ps at SS on 19 endpoints in the functional mode, hold -14.9 ps at FF on 36
+       endpoints and -4.2 ps at TT on 4 in the shift mode (``flat_timing.py --handoff`` on lane
+       ``eco-5`` in top ``route-5``)
+     - The misses of ``fhc_top:slack`` and, in each lane copy, of ``fhc_lane:slack``. The
+       scan-input misses of the previous pair are gone, since the two levels' scan budgets now
+       add up to one period.
+   * - ``clock-top-insertion``
+     - top registers against 350 ps in the core_clk tree table, missed at SS, TT and FF
+       (``clock_tree.py`` on lane ``eco-5`` in top ``route-5``)
+     - The corner-fed trunk reaches the lane pins after their window, and the top's own tree,
+       balanced to its latest group, adds about 130 to 270 ps below it. Two trunk designs were
+       tried (``cts-9`` to ``cts-12``), and wide trunk wires stopped the global router
+       (``grt-16``).
+   * - ``clock-top-skew``
+     - skew within the top against 80 ps in the core_clk tree table, missed at SS, TT and FF
+       (same run)
+     - The ``u_ctab`` answer registers behind early-clocked section-table SRAMs are the latest.
+       The clock stage's estimate had put the spread at 70 ps.
+   * - ``hold-buffers``
+     - the hold-buffer report fails, with both shares inside their limits (``make handoff`` on
+       lane ``eco-5`` and top ``route-5``)
+     - 314 of the lane's hold buffers cannot be traced to their stage, because the global-route
+       and detailed-route databases of ``route-7`` were removed by a later make run whose
+       dependencies had changed.
