@@ -711,3 +711,39 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - not run
      - 8,276.6
+   * - cts-12
+     - fhc_lane
+     - make signoff on commit 836e978: tree of cts-11 with every slot gate of more than 16 registers split in two (232 of 322 gates)
+     - +0.1 (repair's own figure)
+     - not measured
+     - 398 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-16
+     - fhc_lane
+     - global route of cts-12, 30 ps setup, 10 ps hold and 20% slew in hand (7.6 minutes)
+     - +30.0 (repair's own figure)
+     - not measured
+     - 378 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-8
+     - fhc_lane
+     - detailed route of grt-16 at 12 threads (8 rounds, 30.6 minutes, 22.6 GB)
+     - -25.5 (ECO's extraction, 1 endpoint)
+     - -25.5
+     - +3.3 (ECO's extraction)
+     - 0
+     - 0
+     - not measured
+   * - eco-6
+     - fhc_lane
+     - timing ECO on route-8 (no slot gate swapped), whole lane routed again in detail (8 rounds, 34.9 minutes), finished; the lane of make signoff
+     - -24.5 (sign-off, SS)
+     - -142.9
+     - +6.0 (sign-off, FF)
+     - not measured
+     - 0
+     - 9,501.8
