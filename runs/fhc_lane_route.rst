@@ -542,8 +542,45 @@ removed by a later make run whose dependencies had changed, so the lane is finis
 ``eco-5``. The next change is at the tree: a slot gate of more than 16 registers gets a copy
 that takes half of them, as a gate spanning 50 um already does.
 
+route-8 and eco-6
+-----------------
+
+The lane of ``make signoff`` (see the run record of that name) split every slot gate of more
+than 16 registers at the tree (``cts-12``). Its global route took 7.6 minutes, and the detailed
+route at 12 threads ended clean in 8 rounds and 30.6 minutes at 22.6 GB. The ECO found no slot
+gate to strengthen, repaired setup from -25.5 ps on the routed wires, and routed the whole lane
+again clean in 34.9 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-5 (on route-7)
+     - eco-6 (on route-8)
+   * - setup at SS (sign-off)
+     - -9.9 ps, 4 endpoints
+     - -24.5 ps, 20 endpoints
+   * - hold at FF (sign-off)
+     - -14.9 ps, 9 endpoints
+     - +6.0 ps
+   * - clock-pin slew at TT
+     - 78.1 ps, 187 pins over 60 ps
+     - 46.2 ps, none over
+   * - cell area
+     - 9,478.2 um2
+     - 9,501.8 um2
+   * - detailed route, whole ECO
+     - 50 and about 55 minutes at 6 threads
+     - 30.6 and 44 minutes at 12 threads
+
+The split closed the slot registers' clock slew and the scan hops' hold. Setup now misses on 20
+paths between the ``largest`` registers of two pool buffers, which lose 41 ps to the skew between
+the large gates' feed buffers (the run record gives the path). The feed buffers of the large
+gates are placed at their gates' centres and driven from one hub without balancing, and that
+level is the next change.
+
 .. figure:: fhc_lane_route.png
 
-   The routed lane of ``eco-5`` after the flow's finish (``scripts/layout_png.py`` on
-   6_final.odb). The pool (yellow) lies in 18 groups over the west 60% of the core, the packer
-   (pink) in the east, and the input FIFO and unpacker along the north edge.
+   The routed lane of ``eco-6`` after the flow's finish (``scripts/layout_png.py`` on
+   6_final.odb of ``make signoff``). The pool (yellow) lies in 18 groups over the west 60% of
+   the core, the packer (pink) in the east, and the input FIFO and unpacker along the north edge.

@@ -260,3 +260,25 @@ Lock, sdc, DRC, LVS, IR, gate-level simulation, coverage and mutants passed. The
 hold and clock slew worse than on ``route-7``, as the routing record explains, and its cell area
 rose to 9,478.2 um2 (16.6 mW). The electrical row was then removed from ``signoff/pending``, and
 the slack and clocks rows give these figures.
+
+Sign-off of eco-6
+-----------------
+
+``make signoff`` built the lane again from its RTL with every slot gate of more than 16
+registers split (``eco-6``, the timing ECO on ``route-8``), and ran the whole sign-off beside the
+top's flow (``signoff run signoff/fhc_lane.toml -j 8``, 16 minutes). That run failed clocks only on
+the pending row that nothing failed under any more, and record on eco-5's hold figure. With the
+lane's pending rows brought to its results, the run was repeated with ``--record`` (19 minutes):
+
+.. code-block:: text
+
+   OPEN  slack        32 of 33 items passed
+         fail setup/func/SS: -0.02448 ns (at least 0), u_stage/g_buffer[16].largest[6]$_DFF_P_/QN to u_stage/g_buffer[0].largest[3]$_DFF_P_/D; 20 of 30388 endpoints miss, by 0.1429 ns in all
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fhc_lane (not signed off): 25 passed; open: slack
+
+Hold passes at every corner in both modes (+6.0 ps at FF), clock-pin slew is 46.2 ps at TT, and
+lock, electrical, sdc, DRC, LVS, IR (0.38% VDD, 0.40% VSS), gate-level simulation, coverage (100%
+of lines, 99.7% of branches) and mutants (30 of 30, 18 of 20) pass. The cell area is 9,501.8 um2,
+the utilization 64.4%, and the power 16.8 mW at TT on the interleave workload. Setup misses by
+24.5 ps on 20 paths between the pool buffers' ``largest`` registers (see the routing record).
