@@ -50,6 +50,30 @@ Time
    * - lane whole sign-off (beside the top's flow)
      - 02:54
      - 16
+   * - top synthesis, floorplan and placement (``place-11``)
+     - 02:54
+     - 13
+   * - top clock tree (``cts-13``)
+     - 03:07
+     - 4.8
+   * - top global route and repair (``grt-18``)
+     - 03:12
+     - 60
+   * - top detailed route (``route-6``, 12 threads)
+     - 04:12
+     - 42
+   * - top finish and report
+     - 04:54
+     - 3
+   * - top whole sign-off (12 jobs)
+     - 04:57
+     - 42
+   * - own scripts (``make targets``)
+     - 05:39
+     - TARGETS_MINUTES
+   * - all of ``make signoff``
+     - 01:18
+     - TOTAL_MINUTES
 
 Lane
 ----
@@ -99,3 +123,51 @@ the top's global route), which wrote its figures to ``runs/signoff.csv``:
 
 Only the pending rows of the lane were changed in the checkout for that run. The top's rows and
 everything that the top's flow and sign-off read stayed as committed.
+
+Top
+---
+
+The trunk moved six large gates to their drivers' centre (u_ctab's four answer gates, u_framer's
+byte gate and u_regs' table-low gate), and the tree builder balanced 414 register groups to 435.5
+to 466.3 ps in three passes. The global route's repair took 60 minutes, 12.1 of them in slew repair
+and most of the rest in hold repair at 12 ps (925 buffers). Detailed routing at 12 threads ended
+clean in 8 rounds and 42 minutes at 20.2 GB (20,363 violations after the first round, then 2,555,
+1,625, 28, 12, 3, 3 and 0).
+
+The whole sign-off run (``signoff run signoff/fhc_top.toml -j 12``, 42 minutes, DRC 39 of them)
+ended:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 187 s
+         fail slew/func/SS: 14 pins over; worst place9139/A 0.3952 ns (at most 0.32), u_regs/_05904_/Y 0.3756 ns (at most 0.32)
+         fail slew/func/FF: 12 pins over; worst clk_gate_driver297/A 0.353 ns (at most 0.32), clk_gate_driver294/A 0.351 ns (at most 0.32)
+   OPEN  slack        37 of 39 items passed, 193 s
+         fail hold/func/FF: -0.013959 ns (at least 0), u_regs/table_low[1]$_SDFF_PN0_/QN to u_ctab1/u_ram/wd_in[1]; 17 of 23810 endpoints miss, by 0.06901 ns in all
+   FAIL  clocks       22 of 23 items passed, 744 s
+         fail pending/*: nothing fails under the pending row fhc_top:clocks: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail fhc_lane: build/signoff/fhc_lane/report.json says FAIL
+   FAIL  goals        2 of 3 items passed, 0 s
+         fail pending/*: nothing fails under the pending row fhc_top:goals: remove the row
+   FAIL  record       12 of 16 items passed, 0 s
+   SIGNOFF FAIL fhc_top (not signed off): 23 passed; failed: clocks, goals, record; open: slack, electrical, levels
+
+Setup passes at every corner (+3.5 ps at SS), and so do the clock checks: the moved gates closed
+the 12 clock pins over the slew limit of route-5. Bench (48.48 Gb/s on the output, 757 framer
+entries per 1,000 cycles), coverage (99.3% of lines, 98.8% of branches), mutants (96.7% and
+95.0%), gate-level simulation, equivalence, LVS, DRC and IR pass. Hold misses by 14.0 ps at FF on
+17 paths from u_regs' table-low registers into u_ctab1's write data. The SRAM's clock pin is
+reached through 92 ps of wire at FF from its buffer ``clk_sram_8`` (0.209 ns of slew there), so the
+SRAM is clocked later than the global route's repair estimated:
+
+.. code-block:: text
+
+     1   42.5856    0.0102    0.0162    0.2735 ^ clk_sram_8/Y (BUFx8_ASAP7_75t_SL)
+                    0.2090    0.0923    0.3658 ^ u_ctab1/u_ram/clk (fakeram_256x64)
+
+Slew misses on 14 pins at SS: the net from ``u_regs/_05904_`` to ``place9139`` (0.395 ns) and the
+inputs of eleven cluster drivers behind u_qmgr's hold gates of one lane (up to 0.346 ns at SS and
+0.353 ns at FF), whose gates stand within 80 um of their drivers and were not moved. The clocks and
+goals rows of ``signoff/pending`` had nothing left under them, and the record check compared with
+figures that route-5 never recorded.

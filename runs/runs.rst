@@ -747,3 +747,30 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
      - 0
      - 9,501.8
+   * - place-11
+     - fhc_top
+     - make signoff on commit 836e978: placement on the lane views of eco-6 (6.7 minutes of global placement)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-13
+     - fhc_top
+     - trunk of cts-12 with six large clock gates moved to their drivers' centre; 414 groups balanced to 435.5 to 466.3 ps in three passes
+     - +5.5 (repair's own figure)
+     - not measured
+     - 1,397 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-18
+     - fhc_top
+     - global route of cts-13 (60 minutes, most in repair: 12.1 minutes of slew repair, then hold at 12 ps)
+     - +0.1 (repair's own figure)
+     - not measured
+     - 925 hold buffers
+     - 0
+     - not routed
+     - not measured
