@@ -8,15 +8,18 @@ interface description gives every port, register and frame format, and the speci
 the function, clocking and floorplan. The block is not signed off, and the open items are listed
 at the end of this note.
 
-Every figure in this note comes from the final pair of databases: the lane of ``eco-5`` (the
-timing ECO on ``route-7``) inside the top of ``route-5``, whose GDS holds that lane. Each figure
-names its run, and ``make handoff`` writes the views from the same pair.
+The final pair of databases was built by ``make signoff`` from a clean checkout of commit
+``836e978``: the lane of ``eco-6`` (the timing ECO on ``route-8``) inside the top of ``route-6``,
+whose GDS holds that lane. Each figure names its run. The clock-tree arrivals, the flat timing,
+the scan shift simulation and the hold-buffer report have not been read on the final pair yet.
+Their figures below are those of the previous pair, lane ``eco-5`` (the timing ECO on
+``route-7``) in top ``route-5``, and are named so wherever they appear.
 
 Macro contents
 --------------
 
 The die is 530.388 x 236.520 um with a core margin of 2.16 um. The instances below are read from
-the top's final database (top ``route-5``).
+the top's final database (top ``route-6``).
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +54,13 @@ The lanes sit along the north edge in DFE order, west to east, with channels of 
 them and a strip of 6.48 um of rows above them for the DFE input buffers. The queue SRAMs of lane
 N (``u_qram(2N)`` and ``u_qram(2N+1)``) stand 4.83 um below it, and the framer and output FIFO
 fill a strip along the south edge. The top holds 45,618 cells of its own after synthesis and
-8,276.6 um2 of standard cells after routing (whole sign-off run of top ``route-5``), and a lane
-holds 9,478.2 um2 (whole sign-off run of lane ``eco-5``).
+8,162.2 um2 of standard cells after routing (whole sign-off run of top ``route-6``), and a lane
+holds 9,501.8 um2 (whole sign-off run of lane ``eco-6``).
 
 Pins
 ----
 
-The top's final database (top ``route-5``) holds 770 signal pins and 42 supply straps each of VDD
+The top's final database (top ``route-6``) holds 770 signal pins and 42 supply straps each of VDD
 and VSS. Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
 .. list-table::
@@ -90,7 +93,7 @@ and VSS. Signal pins are on M5 on the north and south edges and on M4 on the eas
      - ``VDD`` and ``VSS``, 42 straps each
      - 84
 
-The pins of each group lie as follows (top ``route-5``).
+The pins of each group lie as follows (top ``route-6``).
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +168,18 @@ nodes, which feed the top's register taps, and, for each of its two lanes, a ``B
 below the lane's core_clk pin. That pin lies at the middle of the lane's south edge (x = 61.98 um
 in the lane). The trunk nets route on M6 and M7 with twice the usual spacing. Wider trunk wires of
 0.16 um could not be routed (Top clock tree, section Clock plan with the lane pin mid-south).
-Inside a lane, each PRB buffer of the pool is placed as one group, with one clock gate per RE slot
-beside its 32 registers.
+In the top, a large clock gate that stands more than 80 um from one of its cluster drivers is
+placed at the centre of its drivers. Inside a lane, each PRB buffer of the pool is placed as one
+group with one clock gate per RE slot, and the clock-tree stage splits every slot gate of more
+than 16 registers into two gates of 16.
 
 The specification (section Clock arrival windows) gives every core_clk sink a window at SS, TT
 and FF, counted from the block's core_clk pin, and the four clock limits that the windows serve.
 The table sets them against the arrivals that ``scripts/targets/clock_tree.py --stage final``
-read on lane ``eco-5`` in top ``route-5`` (Own target checks on the final databases, section
-Final pair of the clock plan). Arrival is the mean of the early and the late arrival at each
-clock pin. The record gives the lane pins and the lane windows at SS only.
+read on the previous pair, lane ``eco-5`` in top ``route-5`` (Own target checks on the final
+databases, section Final pair of the clock plan). The script has not been run on lane ``eco-6``
+in top ``route-6``. Arrival is the mean of the early and the late arrival at each clock pin. The
+record gives the lane pins and the lane windows at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +189,7 @@ clock pin. The record gives the lane pins and the lane windows at SS only.
      - at TT
      - at FF
      - limit
-     - measured at SS
+     - lane ``eco-5`` in top ``route-5``, at SS
      - at TT
      - at FF
    * - lane core_clk pins
@@ -243,24 +249,32 @@ clock pin. The record gives the lane pins and the lane windows at SS only.
      - 81.4 ps
      - 82.0 ps
 
-The trunk reaches every lane pin 5 to 13 ps after its window, and the four pins lie within the
-20 ps that the specification allows between them. Each lane's tree then takes up to 74 ps longer
-than its window, so the lane's registers end later than planned but stay well inside the 590 ps
-limit, and both skew limits that involve the lanes are met. The clock-tree script reports the
-windows and does not judge them. The top's registers miss their window and the 350 ps limit at
-every corner, and their own skew misses 80 ps. The top's register groups had been balanced to 70 ps
-on the placement estimate at the clock stage, and the early branches to the section-table and queue
-SRAMs and the cluster drivers of the large clock gates came out slower once routed. Both top misses
-are open items.
+On lane ``eco-5`` in top ``route-5``, the trunk reaches every lane pin 5 to 13 ps after its
+window, and the four pins lie within the 20 ps that the specification allows between them. Each
+lane's tree then takes up to 74 ps longer than its window, so the lane's registers end later than
+planned but stay well inside the 590 ps limit, and both skew limits that involve the lanes are
+met. The clock-tree script reports the windows and does not judge them. The top's registers miss
+their window and the 350 ps limit at every corner, and their own skew misses 80 ps. The top's
+register groups had been balanced to 70 ps on the placement estimate at the clock stage, and the
+early branches to the section-table and queue SRAMs and the cluster drivers of the large clock
+gates came out slower once routed. Both top misses are open items.
+
+The whole sign-off runs of the final pair give a first view of its tree. The run of top
+``route-6`` puts the top's own core_clk registers 380.8 to 495.9 ps after the block's pin at SS
+(115.0 ps of skew), 301.8 to 416.1 ps at TT and 262.6 to 377.6 ps at FF, so both top misses
+remain. The lane's own run of ``eco-6`` puts its core_clk registers 183.2 to 249.4 ps after the
+lane's pin at SS (66.3 ps of skew). Clock-pin slew is 52.9 ps at TT in the top and 46.2 ps in the
+lane, both inside 60 ps.
 
 Reference points of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets on the mac_clk, apb_clk and core_clk ports count from the mean clock arrival at the
-top's own registers of that clock. ``scripts/handoff/reference_points.py`` measured these means
-on the extracted final layout in the hand-off run of top ``route-5``, on the lane views of
-``eco-5``, with each corner in a session of its own. They equal the clock arrivals of the whole
-sign-off run of the same layout, and both modes give the same figures.
+top's own registers of that clock. The table gives the means and ranges that the whole sign-off
+run of top ``route-6``, on the lane views of ``eco-6``, read on the extracted final layout. Both
+modes give the same figures. The hand-off SDC of ``route-6``, whose means
+``scripts/handoff/reference_points.py`` measured with each corner in a session of its own, holds
+the same means rounded to whole picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -273,22 +287,22 @@ sign-off run of the same layout, and both modes give the same figures.
      - arrival range at SS
    * - ``core_clk``
      - 10,446
-     - 406.7 ps
-     - 328.1 ps
+     - 408.4 ps
+     - 328.8 ps
      - 287.2 ps
-     - top registers in the core_clk tree table
+     - 380.8 to 495.9 ps
    * - ``mac_clk``
      - 175
-     - 127.3 ps
-     - 95.6 ps
-     - 79.4 ps
-     - 66.0 to 143.0 ps
+     - 125.6 ps
+     - 94.3 ps
+     - 78.3 ps
+     - 65.1 to 140.6 ps
    * - ``apb_clk``
      - 88
-     - 77.6 ps
-     - 58.8 ps
-     - 49.8 ps
-     - 71.1 to 82.0 ps
+     - 78.8 ps
+     - 59.5 ps
+     - 50.3 ps
+     - 72.9 to 84.8 ps
 
 To time your side of an interface, count its budget from the block's pin plus this mean, or
 balance your registers on that interface to arrive that much after the block's clock pin. The
@@ -299,8 +313,8 @@ you read the SDC for each corner.
 
 The top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin.
 That pin is wired straight to lane N's ``dfe_clk`` pin 8.64 um below it, with no buffer between.
-The lane's whole sign-off run of ``eco-5`` puts the mean dfe_clk arrival at its registers 144.3 ps
-after its own pin at SS, 106.8 ps at TT and 87.5 ps at FF. The arrival from the top's pin was not
+The lane's whole sign-off run of ``eco-6`` puts the mean dfe_clk arrival at its registers 145.7 ps
+after its own pin at SS, 107.7 ps at TT and 88.1 ps at FF. The arrival from the top's pin was not
 read on its own on the final pair.
 
 Resets
@@ -387,23 +401,24 @@ SRAM. Your own grid's drop comes on top of it.
      - run
    * - lane
      - 1%
-     - 0.45% (3.14 mV)
-     - 0.45% (3.17 mV)
-     - whole sign-off run of lane ``eco-5``
+     - 0.38% (2.65 mV)
+     - 0.40% (2.82 mV)
+     - whole sign-off run of lane ``eco-6``
    * - top
      - 2%
-     - 1.10% (7.66 mV)
-     - 1.14% (7.95 mV)
-     - whole sign-off run of top ``route-5``
+     - 1.10% (7.72 mV)
+     - 1.14% (8.01 mV)
+     - whole sign-off run of top ``route-6``
    * - both, added
      - 3%
-     - 1.54%
-     - 1.59%
-     - ``scripts/targets/ir_split.py`` on lane ``eco-5`` in top ``route-5``
+     - 1.48%
+     - 1.55%
+     - the two runs above
 
-The same top run read about 176 mW at TT on the testbench's workload, of which 156.6 mW is in the
-views of the lanes and SRAMs. Each lane counts there with the 16.6 mW of its own run (lane
-``eco-5``).
+The sum is taken from the two runs, because ``scripts/targets/ir_split.py`` has not been run on
+the final pair. The same top run read 176.4 mW at TT on the testbench's workload, of which
+157.1 mW is in the views of the lanes and SRAMs. Each lane counts there with the 16.8 mW of its
+own run (lane ``eco-6``).
 
 Port budgets
 ------------
@@ -468,8 +483,9 @@ their budgets.
 
 The chains behind the scan ports hold 938 or 939 flops on the core_clk bits of each lane, 828 on
 its dfe_clk bit, 948 or 949 on bits 64 to 74, 163 on bit 75 and 82 on bit 76, 70,275 flops in
-all. Every chain shifted in the scan shift simulation of the final pair
-(``scripts/scan_sim/scan_sim.py`` on lane ``eco-5`` and top ``route-5``).
+all. Every chain shifted in the scan shift simulation of the previous pair
+(``scripts/scan_sim/scan_sim.py`` on lane ``eco-5`` and top ``route-5``), which gave these
+lengths. The simulation has not been run on lane ``eco-6`` in top ``route-6``.
 
 Every port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a load of 5 fF, so drive each port at
 least as strongly and load it no more. The crossings between clocks are bounded with
@@ -481,8 +497,8 @@ Views
 -----
 
 ``make handoff`` writes the views of each level under ``build/handoff/<level>/`` from the final
-database of each level, so the views and every figure that they carry come from lane ``eco-5``
-and top ``route-5``. The lane's views are written too, since the top is built on them.
+database of each level, so the views and every figure that they carry come from lane ``eco-6``
+and top ``route-6``. The lane's views are written too, since the top is built on them.
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +508,11 @@ and top ``route-5``. The lane's views are written too, since the top is built on
      - run
    * - GDS
      - the flow's finish of the top, with the lane's GDS merged into it
-     - top ``route-5``, holding lane ``eco-5``
+     - top ``route-6``, holding lane ``eco-6``
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the supply pins
        and obstructions on M1 to M9 (top) and M1 to M5 (lane)
-     - lane ``eco-5`` and top ``route-5``
+     - lane ``eco-6`` and top ``route-6``
    * - Liberty at SS, TT and FF
      - ``write_timing_model`` on the final database with its parasitics and propagated clocks,
        one corner per session, from the functional SDC without ``set_driving_cell``. The supply
@@ -514,18 +530,20 @@ and top ``route-5``. The lane's views are written too, since the top is built on
      - as above
    * - hold-buffer report
      - ``scripts/targets/hold_buffers.py``, which traces each hold buffer of the final database
-       to the stage that first holds it. The lane holds 713 hold buffers (72.7 um2, 0.77% of its
-       cell area, nearly all ``HB4xp67``) against 8%, and the top 5,247 (382.5 um2, 4.62%)
-       against 10%.
-     - as above
+       to the stage that first holds it. On lane ``eco-5`` and top ``route-5`` the lane held
+       713 hold buffers (72.7 um2, 0.77% of its cell area, nearly all ``HB4xp67``) against 8%,
+       and the top 5,247 (382.5 um2, 4.62%) against 10%.
+     - lane ``eco-5`` and top ``route-5``
 
 The Liberty views are written without the port drivers because ``write_timing_model`` would
 count a clock port's driving cell into every arc, which hides hold at the level above. Their
-arcs count from the clock pins and include the block's own clock insertion. On the final pair
+arcs count from the clock pins and include the block's own clock insertion. On the previous pair
 ``make handoff`` wrote every view and then stopped at the hold-buffer report, whose stage tracing
-is an open item. ``scripts/handoff/check_views.py``, run after the stop, passed on all 26 views
-(Hand-off views and hold buffers, section Hand-off of the final pair). The top's LEF and Liberty
-have not yet been read by any tool above the top.
+is an open item, and ``scripts/handoff/check_views.py`` passed on all 26 views (Hand-off views and
+hold buffers, section Hand-off of the final pair). On the final pair, ``make handoff`` had written
+the lane's views of ``eco-6`` and the top's SDC and first SPEF of ``route-6`` when these notes were
+brought to it. The top's other views, the hold-buffer report and the view check of the final pair
+are not covered here. The top's LEF and Liberty have not yet been read by any tool above the top.
 
 Estimates
 ---------
@@ -536,9 +554,9 @@ and power analyses take 6 mW for each SRAM, which is an assumption. The followin
 on that model and are estimates:
 
 - Setup and hold on every path to or from an SRAM, at SS, TT and FF, in the top's whole sign-off
-  run of ``route-5`` and in the flat timing of the final pair.
+  run of ``route-6`` and in the flat timing of lane ``eco-5`` in top ``route-5``.
 - The top's IR drop and the sum of both levels in the section on power.
-- The power of the top's run of ``route-5`` in the same section.
+- The power of the top's run of ``route-6`` in the same section.
 
 The top's own sign-off times the lanes by their Liberty views. The flat timing of both levels
 (``scripts/targets/flat_timing.py --handoff``) times the lanes with their own netlists and
@@ -548,14 +566,15 @@ reference points.
 Open items
 ----------
 
-The last whole sign-off run of each level ends ``SIGNOFF FAIL``. The lane's run on ``eco-5``
-passed 24 groups, failed clocks and electrical, and left slack open. Electrical failed only
-because its row in ``signoff/pending`` had nothing left to excuse, and that row has since been
-removed. The top's run on ``route-5`` passed 17 groups, failed slack, clocks, electrical and
-goals, and left levels open. It left out the bench, coverage, mutants and gate-level simulation
-for lack of time, and DRC passed in a run of its own. Each open item of these runs, and each miss
-of the project's own target scripts, has a row in ``signoff/pending``, named in the first column.
-``make signoff`` has not been run end to end from a clean checkout.
+The lane's last whole sign-off run, on ``eco-6``, ends ``SIGNOFF OPEN`` with 25 groups passed
+and slack open. The top's run on ``route-6`` ends ``SIGNOFF FAIL`` with 23 groups passed, clocks,
+goals and record failed, and slack, electrical and levels open. Clocks and goals failed only
+because their rows in ``signoff/pending`` had nothing left to excuse, and those rows have since
+been removed. Record failed because the run was made without ``--record``, so it compared the hold,
+power and wire-length figures with those of ``route-5`` and found no recorded framer bench figure.
+Both runs included the bench, coverage, mutants, gate-level simulation and DRC. Each open item of these runs, and each miss of the project's own target scripts, has a
+row in ``signoff/pending``, named in the first column. ``make signoff`` has been run end to end
+once, from a clean checkout of commit ``836e978`` (make signoff, section Time).
 
 .. list-table::
    :header-rows: 1
@@ -564,43 +583,38 @@ of the project's own target scripts, has a row in ``signoff/pending``, named in 
      - figure
      - cause
    * - ``fhc_lane:slack``
-     - setup -9.9 ps at SS on 4 endpoints (``u_stage/sum_select[14]`` to
-       ``g_buffer[2].largest[0]``), hold -14.9 ps at FF and -4.2 ps at TT on 9 scan hops in the
-       pool (lane ``eco-5``)
-     - The ECO's detailed route of the whole lane moved wires that ``route-7`` had met. The hops
-       run between RE slots of one pool buffer whose gates the ECO left unequal (ICGx6p67DC
-       against ICGx5).
-   * - ``fhc_lane:clocks``
-     - 187 clock pins of pool slot registers over the 60 ps slew limit at TT, 78.1 ps at worst
-       (lane ``eco-5``)
-     - Each slot gate drives its 32 registers itself. The ECO's stronger gates on 132 slots did
-       not make up for the slot clock nets that its route laid out afresh.
+     - setup -24.5 ps at SS on 20 endpoints (``u_stage/g_buffer[16].largest[6]`` to
+       ``g_buffer[0].largest[3]``), hold passes with +6.0 ps at FF (lane ``eco-6``)
+     - Every miss is a path between two pool buffers' ``largest`` registers. It loses 41 ps to
+       the skew between the large clock gates' feed buffers, whose clock reaches the launch
+       register at 255.5 ps through ``clk_big_feed8`` and the capture register at 199.0 ps
+       through ``clk_big_feed0``.
    * - ``fhc_top:levels``
-     - the lane's whole run ends ``SIGNOFF FAIL`` (top ``route-5``, lane ``eco-5``)
-     - The lane in the top's GDS has not passed a whole run of its own.
+     - the lane's whole run ends ``SIGNOFF OPEN`` with setup open (top ``route-6``, on the lane
+       views of ``eco-6``)
+     - No hardened block has passed at its own level (see ``fhc_lane:slack``).
    * - ``fhc_top:slack``
-     - setup -11.7 ps at SS on 3 endpoints in ``u_framer`` (``buffer_head`` to ``stage_data``),
-       hold +5.5 ps at FF (top ``route-5``)
-     - The top was finished from its route without its timing ECO.
+     - hold -14.0 ps at FF in both modes on 17 endpoints, from the ``u_regs`` table-low
+       registers into the write data of ``u_ctab1``, setup passes at every corner (top
+       ``route-6``)
+     - The SRAM's clock pin is reached through 92 ps of wire at FF from its buffer
+       ``clk_sram_8`` (0.209 ns of slew), so the SRAM is clocked later than the hold repair
+       estimated.
    * - ``fhc_top:electrical``
-     - 33 pins over the 0.32 ns slew limit at SS, 0.409 ns at worst (top ``route-5``)
-     - The inputs of the cluster drivers behind large clock gates (``clk_gate_driver94`` and
-       ``95``) and their nets. The top's ECO mended this kind of branch on ``route-4`` with a
-       repeater, and it was not run on ``route-5``.
-   * - ``fhc_top:clocks``
-     - 12 clock pins over the 60 ps slew limit at TT, 219.8 ps at worst on ``u_qmgr`` hold
-       registers of lane 1 port 0 (top ``route-5``)
-     - They hang behind the slow cluster-driver branches of ``fhc_top:electrical``.
-   * - ``fhc_top:goals``
-     - ``bench_axis_gbps`` not measured (top ``route-5``)
-     - The whole run left out the bench. The function checks of the same RTL give 48.48 Gb/s.
+     - 14 pins over the 0.32 ns slew limit at SS in both modes and 12 at TT and FF, 0.395 ns at
+       worst (top ``route-6``)
+     - The input net of ``place9139`` behind ``u_regs/_05904_`` (0.395 ns at SS) and the inputs
+       of eleven cluster drivers behind ``u_qmgr`` hold gates (``clk_gate_driver275`` to ``279``
+       and ``292`` to ``297``, up to 0.346 ns at SS and 0.353 ns at FF). Their gates stand
+       within 80 um of their drivers and were not moved, and the top was finished from its
+       route without its timing ECO.
    * - ``flat-timing``
      - setup -11.7 ps at SS on 19 endpoints in the functional mode, hold -14.9 ps at FF on 36
        endpoints and -4.2 ps at TT on 4 in the shift mode (``flat_timing.py --handoff`` on lane
        ``eco-5`` in top ``route-5``)
-     - The misses of ``fhc_top:slack`` and, in each lane copy, of ``fhc_lane:slack``. The
-       scan-input misses of the previous pair are gone, since the two levels' scan budgets now
-       add up to one period.
+     - The ``u_framer`` setup misses of top ``route-5`` and, in each lane copy, the ``u_stage``
+       setup misses and pool scan hops of lane ``eco-5``. The scan-input misses of the pair
+       before them are gone, since the two levels' scan budgets add up to one period.
    * - ``clock-top-insertion``
      - top registers against 350 ps in the core_clk tree table, missed at SS, TT and FF
        (``clock_tree.py`` on lane ``eco-5`` in top ``route-5``)
