@@ -431,9 +431,44 @@ afterwards on its own (``signoff run signoff/fhc_top.toml --only drc -j 8``, 32 
 passed on the 260 windows that the deck drew; bench, coverage, mutants and gate-level simulation
 were not run on this layout.
 
+route-6
+-------
+
+The top of ``make signoff`` (see the run record of that name) moved six large clock gates that
+stood more than 80 um from one of their cluster drivers to the drivers' centre. Its global route
+took 60 minutes and its detailed route at 12 threads 42 minutes, both clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - route-6
+   * - setup at SS (sign-off)
+     - -11.7 ps, 3 endpoints
+     - +3.5 ps
+   * - hold at FF (sign-off)
+     - +5.5 ps
+     - -14.0 ps, 17 endpoints into ``u_ctab1``
+   * - signal pins over 0.32 ns at SS
+     - 33 (0.409 ns)
+     - 14 (0.395 ns)
+   * - clock pins over 60 ps at TT
+     - 12 (219.8 ps)
+     - none
+   * - cell area
+     - 8,276.6 um2
+     - 8,162.2 um2
+
+The gates of u_ctab's answer registers no longer leave slow branches, and the clock checks pass.
+Eleven cluster drivers behind u_qmgr's hold gates of one lane still see up to 0.353 ns of input
+slew at FF: their gates stood within 80 um of every driver and were not moved, so the rule needs
+a bound on the gate's whole net rather than on its farthest driver. Hold misses into u_ctab1's
+write data, whose SRAM clock pin is reached through 92 ps of wire at FF from ``clk_sram_8``.
+
 .. figure:: fhc_top_route.png
 
-   The routed top of ``route-5`` (``scripts/layout_png.py`` on 6_final.odb): the four lanes
+   The routed top of ``route-6`` (``scripts/layout_png.py`` on 6_final.odb of ``make signoff``): the four lanes
    along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
    west end.
 

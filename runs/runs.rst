@@ -774,3 +774,12 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - not routed
      - not measured
+   * - route-6
+     - fhc_top
+     - detailed route of grt-18 at 12 threads (8 rounds, 42 minutes, 20.2 GB), finished from its route without the ECO, on the lane of eco-6; the top of make signoff
+     - +3.5 (sign-off, SS)
+     - 0
+     - -14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 8,162.2
