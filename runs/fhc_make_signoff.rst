@@ -2,7 +2,8 @@ make signoff
 ============
 
 ``make signoff`` was run once from a clean checkout of commit ``836e978``, with an empty ``build/``
-folder, on the project's 15-core machine with 48 GB. It built the lane from its RTL to GDS and its
+folder, on the project's 15-core machine with 48 GB, from 01:18 to 06:06 UTC on 2026-12-27 (288 minutes,
+as the target printed). It built the lane from its RTL to GDS and its
 views, ran the lane's whole sign-off beside the top's flow, then the top's whole sign-off and the
 project's own scripts (``make targets``). Its lane is ``cts-12``, ``grt-16``, ``route-8`` and the
 timing ECO ``eco-6``; its top is ``place-11``, ``cts-13``, ``grt-18`` and ``route-6``, finished
@@ -70,10 +71,10 @@ Time
      - 42
    * - own scripts (``make targets``)
      - 05:39
-     - TARGETS_MINUTES
+     - 27
    * - all of ``make signoff``
      - 01:18
-     - TOTAL_MINUTES
+     - 288
 
 Lane
 ----
@@ -171,3 +172,39 @@ inputs of eleven cluster drivers behind u_qmgr's hold gates of one lane (up to 0
 0.353 ns at FF), whose gates stand within 80 um of their drivers and were not moved. The clocks and
 goals rows of ``signoff/pending`` had nothing left under them, and the record check compared with
 figures that route-5 never recorded.
+
+Own scripts
+-----------
+
+``make targets`` ran the floorplan and scan checks, the scan shift simulation, ``make handoff``
+and the target scripts on the final databases (27 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/check_floorplan.py``
+     - pass at both levels (lane: 15 chains of 938 or 939 flops and one of 828; top: 11 of 948 or
+       949, 163 and 82)
+   * - ``scripts/scan_sim/scan_sim.py``
+     - pass: lane 16 chains, 14,900 flops; top 77 chains, 70,275 flops
+   * - ``make handoff`` with ``scripts/handoff/check_views.py``
+     - pass: 26 views; hold buffers traced to their stages at both levels
+   * - ``scripts/targets/hold_buffers.py``
+     - pass: lane 777 (0.83% of cell area: 398 at the tree, 378 at global route, 1 in the ECO,
+       99.9% HB4xp67), top 3,682 (3.29%: 1,397 and 2,285, all BUFx2)
+   * - ``scripts/targets/flat_timing.py --handoff``
+     - fail: setup -24.5 ps at SS on 80 endpoints (the lane's 20 in each copy), hold -14.0 ps at
+       FF in both modes on 17 (the top's u_ctab1 paths); shift hold +27.2 ps at SS, +15.8 at TT
+   * - ``scripts/targets/cell_budgets.py``
+     - pass: SLVT lane 25.7%, top 15.6%; lane starting utilization 58.5%; channels 9.936 um
+   * - ``scripts/targets/clock_tree.py``
+     - failed to run: no lane sign-off report (see below)
+   * - ``scripts/targets/ir_split.py``
+     - failed to run: no lane sign-off report (see below)
+
+The lane's sign-off was being repeated at that time (``signoff run signoff/fhc_lane.toml -j 4``,
+started at 05:39 into its default folder so that the top's levels check would read the repeated
+verdict), and that run had emptied ``build/signoff/fhc_lane`` when the two scripts looked for its
+report. Both were run again once it had ended, on the same databases (next section).
