@@ -208,3 +208,26 @@ The lane's sign-off was being repeated at that time (``signoff run signoff/fhc_l
 started at 05:39 into its default folder so that the top's levels check would read the repeated
 verdict), and that run had emptied ``build/signoff/fhc_lane`` when the two scripts looked for its
 report. Both were run again once it had ended, on the same databases (next section).
+
+After the run
+-------------
+
+The repeated lane run ended ``SIGNOFF OPEN fhc_lane (not signed off): 26 passed; open: slack``
+(the record check now compares equal). ``scripts/targets/ir_split.py`` then passed: VDD 0.379% in
+the lane and 1.103% at the top, 1.482% (10.37 mV) together, and VSS 0.403% and 1.144%, 1.547%
+(10.83 mV), against 3%.
+
+``scripts/targets/clock_tree.py --stage final`` then failed on two limits at every corner:
+
+.. code-block:: text
+
+   corner  figure          ps     limit  result  worst at
+   SS      lane insertion  487.3  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
+   SS      top insertion   495.9  350    FAIL    u_qmgr/g_lane[2].g_port[1].hold[33]$_DFF_P_
+   SS      skew            115.0  80     FAIL    top core_clk
+   SS      cross skew      69.4   100    ok      u_regs/cfg_req[1]$_SDFF_PN0_ -> u_lane1/u_regs/request_wdata[1]$_SDFFE_PN0P_
+
+Each lane's registers spread over 66.3 ps, 177.7 to 244.0 ps after its pin, which the trunk
+reaches at 233.4 to 243.1 ps. The top's registers lie at 380.8 to 495.9 ps (115.0 ps of skew,
+against 145.0 on route-5). The clock pin of ``u_ctab1`` arrives 53.4 ps after the mean of the
+registers that drive it, where the plan has it about 40 ps ahead, which is the top's hold miss.
