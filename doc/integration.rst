@@ -10,10 +10,7 @@ at the end of this note.
 
 The final pair of databases was built by ``make signoff`` from a clean checkout of commit
 ``836e978``: the lane of ``eco-6`` (the timing ECO on ``route-8``) inside the top of ``route-6``,
-whose GDS holds that lane. Each figure names its run. The clock-tree arrivals, the flat timing,
-the scan shift simulation and the hold-buffer report have not been read on the final pair yet.
-Their figures below are those of the previous pair, lane ``eco-5`` (the timing ECO on
-``route-7``) in top ``route-5``, and are named so wherever they appear.
+whose GDS holds that lane. Each figure names its run.
 
 Macro contents
 --------------
@@ -176,10 +173,8 @@ than 16 registers into two gates of 16.
 The specification (section Clock arrival windows) gives every core_clk sink a window at SS, TT
 and FF, counted from the block's core_clk pin, and the four clock limits that the windows serve.
 The table sets them against the arrivals that ``scripts/targets/clock_tree.py --stage final``
-read on the previous pair, lane ``eco-5`` in top ``route-5`` (Own target checks on the final
-databases, section Final pair of the clock plan). The script has not been run on lane ``eco-6``
-in top ``route-6``. Arrival is the mean of the early and the late arrival at each clock pin. The
-record gives the lane pins and the lane windows at SS only.
+read on the final pair, lane ``eco-6`` in top ``route-6`` (make signoff, section After the run).
+Arrival is the mean of the early and the late arrival at each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +184,7 @@ record gives the lane pins and the lane windows at SS only.
      - at TT
      - at FF
      - limit
-     - lane ``eco-5`` in top ``route-5``, at SS
+     - lane ``eco-6`` in top ``route-6``, at SS
      - at TT
      - at FF
    * - lane core_clk pins
@@ -197,74 +192,73 @@ record gives the lane pins and the lane windows at SS only.
      - 176 to 193 ps
      - 158 to 173 ps
      -
-     - 235.0 to 242.9 ps
-     - not recorded
-     - not recorded
+     - 233.4 to 243.1 ps
+     - 192.7 to 201.8 ps
+     - 171.9 to 180.6 ps
    * - lane registers, from their lane's pin
      - 120 to 185 ps
+     - 101 to 155 ps
+     - 90 to 139 ps
      -
-     -
-     -
-     - 181.0 to 258.7 ps (lanes 0 and 1)
-     - not recorded
-     - not recorded
+     - 177.7 to 244.2 ps
+     - 143.6 to 207.9 ps
+     - 126.1 to 190.3 ps
    * - lane registers
      - 330 to 415 ps
      - 277 to 349 ps
      - 248 to 311 ps
      - 590 ps
-     - latest 501.6 ps
-     - latest 423.5 ps
-     - latest 384.6 ps
+     - 411.1 to 487.3 ps
+     - 336.3 to 409.7 ps
+     - 298.0 to 370.9 ps
    * - top registers
      - 270 to 340 ps
      - 227 to 286 ps
      - 203 to 255 ps
      - 350 ps
-     - 363.9 to 508.9 ps
-     - latest 430.6 ps
-     - latest 392.3 ps
+     - 380.8 to 495.9 ps
+     - 301.8 to 416.1 ps
+     - 262.6 to 377.6 ps
    * - skew within a lane
      - 65 ps
      -
      -
      - 80 ps
-     - 77.5 ps
-     - within the limit
-     - within the limit
+     - 66.3 ps
+     - 64.1 to 64.2 ps
+     - 64.0 to 64.1 ps
    * - skew within the top
      - 70 ps
      -
      -
      - 80 ps
-     - 145.0 ps
-     - 139.2 ps
-     - 138.0 ps
+     - 115.0 ps
+     - 114.3 ps
+     - 115.0 ps
    * - skew across the hierarchy
      - 90 ps
      -
      -
      - 100 ps
-     - 82.7 ps
-     - 81.4 ps
-     - 82.0 ps
+     - 69.4 ps
+     - 68.3 ps
+     - 68.6 ps
 
-On lane ``eco-5`` in top ``route-5``, the trunk reaches every lane pin 5 to 13 ps after its
-window, and the four pins lie within the 20 ps that the specification allows between them. Each
-lane's tree then takes up to 74 ps longer than its window, so the lane's registers end later than
-planned but stay well inside the 590 ps limit, and both skew limits that involve the lanes are
+On lane ``eco-6`` in top ``route-6``, the trunk reaches every lane pin 3 to 13 ps after its
+window at SS, and the four pins lie within the 20 ps that the specification allows between them.
+Each lane's tree then takes up to 59 ps longer than its window, so the lane's registers end later
+than planned but stay well inside the 590 ps limit, and both skew limits that involve the lanes are
 met. The clock-tree script reports the windows and does not judge them. The top's registers miss
-their window and the 350 ps limit at every corner, and their own skew misses 80 ps. The top's
-register groups had been balanced to 70 ps on the placement estimate at the clock stage, and the
-early branches to the section-table and queue SRAMs and the cluster drivers of the large clock
-gates came out slower once routed. Both top misses are open items.
+their window and the 350 ps limit at every corner, and their own skew misses 80 ps (145.0 ps on
+top ``route-5``). The latest of them are the ``u_qmgr`` hold registers of lane 2, whose cluster
+drivers also miss the slew limit. The clock pin of ``u_ctab1`` arrives 53.4 ps after the mean of
+the registers that drive it, where the plan has it about 40 ps ahead, and this causes the top's
+hold miss. Both top misses are open items.
 
-The whole sign-off runs of the final pair give a first view of its tree. The run of top
-``route-6`` puts the top's own core_clk registers 380.8 to 495.9 ps after the block's pin at SS
-(115.0 ps of skew), 301.8 to 416.1 ps at TT and 262.6 to 377.6 ps at FF, so both top misses
-remain. The lane's own run of ``eco-6`` puts its core_clk registers 183.2 to 249.4 ps after the
-lane's pin at SS (66.3 ps of skew). Clock-pin slew is 52.9 ps at TT in the top and 46.2 ps in the
-lane, both inside 60 ps.
+The constraints set no limit on clock-path transition, so the clock-tree script does not read
+slew. The whole sign-off runs of the final pair give a clock-pin slew of 52.9 ps at TT in the top
+(``route-6``) and 46.2 ps in the lane (``eco-6``), both inside 60 ps. The lane's own run puts its
+core_clk registers 183.2 to 249.4 ps after the lane's pin at SS (66.3 ps of skew).
 
 Reference points of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +308,9 @@ you read the SDC for each corner.
 The top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin.
 That pin is wired straight to lane N's ``dfe_clk`` pin 8.64 um below it, with no buffer between.
 The lane's whole sign-off run of ``eco-6`` puts the mean dfe_clk arrival at its registers 145.7 ps
-after its own pin at SS, 107.7 ps at TT and 88.1 ps at FF. The arrival from the top's pin was not
-read on its own on the final pair.
+after its own pin at SS, 107.7 ps at TT and 88.1 ps at FF. Counted from the top's ``dfe_clkN``
+pin, ``scripts/targets/clock_tree.py`` puts lane N's dfe_clk registers 100.6 to 161.1 ps after it
+at SS (60.0 ps of skew in each lane).
 
 Resets
 ------
@@ -411,12 +406,11 @@ SRAM. Your own grid's drop comes on top of it.
      - whole sign-off run of top ``route-6``
    * - both, added
      - 3%
-     - 1.48%
-     - 1.55%
-     - the two runs above
+     - 1.48% (10.37 mV)
+     - 1.55% (10.83 mV)
+     - ``scripts/targets/ir_split.py`` on lane ``eco-6`` in top ``route-6``
 
-The sum is taken from the two runs, because ``scripts/targets/ir_split.py`` has not been run on
-the final pair. The same top run read 176.4 mW at TT on the testbench's workload, of which
+The same top run read 176.4 mW at TT on the testbench's workload, of which
 157.1 mW is in the views of the lanes and SRAMs. Each lane counts there with the 16.8 mW of its
 own run (lane ``eco-6``).
 
@@ -483,9 +477,9 @@ their budgets.
 
 The chains behind the scan ports hold 938 or 939 flops on the core_clk bits of each lane, 828 on
 its dfe_clk bit, 948 or 949 on bits 64 to 74, 163 on bit 75 and 82 on bit 76, 70,275 flops in
-all. Every chain shifted in the scan shift simulation of the previous pair
-(``scripts/scan_sim/scan_sim.py`` on lane ``eco-5`` and top ``route-5``), which gave these
-lengths. The simulation has not been run on lane ``eco-6`` in top ``route-6``.
+all. Every chain shifted in the scan shift simulation of the final pair
+(``scripts/scan_sim/scan_sim.py`` on lane ``eco-6`` and top ``route-6``), which gave these
+lengths, with 16 chains and 14,900 flops in the lane alone.
 
 Every port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a load of 5 fF, so drive each port at
 least as strongly and load it no more. The crossings between clocks are bounded with
@@ -530,20 +524,17 @@ and top ``route-6``. The lane's views are written too, since the top is built on
      - as above
    * - hold-buffer report
      - ``scripts/targets/hold_buffers.py``, which traces each hold buffer of the final database
-       to the stage that first holds it. On lane ``eco-5`` and top ``route-5`` the lane held
-       713 hold buffers (72.7 um2, 0.77% of its cell area, nearly all ``HB4xp67``) against 8%,
-       and the top 5,247 (382.5 um2, 4.62%) against 10%.
-     - lane ``eco-5`` and top ``route-5``
+       to the stage that first holds it. The lane holds 777 hold buffers (79.2 um2, 0.83% of
+       its cell area, nearly all ``HB4xp67``) against 8%, and the top 3,682 (268.4 um2, 3.29%,
+       all ``BUFx2``) against 10%.
+     - as above
 
 The Liberty views are written without the port drivers because ``write_timing_model`` would
 count a clock port's driving cell into every arc, which hides hold at the level above. Their
-arcs count from the clock pins and include the block's own clock insertion. On the previous pair
-``make handoff`` wrote every view and then stopped at the hold-buffer report, whose stage tracing
-is an open item, and ``scripts/handoff/check_views.py`` passed on all 26 views (Hand-off views and
-hold buffers, section Hand-off of the final pair). On the final pair, ``make handoff`` had written
-the lane's views of ``eco-6`` and the top's SDC and first SPEF of ``route-6`` when these notes were
-brought to it. The top's other views, the hold-buffer report and the view check of the final pair
-are not covered here. The top's LEF and Liberty have not yet been read by any tool above the top.
+arcs count from the clock pins and include the block's own clock insertion. On the final pair
+``make handoff`` wrote every view, the hold-buffer report traced every hold buffer of both levels
+to its stage, and ``scripts/handoff/check_views.py`` passed on all 26 views (make signoff, section
+Own scripts). The top's LEF and Liberty have not yet been read by any tool above the top.
 
 Estimates
 ---------
@@ -554,7 +545,7 @@ and power analyses take 6 mW for each SRAM, which is an assumption. The followin
 on that model and are estimates:
 
 - Setup and hold on every path to or from an SRAM, at SS, TT and FF, in the top's whole sign-off
-  run of ``route-6`` and in the flat timing of lane ``eco-5`` in top ``route-5``.
+  run of ``route-6`` and in the flat timing of lane ``eco-6`` in top ``route-6``.
 - The top's IR drop and the sum of both levels in the section on power.
 - The power of the top's run of ``route-6`` in the same section.
 
@@ -609,27 +600,20 @@ once, from a clean checkout of commit ``836e978`` (make signoff, section Time).
        within 80 um of their drivers and were not moved, and the top was finished from its
        route without its timing ECO.
    * - ``flat-timing``
-     - setup -11.7 ps at SS on 19 endpoints in the functional mode, hold -14.9 ps at FF on 36
-       endpoints and -4.2 ps at TT on 4 in the shift mode (``flat_timing.py --handoff`` on lane
-       ``eco-5`` in top ``route-5``)
-     - The ``u_framer`` setup misses of top ``route-5`` and, in each lane copy, the ``u_stage``
-       setup misses and pool scan hops of lane ``eco-5``. The scan-input misses of the pair
-       before them are gone, since the two levels' scan budgets add up to one period.
+     - setup -24.5 ps at SS in the functional mode on 80 endpoints, hold -14.0 ps at FF in both
+       modes on 17 endpoints, shift hold passes at SS (+27.2 ps) and TT (+15.8 ps)
+       (``flat_timing.py --handoff`` on lane ``eco-6`` in top ``route-6``)
+     - The setup misses are the 20 pool-buffer paths of ``fhc_lane:slack`` in each lane copy, and
+       the hold misses are the ``u_ctab1`` write-data paths of ``fhc_top:slack``.
    * - ``clock-top-insertion``
-     - top registers against 350 ps in the core_clk tree table, missed at SS, TT and FF
-       (``clock_tree.py`` on lane ``eco-5`` in top ``route-5``)
-     - The corner-fed trunk reaches the lane pins after their window, and the top's own tree,
-       balanced to its latest group, adds about 130 to 270 ps below it. Two trunk designs were
-       tried (``cts-9`` to ``cts-12``), and wide trunk wires stopped the global router
-       (``grt-16``).
+     - top registers 380.8 to 495.9 ps at SS (416.1 ps at TT, 377.6 ps at FF) against 350 ps in
+       the core_clk tree table (``clock_tree.py`` on lane ``eco-6`` in top ``route-6``)
+     - The corner-fed trunk reaches the lane pins at 233 to 243 ps, and the top's own tree,
+       balanced to its latest group, adds 140 to 250 ps below it. Two trunk designs were tried
+       (``cts-9`` to ``cts-12``), and wide trunk wires stopped the global router (``grt-16``).
+       The best figure is 495.9 ps (top ``route-6``).
    * - ``clock-top-skew``
-     - skew within the top against 80 ps in the core_clk tree table, missed at SS, TT and FF
-       (same run)
-     - The ``u_ctab`` answer registers behind early-clocked section-table SRAMs are the latest.
-       The clock stage's estimate had put the spread at 70 ps.
-   * - ``hold-buffers``
-     - the hold-buffer report fails, with both shares inside their limits (``make handoff`` on
-       lane ``eco-5`` and top ``route-5``)
-     - 314 of the lane's hold buffers cannot be traced to their stage, because the global-route
-       and detailed-route databases of ``route-7`` were removed by a later make run whose
-       dependencies had changed.
+     - skew within the top of 115.0 ps at SS, 114.3 ps at TT and 115.0 ps at FF against 80 ps in
+       the core_clk tree table, 145.0 ps on top ``route-5`` (same run)
+     - The latest registers are behind the ``u_qmgr`` hold gates of lane 2, whose cluster drivers
+       also miss the slew limit (see ``fhc_top:electrical``).
