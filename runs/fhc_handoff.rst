@@ -302,3 +302,13 @@ global routing and of the ECO their stage; it counts 713 hold buffers, 0.77% of 
 area, and the top's 5,247, 4.62%. ``python3 scripts/handoff/check_views.py build/handoff``, run
 by hand after the stop, passed on all 26 views, and flat timing read them (see the target
 record).
+
+Hand-off of the make signoff pair
+---------------------------------
+
+``make handoff`` ran inside ``make signoff`` on lane ``eco-6`` and top ``route-6`` and wrote all 26
+views, which ``scripts/handoff/check_views.py`` read back (lane: 357 port bits, supplies on M5;
+top: 770 port bits, supplies on M9; Liberty mean arc delay 376.2, 289.6 and 242.2 ps for the lane
+and 411.0, 307.7 and 250.7 ps for the top at SS, TT and FF). The hold-buffer report traced every
+hold buffer to its stage at both levels. The reference points of the top's constraints are
+408.4, 328.8 and 287.2 ps for core_clk at SS, TT and FF.

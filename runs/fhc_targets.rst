@@ -208,3 +208,14 @@ large gates' cluster drivers came out slower once routed. The SRAM leads range f
 together. The floorplan checks and the scan shift simulation pass at both levels: the lane's
 final utilization is 63.9%, and 16 lane chains of 14,900 flops and 77 top chains of 70,275 flops
 shift.
+
+Targets on the make signoff pair
+--------------------------------
+
+``make targets`` ran inside ``make signoff`` on lane ``eco-6`` in top ``route-6`` (see the run
+record *make signoff*, sections Own scripts and After the run). Floorplan, scan shift simulation,
+hand-off views, hold buffers (lane 0.83%, top 3.29%), cell budgets (SLVT 25.7% and 15.6%) and IR
+split (1.48% and 1.55%) pass. Flat timing fails on the levels' own misses (setup -24.5 ps at SS in
+each lane copy, hold -14.0 ps at FF into ``u_ctab1``), and the clock-tree script on top insertion
+(495.9 ps at SS) and top skew (115.0 ps), while lane insertion (487.3 ps), lane skew (66.3 ps) and
+the skew across the hierarchy (69.4 ps) pass.

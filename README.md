@@ -10,59 +10,78 @@ scan-shift mode.
 
 ![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
 
-The design is **not signed off**. Both levels are routed and have GDS, and each has had a whole
-sign-off run on the data that is now final in `build/`; the figures below come from those runs,
-made with the constraints and sign-off settings of commit `977a0c3`:
+The design is **not signed off**. One `make signoff` from a clean checkout of commit `836e978`
+built both levels from their RTL to GDS and views, ran a whole sign-off of each level and the
+project's own scripts, in 288 minutes on the project's 15-core machine (see the run record
+*make signoff*). Its databases are the final ones, and release 1.0 rests on them:
 
-- the lane (`route-7` with its timing ECO `eco-5`) ends `SIGNOFF FAIL` with 24 groups passed:
-  setup misses by 9.9 ps on 4 endpoints, hold by 14.9 ps on 9 scan hops at FF, and 187 clock pins
-  of pool slot registers are over the 60 ps slew limit at TT (see `runs/fhc_lane_signoff.rst`);
-- the top (`route-5`, finished from its route without its timing ECO, on the lane views of
-  `eco-5`, its GDS holding that lane) ends `SIGNOFF FAIL` with 17 groups passed in a run that left
-  out the bench, coverage, mutants and gate-level simulation for lack of time (DRC, run on its
-  own afterwards, passed): setup misses
-  by 11.7 ps on 3 endpoints, 33 signal pins and 12 clock pins are over their slew limits on the
-  branches from large clock gates that the ECO mended on route-4, and hold, LVS, routing, IR and
-  equivalence pass (see `runs/fhc_top_route.rst`).
+- The lane (`eco-6`, the timing ECO on `route-8`) is `SIGNOFF OPEN` with 26 groups passed: only
+  setup is open, -24.5 ps at SS on 20 paths between two pool buffers' `largest` registers, which
+  lose 41 ps to the skew between the large clock gates' feed buffers. Hold, clock-pin slew (46.2
+  ps at TT against 60), DRC, LVS, IR, gate-level simulation, coverage and mutants pass.
+- The top (`route-6`, finished from its route, on the lane views of `eco-6`, its GDS holding that
+  lane) is `TOP_VERDICT`: setup passes (+3.5 ps), hold misses by 14.0 ps at FF on 17 paths into
+  the section-table SRAM `u_ctab1`, whose clock wire comes out 92 ps long at FF, and 14 pins are
+  over the slew limit at SS (0.395 ns at worst), eleven of them cluster-driver inputs behind
+  u_qmgr's hold gates. Clock checks, bench, coverage, mutants, gate-level simulation,
+  equivalence, DRC, LVS and IR pass. The top is open on levels too, because the lane is.
 
-Since the previous pair (lane `route-6`, top `route-4` with `eco-3`) the pool's read was split by
-buffer and the pool placed as one group per buffer, which closed the pool-read setup and slew
-misses and cut the lane's hold buffers from 9.58% to under 1% of its cell area. The specification
-now gives every core_clk sink an arrival window at SS, TT and FF that meets the four clock limits
-together, and the lane's port and scan budgets are derived from them (see the specification's
-clocks section and its review). The lane's own skew (77.5 ps) and the skew across the hierarchy
-(82.7 ps) now meet their limits, but the windows are not met: on the final layout the lane's
-registers lie 181 to 259 ps after its pin, which the trunk reaches at 235 to 243 ps, and the top's
-registers 364 to 509 ps from the root against 350 ps (see `runs/fhc_top_cts.rst` and
-`runs/fhc_targets.rst`). `signoff/pending` lists every open item of the last whole run of each
-level with its figure and cause, and the project's own misses too. `make signoff` has not been run
-end to end from a clean checkout: the results here were built stage by stage, and the lane's route
-and ECO took 50 and 55 minutes.
+In the `make signoff` run itself both verdicts were `SIGNOFF FAIL`, on configuration only: two
+rows of `signoff/pending` per level had nothing left under them, and the record check compared
+with figures of earlier databases. The rows were then brought to these results and each level's
+sign-off repeated on the same databases: the lane's with `--record` and once more into its own
+folder, which the top's levels check reads, and the top's with `--record`.
+Two of the project's scripts in that run, the clock-tree and IR-split checks, could not read the
+lane's sign-off report, because the repeated lane run had emptied its folder at that moment, and
+so failed. They were run again on the same databases once it had ended. `signoff/pending` lists
+every open item with its figure and cause, the project's own misses too.
+
+Since the previous pair (lane `eco-5`, top `route-5`), every pool slot gate of more than 16
+registers is split in two at the lane's tree, which closed the lane's clock-pin slew (78.1 ps) and
+its hold (-14.9 ps), and six large top clock gates stand at their cluster drivers' centre, which
+closed the top's 12 clock pins over the slew limit; the top's setup now passes too. Detailed
+routing now runs at 12 threads (30.6 and 42 minutes against 50 and 87 at 6).
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| design | commit `836e978` (RTL, constraints, flow and sign-off configuration) |
+| run | `make signoff` from a clean checkout, 2026-12-27, 01:18 to 06:06 UTC, 288 minutes |
+| databases | lane `eco-6` on `route-8`, top `route-6` |
+| verdicts | lane `SIGNOFF OPEN` (setup), top `TOP_VERDICT_SHORT` |
+| records | this README, the run record *make signoff* and the other records under `runs/`, `signoff/pending` |
+
+Release 1.0 is not signed off, so `signoff run signoff/NAME.toml --release`, which fails on any
+open item, was not run. It goes ahead from these databases with the open items above.
 
 ## Targets and results
 
+Figures come from the `make signoff` run on commit `836e978` and the sign-off runs repeated on its
+databases, unless the row says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane -9.9 ps (4 endpoints), top -11.7 ps (3 endpoints, u_framer); flat timing on the hand-off views -11.7 ps on 19 endpoints (the same misses in each copy; the scan-input misses of the last pair are gone) | whole runs of lane eco-5 and top route-5; `scripts/targets/flat_timing.py --handoff` |
-| hold | no negative slack | sign-off at FF: lane -14.9 ps (9 scan hops between pool slots), top +5.5 ps; flat -14.9 ps on 36 (the lanes' pool scan hops) | as above |
-| scan-shift hold | clean at SS, TT and FF | lane sign-off: -14.9 ps at FF, -4.2 ps at TT (the same hops); flat -14.9 ps at FF and -4.2 ps at TT (the same hops), +9.1 ps at SS | as above |
-| lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench `+test=saturate` |
-| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench `+test=workload` in `.ci/run` on commit `7868cdd` |
-| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | `make lane-sizes` |
-| top cells of its own | about 45,600 | 45,618 (synthesis) | top route-5 |
-| outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of lane eco-5 and top route-5 |
-| lane starting utilization | 58% | 58.1% (scan netlist in the core); final 63.9% | `scripts/check_floorplan.py`, lane eco-5 |
-| top channels | at most 12 um | 9.936 um between lanes, 8.64 um above them | top floorplan |
-| SLVT share | at most 28% of cells | lane 25.5%, top 15.2% | own count of cells by threshold on the final databases (`scripts/targets/cell_budgets.py` stops at the lane's hold-buffer tracing) |
-| hold buffers | lane under 8%, top under 10% of cell area | lane 0.77% (713 hold cells, 72.7 um2, 99.8% HB4xp67); top 4.62% (5,247 BUFx2; the top's repair does not use the HB cells) | own count on lane eco-5; `scripts/targets/hold_buffers.py` on lane route-7 (0.76%) |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane -24.5 ps (20 endpoints, pool buffers' `largest` registers), top +3.5 ps; flat timing on the hand-off views -24.5 ps on 80 endpoints (the lane's misses in each copy) | whole runs of lane eco-6 and top route-6; `scripts/targets/flat_timing.py --handoff` |
+| hold | no negative slack | sign-off at FF: lane +6.0 ps, top -14.0 ps (17 endpoints into `u_ctab1`); flat -14.0 ps on the same 17 | as above |
+| scan-shift hold | clean at SS, TT and FF | lane +27.2, +15.8 and +6.0 ps at SS, TT and FF; top +31.2 and +16.5 ps at SS and TT, -14.0 ps at FF (the functional misses, in shift too); flat +27.2 ps at SS, +15.8 ps at TT, -14.0 ps at FF | as above |
+| lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the whole run of eco-6 |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench in the whole run of route-6 |
+| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | whole run of eco-6 |
+| top cells of its own | about 45,600 | 45,618 (synthesis) | whole run of route-6 |
+| outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of eco-6 and route-6 |
+| lane starting utilization | 58% | 58.1% (scan netlist in the core); final 64.4% | `scripts/check_floorplan.py`; whole run of eco-6 |
+| top channels | at most 12 um | 9.9 um between lanes | `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | lane 25.7%, top 15.6% | `scripts/targets/cell_budgets.py` |
+| hold buffers | lane under 8%, top under 10% of cell area | lane 0.83% (777 hold cells, 99.9% HB4xp67, every one traced to its stage: 398 at the clock tree, 378 at global route, 1 in the ECO); top 3.29% (3,682 BUFx2: 1,397 and 2,285) | `scripts/targets/hold_buffers.py` in `make handoff` |
 | scan chains | at most about 1,000 flops, one clock each | lane 15 of 938 or 939 and one of 828, all shift in simulation; top 11 of 948 or 949, 163 and 82, all shift in simulation (70,275 flops) | `scripts/scan_sim/scan_sim.py`, `scripts/check_floorplan.py` |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | `.ci/run` on commit `7868cdd` |
-| mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20, top 29 of 30 and 19 of 20; every survivor is explained in its sign-off configuration | as above |
-| core_clk insertion at lane flops | at most 590 ps | 501.6 ps at SS (423.5 TT, 384.6 FF) | `scripts/targets/clock_tree.py` |
-| core_clk insertion at top flops | at most 350 ps | 508.9 ps at SS, 430.6 TT, 392.3 FF (missed) | as above |
-| skew within a partition | at most 80 ps | 77.5 ps in each lane at SS (was 175.3); top 145.0 ps (missed) | as above |
-| skew across the hierarchy | at most 100 ps | 82.7 ps at SS, 81.4 TT, 82.0 FF (was 109.4) | as above |
-| IR drop | lane 1%, top 2% of the supply | lane 0.45% VDD and 0.45% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.54% and 1.59% of 3% | whole runs; `scripts/targets/ir_split.py` |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | whole runs of eco-6 and route-6 |
+| mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% and 95.0% by its own bench alone); every survivor is explained in its sign-off configuration | as above |
+| core_clk insertion at lane flops | at most 590 ps | 487.3 ps at SS (409.7 TT, 370.9 FF) | `scripts/targets/clock_tree.py`, run after `make signoff` on its databases |
+| core_clk insertion at top flops | at most 350 ps | 495.9 ps at SS, 416.1 TT, 377.6 FF (missed) | as above |
+| skew within a partition | at most 80 ps | 66.3 ps in each lane at SS; top 115.0 ps (missed, 145.0 on route-5) | as above |
+| skew across the hierarchy | at most 100 ps | 69.4 ps at SS, 68.3 TT, 68.6 FF | as above |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38% VDD and 0.40% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.48% and 1.55% of 3% | whole runs; `scripts/targets/ir_split.py` |
 
 ## Tools
 
@@ -81,7 +100,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane through its timing ECO unless `LANE_ECO=0`, the top only with `TOP_ECO=1` |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
-| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (288 minutes on commit `836e978`; outside CI) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, clock-tree insertion, skew and windows, cell budgets and IR split |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
