@@ -70,7 +70,7 @@ databases, unless the row says otherwise.
 | lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | whole run of eco-6 |
 | top cells of its own | about 45,600 | 45,618 (synthesis) | whole run of route-6 |
 | outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of eco-6 and route-6 |
-| lane starting utilization | 58% | 58.1% (scan netlist in the core); final 64.4% | `scripts/check_floorplan.py`; whole run of eco-6 |
+| lane starting utilization | 58% | 58.5% at the floorplan (58.8% with taps); final 64.4% | `scripts/targets/cell_budgets.py`; whole run of eco-6 |
 | top channels | at most 12 um | 9.9 um between lanes | `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of cells | lane 25.7%, top 15.6% | `scripts/targets/cell_budgets.py` |
 | hold buffers | lane under 8%, top under 10% of cell area | lane 0.83% (777 hold cells, 99.9% HB4xp67, every one traced to its stage: 398 at the clock tree, 378 at global route, 1 in the ECO); top 3.29% (3,682 BUFx2: 1,397 and 2,285) | `scripts/targets/hold_buffers.py` in `make handoff` |
