@@ -231,3 +231,14 @@ Each lane's registers spread over 66.3 ps, 177.7 to 244.0 ps after its pin, whic
 reaches at 233.4 to 243.1 ps. The top's registers lie at 380.8 to 495.9 ps (115.0 ps of skew,
 against 145.0 on route-5). The clock pin of ``u_ctab1`` arrives 53.4 ps after the mean of the
 registers that drive it, where the plan has it about 40 ps ahead, which is the top's hold miss.
+
+The top's run was then repeated on the same database with its pending rows brought to these
+results and ``--record`` (``signoff run signoff/fhc_top.toml -j 8 --record``, 61 minutes, after
+the lane's second repeated run had written its report):
+
+.. code-block:: text
+
+   SIGNOFF OPEN fhc_top (not signed off): 25 passed; open: slack, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in these runs, because the checkout holds no copy of the locked
+limits' source; the limits themselves are the committed ones.

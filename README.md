@@ -20,7 +20,7 @@ project's own scripts, in 288 minutes on the project's 15-core machine (see the 
   lose 41 ps to the skew between the large clock gates' feed buffers. Hold, clock-pin slew (46.2
   ps at TT against 60), DRC, LVS, IR, gate-level simulation, coverage and mutants pass.
 - The top (`route-6`, finished from its route, on the lane views of `eco-6`, its GDS holding that
-  lane) is `TOP_VERDICT`: setup passes (+3.5 ps), hold misses by 14.0 ps at FF on 17 paths into
+  lane) is `SIGNOFF OPEN` with 25 groups passed: setup passes (+3.5 ps), hold misses by 14.0 ps at FF on 17 paths into
   the section-table SRAM `u_ctab1`, whose clock wire comes out 92 ps long at FF, and 14 pins are
   over the slew limit at SS (0.395 ns at worst), eleven of them cluster-driver inputs behind
   u_qmgr's hold gates. Clock checks, bench, coverage, mutants, gate-level simulation,
@@ -49,7 +49,7 @@ routing now runs at 12 threads (30.6 and 42 minutes against 50 and 87 at 6).
 | design | commit `836e978` (RTL, constraints, flow and sign-off configuration) |
 | run | `make signoff` from a clean checkout, 2026-12-27, 01:18 to 06:06 UTC, 288 minutes |
 | databases | lane `eco-6` on `route-8`, top `route-6` |
-| verdicts | lane `SIGNOFF OPEN` (setup), top `TOP_VERDICT_SHORT` |
+| verdicts | lane `SIGNOFF OPEN` (setup), top `SIGNOFF OPEN` (hold, slew, levels) |
 | records | this README, the run record *make signoff* and the other records under `runs/`, `signoff/pending` |
 
 Release 1.0 is not signed off, so `signoff run signoff/NAME.toml --release`, which fails on any
