@@ -557,15 +557,14 @@ reference points.
 Open items
 ----------
 
-The lane's last whole sign-off run, on ``eco-6``, ends ``SIGNOFF OPEN`` with 25 groups passed
-and slack open. The top's run on ``route-6`` ends ``SIGNOFF FAIL`` with 23 groups passed, clocks,
-goals and record failed, and slack, electrical and levels open. Clocks and goals failed only
-because their rows in ``signoff/pending`` had nothing left to excuse, and those rows have since
-been removed. Record failed because the run was made without ``--record``, so it compared the hold,
-power and wire-length figures with those of ``route-5`` and found no recorded framer bench figure.
-Both runs included the bench, coverage, mutants, gate-level simulation and DRC. Each open item of these runs, and each miss of the project's own target scripts, has a
-row in ``signoff/pending``, named in the first column. ``make signoff`` has been run end to end
-once, from a clean checkout of commit ``836e978`` (make signoff, section Time).
+The lane's last whole sign-off run, on ``eco-6``, ends ``SIGNOFF OPEN`` with 26 groups passed and
+only slack open. The top's last whole run, on ``route-6``, ends ``SIGNOFF OPEN`` with 25 groups
+passed and slack, electrical and levels open. Both runs were made on the databases of ``make
+signoff`` (commit ``836e978``, 288 minutes from a clean checkout) after the rows of
+``signoff/pending`` had been brought to its results; within ``make signoff`` itself both levels
+ended ``SIGNOFF FAIL`` on stale pending rows and recorded figures only (make signoff, sections
+Lane and Top). Each open item, and each miss of the project's own target scripts, has a row in
+``signoff/pending``, named in the first column.
 
 .. list-table::
    :header-rows: 1

@@ -233,8 +233,8 @@ against 145.0 on route-5). The clock pin of ``u_ctab1`` arrives 53.4 ps after th
 registers that drive it, where the plan has it about 40 ps ahead, which is the top's hold miss.
 
 The top's run was then repeated on the same database with its pending rows brought to these
-results and ``--record`` (``signoff run signoff/fhc_top.toml -j 8 --record``, 61 minutes, after
-the lane's second repeated run had written its report):
+results and ``--record`` (``signoff run signoff/fhc_top.toml -j 8 --record``, 61 minutes; its levels
+check read the lane's verdict from the lane's ``--record`` run):
 
 .. code-block:: text
 

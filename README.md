@@ -29,8 +29,8 @@ project's own scripts, in 288 minutes on the project's 15-core machine (see the 
 In the `make signoff` run itself both verdicts were `SIGNOFF FAIL`, on configuration only: two
 rows of `signoff/pending` per level had nothing left under them, and the record check compared
 with figures of earlier databases. The rows were then brought to these results and each level's
-sign-off repeated on the same databases: the lane's with `--record` and once more into its own
-folder, which the top's levels check reads, and the top's with `--record`.
+sign-off repeated on the same databases with `--record` (the lane's also once more into its own
+folder, for the project's scripts that read its report).
 Two of the project's scripts in that run, the clock-tree and IR-split checks, could not read the
 lane's sign-off report, because the repeated lane run had emptied its folder at that moment, and
 so failed. They were run again on the same databases once it had ended. `signoff/pending` lists
