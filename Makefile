@@ -75,7 +75,8 @@ lane-place: $(LANE)/3_place.odb
 # chains stitched by location, every scan hop between two leaf buffers carried the OCV derate on
 # both branches, and even a 10 ps margin put a hold buffer on about 10,000 of them; the chains
 # are now stitched again in tree order after the tree (flow/common/scan.tcl).
-LANE_CTS_INPUTS := flow/fhc_lane/cts.tcl flow/fhc_lane/post_cts.tcl flow/common/scan.tcl
+LANE_CTS_INPUTS := flow/fhc_lane/cts.tcl flow/fhc_lane/post_cts.tcl flow/fhc_lane/pool_margin.tcl \
+	flow/common/scan.tcl
 LANE_HOLD_MARGIN := HOLD_SLACK_MARGIN=0
 
 # The routing hook is given here rather than in config.mk, whose every change restarts the
@@ -102,12 +103,16 @@ lane-cts: $(LANE)/4_cts.odb
 # minutes without (grt-10), and the incremental routes after it accept no overflow.
 LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
-# The repair after global routing keeps 30 ps of setup, 10 ps of hold and 20% of slew in hand.
-# Detailed routing took back 62 ps of setup on the pool read, 10 ps of hold on the pool's scan
-# hops and more than 10% of slew on the fanout groups (route-5, after 8 ps and 10%).
-LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20
+# The repair after global routing keeps 30 ps of setup, 20 ps of hold and 30% of slew in hand,
+# and more setup on the paths across the pool (flow/fhc_lane/pool_margin.tcl). Detailed routing
+# took back 62 ps of setup on the pool read, 10 ps of hold on the pool's scan hops and more than
+# 10% of slew on the fanout groups (route-5, after 8 ps and 10%), and put two u_stage pins at
+# 0.322 ns of slew after 20% (route-10). Hold from u_packer's emit_second_data registers (free
+# tree) into its queue (a large gate's branch, whose routed delay exceeds the estimate) missed by
+# 0.3 ps at FF after 10 ps (route-9) and kept 0.9 ps after 14 ps (route-10).
+LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=20 SLEW_MARGIN=30
 
-$(LANE)/5_3_fillcell.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl
+$(LANE)/5_3_fillcell.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl flow/fhc_lane/pool_margin.tcl
 	$(call orfs,fhc_lane) clean_route
 	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_ROUTE_MARGINS) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 
@@ -263,8 +268,10 @@ top-route: $(TOP)/5_3_fillcell.odb
 # Timing ECO on the routed top (flow/common/eco.tcl), as in the lane
 # Its edits put a repeater half-way on any slow branch from a large clock gate to a cluster
 # driver (flow/fhc_top/eco_edits.tcl), which the repair leaves alone as a clock net; the repair
-# then meets slew, setup and hold on the extracted wires.
-TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=4 SLEW_MARGIN=25
+# then meets slew, setup and hold on the extracted wires. With 4 ps of hold in hand, eco-4 ended
+# at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), so the repair now
+# keeps 8 ps.
+TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=25
 TOP_ECO_INPUTS := flow/common/eco.tcl flow/fhc_top/route.tcl flow/fhc_top/eco_edits.tcl
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
@@ -279,9 +286,12 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_fillcell.odb $(TOP_ECO_INPUTS)
 top-eco: $(TOP)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_4_eco.log
 
-# The top is finished from its route unless TOP_ECO=1, as route-5 was: its ECO (eco-3 on route-4)
-# takes about an hour, which the run of make signoff could not spare.
-TOP_ECO ?= 0
+# The top is finished from its timing ECO unless TOP_ECO=0. Finished from its route (route-6 in
+# make signoff), it missed hold by 14.0 ps at FF into u_ctab1's write data and the slew limit on
+# 14 pins in sign-off; its ECO on that route (eco-4: 13 branch repeaters, 51 slew buffers and 7
+# hold buffers, then the whole top routed again in detail, 43 minutes at 12 threads) ended at
+# +7.0 ps of setup and +1.9 ps of hold on its own extraction.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 TOP_FINISH_FROM := $(TOP)/5_4_eco.odb
 else
@@ -383,14 +393,22 @@ ci:
 SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_JOBS ?= 12
 
-.PHONY: signoff signoff-lane signoff-top targets
+.PHONY: signoff signoff-lane signoff-top targets targets-layout targets-signoff
 signoff-lane: $(LANE)/6_final.gds
 	signoff run signoff/fhc_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/6_final.gds
 	signoff run signoff/fhc_top.toml -j $(TOP_SIGNOFF_JOBS)
 
+# The own scripts in two parts: those that read only the final databases and the views, and
+# those that read sign-off's reports and extracted parasitics (clock tree, IR split).
 targets:
+	@failed=0; \
+	$(MAKE) --no-print-directory targets-layout || failed=1; \
+	$(MAKE) --no-print-directory targets-signoff || failed=1; \
+	exit $$failed
+
+targets-layout:
 	@failed=0; \
 	python3 scripts/check_floorplan.py fhc_lane $(LANE)/6_final.odb || failed=1; \
 	python3 scripts/check_floorplan.py fhc_top $(TOP)/6_final.odb || failed=1; \
@@ -399,14 +417,20 @@ targets:
 		--lane-database $(LANE)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	python3 scripts/targets/flat_timing.py --handoff $(HANDOFF) || failed=1; \
-	python3 scripts/targets/clock_tree.py --stage final || failed=1; \
 	python3 scripts/targets/cell_budgets.py --stage 6_final || failed=1; \
+	exit $$failed
+
+targets-signoff:
+	@failed=0; \
+	python3 scripts/targets/clock_tree.py --stage final || failed=1; \
 	python3 scripts/targets/ir_split.py || failed=1; \
 	exit $$failed
 
 # The lane's sign-off runs beside the top's flow, which needs only the lane's views: the two
 # take 12 threads (8 and 4) until the top's detailed route, and the lane's run ends first. The
-# top's sign-off and the own scripts then run alone. The target prints its time in minutes.
+# top's sign-off (12 jobs) then runs beside the own scripts that read no sign-off report (one to
+# two threads), and the two scripts that read its reports run last. The target prints its time
+# in minutes.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory lane-final || exit 1; \
@@ -417,8 +441,11 @@ signoff:
 	$(MAKE) --no-print-directory top-final || failed=1; \
 	wait $$lane || failed=1; \
 	tail -5 $(BUILD)/signoff_lane.log; \
-	$(MAKE) --no-print-directory signoff-top || failed=1; \
-	$(MAKE) --no-print-directory targets || failed=1; \
+	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory targets-layout || failed=1; \
+	wait $$top || failed=1; \
+	tail -5 $(BUILD)/signoff_top.log; \
+	$(MAKE) --no-print-directory targets-signoff || failed=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$failed
 

@@ -290,3 +290,88 @@ take 67 and 51 ps on single-width M5. The chains, stitched again in tree order, 
 50 times in a chain of 939 flops, and the repair after the tree inserted 399 hold buffers, where
 the clock-tree stage of ``route-6`` left 6,617 in its database (its log reports 5,303, see the
 hand-off record).
+
+Large gates' feeds and the pool's running sums
+----------------------------------------------
+
+The lane's only sign-off miss on ``eco-6`` is setup on the pool's running sums: each PRB buffer
+keeps its sums (``low``, ``carry``, ``high`` and ``largest``, 51 registers) behind its own sum
+gate, and the next sums of the buffer written come from a select across all 18 buffers, an adder
+and a compare, and go back to every buffer, so the loop's wires cross the pool. The sum gates are
+large gates (more than 32 registers), fed from the large gates' own hub through one level of feed
+buffers.
+
+Arrivals of the large gates' registers by feed buffer (``flow/fhc_lane/feed_arrivals.tcl``, SS,
+no derate), once on the placement estimate of ``cts-12`` and once on ``eco-6`` with sign-off's SS
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-12, placement estimate
+     - eco-6, SS extraction
+   * - feed inputs (14 feeds)
+     - 115.9 to 126.7 ps
+     - 119.7 to 145.2 ps
+   * - large gates' registers
+     - 197.5 to 223.3 ps
+     - 199.2 to 251.5 ps
+   * - ``clk_big_feed8`` (launch of the worst path)
+     - 214.9 to 223.3 ps
+     - 238.3 to 251.5 ps
+   * - ``clk_big_feed0`` (its capture)
+     - 214.3 to 217.0 ps
+     - 222.7 to 226.3 ps
+
+On ``eco-6`` the hub's net was routed over 312.6 um (M2 12.6, M3 76.6, M4 165.9, M5 59.1 um) to 14
+feeds, and ``clk_big_feed8``'s over 82.7 um to five gates (``scripts/net_layers.py``), so the far feeds and their gates came later after
+routing than the placement estimate (clock wires as single-width M5) had them. Three trees that
+shorten those nets were built on ``cts-12``'s placement and read on the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - large gates' feeds and hubs
+     - all registers (ps)
+     - free (ps)
+     - pool (ps)
+   * - cts-12
+     - feeds of up to six gates within 40 um, one hub (14 feeds)
+     - 177.9 to 225.2
+     - 190.7 to 225.2
+     - 179.3 to 204.6
+   * - tree-7
+     - feeds of up to eight gates within 30 um (26), six hubs of up to six feeds on the root
+     - 157.0 to 248.3
+     - 213.9 to 248.3
+     - 203.3 to 228.9
+   * - tree-8
+     - feeds as tree-7, two hubs on the root
+     - 166.2 to 228.5
+     - 194.0 to 228.5
+     - 182.4 to 209.8
+   * - tree-9
+     - feeds as cts-12, two hubs on the root
+     - 166.9 to 230.5
+     - 196.0 to 230.5
+     - 183.9 to 212.2
+
+Every split widened the lane's window: hubs nearer the root came early (u_regs' and u_widthsel's
+gates at 166 to 180 ps in tree-8 and tree-9), and in tree-7 the root's nine loads put the free
+registers 23 ps later. The single hub of ``cts-12`` was kept.
+
+``cts-13`` keeps ``cts-12``'s tree and gives the loop more setup in hand instead: during the setup
+repair after the tree and after global routing, the 918 running-sum registers' clock pins carry a
+setup uncertainty 40 ps above the clock's (68.24 ps), which is removed again after the repair
+(``flow/fhc_lane/pool_margin.tcl``). The 40 ps cover the 55 ps that detailed routing took from the
+loop on ``route-8`` (+30 ps in hand at global route, -25.5 ps on the ECO's extraction), with the
+flow's own 30 ps margin. The repair after the tree ended at +0.7 ps with the extra margin (5
+buffers inserted and 136 cells resized, against 1 and 81 on ``cts-12``) and the same 398 hold
+buffers; the tree and its arrivals are those of ``cts-12``.
+
+The two later clock-tree stages keep the same tree and widen the margin of the repair after it
+(``flow/fhc_lane/pool_margin.tcl``), as the lane's routing record explains: ``cts-14`` also gives
+the head's 71 token registers 40 ps more (4 buffers inserted, 156 cells resized), and ``cts-15``
+gives them 80 ps more (4 buffers, 172 cells resized). Both place the same 398 hold buffers.

@@ -584,3 +584,73 @@ level is the next change.
    The routed lane of ``eco-6`` after the flow's finish (``scripts/layout_png.py`` on
    6_final.odb of ``make signoff``). The pool (yellow) lies in 18 groups over the west 60% of
    the core, the packer (pink) in the east, and the input FIFO and unpacker along the north edge.
+
+Finished from the route
+-----------------------
+
+The lane's ECO repairs on the extracted wires and then routes the whole lane again in detail. On
+``route-8`` it found setup at -25.5 ps on one endpoint, hold at +3.3 ps and no slew violator; its
+repair, with the changed nets' wires estimated at three times their resistance, drove the setup
+figure it worked on from -110.8 ps to -302.2 ps and stopped (RSZ-0062), and after 44 minutes the
+lane came out at -24.5 ps on 20 endpoints. The runs below are finished from their detailed route
+without the ECO (``LANE_ECO=0``), and their misses are fixed in the margins of the repairs before
+the route. Each is judged by a whole sign-off run of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-9
+     - route-10
+   * - clock stage and global route
+     - cts-13, grt-19
+     - cts-14, grt-20
+   * - extra setup in the repairs
+     - running sums 40 ps
+     - running sums and tokens 40 ps
+   * - hold and slew in hand after global route
+     - 10 ps, 20%
+     - 14 ps, 20%
+   * - hold buffers at global route
+     - 320
+     - 805
+   * - detailed route (12 threads, beside other runs)
+     - 9 rounds, clean, 39.8 minutes
+     - 7 rounds, clean, 40.7 minutes
+   * - sign-off verdict
+     - OPEN, 26 passed (slack)
+     - FAIL, 25 passed (slack, electrical)
+   * - setup at SS
+     - -12.2 ps, 1 endpoint (``head_select[15]`` to ``tok_prb[4]``)
+     - -8.4 ps, 1 endpoint (``head_select[10]`` to ``tok_prb[4]``)
+   * - hold at FF
+     - -0.3 ps, 2 endpoints (``u_packer/emit_second_data[7]`` to ``g_queue[1].data[7]``)
+     - +0.9 ps (the same path)
+   * - pins over the 0.32 ns slew limit at SS
+     - none
+     - 2 (0.322 ns, ``u_stage/_13696_/A2`` and ``_09652_/A2``)
+   * - clock-pin slew, lane skew (sign-off)
+     - 47.8 ps, 78.8 ps
+     - 37.8 ps, 60.0 ps
+   * - cell area, IR drop
+     - 9,382.2 um2, 0.41%
+     - 9,420.3 um2, 0.40%
+
+The running sums' paths no longer appear among the misses once they had 40 ps more in hand.
+The head's token is read through synthesis's BUFx2 trees of ten loads each from ``head_select``;
+on ``route-10`` its worst path read +80.0 ps on the placement estimate of the routed database
+and -8.4 ps in sign-off, where each net's extracted capacitance was 10 to 25% higher and the data
+path 100 ps slower:
+
+.. code-block:: text
+
+   output                      placement estimate     sign-off, SS
+   head_select[10]/QN          12.9 fF  129.1 ps      16.5 fF  142.5 ps
+   _13389_/Y (BUFx2)           21.3 fF   62.1 ps      24.9 fF   69.3 ps
+   _13524_/Y (BUFx2)           33.4 fF  119.5 ps      36.7 fF  141.8 ps
+   _13525_/Y (BUFx2)           27.0 fF  100.0 ps      30.1 fF  102.6 ps
+
+The hold miss of ``route-9`` is a path from a free register of ``u_packer`` into its output queue,
+whose registers hang on a large gate behind the large gates' hub: that branch's routed delay
+exceeds the estimate (lane clock-tree record), so its capture clock came 35 ps after the launch.
+``route-11`` gives the tokens 80 ps more, keeps 20 ps of hold and 30% of slew in hand.

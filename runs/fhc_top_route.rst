@@ -472,3 +472,54 @@ write data, whose SRAM clock pin is reached through 92 ps of wire at FF from ``c
    along the north edge, the queue SRAM pairs under them, and the section-table SRAMs at the
    west end.
 
+Timing ECO on route-6
+---------------------
+
+``eco-4`` is the top's timing ECO (``flow/common/eco.tcl`` with ``flow/fhc_top/eco_edits.tcl``,
+``make top-final TOP_ECO=1``) on ``route-6`` of ``make signoff``, on the same lane views of
+``eco-6``, with 15 ps of setup, 4 ps of hold and 25% of slew in hand, at 12 threads. On the
+extracted wires before the repair it read what sign-off had found: setup +3.5 ps, hold -14.0 ps,
+and the slew violators ``place9139/A`` (0.395 ns), ``u_regs/_05904_/Y`` and the cluster drivers
+behind u_qmgr's hold gates of lane 2. The edits put a BUFx16f half-way on 13 branches from a
+large gate to a cluster driver whose input slew was over 90% of the limit (0.288 to 0.353 ns, all
+behind ``u_qmgr/g_lane[2].g_port[1,2,4].u_hold_gate``); the repair then buffered 58 nets for slew
+(51 buffers, 9 long wires), resized 2 cells for setup and placed 7 hold buffers for 27 endpoints:
+99 cells new, resized or moved and 191 nets touched. The whole top was then routed again in
+detail along its global routes, clean after seven rounds (43 minutes, 22.5 GB at peak):
+
+.. code-block:: text
+
+   20491 2682 1652 63 4 4 0
+
+On its own extraction afterwards the stage read setup +7.0 ps, hold +1.9 ps and no slew violator.
+The stage took 49 minutes from its start to the written database, and the finish (fill check,
+report, GDS with the lane's) 3 minutes.
+
+
+The whole run on ``eco-4`` (``signoff run signoff/fhc_top.toml -j 4``, 110 minutes beside the
+lane's routing, DRC and mutants the longest) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row fhc_top:electrical: remove the row
+   FAIL  slack        39 of 40 items passed
+         fail pending/*: nothing fails under the pending row fhc_top:slack: remove the row
+   PASS  drc          3 of 3 items passed, 6212 s
+   OPEN  levels       0 of 1 items passed
+         fail fhc_lane: build/signoff/fhc_lane/report.json says OPEN
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL fhc_top (not signed off): 27 passed; failed: slack, electrical; open: levels;
+   not applicable: frozen, antenna, rebuilt, faults
+
+Both failures are the pending rows of the misses that the ECO closed; every timing and electrical
+item under them passed. Setup is +7.0 ps at SS (``u_framer/desc_port[1]`` to
+``u_framer/chunk_bytes[40]``), hold +1.9 ps at FF in both modes (``u_regs/table_low[29]`` to
+``u_ctab1/u_ram/wd_in[29]``, the path that missed by 14.0 ps), shift hold +29.9 and +16.2 ps at SS
+and TT, no pin over the slew limit (0.306 ns at ``u_qmgr/place8514/A``), IR drop 1.10% on VDD and
+1.14% on VSS, cell area 8,178.3 um2 (67.6%). The rows were removed afterwards. Hold into
+``u_ctab1`` keeps only 1.9 ps: the ECO kept 4 ps in hand and the detailed route took 2.1 ps of it,
+so the top's ECO now keeps 8 ps of hold. The cause stays in the tree: the clock stage hangs
+``u_ctab1``'s clock pin 85 to 86 ps later than its target (``clk_sram_8`` on ``clk_top_tap0_net``,
+the earliest leaf driver within 100 um), since no driver near the section-table SRAMs is early
+enough.

@@ -783,3 +783,93 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 8,162.2
+   * - tree-7 to tree-9
+     - fhc_lane
+     - clock tree only on the placement of cts-12: large gates' feeds and hubs split three ways (lane clock-tree record); none kept
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-13
+     - fhc_lane
+     - tree of cts-12; setup repair with 40 ps more in hand on the pool's 918 running-sum registers (flow/fhc_lane/pool_margin.tcl)
+     - +0.7 with the extra margin (repair's own figure)
+     - not measured
+     - 398 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-19
+     - fhc_lane
+     - global route of cts-13 at 4 threads beside the top's ECO (20.3 minutes), the running sums' extra margin in the setup repair
+     - +30.1 with the extra margin (repair's own figure)
+     - not measured
+     - 320 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-9
+     - fhc_lane
+     - detailed route of grt-19 at 12 threads (9 rounds, 39.8 minutes beside the top's sign-off), finished from its route without the ECO
+     - -12.2 (sign-off, SS, 1 endpoint: head_select to tok_prb)
+     - -12.2
+     - -0.3 (sign-off, FF, 2 endpoints in u_packer)
+     - 0
+     - 0
+     - 9,382.2
+   * - eco-4
+     - fhc_top
+     - timing ECO on route-6 (13 branch repeaters, 58 nets buffered for slew, 7 hold buffers), whole top routed again in detail (7 rounds, 43 minutes), on the lane of eco-6
+     - +7.0 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0
+     - 8,178.3
+   * - cts-14
+     - fhc_lane
+     - tree of cts-12; setup repair with 40 ps more in hand on the running sums and the head's 71 token registers
+     - +0.7 with the extra margins (repair's own figure)
+     - not measured
+     - 398 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-20
+     - fhc_lane
+     - global route of cts-14, 14 ps of hold in hand (16.8 minutes beside other runs)
+     - +29.9 with the extra margins (repair's own figure)
+     - not measured
+     - 805 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-10
+     - fhc_lane
+     - detailed route of grt-20 at 12 threads (7 rounds, 40.7 minutes beside other runs), finished from its route without the ECO
+     - -8.4 (sign-off, SS, 1 endpoint: head_select to tok_prb)
+     - -8.4
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 9,420.3
+   * - place-12 and cts-14
+     - fhc_top
+     - the top of a make signoff run on the lane of route-9 (its views), stopped in its global route after 61 minutes to free the machine for route-11
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-15
+     - fhc_lane
+     - tree of cts-12; setup repair with 40 ps more in hand on the running sums and 80 ps more on the token registers
+     - +0.3 with the extra margins (repair's own figure)
+     - not measured
+     - 398 hold buffers
+     - not routed
+     - not routed
+     - not measured
