@@ -103,16 +103,18 @@ lane-cts: $(LANE)/4_cts.odb
 # minutes without (grt-10), and the incremental routes after it accept no overflow.
 LANE_ROUTE_SETTINGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
-# The repair after global routing keeps 30 ps of setup, 20 ps of hold and 30% of slew in hand,
-# and more setup on the paths across the pool (flow/fhc_lane/pool_margin.tcl). Detailed routing
-# took back 62 ps of setup on the pool read, 10 ps of hold on the pool's scan hops and more than
-# 10% of slew on the fanout groups (route-5, after 8 ps and 10%), and put two u_stage pins at
-# 0.322 ns of slew after 20% (route-10). Hold from u_packer's emit_second_data registers (free
-# tree) into its queue (a large gate's branch, whose routed delay exceeds the estimate) missed by
-# 0.3 ps at FF after 10 ps (route-9) and kept 0.9 ps after 14 ps (route-10).
-LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=20 SLEW_MARGIN=30
+# The repair after global routing keeps 30 ps of setup, 14 ps of hold and 30% of slew in hand,
+# more setup on the paths across the pool (flow/fhc_lane/pool_margin.tcl) and more hold into the
+# packer's output queue (flow/fhc_lane/queue_hold_margin.tcl). Detailed routing took back 62 ps
+# of setup on the pool read, 10 ps of hold on the pool's scan hops and more than 10% of slew on
+# the fanout groups (route-5, after 8 ps and 10%), 10.3 ps of hold into the packer's queue, which
+# missed by 0.3 ps at FF after 10 ps (route-9), and put two u_stage pins at 0.322 ns of slew after
+# 20% (route-10). With 20 ps of hold for every path, the repair had put 3.5% of the cell area in
+# hold buffers, mostly on scan hops, and was stopped (grt-21).
+LANE_ROUTE_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=14 SLEW_MARGIN=30
 
-$(LANE)/5_3_fillcell.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl flow/fhc_lane/pool_margin.tcl
+$(LANE)/5_3_fillcell.odb: $(LANE)/4_cts.odb flow/fhc_lane/route.tcl flow/fhc_lane/pool_margin.tcl \
+	flow/fhc_lane/queue_hold_margin.tcl
 	$(call orfs,fhc_lane) clean_route
 	$(call orfs,fhc_lane) $(LANE_ROUTE_CORES) $(LANE_ROUTE_MARGINS) $(LANE_ROUTE_HOOK) $(LANE_ROUTE_SETTINGS) route
 

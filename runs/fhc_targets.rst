@@ -219,3 +219,30 @@ split (1.48% and 1.55%) pass. Flat timing fails on the levels' own misses (setup
 each lane copy, hold -14.0 ps at FF into ``u_ctab1``), and the clock-tree script on top insertion
 (495.9 ps at SS) and top skew (115.0 ps), while lane insertion (487.3 ps), lane skew (66.3 ps) and
 the skew across the hierarchy (69.4 ps) pass.
+
+Targets after the top's ECO
+---------------------------
+
+``make targets`` ran again on lane ``eco-6`` in top ``eco-4`` (the top's ECO on ``route-6``), with
+each level's sign-off report of that pair. Floorplan, scan shift simulation, hand-off views (26),
+hold buffers (the top's ECO added 27 HB4xp67 to the 3,682 BUFx2 of its tree and global-route
+repairs), cell budgets and IR split pass. Flat timing now fails only on the lane's setup (-24.5 ps
+at SS on 80 endpoints, the lane's miss in each copy): hold is +1.9 ps at FF into ``u_ctab1``'s
+write data (-14.0 ps on ``route-6``), and shift hold +27.2 ps at SS and +15.8 ps at TT. The
+clock-tree script still fails on the top's own insertion and skew, both lower than on
+``route-6``:
+
+.. code-block:: text
+
+   corner  figure          ps     limit  result
+   SS      lane insertion  488.1  590    ok
+   SS      top insertion   474.5  350    FAIL
+   SS      skew            93.8   80     FAIL    top core_clk
+   SS      cross skew      70.7   100    ok
+   TT      top insertion   392.6  350    FAIL
+   TT      skew            91.0   80     FAIL
+   FF      top insertion   352.4  350    FAIL
+   FF      skew            90.0   80     FAIL
+
+The ECO's repeaters on the branches behind u_qmgr's hold gates brought the top's latest registers
+from 495.9 to 474.5 ps at SS, and its skew from 115.0 to 93.8 ps.

@@ -29,15 +29,16 @@ proc repair_design_helper {} {
   unset_dont_use $small
 }
 
-# Repair setup first, with more in hand on the paths across the pool, then hold with the kit's hold
-# cells free
+# Repair setup first, with more in hand on the paths across the pool, then hold, with more in hand
+# on the packer's output queue and the kit's hold cells free
 source $::env(FHC_ROOT)/flow/common/hold_cells.tcl
 source $::env(FHC_ROOT)/flow/fhc_lane/pool_margin.tcl
+source $::env(FHC_ROOT)/flow/fhc_lane/queue_hold_margin.tcl
 rename repair_timing_helper fhc_repair_timing_helper_default
 proc repair_timing_helper {args} {
   if {[llength $args] > 0} {
     return [fhc_repair_timing_helper_default {*}$args]
   }
   fhc_with_pool_margin {fhc_repair_timing_helper_default -setup}
-  fhc_with_hold_cells {fhc_repair_timing_helper_default -hold}
+  fhc_with_queue_hold_margin {fhc_with_hold_cells {fhc_repair_timing_helper_default -hold}}
 }
