@@ -146,10 +146,11 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_3_fillcell.odb $(LANE_ECO_INPUTS)
 lane-eco: $(LANE)/5_4_eco.odb
 	@grep -E "^ECO:|^(worst|tns)" $(BUILD)/fhc_lane/logs/asap7/fhc_lane/base/5_4_eco.log
 
-# The lane is finished from its timing ECO unless LANE_ECO=0, as the final lane (eco-5 on
-# route-7) was: the ECO routed clean in 10 rounds, though it did not clear the slot gates' clock
-# slew (see the lane's routing record).
-LANE_ECO ?= 1
+# The lane is finished from its route unless LANE_ECO=1. Its ECO on route-8 (eco-6) took 44 of
+# make signoff's minutes and left setup at -24.5 ps against -25.5 ps before it: its repair, with
+# the changed nets estimated pessimistically, chased misses of its own estimate (lane routing
+# record). The lane's misses are met instead in the margins of the repairs before the route.
+LANE_ECO ?= 0
 ifeq ($(LANE_ECO),1)
 LANE_FINISH_FROM := $(LANE)/5_4_eco.odb
 else

@@ -654,3 +654,46 @@ The hold miss of ``route-9`` is a path from a free register of ``u_packer`` into
 whose registers hang on a large gate behind the large gates' hub: that branch's routed delay
 exceeds the estimate (lane clock-tree record), so its capture clock came 35 ps after the launch.
 ``route-11`` gives the tokens 80 ps more, keeps 20 ps of hold and 30% of slew in hand.
+
+``route-11`` (``cts-15``, ``grt-22``) closed the lane. Its global route's repair put 1,010 buffers
+on 570 nets for slew at 30% in hand and 1,044 hold buffers, and its detailed route at 12 threads
+took 45 minutes (8 rounds, clean, 23.0 GB at peak). A global route with 20 ps of hold in hand for
+every path (``grt-21``) was stopped in its hold repair, with 3.5% of the cell area in hold buffers
+and the worst hold still at 12.8 ps; the 8 ps more into the packer's queue replaced it.
+
+The whole run on ``route-11`` (``signoff run signoff/fhc_lane.toml -j 12``, 15 minutes) passed
+every group but the record check, whose recorded setup slack was still that of ``eco-6``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       15 of 16 items passed
+         fail setup_slack_ns: 0.014081, recorded as -0.02448 (within 0.0188)
+   SIGNOFF FAIL fhc_lane (not signed off): 26 passed; failed: record
+
+Setup is +14.1 ps at SS (``u_bfp/pending_valid`` to ``u_stage/head_select[11]``; the token paths
+no longer lead), hold +6.8 ps at FF (``u_unpack/claim_time[5]`` into ``u_stage/g_entry[4]``),
+shift hold +26.3 and +16.4 ps at SS and TT, clock-pin slew 43.8 ps, lane skew 62.2 ps, IR drop
+0.40%, cell area 9,467.1 um2 (64.2%), 16.7 mW on the workload at TT.
+
+The run was repeated on the same database with ``--record`` (``signoff run
+signoff/fhc_lane.toml -j 12 --record``, 16 minutes), which writes the figures to
+``runs/signoff.csv`` in place of comparing them:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fhc_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+   levels, faults, record
+
+Both runs read the repository with ``build/`` pointing at the folder of ``route-11`` (lock is not
+applicable there, as in CI). The lane's pending row is removed.
+
+.. figure:: fhc_lane_route11.png
+
+   The routed lane of ``route-11`` after the flow's finish (``scripts/layout_png.py`` on its
+   6_final.odb): the pool (yellow) in 18 groups over the west 60% of the core, the packer (pink)
+   in the east.

@@ -873,3 +873,30 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not routed
      - not routed
      - not measured
+   * - grt-21
+     - fhc_lane
+     - global route of cts-15 with 20 ps of hold and 30% of slew in hand; stopped in its hold repair (3,930 rounds, 3.5% of the cell area in hold buffers, mostly on scan hops, worst hold still 12.8 ps)
+     - +30.0 with the extra margins (repair's own figure)
+     - not measured
+     - stopped
+     - not measured
+     - not routed
+     - not measured
+   * - grt-22
+     - fhc_lane
+     - global route of cts-15 at 12 threads (16.5 minutes): 14 ps of hold with 8 ps more into the packer's queue, 30% of slew in hand
+     - +30.0 with the extra margins (repair's own figure)
+     - not measured
+     - 1,044 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-11
+     - fhc_lane
+     - detailed route of grt-22 at 12 threads (8 rounds, 45 minutes), finished from its route without the ECO
+     - +14.1 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,467.1

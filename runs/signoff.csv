@@ -1,18 +1,18 @@
 name,figure,value
 fhc_lane,bench_lane_re_per_kcycle,1000
-fhc_lane,cell_area_um2,9501.83
+fhc_lane,cell_area_um2,9467.11
 fhc_lane,core_area_um2,14834.5
 fhc_lane,die_area_um2,15365.3
 fhc_lane,excepted_endpoints,440
 fhc_lane,exceptions,15
-fhc_lane,hold_slack_ns,0.005976
+fhc_lane,hold_slack_ns,0.006775
 fhc_lane,max_delays_ns,11.4112
 fhc_lane,period_ns,0.94118
-fhc_lane,power_mw,16.7563
-fhc_lane,setup_slack_ns,-0.02448
+fhc_lane,power_mw,16.6705
+fhc_lane,setup_slack_ns,0.014081
 fhc_lane,synth_cells,45091
 fhc_lane,timed_endpoints,61033
-fhc_lane,wire_length_um,439842
+fhc_lane,wire_length_um,438698
 fhc_top,bench_axis_gbps,48.48
 fhc_top,bench_framer_entries_per_kcycle,757
 fhc_top,cell_area_um2,8162.18

@@ -42,6 +42,32 @@ its hold (-14.9 ps), and six large top clock gates stand at their cluster driver
 closed the top's 12 clock pins over the slew limit; the top's setup now passes too. Detailed
 routing now runs at 12 threads (30.6 and 42 minutes against 50 and 87 at 6).
 
+## After release 1.0
+
+The design after release 1.0 differs in its flow only (RTL, constraints and sign-off configuration
+unchanged), and no `make signoff` has run on it yet. Each change was judged by a whole sign-off
+run of the level it changes:
+
+- The top is finished from its timing ECO by default (`TOP_ECO=1`). On `route-6`, the ECO
+  (`eco-4`) closed the top's hold and slew misses: its whole run passed every group but levels
+  (setup +7.0 ps at SS, hold +1.9 ps at FF, no pin over the slew limit), and failed only on the
+  two `signoff/pending` rows of those misses, since removed. Its ECO now keeps 8 ps of hold.
+- The lane is finished from its route (`LANE_ECO=0`), and its repairs after the tree and after
+  global routing keep more setup on the paths across the pool (the running sums 40 ps, the head's
+  token 80 ps) and more hold into the packer's output queue (8 ps). Built so from the placement of
+  release 1.0 (`make lane-final` with `BUILD` set to a folder of its own), `route-11` passed every
+  group of its whole run but the record check, whose recorded setup figure was `eco-6`'s (setup
+  +14.1 ps at SS, hold +6.8 ps at FF, slew, DRC, LVS, IR 0.40%, mutants and gate-level simulation
+  pass); repeated with `--record`, it ended `SIGNOFF PASS fhc_lane: 26 passed`, the lane's first. Its
+  figures are now in `runs/signoff.csv`.
+- `make signoff` runs the own scripts that read no sign-off report beside the top's sign-off.
+
+The two levels have not yet been built and judged together: the top of `eco-4` stands on the
+views of `eco-6`, and no top has been built on `route-11`'s views. The rows of `signoff/pending`
+for the lane's setup and the top's levels are removed, for the next `make signoff`; its own
+scripts were last run on lane `eco-6` in top `eco-4` (flat timing fails on the lane's setup, the
+clock-tree script on the top's insertion of 474.5 ps and skew of 93.8 ps).
+
 ## Release 1.0
 
 | item | value |
@@ -97,11 +123,11 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
-| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane through its timing ECO unless `LANE_ECO=0`, the top only with `TOP_ECO=1` |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1`, the top through its timing ECO unless `TOP_ECO=0` |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (288 minutes on commit `836e978`; outside CI) |
-| `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, clock-tree insertion, skew and windows, cell budgets and IR split |
+| `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
 | `make xcheck-rtl` | four-state reset check of both levels' RTL in Icarus |
