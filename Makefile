@@ -269,9 +269,12 @@ top-route: $(TOP)/5_3_fillcell.odb
 	@grep -E "overflow|violations" $(BUILD)/fhc_top/logs/asap7/fhc_top/base/5_*.log | tail -6
 
 # Timing ECO on the routed top (flow/common/eco.tcl), as in the lane
-# Its edits put a repeater half-way on any slow branch from a large clock gate to a cluster
-# driver (flow/fhc_top/eco_edits.tcl), which the repair leaves alone as a clock net; the repair
-# then meets slew, setup and hold on the extracted wires. With 4 ps of hold in hand, eco-4 ended
+# Its edits (flow/fhc_top/eco_edits.tcl) put a repeater half-way on any slow branch from a large
+# clock gate to a cluster driver, which the repair leaves alone as a clock net, move a register
+# that its cluster driver reaches only by a wire around a macro to a nearer driver of the same
+# gate, and read the constraints again so that the port budgets count from the register nearest
+# the routed tree's mean arrival, as in sign-off; the repair then meets slew, setup and hold on
+# the extracted wires. With 4 ps of hold in hand, eco-4 ended
 # at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), so the repair now
 # keeps 8 ps.
 TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=25

@@ -1,16 +1,235 @@
 make signoff
 ============
 
-``make signoff`` was run once from a clean checkout of commit ``836e978``, with an empty ``build/``
+``make signoff`` builds both levels from a clean checkout to GDS and views, runs a whole sign-off
+of each level and the project's own scripts. It has run twice, each time from a clean clone of the
+repository with an empty ``build/`` folder on the project's 15-core machine with 48 GB: on commit
+``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
+
+Run on commit cc1becd
+---------------------
+
+Run from 13:03 to 17:00 UTC on 2026-12-27: the target printed ``make signoff: 237 minutes``. Its
+lane is ``cts-15``, ``grt-22`` and ``route-11``, finished from its route; its top is
+``place-13``, ``cts-15``, ``grt-19``, ``route-7`` and the timing ECO ``eco-5``.
+
+What the commit changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lane: finished from its route (no ECO); the repairs after the clock tree and after global
+  routing keep more setup on the pool's cross-pool paths and 8 ps more hold into the packer's
+  output queue (run record *Lane route*, "Finished from the route").
+- Top: finished from its timing ECO, which keeps 8 ps of hold (run record *Top route*, "Timing
+  ECO on route-6").
+- The own scripts that read no sign-off report run beside the top's sign-off.
+
+Time
+~~~~
+
+The times are those of the logs' and results' files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - started
+     - minutes
+   * - lane synthesis, floorplan and placement
+     - 13:03
+     - 7.7
+   * - lane clock tree (``cts-15``)
+     - 13:11
+     - 3.5
+   * - lane global route and repair (``grt-22``)
+     - 13:15
+     - 16.3
+   * - lane detailed route (``route-11``, 12 threads)
+     - 13:31
+     - 43.4
+   * - lane finish, report and views
+     - 14:14
+     - 6.7
+   * - lane whole sign-off (8 jobs, beside the top's flow)
+     - 14:21
+     - 15
+   * - top synthesis, floorplan and placement (``place-13``)
+     - 14:21
+     - 12.5
+   * - top clock tree (``cts-15``)
+     - 14:33
+     - 4.2
+   * - top global route and repair (``grt-19``)
+     - 14:38
+     - 35.7
+   * - top detailed route (``route-7``, 12 threads)
+     - 15:13
+     - 35.6
+   * - top timing ECO (``eco-5``, 12 threads)
+     - 15:49
+     - 35.7
+   * - top finish and report
+     - 16:25
+     - 1.7
+   * - top whole sign-off (12 jobs)
+     - 16:26
+     - 28.3
+   * - own scripts without sign-off reports (beside the top's sign-off)
+     - 16:26
+     - 19
+   * - clock-tree and IR-split scripts
+     - 16:55
+     - 6
+   * - all of ``make signoff``
+     - 13:03
+     - 237
+
+Lane
+~~~~
+
+The lane came out equal to ``route-11`` (run record *Lane route*, "Finished from the route") in
+every figure that its logs and its sign-off print: the same placement and clock tree, 39 repair
+buffers and 1,044 hold buffers in the global route's repair, and a detailed route of 8 rounds
+(26,905 violations after the first, then 4,726, 3,973, 141, 16, 10, 10 and 0) in 43 minutes at
+22.4 GB. The whole sign-off run (``signoff run signoff/fhc_lane.toml -j 8``, 15 minutes) ended:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 487 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fhc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +14.1 ps at SS (+101.1 at TT, +141.2 at FF), hold +6.8 ps at FF (+16.4 at TT, +26.3 at SS),
+the same in the shift mode; clock-pin slew 43.8 ps, skew 62.2 ps; 9,467.1 um2 of cells (64.2%),
+438,698 um of wire, 16.7 mW, IR drop 0.40%; lines 100%, branches 99.7%, mutants 30 of 30 and 18
+of 20.
+
+The lock check is not applicable in a clean clone, which holds no copy of the locked limits'
+source. The lane's run was therefore repeated with the release bars from a checkout of the same
+commit beside that source, on the same build (``signoff run signoff/fhc_lane.toml --release -j 4``
+into a folder of its own, 21 minutes, beside the top's global route, where the top's flow used
+one thread):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS fhc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+~~~
+
+The clock stage balanced 414 register groups to 433.1 to 464.0 ps in three passes (619 delay
+buffers), and hung the lane pins at 275.3 to 282.5 ps. The global route's repair took 35.7
+minutes (797 hold buffers at 12 ps, against 60 minutes and 925 buffers in the run on release 1.0).
+Detailed routing ended clean in 7 rounds (21,284 violations after the first, then 2,451, 1,574,
+40, 6, 6 and 0) in 35.6 minutes at 19.8 GB. The ECO read +8.1 ps of setup and +6.0 ps of hold on
+its own extraction, put repeaters on 5 branches of u_ctab's answer[2] gate (0.379 to 0.388 ns of
+slew at SS), 54 slew buffers, 1 resize and 2 hold buffers, routed all 52,754 signal wires again
+clean in 7 rounds (35.7 minutes) and then read +14.8 ps of setup and +7.9 ps of hold.
+
+The whole sign-off run (``signoff run signoff/fhc_top.toml -j 12``, 28 minutes) ended:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 39 items passed, 356 s
+         fail hold/func/TT: -0.002293 ns (at least 0), scan_in[73] to u_regs/g_count[2].low_full$_SDFF_PN0_/SI; 1 of 23810 endpoints miss, by 0.002293 ns in all
+         fail hold/func/FF: -0.009707 ns (at least 0), scan_in[73] to u_regs/g_count[2].low_full$_SDFF_PN0_/SI; 1 of 23810 endpoints miss, by 0.009707 ns in all
+         fail hold/shift/TT: -0.002293 ns (at least 0), scan_in[73] to u_regs/g_count[2].low_full$_SDFF_PN0_/SI; 1 of 23809 endpoints miss, by 0.002293 ns in all
+         fail hold/shift/FF: -0.009707 ns (at least 0), scan_in[73] to u_regs/g_count[2].low_full$_SDFF_PN0_/SI; 1 of 23809 endpoints miss, by 0.009707 ns in all
+   FAIL  clocks       20 of 22 items passed, 644 s
+         fail slew/func/TT: 212.64 ps (at most 60), u_qmgr/g_lane[1].g_port[1].hold[52]$_DFF_P_/CLK; 2 of 10709 pins over
+         fail slew/shift/TT: 212.64 ps (at most 60), u_qmgr/g_lane[1].g_port[1].hold[52]$_DFF_P_/CLK; 2 of 10709 pins over
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL fhc_top (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's levels check passed for the first time: it read the lane's ``SIGNOFF PASS``. Setup
+passes (+14.8 ps at SS), and so do slew on data pins, bench (48.48 Gb/s, 757 framer entries per
+1,000 cycles), coverage (99.4% of lines, 98.9% of branches), mutants (96.7% and 100%), gate-level
+simulation, equivalence, LVS, DRC and IR (1.14%). Cells take 8,077.5 um2, 661,904 um of wire,
+176.2 mW. Two items fail, neither of them on the pending list, so the verdict is ``FAIL``:
+
+- Hold misses by 9.7 ps at FF and 2.3 ps at TT on one path, from the scan input ``scan_in[73]``
+  through its input buffer straight into a scan input of ``u_regs``. The port budget counts from
+  the register nearest the mean clock arrival. The flow measured that register after the tree,
+  on the placement estimate (``u_regs/g_cfg[1].lane_wdata[27]``, 281.6 ps at FF on the final
+  wires), and its written constraints keep it; sign-off measures on the final layout and takes
+  ``u_regs/g_eaxc[16].eaxc_value[9]`` (264.0 ps at FF). The ECO, working to the flow's register,
+  read +7.9 ps on this path. Reading the constraints again on sign-off's FF extraction gives
+  -9.7068 ps, sign-off's figure; with the flow's written constraints the same session gives
+  +7.9303 ps.
+- Clock-pin slew misses at TT on two registers: ``u_qmgr/g_lane[1].g_port[1].hold[52]`` (212.6
+  ps) and ``u_framer/chunk_bytes[34]`` (94.7 ps), against 60 ps. Each is a cluster register on
+  the far side of a queue SRAM from its cluster driver. The wire of ``clk_gate_driver227`` runs
+  204.5 um (37.5 um on M2, 166.1 um on M3, down to the die's south edge at y = 2.5 um and back,
+  around ``u_qram3``) to a register 27.7 um away, 23.9 fF and 7.3 kohm in sign-off's extraction;
+  that of ``clk_gate_driver143`` runs 114.5 um around ``u_qram4`` over a half-perimeter of 37.2 um.
+  The detour was in ``route-7`` already, and the ECO's detailed route followed the same global
+  route. Of the 1,852 clock nets of the top, these two have the largest ratio of routed length to
+  half-perimeter among the cluster drivers' nets (4.95 and 2.43; the next is under 1.6).
+
+Both causes are in the top's ECO stage: its repair works to stale reference points, and its
+edits leave clock wires that detour. The ECO's edits now measure the reference points again and
+move such registers to a nearer driver of the same gate; the run of those edits on this run's
+route is ``eco-6`` (run record *Top route*).
+
+Own scripts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/check_floorplan.py``
+     - pass at both levels (lane: 15 chains of 938 or 939 flops and one of 828; top: 11 of 948 or
+       949, 163 and 82)
+   * - ``scripts/scan_sim/scan_sim.py``
+     - pass: lane 16 chains, 14,900 flops, 996 shift cycles; top 77 chains, 70,275 flops, 1,067
+       shift cycles
+   * - ``make handoff`` with ``scripts/handoff/check_views.py``
+     - pass: 26 views
+   * - ``scripts/targets/hold_buffers.py``
+     - pass: lane 1,442 (1.55% of cell area: 398 at the tree, 1,044 at global route, all
+       HB4xp67); top 2,649 (2.39%: 1,141 at the tree, 1,506 at global route, 2 in the ECO)
+   * - ``scripts/targets/flat_timing.py --handoff``
+     - pass: setup +14.1 ps at SS, hold +6.8 ps at FF, shift hold +26.3 ps at SS and +16.4 ps at
+       TT (each the lane's own worst path)
+   * - ``scripts/targets/cell_budgets.py``
+     - pass: SLVT lane 25.0%, top 15.9%; lane starting utilization 58.5%; channels 9.936 um
+   * - ``scripts/targets/clock_tree.py --stage final``
+     - fail: top insertion 477.7 ps at SS (398.8 TT, 359.4 FF) against 350, top skew 97.1 ps
+       (94.5, 95.7) against 80; lane insertion 483.3 ps and cross skew 68.0 ps pass
+   * - ``scripts/targets/ir_split.py``
+     - pass: VDD 0.388% in the lane and 1.098% at the top, 1.485% together; VSS 0.405% and
+       1.138%, 1.543%
+
+.. code-block:: text
+
+   corner  figure          ps     limit  result  worst at
+   SS      lane insertion  483.3  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
+   SS      top insertion   477.7  350    FAIL    u_qmgr/g_lane[2].g_port[5].hold[49]$_DFF_P_
+   SS      skew            97.1   80     FAIL    top core_clk
+   SS      cross skew      68.0   100    ok      u_regs/cfg_req[1]$_SDFF_PN0_ -> u_lane1/u_regs/request_wdata[1]$_SDFFE_PN0P_
+
+The top's registers lie at 380.6 to 477.7 ps at SS; each lane's at 411.1 to 483.3 ps (62.2 ps of
+skew), 178.8 to 241.3 ps after its pin, which the trunk reaches at 232.3 to 242.0 ps. These two
+misses are the ones that ``signoff/pending`` lists with three attempts (``clock-top-insertion``,
+``clock-top-skew``).
+
+Run on commit 836e978 (release 1.0)
+-----------------------------------
+
+``make signoff`` ran from a clean checkout of commit ``836e978``, with an empty ``build/``
 folder, on the project's 15-core machine with 48 GB, from 01:18 to 06:06 UTC on 2026-12-27 (288 minutes,
 as the target printed). It built the lane from its RTL to GDS and its
 views, ran the lane's whole sign-off beside the top's flow, then the top's whole sign-off and the
 project's own scripts (``make targets``). Its lane is ``cts-12``, ``grt-16``, ``route-8`` and the
 timing ECO ``eco-6``; its top is ``place-11``, ``cts-13``, ``grt-18`` and ``route-6``, finished
-from its route. These are the final databases.
+from its route. Release 1.0 rests on these databases.
 
 What the commit changed
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - Lane: a pool slot gate of 32 registers is split in two gates of 16 at the clock-tree stage. As
   one ICGx5 its registers saw up to 72.1 ps of clock-pin slew at TT (route-7) and 78.1 ps after
@@ -22,7 +241,7 @@ What the commit changed
   jobs. Every detailed route in the target runs alone.
 
 Time
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +296,7 @@ Time
      - 288
 
 Lane
-----
+~~~~
 
 The clock tree split 232 of the 322 clock gates, and the global route's repair met its 30 ps setup
 margin and its 10 ps hold margin. Detailed routing ended clean in 8 rounds and 30.6 minutes at
@@ -126,7 +345,7 @@ Only the pending rows of the lane were changed in the checkout for that run. The
 everything that the top's flow and sign-off read stayed as committed.
 
 Top
----
+~~~
 
 The trunk moved six large gates to their drivers' centre (u_ctab's four answer gates, u_framer's
 byte gate and u_regs' table-low gate), and the tree builder balanced 414 register groups to 435.5
@@ -174,7 +393,7 @@ goals rows of ``signoff/pending`` had nothing left under them, and the record ch
 figures that route-5 never recorded.
 
 Own scripts
------------
+~~~~~~~~~~~
 
 ``make targets`` ran the floorplan and scan checks, the scan shift simulation, ``make handoff``
 and the target scripts on the final databases (27 minutes):
@@ -210,7 +429,7 @@ verdict), and that run had emptied ``build/signoff/fhc_lane`` when the two scrip
 report. Both were run again once it had ended, on the same databases (next section).
 
 After the run
--------------
+~~~~~~~~~~~~~
 
 The repeated lane run ended ``SIGNOFF OPEN fhc_lane (not signed off): 26 passed; open: slack``
 (the record check now compares equal). ``scripts/targets/ir_split.py`` then passed: VDD 0.379% in

@@ -900,3 +900,66 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 9,467.1
+   * - route-11 again
+     - fhc_lane
+     - make signoff on commit cc1becd: the lane rebuilt from its RTL, equal to route-11 in every logged and signed figure (detailed route 43.4 minutes, 22.4 GB); SIGNOFF PASS, and with the release bars
+     - +14.1 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,467.1
+   * - place-13
+     - fhc_top
+     - make signoff on commit cc1becd: placement on the lane views of route-11
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-15
+     - fhc_top
+     - trunk and tree of cts-13; 414 groups balanced to 433.1 to 464.0 ps in three passes; lane pins at 275.3 to 282.5 ps
+     - not measured
+     - not measured
+     - 1,141 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-19
+     - fhc_top
+     - global route of cts-15 (35.7 minutes, hold at 12 ps)
+     - +1.2 (repair's own figure)
+     - not measured
+     - 797 hold buffers
+     - 0
+     - not routed
+     - not measured
+   * - route-7
+     - fhc_top
+     - detailed route of grt-19 at 12 threads (7 rounds, 35.6 minutes, 19.8 GB)
+     - +8.1 (ECO's extraction)
+     - 0
+     - +6.0 (ECO's extraction)
+     - 0
+     - 0
+     - not measured
+   * - eco-5
+     - fhc_top
+     - timing ECO on route-7 (5 branch repeaters, 54 slew buffers, 2 hold buffers), whole top routed again in detail (7 rounds, 35.7 minutes); the top of make signoff on commit cc1becd; SIGNOFF FAIL on hold (scan_in[73], reference point moved) and clock-pin slew (two registers behind detoured clock wires)
+     - +14.8 (sign-off, SS)
+     - 0
+     - -9.7 (sign-off, FF, 1 endpoint)
+     - 0
+     - 0
+     - 8,077.5
+   * - eco-6
+     - fhc_top
+     - timing ECO on route-7 of make signoff with the new edits: 2 registers moved off detoured cluster-driver wires, port budgets measured again on the routed tree, 5 hold buffers; whole top routed again in detail (7 rounds, 28.7 minutes); whole run with the release bars passed every group but the record check; repeated with --record: SIGNOFF PASS fhc_top, 29 passed
+     - +10.0 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 8,077.8

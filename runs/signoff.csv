@@ -15,16 +15,16 @@ fhc_lane,timed_endpoints,61033
 fhc_lane,wire_length_um,438698
 fhc_top,bench_axis_gbps,48.48
 fhc_top,bench_framer_entries_per_kcycle,757
-fhc_top,cell_area_um2,8162.18
+fhc_top,cell_area_um2,8077.84
 fhc_top,core_area_um2,122153
 fhc_top,die_area_um2,125447
 fhc_top,excepted_endpoints,1010
 fhc_top,exceptions,25
-fhc_top,hold_slack_ns,-0.013959
+fhc_top,hold_slack_ns,0.008373
 fhc_top,max_delays_ns,10.9412
 fhc_top,period_ns,0.94118
-fhc_top,power_mw,176.383
-fhc_top,setup_slack_ns,0.003546
+fhc_top,power_mw,176.198
+fhc_top,setup_slack_ns,0.009955
 fhc_top,synth_cells,45618
 fhc_top,timed_endpoints,48178
-fhc_top,wire_length_um,669870
+fhc_top,wire_length_um,661467

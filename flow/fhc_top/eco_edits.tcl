@@ -59,3 +59,128 @@ foreach {inst slew_ns} $slow {
   incr repeaters
 }
 puts "ECO: $repeaters repeaters on clock-gate branches"
+
+# Hang a register that its cluster driver reaches only around a macro on a nearer driver
+# A cluster driver serves the registers of one gate within 40 um (flow/fhc_top/trunk.tcl), and
+# some clusters lie on both sides of a queue SRAM. Most of their wires cross the SRAM, but in
+# make signoff on commit cc1becd the wire of clk_gate_driver227 ran 204.5 um (M3 down to the die's
+# south edge and back, around u_qram3) to reach u_qmgr's hold[52] register 27.7 um away, and
+# clk_gate_driver143's ran 114.5 um to u_framer's chunk_bytes[34]; sign-off read 212.6 and 94.7
+# ps of slew at their clock pins at TT against 60. A cluster-driver net whose routed wire is more
+# than twice its half-perimeter (plus 10 um) has each register that stands more than 10 um from
+# its driver, and more than twice as far as from another driver of the same gate, moved to that
+# nearer driver. The net's pins change, so the ECO routes it again.
+proc fhc_eco_wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) \
+          + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    }
+  }
+  return $total
+}
+
+proc fhc_eco_distance {a b} {
+  lassign [$a getLocation] xa ya
+  lassign [$b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set detours 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clk_gate_driver* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set half [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [fhc_eco_wire_length $net]
+  if {$length <= 2 * ($half + 10 * $dbu)} {
+    continue
+  }
+  incr detours
+  puts "ECO: [$net getName] routed [format %.1f [expr {$length / double($dbu)}]] um over a\
+    half-perimeter of [format %.1f [expr {$half / double($dbu)}]] um"
+  # The other drivers of the same gate
+  set siblings {}
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isOutputSignal] && $other ne $inst && [string match clk_gate_driver* [$other getName]]} {
+      lappend siblings $other
+    }
+  }
+  foreach sink $sinks {
+    set register [$sink getInst]
+    set here [fhc_eco_distance $register $inst]
+    set best ""
+    foreach other $siblings {
+      set there [fhc_eco_distance $register $other]
+      if {$best eq "" || $there < $best_distance} {
+        set best $other
+        set best_distance $there
+      }
+    }
+    if {$best eq "" || $here <= 10 * $dbu || $here <= 2 * $best_distance} {
+      continue
+    }
+    $sink disconnect
+    $sink connect [[$best findITerm Y] getNet]
+    puts "ECO: [$register getName] moved from [$inst getName]\
+      ([format %.1f [expr {$here / double($dbu)}]] um) to [$best getName]\
+      ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
+    incr moved
+  }
+}
+puts "ECO: $detours cluster-driver nets routed around a macro, $moved registers moved"
+
+# Measure the port budgets' reference points again on the routed tree
+# The constraints count the port budgets from the register nearest the mean clock arrival
+# (at_mean_arrival), measured when the flow read them after the tree was built, on the placement
+# estimate; the written constraints keep that register. Sign-off measures on the final layout. In
+# make signoff on commit cc1becd the flow's register, u_regs/g_cfg[1].lane_wdata[27], arrived
+# 281.6 ps at FF and sign-off's, u_regs/g_eaxc[16].eaxc_value[9], 264.0 ps, so a scan input that
+# the ECO read at +7.9 ps of hold missed by 9.7 ps in sign-off. Read again here, on the extracted
+# wires and after the edits above, the repair works to the reference points that sign-off takes.
+set ::clock_tree_built 1
+read_sdc $::env(FHC_ROOT)/flow/fhc_top/flow.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::core_outside] && [llength $::core_outside] == 4} {
+  puts "ECO: core_clk port budgets now count from [get_full_name [lindex $::core_outside end]]"
+} else {
+  error "ECO edits: no reference point for core_clk's port budgets after reading the constraints again"
+}

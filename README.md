@@ -8,65 +8,43 @@ SRAMs, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop lowers ev
 when the output cannot keep up. It is built in ASAP7 at 1.0625 GHz, in a functional mode and a
 scan-shift mode.
 
-![Routed top: four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_route.png)
+![Routed top of eco-5 (make signoff on commit cc1becd): four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_eco5.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit `836e978`
+The design is **not signed off**. One `make signoff` from a clean checkout of commit `cc1becd`
 built both levels from their RTL to GDS and views, ran a whole sign-off of each level and the
-project's own scripts, in 288 minutes on the project's 15-core machine (see the run record
-*make signoff*). Its databases are the final ones, and release 1.0 rests on them:
+project's own scripts in 237 minutes on the project's 15-core machine (2026-12-27, 13:03 to 17:00
+UTC; run record *make signoff*, "Run on commit cc1becd"):
 
-- The lane (`eco-6`, the timing ECO on `route-8`) is `SIGNOFF OPEN` with 26 groups passed: only
-  setup is open, -24.5 ps at SS on 20 paths between two pool buffers' `largest` registers, which
-  lose 41 ps to the skew between the large clock gates' feed buffers. Hold, clock-pin slew (46.2
-  ps at TT against 60), DRC, LVS, IR, gate-level simulation, coverage and mutants pass.
-- The top (`route-6`, finished from its route, on the lane views of `eco-6`, its GDS holding that
-  lane) is `SIGNOFF OPEN` with 25 groups passed: setup passes (+3.5 ps), hold misses by 14.0 ps at FF on 17 paths into
-  the section-table SRAM `u_ctab1`, whose clock wire comes out 92 ps long at FF, and 14 pins are
-  over the slew limit at SS (0.395 ns at worst), eleven of them cluster-driver inputs behind
-  u_qmgr's hold gates. Clock checks, bench, coverage, mutants, gate-level simulation,
-  equivalence, DRC, LVS and IR pass. The top is open on levels too, because the lane is.
+- The lane (`route-11`, finished from its route) is `SIGNOFF PASS fhc_lane: 27 passed`, and
+  passed again with the release bars and the lock check from a checkout beside the locked limits
+  (28 passed): setup +14.1 ps at SS, hold +6.8 ps at FF, clock-pin slew 43.8 ps, skew 62.2 ps, IR
+  0.40%, DRC, LVS, coverage, mutants and gate-level simulation.
+- The top (`eco-5`, its timing ECO on `route-7`) is `SIGNOFF FAIL fhc_top` with 27 groups passed,
+  levels among them (it read the lane's pass): setup passes (+14.8 ps), and so do bench,
+  coverage, mutants, gate-level simulation, equivalence, DRC, LVS and IR. Two items fail: hold by
+  9.7 ps at FF (2.3 ps at TT) on one path from the scan input `scan_in[73]`, because the ECO
+  repaired to a port-budget reference register that the flow had measured before routing, and
+  clock-pin slew on two registers (212.6 and 94.7 ps at TT against 60), each reached by a cluster
+  driver's wire that detours around a queue SRAM.
+- The project's own scripts pass, flat timing of both levels together included (setup +14.1 ps at
+  SS, hold +6.8 ps at FF, shift hold +16.4 ps at TT), except the clock-tree script: the top's
+  registers are reached at up to 477.7 ps at SS against 350 ps and spread over 97.1 ps against 80,
+  the two misses that `signoff/pending` lists with three attempts.
 
-In the `make signoff` run itself both verdicts were `SIGNOFF FAIL`, on configuration only: two
-rows of `signoff/pending` per level had nothing left under them, and the record check compared
-with figures of earlier databases. The rows were then brought to these results and each level's
-sign-off repeated on the same databases with `--record` (the lane's also once more into its own
-folder, for the project's scripts that read its report).
-Two of the project's scripts in that run, the clock-tree and IR-split checks, could not read the
-lane's sign-off report, because the repeated lane run had emptied its folder at that moment, and
-so failed. They were run again on the same databases once it had ended. `signoff/pending` lists
-every open item with its figure and cause, the project's own misses too.
-
-Since the previous pair (lane `eco-5`, top `route-5`), every pool slot gate of more than 16
-registers is split in two at the lane's tree, which closed the lane's clock-pin slew (78.1 ps) and
-its hold (-14.9 ps), and six large top clock gates stand at their cluster drivers' centre, which
-closed the top's 12 clock pins over the slew limit; the top's setup now passes too. Detailed
-routing now runs at 12 threads (30.6 and 42 minutes against 50 and 87 at 6).
-
-## After release 1.0
-
-The design after release 1.0 differs in its flow only (RTL, constraints and sign-off configuration
-unchanged), and no `make signoff` has run on it yet. Each change was judged by a whole sign-off
-run of the level it changes:
-
-- The top is finished from its timing ECO by default (`TOP_ECO=1`). On `route-6`, the ECO
-  (`eco-4`) closed the top's hold and slew misses: its whole run passed every group but levels
-  (setup +7.0 ps at SS, hold +1.9 ps at FF, no pin over the slew limit), and failed only on the
-  two `signoff/pending` rows of those misses, since removed. Its ECO now keeps 8 ps of hold.
-- The lane is finished from its route (`LANE_ECO=0`), and its repairs after the tree and after
-  global routing keep more setup on the paths across the pool (the running sums 40 ps, the head's
-  token 80 ps) and more hold into the packer's output queue (8 ps). Built so from the placement of
-  release 1.0 (`make lane-final` with `BUILD` set to a folder of its own), `route-11` passed every
-  group of its whole run but the record check, whose recorded setup figure was `eco-6`'s (setup
-  +14.1 ps at SS, hold +6.8 ps at FF, slew, DRC, LVS, IR 0.40%, mutants and gate-level simulation
-  pass); repeated with `--record`, it ended `SIGNOFF PASS fhc_lane: 26 passed`, the lane's first. Its
-  figures are now in `runs/signoff.csv`.
-- `make signoff` runs the own scripts that read no sign-off report beside the top's sign-off.
-
-The two levels have not yet been built and judged together: the top of `eco-4` stands on the
-views of `eco-6`, and no top has been built on `route-11`'s views. The rows of `signoff/pending`
-for the lane's setup and the top's levels are removed, for the next `make signoff`; its own
-scripts were last run on lane `eco-6` in top `eco-4` (flat timing fails on the lane's setup, the
-clock-tree script on the top's insertion of 474.5 ps and skew of 93.8 ps).
+Both of the top's misses came from its timing ECO stage, and the stage now closes them at their
+causes (`flow/fhc_top/eco_edits.tcl`): it reads the constraints again on the extracted wires, so
+that the port budgets count from the register nearest the routed tree's mean arrival as in
+sign-off, and it moves a register that its cluster driver reaches only by a wire around a macro to
+a nearer driver of the same gate. Run on the route of that `make signoff` (`eco-6`: the top's ECO
+and finish with the new edits, on a copy of the run's build folder), the top passed every group
+of its whole run with the release bars, the lock check among them, except the record check, which
+compared its hold figure (+8.4 ps) with an older one; repeated with `--record`, it ended
+`SIGNOFF PASS fhc_top: 29 passed`, and its figures are now in `runs/signoff.csv` (run record *Top
+route*, last section). The project's own scripts were not run on `eco-6`, and a run with the
+release bars after the record was not made. The current commit differs
+from `cc1becd` in the top's ECO stage only, so a `make signoff` on it would rebuild the same lane
+and the same top up to `route-7`; that run from a clean checkout has not been made yet, and the
+design is not signed off until it passes.
 
 ## Release 1.0
 
@@ -83,31 +61,31 @@ open item, was not run. It goes ahead from these databases with the open items a
 
 ## Targets and results
 
-Figures come from the `make signoff` run on commit `836e978` and the sign-off runs repeated on its
-databases, unless the row says otherwise.
+Figures come from the `make signoff` run on commit `cc1becd` (lane `route-11`, top `eco-5`),
+unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane -24.5 ps (20 endpoints, pool buffers' `largest` registers), top +3.5 ps; flat timing on the hand-off views -24.5 ps on 80 endpoints (the lane's misses in each copy) | whole runs of lane eco-6 and top route-6; `scripts/targets/flat_timing.py --handoff` |
-| hold | no negative slack | sign-off at FF: lane +6.0 ps, top -14.0 ps (17 endpoints into `u_ctab1`); flat -14.0 ps on the same 17 | as above |
-| scan-shift hold | clean at SS, TT and FF | lane +27.2, +15.8 and +6.0 ps at SS, TT and FF; top +31.2 and +16.5 ps at SS and TT, -14.0 ps at FF (the functional misses, in shift too); flat +27.2 ps at SS, +15.8 ps at TT, -14.0 ps at FF | as above |
-| lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the whole run of eco-6 |
-| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench in the whole run of route-6 |
-| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | whole run of eco-6 |
-| top cells of its own | about 45,600 | 45,618 (synthesis) | whole run of route-6 |
-| outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs of eco-6 and route-6 |
-| lane starting utilization | 58% | 58.5% at the floorplan (58.8% with taps); final 64.4% | `scripts/targets/cell_budgets.py`; whole run of eco-6 |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane +14.1 ps, top +14.8 ps; flat timing on the hand-off views +14.1 ps | whole runs of both levels; `scripts/targets/flat_timing.py --handoff` |
+| hold | no negative slack | sign-off at FF: lane +6.8 ps, top -9.7 ps (1 endpoint: `scan_in[73]` into `u_regs`, -2.3 ps at TT); flat +6.8 ps | as above |
+| scan-shift hold | clean at SS, TT and FF | lane +26.3, +16.4 and +6.8 ps at SS, TT and FF; top +4.3 ps at SS, -2.3 ps at TT and -9.7 ps at FF (the functional miss, in shift too); flat +26.3, +16.4 and +6.8 ps | as above |
+| lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the lane's whole run |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench in the top's whole run |
+| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | lane's whole run |
+| top cells of its own | about 45,600 | 45,618 (synthesis) | top's whole run |
+| outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs |
+| lane starting utilization | 58% | 58.5% at the floorplan (58.8% with taps); final 64.2% | `scripts/targets/cell_budgets.py`; lane's whole run |
 | top channels | at most 12 um | 9.9 um between lanes | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | lane 25.7%, top 15.6% | `scripts/targets/cell_budgets.py` |
-| hold buffers | lane under 8%, top under 10% of cell area | lane 0.83% (777 hold cells, 99.9% HB4xp67, every one traced to its stage: 398 at the clock tree, 378 at global route, 1 in the ECO); top 3.29% (3,682 BUFx2: 1,397 and 2,285) | `scripts/targets/hold_buffers.py` in `make handoff` |
+| SLVT share | at most 28% of cells | lane 25.0%, top 15.9% | `scripts/targets/cell_budgets.py` |
+| hold buffers | lane under 8%, top under 10% of cell area | lane 1.55% (1,442 HB4xp67: 398 at the clock tree, 1,044 at global route); top 2.39% (2,649, 99.9% BUFx2: 1,141 at the tree, 1,506 at global route, 2 in the ECO) | `scripts/targets/hold_buffers.py` in `make handoff` |
 | scan chains | at most about 1,000 flops, one clock each | lane 15 of 938 or 939 and one of 828, all shift in simulation; top 11 of 948 or 949, 163 and 82, all shift in simulation (70,275 flops) | `scripts/scan_sim/scan_sim.py`, `scripts/check_floorplan.py` |
-| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.3% and 98.8% | whole runs of eco-6 and route-6 |
-| mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% and 95.0% by its own bench alone); every survivor is explained in its sign-off configuration | as above |
-| core_clk insertion at lane flops | at most 590 ps | 487.3 ps at SS (409.7 TT, 370.9 FF) | `scripts/targets/clock_tree.py`, run after `make signoff` on its databases |
-| core_clk insertion at top flops | at most 350 ps | 495.9 ps at SS, 416.1 TT, 377.6 FF (missed) | as above |
-| skew within a partition | at most 80 ps | 66.3 ps in each lane at SS; top 115.0 ps (missed, 145.0 on route-5) | as above |
-| skew across the hierarchy | at most 100 ps | 69.4 ps at SS, 68.3 TT, 68.6 FF | as above |
-| IR drop | lane 1%, top 2% of the supply | lane 0.38% VDD and 0.40% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.48% and 1.55% of 3% | whole runs; `scripts/targets/ir_split.py` |
+| coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.4% and 98.9% | whole runs |
+| mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% of all by its own bench alone); every survivor is explained in its sign-off configuration | whole runs |
+| core_clk insertion at lane flops | at most 590 ps | 483.3 ps at SS (404.4 TT, 364.6 FF) | `scripts/targets/clock_tree.py` in `make signoff` |
+| core_clk insertion at top flops | at most 350 ps | 477.7 ps at SS, 398.8 TT, 359.4 FF (missed) | as above |
+| skew within a partition | at most 80 ps | 62.2 ps in each lane at SS; top 97.1 ps at SS, 94.5 TT, 95.7 FF (missed) | as above |
+| skew across the hierarchy | at most 100 ps | 68.0 ps at SS, 66.8 TT, 68.3 FF | as above |
+| IR drop | lane 1%, top 2% of the supply | lane 0.39% VDD and 0.41% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.49% and 1.54% of 3% | whole runs; `scripts/targets/ir_split.py` |
 
 ## Tools
 
@@ -126,7 +104,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1`, the top through its timing ECO unless `TOP_ECO=0` |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
-| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (288 minutes on commit `836e978`; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (237 minutes on commit `cc1becd`, 288 on `836e978`; outside CI) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
