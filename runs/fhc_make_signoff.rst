@@ -2,9 +2,217 @@ make signoff
 ============
 
 ``make signoff`` builds both levels from a clean checkout to GDS and views, runs a whole sign-off
-of each level and the project's own scripts. It has run twice, each time from a clean clone of the
-repository with an empty ``build/`` folder on the project's 15-core machine with 48 GB: on commit
-``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
+of each level and the project's own scripts. It has run three times, each time from a clean clone
+of the repository with an empty ``build/`` folder on the project's 15-core machine with 48 GB: on
+commit ``c3b80e3`` (the top's ECO that measures its reference points on the routed tree), on
+commit ``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
+
+Run on commit c3b80e3
+---------------------
+
+Run from 19:00 to 22:19 UTC on 2026-12-27: the target printed ``make signoff: 198 minutes`` and
+exited with an error, because the clock-tree script fails (below). Both whole sign-off runs ended
+``SIGNOFF PASS``. Its lane is ``cts-15``, ``grt-22`` and ``route-11``, finished from its route;
+its top is ``place-13``, ``cts-15``, ``grt-19``, ``route-7`` and the timing ECO of ``eco-6``.
+
+What the commit changed since commit cc1becd
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Top ECO stage only (``flow/fhc_top/eco_edits.tcl``): a register that its cluster driver reaches
+  only by a wire longer than twice its half-perimeter plus 10 um moves to a nearer driver of the
+  same gate, and the constraints are read again on the extracted wires, so that the port budgets
+  count from the routed tree's mean-arrival register (run record *Top route*, "ECO with moved
+  registers and measured reference points (eco-6)").
+
+Time
+~~~~
+
+The times are those of the logs' and results' files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - started
+     - minutes
+   * - lane synthesis, floorplan and placement
+     - 19:00
+     - 4.9
+   * - lane clock tree (``cts-15``)
+     - 19:05
+     - 2.0
+   * - lane global route and repair (``grt-22``)
+     - 19:07
+     - 8.1
+   * - lane detailed route (``route-11``, 12 threads)
+     - 19:15
+     - 26.0
+   * - lane finish, report and views
+     - 19:41
+     - 4.0
+   * - lane whole sign-off (8 jobs, beside the top's flow)
+     - 19:45
+     - 11.2
+   * - top synthesis, floorplan and placement (``place-13``)
+     - 19:45
+     - 8.9
+   * - top clock tree (``cts-15``)
+     - 19:54
+     - 3.6
+   * - top global route and repair (``grt-19``)
+     - 19:58
+     - 32.7
+   * - top detailed route (``route-7``, 12 threads)
+     - 20:31
+     - 35.7
+   * - top timing ECO (``eco-6``'s edits, 12 threads)
+     - 21:07
+     - 34.9
+   * - top finish and report
+     - 21:42
+     - 1.8
+   * - top whole sign-off (12 jobs)
+     - 21:43
+     - 28.1
+   * - own scripts without sign-off reports (beside the top's sign-off)
+     - 21:43
+     - 19
+   * - clock-tree and IR-split scripts
+     - 22:11
+     - 7.5
+   * - all of ``make signoff``
+     - 19:00
+     - 198
+
+The lane's stages took less time than in the run on commit ``cc1becd`` (global route 8.1 against
+16.3 minutes, detailed route 26.0 against 43.4) with the same rounds and figures; the cause of the
+difference was not examined. From 20:24 to 20:38 a lane sign-off run with the release bars (8
+jobs, below) ran beside the top's global route, outside the target.
+
+Lane
+~~~~
+
+The lane came out equal to ``route-11``: the global route's log lines and the final DEF are the
+same as in the run on commit ``cc1becd`` (equal checksums), and the detailed route took the same 8
+rounds (26,905 violations after the first, then 4,726, 3,973, 141, 16, 10, 10 and 0) at 21.9 GB.
+The whole sign-off run (``signoff run signoff/fhc_lane.toml -j 8``, 11 minutes) ended:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 104 s
+   PASS  clocks       16 of 16 items passed, 324 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fhc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +14.1 ps at SS (+101.1 at TT, +141.2 at FF), hold +6.8 ps at FF (+16.4 at TT, +26.3 at SS),
+the same in the shift mode; clock-pin slew 43.8 ps, skew 62.2 ps; 9,467.1 um2 of cells (64.2%),
+438,698 um of wire, 16.7 mW, IR drop 0.40%; lines 100%, branches 99.7%, mutants 30 of 30 and 18
+of 20.
+
+The lock check is not applicable in a clean clone, which holds no copy of the locked limits'
+source. The lane's run was repeated with the release bars from a checkout of the same commit
+beside that source, on the same build (``signoff run signoff/fhc_lane.toml --release -j 8`` into
+a folder of its own, 14 minutes, beside the top's global route):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS fhc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+~~~
+
+Placement, clock tree, global route and detailed route came out equal to those of the run on
+commit ``cc1becd`` (the global route's and the detailed route's log lines are the same; 7 rounds,
+21,284 violations after the first, then 2,451, 1,574, 40, 6, 6 and 0, at 19.8 GB). The ECO made
+the edits of ``eco-6``, with the same log lines:
+
+.. code-block:: text
+
+   ECO: 5 repeaters on clock-gate branches
+   ECO: u_framer/chunk_bytes\[34\]$_SDFF_PP0_ moved from clk_gate_driver143 (32.3 um) to clk_gate_driver142 (9.5 um)
+   ECO: u_qmgr/g_lane\[1\].g_port\[1\].hold\[52\]$_DFF_P_ moved from clk_gate_driver227 (27.7 um) to clk_gate_driver226 (3.1 um)
+   ECO: core_clk port budgets now count from u_regs/g_eaxc[12].eaxc_value[5]$_DFF_P_/CLK
+   ECO: 75 cells new, resized or moved; 159 nets touched
+
+It added 5 hold buffers, routed all 52,747 signal wires again clean in 7 rounds (21,182 violations
+after the first, then 2,532, 1,677, 31, 4, 4 and 0) and read +10.0 ps of setup and +8.4 ps of hold
+on its own extraction. The whole sign-off run (``signoff run signoff/fhc_top.toml -j 12``, 28
+minutes) ended:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 155 s
+   PASS  clocks       22 of 22 items passed, 508 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fhc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal those of ``eco-6`` in every entry of the report: setup +10.0 ps at SS (+152.1
+at TT, +212.0 at FF), hold +8.4 ps at FF (+17.6 at TT, +29.6 at SS), the same in the shift mode;
+clock-pin slew 51.6 ps, port skew 62.5 ps, IR drop 1.14%; 8,077.8 um2 of cells (67.5% with the
+macros), 661,467 um of wire, 176.2 mW; bench 48.48 Gb/s (757 framer entries per 1,000 cycles),
+lines 99.4% and branches 98.9% (99.3% and 98.8% by the top's own bench), mutants 96.7% and 100%.
+The DRC deck ran on 260 of the die's 1,296 windows, as sign-off draws them. The levels check read
+the lane's ``SIGNOFF PASS``.
+
+The top's run was likewise repeated with the release bars from that checkout on the same build,
+after the target had ended (``signoff run signoff/fhc_top.toml --release -j 14`` into a folder of
+its own, 22:20 to 22:44, 24 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 190 s
+   PASS  clocks       22 of 22 items passed, 565 s
+   PASS  mutants      2 of 2 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 1364 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fhc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own scripts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/check_floorplan.py``
+     - pass at both levels (lane: 15 chains of 938 or 939 flops and one of 828; top: 11 of 948 or
+       949, 163 and 82)
+   * - ``scripts/scan_sim/scan_sim.py``
+     - pass: lane 16 chains, 14,900 flops; top 77 chains, 70,275 flops
+   * - ``make handoff`` with ``scripts/handoff/check_views.py``
+     - pass: 26 views
+   * - ``scripts/targets/hold_buffers.py``
+     - pass: lane 1,442 (1.55% of cell area: 398 at the tree, 1,044 at global route, all
+       HB4xp67); top 2,652 (2.40%: 1,141 at the tree, 1,506 at global route, 5 in the ECO)
+   * - ``scripts/targets/flat_timing.py --handoff``
+     - pass: setup +10.0 ps at SS (a top path), hold +6.8 ps at FF, shift hold +26.3 ps at SS and
+       +16.4 ps at TT (each the lane's own worst path)
+   * - ``scripts/targets/cell_budgets.py``
+     - pass: SLVT lane 25.0%, top 15.9%; lane starting utilization 58.5%; channels 9.936 um
+   * - ``scripts/targets/clock_tree.py --stage final``
+     - fail: top insertion 478.3 ps at SS (399.4 TT, 360.0 FF) against 350, top skew 97.3 ps
+       (95.6, 96.7) against 80; lane insertion 483.4 ps and cross skew 68.0 ps pass
+   * - ``scripts/targets/ir_split.py``
+     - pass: VDD 0.388% in the lane and 1.098% at the top, 1.485% together; VSS 0.405% and
+       1.138%, 1.543%
+
+.. code-block:: text
+
+   corner  figure          ps     limit  result  worst at
+   SS      lane insertion  483.4  590    ok      u_lane1/u_stage/g_buffer[4].u_buffer/re_select[11]$_SDFF_PN0_
+   SS      top insertion   478.3  350    FAIL    u_qmgr/g_lane[2].g_port[5].hold[49]$_DFF_P_
+   SS      skew            97.3   80     FAIL    top core_clk
+   SS      cross skew      68.0   100    ok      u_regs/cfg_req[1]$_SDFF_PN0_ -> u_lane1/u_regs/request_wdata[1]$_SDFFE_PN0P_
+
+The top's registers lie at 381.0 to 478.3 ps at SS; each lane's at 410.8 to 483.4 ps (62.2 ps of
+skew), 178.8 to 241.3 ps after its pin, which the trunk reaches at 232.0 to 242.1 ps. The two
+misses are the ones that ``signoff/pending`` lists with three attempts (``clock-top-insertion``,
+``clock-top-skew``); they are the only items of the run that fail.
 
 Run on commit cc1becd
 ---------------------

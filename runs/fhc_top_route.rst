@@ -612,4 +612,11 @@ that ``route-6`` recorded (-14.0 ps). The run was repeated with ``--record``:
 
 (``signoff run signoff/fhc_top.toml --record -j 14``, 24 minutes; the tool takes ``--record`` only
 in a run without the release bars, and the lock check passed in it too). Its figures are now in
-``runs/signoff.csv``. The project's own scripts were not run on ``eco-6``.
+``runs/signoff.csv``. The project's own scripts were not run on this copy.
+
+``make signoff`` on commit ``c3b80e3``, which holds these edits, rebuilt ``route-7`` and this ECO
+from a clean checkout: the ECO printed the same moves, reference register and counts, and the
+top's whole sign-off gave every figure of ``eco-6`` again (``SIGNOFF PASS fhc_top: 29 passed``;
+30 passed with the release bars and the lock check). The project's own scripts ran in that run:
+all pass but the clock-tree script (top insertion 478.3 ps, top skew 97.3 ps at SS); see the run
+record *make signoff*, "Run on commit c3b80e3".

@@ -963,3 +963,30 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 8,077.8
+   * - route-11 on c3b80e3
+     - fhc_lane
+     - make signoff on commit c3b80e3: the lane rebuilt from its RTL, equal to route-11 (same global-route log lines and final DEF; detailed route 8 rounds, 26.0 minutes, 21.9 GB); SIGNOFF PASS, 27 passed, and 28 passed with the release bars
+     - +14.1 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,467.1
+   * - route-7 on c3b80e3
+     - fhc_top
+     - make signoff on commit c3b80e3: placement, tree, global route (32.7 minutes) and detailed route (7 rounds, 35.7 minutes, 19.8 GB) equal to those of route-7
+     - +8.1 (ECO's extraction)
+     - 0
+     - +6.0 (ECO's extraction)
+     - 0
+     - 0
+     - not measured
+   * - eco-6 on c3b80e3
+     - fhc_top
+     - make signoff on commit c3b80e3: the ECO of eco-6 with the same edits (2 registers moved, 5 branch repeaters, 5 hold buffers), whole top routed again in detail (7 rounds, 34.9 minutes for the stage); SIGNOFF PASS fhc_top, 29 passed, every figure equal to eco-6's; clock-tree script fails on top insertion and skew only
+     - +10.0 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 8,077.8
