@@ -5,18 +5,20 @@ Ghaghara-FHC is one hard macro, ``fhc_top``, which you place once in the SoC bet
 clusters, the MAC and the APB fabric. It contains four hardened copies of the lane partition
 ``fhc_lane`` and ten SRAMs, and the rest of its area is the top's own standard cells. The
 interface description gives every port, register and frame format, and the specification gives
-the function, clocking and floorplan. The block is not signed off, and the open items are listed
-at the end of this note.
+the function, clocking and floorplan. Both levels are signed off (``SIGNOFF PASS``), and the two
+clock limits of the specification that the block still misses are listed at the end of this
+note.
 
 The final pair of databases was built by ``make signoff`` from a clean checkout of commit
-``836e978``: the lane of ``eco-6`` (the timing ECO on ``route-8``) inside the top of ``route-6``,
-whose GDS holds that lane. Each figure names its run.
+``c3b80e3`` (release 1.1): the lane of ``route-11`` (finished from its detailed route) inside the
+top of ``eco-6`` (the timing ECO on ``route-7``), whose GDS holds that lane. Each figure names its
+run; "lane ``route-11`` in top ``eco-6``" is that pair, as that ``make signoff`` built it.
 
 Macro contents
 --------------
 
 The die is 530.388 x 236.520 um with a core margin of 2.16 um. The instances below are read from
-the top's final database (top ``route-6``).
+the top's final database (top ``eco-6``).
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +53,13 @@ The lanes sit along the north edge in DFE order, west to east, with channels of 
 them and a strip of 6.48 um of rows above them for the DFE input buffers. The queue SRAMs of lane
 N (``u_qram(2N)`` and ``u_qram(2N+1)``) stand 4.83 um below it, and the framer and output FIFO
 fill a strip along the south edge. The top holds 45,618 cells of its own after synthesis and
-8,162.2 um2 of standard cells after routing (whole sign-off run of top ``route-6``), and a lane
-holds 9,501.8 um2 (whole sign-off run of lane ``eco-6``).
+8,077.8 um2 of standard cells after routing (whole sign-off run of top ``eco-6``), and a lane
+holds 9,467.1 um2 (whole sign-off run of lane ``route-11``).
 
 Pins
 ----
 
-The top's final database (top ``route-6``) holds 770 signal pins and 42 supply straps each of VDD
+The top's final database (top ``eco-6``) holds 770 signal pins and 42 supply straps each of VDD
 and VSS. Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
 .. list-table::
@@ -90,7 +92,7 @@ and VSS. Signal pins are on M5 on the north and south edges and on M4 on the eas
      - ``VDD`` and ``VSS``, 42 straps each
      - 84
 
-The pins of each group lie as follows (top ``route-6``).
+The pins of each group lie as follows (top ``eco-6``).
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +170,15 @@ in the lane). The trunk nets route on M6 and M7 with twice the usual spacing. Wi
 In the top, a large clock gate that stands more than 80 um from one of its cluster drivers is
 placed at the centre of its drivers. Inside a lane, each PRB buffer of the pool is placed as one
 group with one clock gate per RE slot, and the clock-tree stage splits every slot gate of more
-than 16 registers into two gates of 16.
+than 16 registers into two gates of 16. The top's timing ECO moves a register that its cluster
+driver reaches only by a wire around a macro to a nearer driver of the same gate (two registers
+in top ``eco-6``).
 
 The specification (section Clock arrival windows) gives every core_clk sink a window at SS, TT
 and FF, counted from the block's core_clk pin, and the four clock limits that the windows serve.
 The table sets them against the arrivals that ``scripts/targets/clock_tree.py --stage final``
-read on the final pair, lane ``eco-6`` in top ``route-6`` (make signoff, section After the run).
+read on the final pair, lane ``route-11`` in top ``eco-6`` (run record *make signoff*, "Run on
+commit c3b80e3", section Own scripts, and the script's per-corner sessions in that run).
 Arrival is the mean of the early and the late arrival at each clock pin.
 
 .. list-table::
@@ -184,7 +189,7 @@ Arrival is the mean of the early and the late arrival at each clock pin.
      - at TT
      - at FF
      - limit
-     - lane ``eco-6`` in top ``route-6``, at SS
+     - lane ``route-11`` in top ``eco-6``, at SS
      - at TT
      - at FF
    * - lane core_clk pins
@@ -192,83 +197,84 @@ Arrival is the mean of the early and the late arrival at each clock pin.
      - 176 to 193 ps
      - 158 to 173 ps
      -
-     - 233.4 to 243.1 ps
-     - 192.7 to 201.8 ps
-     - 171.9 to 180.6 ps
+     - 232.0 to 242.1 ps
+     - 191.4 to 200.8 ps
+     - 170.6 to 179.6 ps
    * - lane registers, from their lane's pin
      - 120 to 185 ps
      - 101 to 155 ps
      - 90 to 139 ps
      -
-     - 177.7 to 244.2 ps
-     - 143.6 to 207.9 ps
-     - 126.1 to 190.3 ps
+     - 178.8 to 241.3 ps
+     - 144.9 to 203.7 ps
+     - 127.5 to 185.1 ps
    * - lane registers
      - 330 to 415 ps
      - 277 to 349 ps
      - 248 to 311 ps
      - 590 ps
-     - 411.1 to 487.3 ps
-     - 336.3 to 409.7 ps
-     - 298.0 to 370.9 ps
+     - 410.8 to 483.4 ps
+     - 336.3 to 404.5 ps
+     - 298.1 to 364.7 ps
    * - top registers
      - 270 to 340 ps
      - 227 to 286 ps
      - 203 to 255 ps
      - 350 ps
-     - 380.8 to 495.9 ps
-     - 301.8 to 416.1 ps
-     - 262.6 to 377.6 ps
+     - 381.0 to 478.3 ps
+     - 303.8 to 399.4 ps
+     - 263.3 to 360.0 ps
    * - skew within a lane
      - 65 ps
      -
      -
      - 80 ps
-     - 66.3 ps
-     - 64.1 to 64.2 ps
-     - 64.0 to 64.1 ps
+     - 62.2 ps
+     - 58.5 ps
+     - 57.4 ps
    * - skew within the top
      - 70 ps
      -
      -
      - 80 ps
-     - 115.0 ps
-     - 114.3 ps
-     - 115.0 ps
+     - 97.3 ps
+     - 95.6 ps
+     - 96.7 ps
    * - skew across the hierarchy
      - 90 ps
      -
      -
      - 100 ps
-     - 69.4 ps
-     - 68.3 ps
-     - 68.6 ps
+     - 68.0 ps
+     - 66.9 ps
+     - 68.0 ps
 
-On lane ``eco-6`` in top ``route-6``, the trunk reaches every lane pin 3 to 13 ps after its
+On lane ``route-11`` in top ``eco-6``, the trunk reaches every lane pin 2 to 12 ps after its
 window at SS, and the four pins lie within the 20 ps that the specification allows between them.
-Each lane's tree then takes up to 59 ps longer than its window, so the lane's registers end later
+Each lane's tree then takes up to 56 ps longer than its window, so the lane's registers end later
 than planned but stay well inside the 590 ps limit, and both skew limits that involve the lanes are
 met. The clock-tree script reports the windows and does not judge them. The top's registers miss
-their window and the 350 ps limit at every corner, and their own skew misses 80 ps (145.0 ps on
-top ``route-5``). The latest of them are the ``u_qmgr`` hold registers of lane 2, whose cluster
-drivers also miss the slew limit. The clock pin of ``u_ctab1`` arrives 53.4 ps after the mean of
-the registers that drive it, where the plan has it about 40 ps ahead, and this causes the top's
-hold miss. Both top misses are open items.
+their window and the 350 ps limit at every corner, and their own skew misses 80 ps (97.3 ps at
+SS). The latest of them are the ``u_qmgr`` hold registers of lane 2. The clock pin of ``u_ctab1``
+arrives 53.4 ps after the mean of the registers that drive it, where the plan has it about 40 ps
+ahead; the hold repair of the flow and its ECO time it as built, and hold passes there. Both top
+misses are open items.
 
 The constraints set no limit on clock-path transition, so the clock-tree script does not read
-slew. The whole sign-off runs of the final pair give a clock-pin slew of 52.9 ps at TT in the top
-(``route-6``) and 46.2 ps in the lane (``eco-6``), both inside 60 ps. The lane's own run puts its
-core_clk registers 183.2 to 249.4 ps after the lane's pin at SS (66.3 ps of skew).
+slew. The whole sign-off runs of the final pair give a clock-pin slew of 51.6 ps at worst in the
+top (``eco-6``) and 43.8 ps in the lane (``route-11``), both inside 60 ps, and 62.2 ps of skew
+among the lane's core_clk registers in the lane's own run.
 
 Reference points of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets on the mac_clk, apb_clk and core_clk ports count from the mean clock arrival at the
-top's own registers of that clock. The table gives the means and ranges that the whole sign-off
-run of top ``route-6``, on the lane views of ``eco-6``, read on the extracted final layout. Both
-modes give the same figures. The hand-off SDC of ``route-6``, whose means
-``scripts/handoff/reference_points.py`` measured with each corner in a session of its own, holds
-the same means rounded to whole picoseconds.
+top's own registers of that clock. The table gives the means and ranges that the clock-tree
+script's sessions read on sign-off's extraction of the final pair (lane ``route-11`` in top
+``eco-6``), as the mean of the early and the late arrival at each clock pin. The hand-off SDC,
+whose means ``scripts/handoff/reference_points.py`` measured with each corner in a session of its
+own, holds the same means rounded to whole picoseconds (core_clk 403, 325 and 284 ps; mac_clk 128,
+96 and 80 ps; apb_clk 77, 58 and 49 ps at SS, TT and FF).
 
 .. list-table::
    :header-rows: 1
@@ -281,22 +287,22 @@ the same means rounded to whole picoseconds.
      - arrival range at SS
    * - ``core_clk``
      - 10,446
-     - 408.4 ps
-     - 328.8 ps
-     - 287.2 ps
-     - 380.8 to 495.9 ps
+     - 403.2 ps
+     - 324.8 ps
+     - 283.8 ps
+     - 381.0 to 478.3 ps
    * - ``mac_clk``
      - 175
-     - 125.6 ps
-     - 94.3 ps
-     - 78.3 ps
-     - 65.1 to 140.6 ps
+     - 127.6 ps
+     - 95.8 ps
+     - 79.7 ps
+     - 65.0 to 143.0 ps
    * - ``apb_clk``
      - 88
-     - 78.8 ps
-     - 59.5 ps
-     - 50.3 ps
-     - 72.9 to 84.8 ps
+     - 77.5 ps
+     - 58.5 ps
+     - 49.4 ps
+     - 71.7 to 80.4 ps
 
 To time your side of an interface, count its budget from the block's pin plus this mean, or
 balance your registers on that interface to arrive that much after the block's clock pin. The
@@ -307,10 +313,10 @@ you read the SDC for each corner.
 
 The top has no dfe_clk register of its own, so the DFE budgets count from the ``dfe_clkN`` pin.
 That pin is wired straight to lane N's ``dfe_clk`` pin 8.64 um below it, with no buffer between.
-The lane's whole sign-off run of ``eco-6`` puts the mean dfe_clk arrival at its registers 145.7 ps
-after its own pin at SS, 107.7 ps at TT and 88.1 ps at FF. Counted from the top's ``dfe_clkN``
-pin, ``scripts/targets/clock_tree.py`` puts lane N's dfe_clk registers 100.6 to 161.1 ps after it
-at SS (60.0 ps of skew in each lane).
+Counted from the top's ``dfe_clkN`` pin, the clock-tree script's sessions on the final pair put
+the mean dfe_clk arrival at lane N's registers 146.8 to 147.9 ps after it at SS, 108.5 to 109.3
+ps at TT and 88.9 to 89.4 ps at FF, and its registers 98.5 to 160.6 ps after it at SS (61.0 ps of
+skew in each lane).
 
 Resets
 ------
@@ -396,23 +402,23 @@ SRAM. Your own grid's drop comes on top of it.
      - run
    * - lane
      - 1%
-     - 0.38% (2.65 mV)
-     - 0.40% (2.82 mV)
-     - whole sign-off run of lane ``eco-6``
+     - 0.39% (2.71 mV)
+     - 0.40% (2.83 mV)
+     - whole sign-off run of lane ``route-11``
    * - top
      - 2%
-     - 1.10% (7.72 mV)
-     - 1.14% (8.01 mV)
-     - whole sign-off run of top ``route-6``
+     - 1.10% (7.68 mV)
+     - 1.14% (7.96 mV)
+     - whole sign-off run of top ``eco-6``
    * - both, added
      - 3%
-     - 1.48% (10.37 mV)
-     - 1.55% (10.83 mV)
-     - ``scripts/targets/ir_split.py`` on lane ``eco-6`` in top ``route-6``
+     - 1.49% (10.39 mV)
+     - 1.54% (10.79 mV)
+     - ``scripts/targets/ir_split.py`` on lane ``route-11`` in top ``eco-6``
 
-The same top run read 176.4 mW at TT on the testbench's workload, of which
-157.1 mW is in the views of the lanes and SRAMs. Each lane counts there with the 16.8 mW of its
-own run (lane ``eco-6``).
+The same top run read 176.2 mW at TT on the testbench's workload, of which
+156.7 mW is in the views of the lanes and SRAMs. Each lane counts there with the 16.7 mW of its
+own run (lane ``route-11``).
 
 Port budgets
 ------------
@@ -478,7 +484,7 @@ their budgets.
 The chains behind the scan ports hold 938 or 939 flops on the core_clk bits of each lane, 828 on
 its dfe_clk bit, 948 or 949 on bits 64 to 74, 163 on bit 75 and 82 on bit 76, 70,275 flops in
 all. Every chain shifted in the scan shift simulation of the final pair
-(``scripts/scan_sim/scan_sim.py`` on lane ``eco-6`` and top ``route-6``), which gave these
+(``scripts/scan_sim/scan_sim.py`` on lane ``route-11`` and top ``eco-6``), which gave these
 lengths, with 16 chains and 14,900 flops in the lane alone.
 
 Every port was timed with a ``BUFx4_ASAP7_75t_R`` driver and a load of 5 fF, so drive each port at
@@ -491,8 +497,8 @@ Views
 -----
 
 ``make handoff`` writes the views of each level under ``build/handoff/<level>/`` from the final
-database of each level, so the views and every figure that they carry come from lane ``eco-6``
-and top ``route-6``. The lane's views are written too, since the top is built on them.
+database of each level, so the views and every figure that they carry come from lane ``route-11``
+and top ``eco-6``. The lane's views are written too, since the top is built on them.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +508,11 @@ and top ``route-6``. The lane's views are written too, since the top is built on
      - run
    * - GDS
      - the flow's finish of the top, with the lane's GDS merged into it
-     - top ``route-6``, holding lane ``eco-6``
+     - top ``eco-6``, holding lane ``route-11``
    * - LEF abstract
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the supply pins
        and obstructions on M1 to M9 (top) and M1 to M5 (lane)
-     - lane ``eco-6`` and top ``route-6``
+     - lane ``route-11`` and top ``eco-6``
    * - Liberty at SS, TT and FF
      - ``write_timing_model`` on the final database with its parasitics and propagated clocks,
        one corner per session, from the functional SDC without ``set_driving_cell``. The supply
@@ -524,17 +530,17 @@ and top ``route-6``. The lane's views are written too, since the top is built on
      - as above
    * - hold-buffer report
      - ``scripts/targets/hold_buffers.py``, which traces each hold buffer of the final database
-       to the stage that first holds it. The lane holds 777 hold buffers (79.2 um2, 0.83% of
-       its cell area, nearly all ``HB4xp67``) against 8%, and the top 3,682 (268.4 um2, 3.29%,
-       all ``BUFx2``) against 10%.
+       to the stage that first holds it. The lane holds 1,442 hold buffers (147.2 um2, 1.55% of
+       its cell area, all ``HB4xp67``) against 8%, and the top 2,652 (193.5 um2, 2.40%, 2,647
+       ``BUFx2`` and 5 ``HB4xp67``) against 10%.
      - as above
 
 The Liberty views are written without the port drivers because ``write_timing_model`` would
 count a clock port's driving cell into every arc, which hides hold at the level above. Their
 arcs count from the clock pins and include the block's own clock insertion. On the final pair
 ``make handoff`` wrote every view, the hold-buffer report traced every hold buffer of both levels
-to its stage, and ``scripts/handoff/check_views.py`` passed on all 26 views (make signoff, section
-Own scripts). The top's LEF and Liberty have not yet been read by any tool above the top.
+to its stage, and ``scripts/handoff/check_views.py`` passed on all 26 views (run record *make
+signoff*, "Run on commit c3b80e3", section Own scripts). The top's LEF and Liberty have not yet been read by any tool above the top.
 
 Estimates
 ---------
@@ -545,9 +551,9 @@ and power analyses take 6 mW for each SRAM, which is an assumption. The followin
 on that model and are estimates:
 
 - Setup and hold on every path to or from an SRAM, at SS, TT and FF, in the top's whole sign-off
-  run of ``route-6`` and in the flat timing of lane ``eco-6`` in top ``route-6``.
+  run of ``eco-6`` and in the flat timing of lane ``route-11`` in top ``eco-6``.
 - The top's IR drop and the sum of both levels in the section on power.
-- The power of the top's run of ``route-6`` in the same section.
+- The power of the top's run of ``eco-6`` in the same section.
 
 The top's own sign-off times the lanes by their Liberty views. The flat timing of both levels
 (``scripts/targets/flat_timing.py --handoff``) times the lanes with their own netlists and
@@ -557,14 +563,13 @@ reference points.
 Open items
 ----------
 
-The lane's last whole sign-off run, on ``eco-6``, ends ``SIGNOFF OPEN`` with 26 groups passed and
-only slack open. The top's last whole run, on ``route-6``, ends ``SIGNOFF OPEN`` with 25 groups
-passed and slack, electrical and levels open. Both runs were made on the databases of ``make
-signoff`` (commit ``836e978``, 288 minutes from a clean checkout) after the rows of
-``signoff/pending`` had been brought to its results; within ``make signoff`` itself both levels
-ended ``SIGNOFF FAIL`` on stale pending rows and recorded figures only (make signoff, sections
-Lane and Top). Each open item, and each miss of the project's own target scripts, has a row in
-``signoff/pending``, named in the first column.
+Both levels' whole sign-off runs within ``make signoff`` on commit ``c3b80e3`` end ``SIGNOFF
+PASS``: the lane (``route-11``) with 27 groups passed, the top (``eco-6``) with 29, its levels
+check among them. Repeated with the release bars from a checkout beside the locked limits, they
+passed with 28 and 30 groups, the lock check among them. The flat timing of both levels passes
+at SS and FF in both modes and in shift at TT (setup +10.0 ps at SS, hold +6.8 ps at FF). Two
+limits of the specification that the project's own clock-tree script checks are still missed;
+each has a row in ``signoff/pending``, named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -572,47 +577,22 @@ Lane and Top). Each open item, and each miss of the project's own target scripts
    * - item
      - figure
      - cause
-   * - ``fhc_lane:slack``
-     - setup -24.5 ps at SS on 20 endpoints (``u_stage/g_buffer[16].largest[6]`` to
-       ``g_buffer[0].largest[3]``), hold passes with +6.0 ps at FF (lane ``eco-6``)
-     - Every miss is a path between two pool buffers' ``largest`` registers. It loses 41 ps to
-       the skew between the large clock gates' feed buffers, whose clock reaches the launch
-       register at 255.5 ps through ``clk_big_feed8`` and the capture register at 199.0 ps
-       through ``clk_big_feed0``.
-   * - ``fhc_top:levels``
-     - the lane's whole run ends ``SIGNOFF OPEN`` with setup open (top ``route-6``, on the lane
-       views of ``eco-6``)
-     - No hardened block has passed at its own level (see ``fhc_lane:slack``).
-   * - ``fhc_top:slack``
-     - hold -14.0 ps at FF in both modes on 17 endpoints, from the ``u_regs`` table-low
-       registers into the write data of ``u_ctab1``, setup passes at every corner (top
-       ``route-6``)
-     - The SRAM's clock pin is reached through 92 ps of wire at FF from its buffer
-       ``clk_sram_8`` (0.209 ns of slew), so the SRAM is clocked later than the hold repair
-       estimated.
-   * - ``fhc_top:electrical``
-     - 14 pins over the 0.32 ns slew limit at SS in both modes and 12 at TT and FF, 0.395 ns at
-       worst (top ``route-6``)
-     - The input net of ``place9139`` behind ``u_regs/_05904_`` (0.395 ns at SS) and the inputs
-       of eleven cluster drivers behind ``u_qmgr`` hold gates (``clk_gate_driver275`` to ``279``
-       and ``292`` to ``297``, up to 0.346 ns at SS and 0.353 ns at FF). Their gates stand
-       within 80 um of their drivers and were not moved, and the top was finished from its
-       route without its timing ECO.
-   * - ``flat-timing``
-     - setup -24.5 ps at SS in the functional mode on 80 endpoints, hold -14.0 ps at FF in both
-       modes on 17 endpoints, shift hold passes at SS (+27.2 ps) and TT (+15.8 ps)
-       (``flat_timing.py --handoff`` on lane ``eco-6`` in top ``route-6``)
-     - The setup misses are the 20 pool-buffer paths of ``fhc_lane:slack`` in each lane copy, and
-       the hold misses are the ``u_ctab1`` write-data paths of ``fhc_top:slack``.
    * - ``clock-top-insertion``
-     - top registers 380.8 to 495.9 ps at SS (416.1 ps at TT, 377.6 ps at FF) against 350 ps in
-       the core_clk tree table (``clock_tree.py`` on lane ``eco-6`` in top ``route-6``)
-     - The corner-fed trunk reaches the lane pins at 233 to 243 ps, and the top's own tree,
-       balanced to its latest group, adds 140 to 250 ps below it. Two trunk designs were tried
+     - top registers 381.0 to 478.3 ps at SS (399.4 ps at TT, 360.0 ps at FF) against 350 ps in
+       the core_clk tree table (``clock_tree.py`` on lane ``route-11`` in top ``eco-6``)
+     - The corner-fed trunk reaches the lane pins at 232 to 242 ps, and the top's own tree,
+       balanced to its latest group, adds 140 to 235 ps below it. Two trunk designs were tried
        (``cts-9`` to ``cts-12``), and wide trunk wires stopped the global router (``grt-16``).
-       The best figure is 495.9 ps (top ``route-6``).
+       The best figure is 474.5 ps (top ``eco-4`` on ``route-6``).
    * - ``clock-top-skew``
-     - skew within the top of 115.0 ps at SS, 114.3 ps at TT and 115.0 ps at FF against 80 ps in
-       the core_clk tree table, 145.0 ps on top ``route-5`` (same run)
-     - The latest registers are behind the ``u_qmgr`` hold gates of lane 2, whose cluster drivers
-       also miss the slew limit (see ``fhc_top:electrical``).
+     - skew within the top of 97.3 ps at SS, 95.6 ps at TT and 96.7 ps at FF against 80 ps in
+       the core_clk tree table (same run)
+     - The latest registers are behind the ``u_qmgr`` hold gates of lane 2. Register groups are
+       balanced towards the latest group by delay chains, larger clock gates and new trunk
+       designs were tried (``cts-9`` to ``cts-12``), and six far clock gates were moved to their
+       drivers' centre (``cts-13``: 145.0 to 115.0 ps). The best figure is 93.8 ps (top
+       ``eco-4`` on ``route-6``).
+
+Both misses make the top's core_clk registers later than the plan, by up to 128 ps at SS. The
+block's timing counts the built tree: the hand-off SDC's reference points and Liberty arcs are
+measured on it, and the crossing skew to the lanes (68.0 ps at SS) is inside its limit.

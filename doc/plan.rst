@@ -457,7 +457,8 @@ It reads SS when the variable is not set and stops with an error on any other va
 Each number is the mean, over every edge-triggered flip-flop of the top that the clock reaches, of
 the clock pin's arrival midway between its early and late value. It is read at each corner in a
 session of its own, with OCV derates and extracted parasitics on the final layout (top
-``route-6`` of ``make signoff``, on the lane views of ``eco-6`` of the same corner), with
+``eco-6`` of ``make signoff`` on commit ``c3b80e3``, on the lane views of ``route-11`` of the same
+corner), with
 the lanes and SRAMs left out, since they are timed through their own views. Both modes give the
 same figures.
 
@@ -473,25 +474,25 @@ same figures.
      - numbers in the hand-off SDC (SS, TT, FF)
    * - ``core_clk``
      - 10,446
-     - 408.4 ps
-     - 328.8 ps
-     - 287.2 ps
-     - 380.8 to 495.9 ps
-     - 408, 329, 287
+     - 403.2 ps
+     - 324.8 ps
+     - 283.8 ps
+     - 381.0 to 478.3 ps
+     - 403, 325, 284
    * - ``mac_clk``
      - 175
-     - 125.6 ps
-     - 94.3 ps
-     - 78.3 ps
-     - 65.1 to 140.6 ps
-     - 126, 94, 78
+     - 127.6 ps
+     - 95.8 ps
+     - 79.7 ps
+     - 65.0 to 143.0 ps
+     - 128, 96, 80
    * - ``apb_clk``
      - 88
-     - 78.8 ps
-     - 59.5 ps
-     - 50.3 ps
-     - 72.9 to 84.8 ps
-     - 79, 60, 50
+     - 77.5 ps
+     - 58.5 ps
+     - 49.4 ps
+     - 71.7 to 80.4 ps
+     - 77, 58, 49
    * - ``dfe_clk0`` to ``dfe_clk3``
      - none
      - none
@@ -502,7 +503,7 @@ same figures.
 
 On ``route-4`` with ``eco-3`` the core_clk means were 411.9, 331.2 and 288.8 ps, and they equalled
 the clock arrival figures of sign-off's whole run of that layout at each corner; on ``route-5`` they were 406.7, 328.1 and
-287.2 ps. When the clock tree is rebuilt, you can print the new numbers of all three corners with
+287.2 ps, and on ``route-6`` 408.4, 328.8 and 287.2 ps. When the clock tree is rebuilt, you can print the new numbers of all three corners with
 ``python3 scripts/handoff/reference_points.py``, which reads the final database, and
 ``make handoff`` writes them into the hand-off constraints.
 
