@@ -584,6 +584,9 @@ each has a row in ``signoff/pending``, named in the first column.
        balanced to its latest group, adds 140 to 235 ps below it. Two trunk designs were tried
        (``cts-9`` to ``cts-12``), and wide trunk wires stopped the global router (``grt-16``).
        The best figure is 474.5 ps (top ``eco-4`` on ``route-6``).
+       The lanes' port registers lie at about 426 to 465 ps at SS, so the 100 ps crossing-skew
+       limit keeps their top partners at 365 ps or later: the 350 ps limit needs an earlier lane
+       tree or trunk first.
    * - ``clock-top-skew``
      - skew within the top of 97.3 ps at SS, 95.6 ps at TT and 96.7 ps at FF against 80 ps in
        the core_clk tree table (same run)
