@@ -175,6 +175,10 @@ def check_corner(views, corner, work):
         elif fields[0] == "DIE":
             log(f"{corner}: shell die {fields[2]} x {fields[4]} um, macro and {len(PATHS)} flip-flops placed")
 
+    for kind in ("PINS", "MACRO", "DIE"):
+        if finished and not any(fields[0] == kind for fields, _ in blocks):
+            problems.append(f"the session printed no {kind} line (see {log_path})")
+
     # Paths through the named pins
     figures = {}
     found = {}
@@ -265,7 +269,7 @@ def main():
     for problem in problems:
         log(f"problem: {problem}")
     if problems:
-        log(f"FAIL: {len(problems)} problems with the views in {views}")
+        log(f"FAIL: {len(problems)} problem{'s' if len(problems) > 1 else ''} with the views in {views}")
         return 1
     log(f"PASS: {len(PATHS) * 2} paths at each of {len(results)} corners through the named pins of fhc_top")
     return 0
