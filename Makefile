@@ -30,7 +30,7 @@ TOP := $(BUILD)/fhc_top/results/asap7/fhc_top/base
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets handoff"
+	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets handoff handoff-shell"
 
 # Lane synthesis
 # A change of the settings in config.mk restarts the flow at the floorplan; run clean-lane to
@@ -498,6 +498,14 @@ handoff:
 		--lane-logs $(HANDOFF_LANE_LOGS) --top-logs $(HANDOFF_TOP_LOGS) --work $(HANDOFF_WORK)/hold_buffers \
 		--out $(HANDOFF)
 	python3 scripts/handoff/check_views.py $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-shell
+
+# The top's abstract and timing models read back by a shell that instantiates the top as a
+# macro, one openroad session a corner. Point HANDOFF at another build's hand-off folder to
+# check that one.
+.PHONY: handoff-shell
+handoff-shell:
+	python3 scripts/handoff/shell_check.py $(HANDOFF) --work $(HANDOFF_WORK)/shell
 
 # Bench run alone: core resets swept across a TABLE_HI write and a read of its row
 # It passes on the current RTL and is one of the bench's runs in designs/fhc_top.json, whose
