@@ -260,7 +260,8 @@ session's ``at_mean_arrival`` still averages the lanes' registers.
 Not checked
 -----------
 
-The hand-off views were not read by sign-off, and no tool above the top read its LEF and Liberty.
+The hand-off views were not read by sign-off. Until the shell check below, no tool above the top
+read its LEF and Liberty.
 Flat timing ran at SS and FF, and at TT for scan-shift hold only. The checks of
 ``check_views.py`` were seen to fail on a lane LEF without its supply pins, on the top's
 constraints from ``constraints/`` (which source sign-off's SDC procedures) and on the slow timing
@@ -312,3 +313,126 @@ top: 770 port bits, supplies on M9; Liberty mean arc delay 376.2, 289.6 and 242.
 and 411.0, 307.7 and 250.7 ps for the top at SS, TT and FF). The hold-buffer report traced every
 hold buffer to its stage at both levels. The reference points of the top's constraints are
 408.4, 328.8 and 287.2 ps for core_clk at SS, TT and FF.
+
+Read back in an integration shell
+---------------------------------
+
+``make handoff`` ends with ``make handoff-shell``, which reads the top's abstract and timing
+models into OpenROAD above the top, as chip integration will. You can also run it alone on
+another build's views, for example
+``make handoff-shell HANDOFF=<other checkout>/build/handoff``.
+``scripts/handoff/shell_check.py`` starts one openroad session a corner. Each session reads the
+platform's tech and RVT cell LEFs with ``fhc_top.lef``, and the corner's RVT flip-flop Liberty
+with ``fhc_top_<corner>.lib``. It matches the abstract's signal pins with the timing model's by
+name and direction, and links ``fhc_shell``, which holds the top as the macro ``u_top`` and six
+``DFFHQNx1_ASAP7_75t_R`` flip-flops that drive three of its inputs and capture three of its
+outputs. The macro is placed at (10.8, 10.8) um in a 552.042 by 258.120 um die, and each
+flip-flop next to its pin. The wires are estimated from placement, and the clocks are ideal. The
+check fails on a missing file, a pin that one view lacks, a path that is not found, that misses
+its macro pin or its clock, or whose slack is not finite.
+
+It passed on the views of commit ``c3b80e3`` (release 1.1) in 3 seconds, with 770 signal pins in
+both views at every corner and the timing model's area (58,299.6 um2) inside the outline. Slacks
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - macro pin
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - core_clk flop into the top
+     - ``scan_in[0]``
+     - 269.5
+     - 495.3
+     - 619.8
+     - 658.8
+     - 455.3
+     - 155.9
+   * - core_clk top into a flop
+     - ``scan_out[0]``
+     - 639.3
+     - 737.6
+     - 603.5
+     - 365.3
+     - 269.4
+     - 215.4
+   * - mac_clk flop into the top
+     - ``m_axis_tready``
+     - 2165.4
+     - 2259.9
+     - 2311.7
+     - 253.3
+     - 179.9
+     - 134.6
+   * - mac_clk top into a flop
+     - ``m_axis_tvalid``
+     - 2377.7
+     - 2421.5
+     - 2446.9
+     - 143.8
+     - 95.7
+     - 65.6
+   * - apb_clk flop into the top
+     - ``apb_pwdata[0]``
+     - 9522.6
+     - 9582.0
+     - 9613.5
+     - 151.8
+     - 99.4
+     - 68.4
+   * - apb_clk top into a flop
+     - ``apb_prdata[0]``
+     - 9548.3
+     - 9599.5
+     - 9624.2
+     - 115.5
+     - 78.8
+     - 56.0
+
+With ideal clocks the timer takes the macro's own insertion, from the clock tree path arcs of
+its timing model, off the macro's checks and clock-to-output arcs. The slacks therefore assume a
+clock tree that is balanced to the top's registers. At SS the setup check at ``scan_in[0]``
+reads:
+
+.. code-block:: text
+
+                      912.9 ^ u_top/core_clk (fhc_top)
+              -324.0  589.0   macro clock tree delay
+              -136.0  453.0   library setup time
+                      453.0   data required time
+
+The fast model gives ``core_clk`` a rising ``max_clock_tree_path`` of 176.95 ps, below its
+``min_clock_tree_path`` of 244.21 ps. Its falling arcs (396.74 and 255.49 ps) and the slow and typical
+models (478.13 over 323.96 ps, 401.62 over 271.22 ps) are in order, and
+``scripts/targets/clock_tree.py`` measured up to 360.0 ps at the top's registers at FF. The FF
+figures of the core_clk paths rest on that value, so ``scan_out[0]`` arrives at 300.5 ps at FF
+against 246.8 ps at SS. The check prints it as a note and does not fail on it. Its cause was not
+investigated.
+
+The check was seen to fail, with exit status 1, on three copies of the views outside the
+checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - messages
+   * - slow model without the setup and hold arcs of ``scan_in[0]``
+     - ``slow: core_in: no setup path through u_top/scan_in[0] on core_clk`` and the same for hold
+   * - abstract with ``m_axis_tvalid`` renamed ``m_axis_tvalid_q``
+     - at each corner ``timing model pin m_axis_tvalid has no pin in fhc_top.lef``,
+       ``abstract pin m_axis_tvalid_q has no pin in fhc_top_slow.lib`` (and TT, FF), and the session's
+       ``Error: shell_check.tcl, 99 u_top has no pin m_axis_tvalid``
+   * - folder without ``fhc_top_typ.lib``
+     - ``typ: missing or empty file .../fhc_top/fhc_top_typ.lib``, while SS and FF ran and met
+       every check
+
+Only six of the top's 770 pins are timed, on placement estimates without a clock tree or routes,
+and the lane's views are not read, since the top's abstract needs none. ``make handoff`` itself
+was not run with the new step. The step ran alone on release 1.1's views.

@@ -107,6 +107,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make flow-ci` | the flow part of `make ci` |
 | `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1`, the top through its timing ECO unless `TOP_ECO=0` |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
+| `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (198 minutes on commit `c3b80e3`, 237 on `cc1becd`, 288 on `836e978`; outside CI) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
