@@ -432,6 +432,13 @@ targets-signoff:
 	python3 scripts/targets/ir_split.py || failed=1; \
 	exit $$failed
 
+# The least core_clk arrivals that the kit allows at the farthest registers, from the final
+# databases and the kit's SS Liberty (runs/clock_floor.rst); FLOOR_ARGS names other databases,
+# such as --top-db and --lane-db of a signed-off build.
+.PHONY: clock-floor
+clock-floor:
+	python3 scripts/targets/clock_floor.py $(FLOOR_ARGS)
+
 # The lane's sign-off runs beside the top's flow, which needs only the lane's views: the two
 # take 12 threads (8 and 4) until the top's detailed route, and the lane's run ends first. The
 # top's sign-off (12 jobs) then runs beside the own scripts that read no sign-off report (one to

@@ -110,6 +110,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (198 minutes on commit `c3b80e3`, 237 on `cc1becd`, 288 on `836e978`; outside CI) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
+| `make clock-floor` | the least core_clk arrivals that the kit allows at the farthest top register, the far lane's pin and its port registers: repeater sweep, leaves and distances at SS on the placement estimate (`runs/clock_floor.rst`; about 35 s) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
 | `make xcheck-rtl` | four-state reset check of both levels' RTL in Icarus |
