@@ -30,7 +30,7 @@ TOP := $(BUILD)/fhc_top/results/asap7/fhc_top/base
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-route top-eco top-final top-checks flow-ci signoff targets handoff handoff-shell"
+	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-cts-binary top-route top-eco top-final top-checks flow-ci signoff targets handoff handoff-shell"
 
 # Lane synthesis
 # A change of the settings in config.mk restarts the flow at the floorplan; run clean-lane to
@@ -224,7 +224,7 @@ top-place: $(TOP)/3_place.odb
 # The clock stage builds the core_clk trunk and the leaf trees, balances them, and hangs the
 # lane and SRAM clock pins on them before it repairs setup and hold. Each later stage starts
 # from the database that the one before saved.
-TOP_CTS_INPUTS := flow/fhc_top/cts.tcl flow/fhc_top/trunk.tcl flow/fhc_top/post_cts.tcl
+TOP_CTS_INPUTS := flow/fhc_top/cts.tcl flow/fhc_top/clock_sinks.tcl flow/fhc_top/trunk.tcl flow/fhc_top/post_cts.tcl
 
 # Hold is repaired to zero slack, as in the lane: a scan hop between two leaf trees carries the
 # OCV derate on both branches, and a margin would buffer thousands of them.
@@ -247,6 +247,22 @@ top-cts: $(TOP)/4_cts.odb
 		RUN_LOG_NAME_STEM=timing_4_cts CORNERS=slow \
 		FHC_STAGE=4_cts FHC_REPORT=$(BUILD)/fhc_top/timing_4_cts.txt
 	@head -40 $(BUILD)/fhc_top/timing_4_cts.txt
+
+# The fourth insertion attempt's tree at the clock-tree stage, beside the top's own build
+# It starts from the top's placement, builds core_clk's tree in flow/fhc_top/binary_tree.tcl
+# (FHC_TOP_TREE=binary) into build/fhc_top_binary, and reads the windows on it and on the lane's
+# clock-tree stage. The top's clock-tree record compares it with the trunk.
+TOP_BINARY := $(BUILD)/fhc_top_binary/results/asap7/fhc_top/base
+
+.PHONY: top-cts-binary
+top-cts-binary: $(TOP)/3_place.odb $(LANE)/4_cts.odb
+	mkdir -p $(TOP_BINARY)
+	cp $(TOP)/1_synth.sdc $(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP)/clock_period.txt $(TOP_BINARY)/
+	FHC_TOP_TREE=binary $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
+		DESIGN_CONFIG=$(FHC_ROOT)/flow/fhc_top/config.mk WORK_HOME=$(BUILD)/fhc_top_binary \
+		NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(TOP_HOLD_MARGIN) do-cts
+	python3 scripts/targets/clock_tree.py --stage 4_cts --top-db $(TOP_BINARY)/4_cts.odb \
+		--work $(BUILD)/targets/clock_tree_binary
 
 # The flow's repair after global routing buffers long wires over the lanes, and the legalizer
 # is given the reach to move those buffers off them (flow/fhc_top/route.tcl).
@@ -446,18 +462,26 @@ clock-floor:
 # in minutes.
 signoff:
 	@start=$$(date +%s); \
+	stamp() { echo "make signoff: $$1 at $$(date -u +%H:%M) UTC, $$(( ($$(date +%s) - start) / 60 )) minutes in"; }; \
+	stamp "lane flow started"; \
 	$(MAKE) --no-print-directory lane-final || exit 1; \
+	stamp "lane views started"; \
 	$(MAKE) --no-print-directory lane-abstract LANE_VIEW_STAGE=6_final || exit 1; \
 	mkdir -p $(BUILD); \
 	failed=0; \
+	stamp "lane sign-off and top flow started"; \
 	$(MAKE) --no-print-directory signoff-lane > $(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory top-final || failed=1; \
+	stamp "top flow ended"; \
 	wait $$lane || failed=1; \
 	tail -5 $(BUILD)/signoff_lane.log; \
+	stamp "top sign-off and layout targets started"; \
 	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory targets-layout || failed=1; \
+	stamp "layout targets ended"; \
 	wait $$top || failed=1; \
 	tail -5 $(BUILD)/signoff_top.log; \
+	stamp "sign-off targets started"; \
 	$(MAKE) --no-print-directory targets-signoff || failed=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$failed

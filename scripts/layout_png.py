@@ -54,41 +54,46 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-database, picture = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+def main():
+    database, picture = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
-# Read the database
-store = odb.dbDatabase.create()
-odb.read_db(store, database)
-block = store.getChip().getBlock()
-die = block.getDieArea()
-scale = width / die.dx()
-height = max(1, int(die.dy() * scale))
-pixels = numpy.full((height, width, 3), BACKGROUND, dtype=numpy.uint8)
+    # Read the database
+    store = odb.dbDatabase.create()
+    odb.read_db(store, database)
+    block = store.getChip().getBlock()
+    die = block.getDieArea()
+    scale = width / die.dx()
+    height = max(1, int(die.dy() * scale))
+    pixels = numpy.full((height, width, 3), BACKGROUND, dtype=numpy.uint8)
 
-# Paint standard cells first, then macros over them
-instances = sorted(block.getInsts(), key=lambda inst: inst.getMaster().isBlock())
-for inst in instances:
-    if not inst.isPlaced():
-        continue
-    box = inst.getBBox()
-    left = int((box.xMin() - die.xMin()) * scale)
-    right = max(left + 1, int((box.xMax() - die.xMin()) * scale))
-    bottom = int((box.yMin() - die.yMin()) * scale)
-    top = max(bottom + 1, int((box.yMax() - die.yMin()) * scale))
-    master = inst.getMaster()
-    if master.isBlock():
-        pixels[height - top:height - bottom, left:right] = MACRO_COLOUR
-        pixels[height - top + 1:height - bottom - 1, left + 1:right - 1] = (110, 110, 110)
-    elif master.getType() in ("CORE", "CORE_FEEDTHRU", "BLOCK") or not master.isFiller():
-        if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+    # Paint standard cells first, then macros over them
+    instances = sorted(block.getInsts(), key=lambda inst: inst.getMaster().isBlock())
+    for inst in instances:
+        if not inst.isPlaced():
             continue
-        pixels[height - top:height - bottom, left:right] = colour_of(inst.getName())
+        box = inst.getBBox()
+        left = int((box.xMin() - die.xMin()) * scale)
+        right = max(left + 1, int((box.xMax() - die.xMin()) * scale))
+        bottom = int((box.yMin() - die.yMin()) * scale)
+        top = max(bottom + 1, int((box.yMax() - die.yMin()) * scale))
+        master = inst.getMaster()
+        if master.isBlock():
+            pixels[height - top:height - bottom, left:right] = MACRO_COLOUR
+            pixels[height - top + 1:height - bottom - 1, left + 1:right - 1] = (110, 110, 110)
+        elif master.getType() in ("CORE", "CORE_FEEDTHRU", "BLOCK") or not master.isFiller():
+            if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            pixels[height - top:height - bottom, left:right] = colour_of(inst.getName())
 
-# Outline the die
-pixels[0, :] = (0, 0, 0)
-pixels[-1, :] = (0, 0, 0)
-pixels[:, 0] = (0, 0, 0)
-pixels[:, -1] = (0, 0, 0)
-write_png(picture, pixels)
-print(f"Picture: {picture}, {width} x {height} pixels, {len(instances)} instances")
+    # Outline the die
+    pixels[0, :] = (0, 0, 0)
+    pixels[-1, :] = (0, 0, 0)
+    pixels[:, 0] = (0, 0, 0)
+    pixels[:, -1] = (0, 0, 0)
+    write_png(picture, pixels)
+    print(f"Picture: {picture}, {width} x {height} pixels, {len(instances)} instances")
+
+
+if __name__ == "__main__":
+    main()

@@ -4,6 +4,18 @@
 # The global router keeps every clock net above the leaves on M6 and M7, and the trunk's long
 # legs set the insertion, so their layer is the one to estimate with.
 set_wire_rc -clock -layer M6
+set buffers [list BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL]
+
+# Build the binary tree of the fourth insertion attempt when asked
+# FHC_TOP_TREE=binary (make top-cts-binary) builds core_clk's whole tree in
+# flow/fhc_top/binary_tree.tcl and leaves the tree builder mac_clk and apb_clk alone. The top's
+# clock-tree record compares it with the trunk below.
+if {[info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary"} {
+  source $::env(FHC_ROOT)/flow/fhc_top/binary_tree.tcl
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -buf_list $buffers \
+    -root_buf BUFx16f_ASAP7_75t_SL -clk_nets [join $::fhc_builder_nets " "]]
+  return
+}
 
 # Build the core_clk trunk and its taps
 source $::env(FHC_ROOT)/flow/fhc_top/trunk.tcl
@@ -14,5 +26,4 @@ source $::env(FHC_ROOT)/flow/fhc_top/trunk.tcl
 # It still walks through the trunk to the register taps, whose buffers are not marked. Its
 # latency balancing is off, because it put delay buffers into the trunk and balanced the
 # lanes against the top's registers. The closing step balances the taps instead.
-set buffers [list BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL]

@@ -74,6 +74,9 @@ proc clock_source {pin} {
     if {[string match ICG* [get_property $cell ref_name]]} {
       set gate $cell
       set input [get_pins -of_objects $cell -filter "name == CLK"]
+    } elseif {[string match clk_top_leaf* [get_full_name $cell]]} {
+      set gate $cell
+      set input [get_pins -of_objects $cell -filter "direction == input"]
     } else {
       set input [get_pins -of_objects $cell -filter "direction == input"]
     }
@@ -105,21 +108,59 @@ proc delay_ahead {iterm count name} {
   $iterm connect $net
 }
 
+# Balance the trunk's groups to the latest, and the binary tree's to a window below it
+# The binary tree's groups come within about 70 ps of each other, and delay cells would only
+# add to the latest group's insertion.
+if {[info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary"} {
+  set ::fhc_balance_span 40.0
+  set ::fhc_partner_span 10.0
+} else {
+  set ::fhc_balance_span 0.0
+  set ::fhc_partner_span 0.0
+}
+
+# Find the top's registers on paths to and from the lanes
+# They exchange data with the lanes' port registers, which sit about 200 ps after their lane's
+# pin, so they are balanced closer to the latest group than the others.
+set ::fhc_lane_partners {}
+set lane_outputs {}
+set lane_inputs {}
+foreach pin [get_pins -of_objects [get_cells u_lane*]] {
+  set name [get_property $pin lib_pin_name]
+  if {[regexp {^(q_|sec_req|sec_port|sec_symbol|sec_parity|cfg_ack|cfg_rdata)} $name]} {
+    lappend lane_outputs $pin
+  } elseif {[regexp {^(rl_|sec_r|cfg_req|cfg_write|cfg_addr|cfg_wdata)} $name]} {
+    lappend lane_inputs $pin
+  }
+}
+foreach pin [concat [get_fanout -from $lane_outputs -endpoints_only -flat] [get_fanin -to $lane_inputs -startpoints_only -flat]] {
+  if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+    dict set ::fhc_lane_partners [get_full_name $cell] 1
+  }
+}
+puts "Clock tree: [dict size $::fhc_lane_partners] top registers on paths to and from the lanes"
+
 # Balance the taps and clock gates against the latest group of registers
-# Each tap's tree and each gate's registers form a group. A group that is early by a delay
-# buffer or more gets buffers in front of its tap, and a gate under a tap gets the rest in
-# front of its own clock pin. A BUFx4 stage takes about 20 ps at SS, and a second pass towards
-# the same target takes up what the first one's rounding left.
+# Each tap's tree and each gate's registers form a group. A group that is earlier than the
+# window below the latest group by a delay buffer or more gets buffers in front of its tap, and a
+# gate or leaf under a tap gets the rest in front of its own clock pin. Groups with a lane's
+# partner go to a narrower window below the latest. A BUFx4 stage takes about 20 ps at SS, and a
+# second pass towards the same targets takes up what the first one's rounding left.
 proc balance_groups {pass target} {
   set block [ord::get_db_block]
   set groups {}
+  set partner_groups {}
   foreach pin [all_registers -clock_pins -clock core_clk] {
     set source [clock_source $pin]
     if {$source eq "" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     lassign $source tap gate
-    dict lappend groups [list [get_full_name $tap] [expr {$gate eq "" ? "" : [get_full_name $gate]}]] [clock_arrival $pin]
+    set key [list [get_full_name $tap] [expr {$gate eq "" ? "" : [get_full_name $gate]}]]
+    dict lappend groups $key [clock_arrival $pin]
+    if {[dict exists $::fhc_lane_partners [get_full_name [get_cells -of_objects $pin]]]} {
+      dict set partner_groups $key 1
+    }
   }
   set means {}
   dict for {key values} $groups {
@@ -128,13 +169,15 @@ proc balance_groups {pass target} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set earliest [tcl::mathfunc::min {*}[dict values $means]]
   if {$target eq ""} {
-    set target $latest
+    set target [expr {$latest - $::fhc_balance_span}]
+    set ::fhc_partner_target [expr {$latest - $::fhc_partner_span}]
   }
   set step_delay 20.0
   set shortfalls {}
   dict for {key mean} $means {
     lassign $key tap gate
-    dict lappend shortfalls $tap [list $gate [expr {max(0, int(($target - $mean) / $step_delay + 0.3))}]]
+    set goal [expr {[dict exists $partner_groups $key] ? $::fhc_partner_target : $target}]
+    dict lappend shortfalls $tap [list $gate [expr {max(0, int(($goal - $mean) / $step_delay + 0.3))}]]
   }
   set inserted 0
   dict for {tap items} $shortfalls {
@@ -148,7 +191,8 @@ proc balance_groups {pass target} {
       lassign $item gate count
       if {$gate ne "" && $count > $common} {
         set inst [sta::sta_to_db_inst [get_cells $gate]]
-        delay_ahead [$inst findITerm CLK] [expr {$count - $common}] clk_delay_gate[incr ::fhc_gate_delays]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        delay_ahead [$inst findITerm $input] [expr {$count - $common}] clk_delay_gate[incr ::fhc_gate_delays]
         incr inserted [expr {$count - $common}]
       }
     }
@@ -170,7 +214,7 @@ balance_groups 3 $target
 # picked again for the lateness that the buffer and wire then show.
 set tree_drivers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clk_top_tap|clkbuf_)} [$inst getName]]} {
+  if {![regexp {^(clk_top_tap|clk_top_leaf|clkbuf_)} [$inst getName]]} {
     continue
   }
   set output [get_pins -quiet [$inst getName]/Y]
