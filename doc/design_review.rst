@@ -215,6 +215,116 @@ pool read cycle by cycle.
        cost is small against the lane's hold-buffer budget.
      - the hold-buffer report of the cell-budget script
 
+Review of the fourth clock attempt
+----------------------------------
+
+The change derived the least arrival that the kit allows, set the windows from it, and described
+the binary tree of the fourth attempt at the top's insertion and skew limits. One reviewer, given
+only the requirements and the changed clocking section, worked it through. The tree was judged at
+its clock-tree stage and was not routed (the top's clock-tree record), so the last column names
+the run or script that reads each case. Faults that the reviewer graded high are serious here, the
+others minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The lane's port registers were bounded at 425 ps, while their top partners start at
+       325 ps: 425 - 325 = 100 ps, the limit itself with none of the 10 ps margin.
+     - minor
+     - The window is pin plus at most 185 ps, so at most 415 ps.
+     - window table of ``scripts/targets/clock_tree.py``
+   * - K2
+     - With the lane's tree unchanged, its port registers come 194 to 223 ps after the pin, so
+       pins at 210 to 230 ps put them at up to 453 ps, 128 ps after a top partner at 325 ps. A
+       skew of 90 ps needs the pins at 192 ps, at their floor.
+     - serious
+     - None in this attempt: the lane's tree was not changed. It needs a faster tree or a branch
+       of its own for the port registers; the pending rows say so. Release 1.1 meets the limit
+       across the hierarchy (68.0 ps at SS) with its partners late.
+     - cross skew of ``scripts/targets/clock_tree.py``; ``cts-26`` (133.9 ps on the clock-tree
+       stage's estimate)
+   * - K3
+     - The windows use the mean of early and late arrival, while a skew check with 5% OCV and no
+       common path gives 1.05 x 415 - 0.95 x 325 = 127 ps across the hierarchy.
+     - serious
+     - None. The specification's insertion and skew limits are judged on the mean arrival, in
+       which the derates cancel. Sign-off's own port-budget and port-register checks run with the
+       derates and pass on release 1.1.
+     - ``scripts/targets/clock_tree.py``; sign-off's timing items
+   * - K4
+     - The windows did not say whether they hold on the placement estimate or on the routed
+       extraction, which differ by about 40 ps at the lane pins.
+     - serious
+     - The windows are sign-off figures. A tree is judged at its clock-tree stage on the
+       clock-tree script's estimate, less the differences measured on release 1.1 (the
+       specification's windows section).
+     - ``make top-cts-binary``; the judgement table of the top's clock-tree record
+   * - K5
+     - Groups more than 40 ps before the latest got delay cells, with no target: a partner group
+       at 301 ps stays 114 ps before a lane port register at 415 ps.
+     - serious
+     - The balancing takes groups that hold a lane partner to 10 ps below the latest group and the
+       others to 40 ps below it (``flow/fhc_top/post_cts.tcl``).
+     - window row "top flops on lane paths" of ``cts-26``
+   * - K6
+     - The floor behind a tap and a gate (304 ps) implies 555 um of trunk, the others 595 um.
+     - minor
+     - None: the tap and gate reach 60 um of the distance themselves. The specification now says
+       so.
+     - ``make clock-floor``
+   * - K7
+     - The distances assume the port at the corner: the far lane pin would be 570 um away and the
+       farthest top register up to 624 um.
+     - minor
+     - The specification gives the port's position (9.9 um from the west edge) and the farthest
+       register's (x 510 um, y 101 um).
+     - ``make clock-floor``
+   * - K8
+     - The floor's cells (BUFx16f leaf of 8 registers, ICGx5) are not the tree's (BUFx12f leaves
+       of 24, ICGx2 up to 12 registers, BUFx24 nodes).
+     - minor
+     - None: the floor takes the fastest cells on purpose. The record lists the tree's cells with
+       their arrivals.
+     - the top's clock-tree record
+   * - K9
+     - The lane pins' tree had no repeaters: 365 um of M6 from the port to its middle node gives
+       about 139 ps of wire delay alone.
+     - minor
+     - Its legs are repeated like the trunk's, by BUFx12f about every 160 um
+       (``flow/fhc_top/binary_tree.tcl``).
+     - ``cts-26``
+   * - K10
+     - The SRAM clock pins had no window.
+     - minor
+     - None: the windows table keeps its queue and section-table SRAM rows, which the reviewed
+       section left out.
+     - SRAM table of ``scripts/targets/clock_tree.py``
+   * - K11
+     - Scan chain ends across the lane boundary are not port registers, so a lane's first chain
+       register could lie anywhere in the lane's window.
+     - minor
+     - None: the limits are the functional mode's, in which the chains do not shift. Hold across
+       the boundary in scan shift is timed by the flat timing at SS, TT and FF.
+     - ``scripts/targets/flat_timing.py`` (shift hold +16.4 ps at TT on release 1.1)
+   * - K12
+     - The lane's skew window of 65 ps keeps 15 ps of margin against "10 ps on each limit".
+     - minor
+     - The specification says at least 10 ps.
+     - none needed
+   * - K13
+     - The reviewed section gave no TT or FF windows.
+     - minor
+     - None: the windows table has TT and FF columns, and the clock-tree script judges all three
+       corners.
+     - ``scripts/targets/clock_tree.py``
+
 Correction from verification
 ----------------------------
 

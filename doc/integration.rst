@@ -200,18 +200,18 @@ Arrival is the mean of the early and the late arrival at each clock pin.
      - 232.0 to 242.1 ps
      - 191.4 to 200.8 ps
      - 170.6 to 179.6 ps
-   * - lane registers, from their lane's pin
-     - 120 to 185 ps
-     - 101 to 155 ps
-     - 90 to 139 ps
+   * - lane port registers, from their lane's pin
+     - at most 185 ps
+     - at most 155 ps
+     - at most 139 ps
      -
-     - 178.8 to 241.3 ps
-     - 144.9 to 203.7 ps
-     - 127.5 to 185.1 ps
+     - 194.3 to 223.1 ps
+     - 161.6 to 187.6 ps
+     - 144.9 to 169.8 ps
    * - lane registers
-     - 330 to 415 ps
-     - 277 to 349 ps
-     - 248 to 311 ps
+     - at most 580 ps
+     - at most 487 ps
+     - at most 435 ps
      - 590 ps
      - 410.8 to 483.4 ps
      - 336.3 to 404.5 ps

@@ -268,14 +268,86 @@ All clocks are asynchronous to each other. In scan shift every clock runs at 100
 Clock arrival windows
 ~~~~~~~~~~~~~~~~~~~~~
 
-core_clk enters at the south-west corner of the die and reaches every register of the block
-through one tree. Four limits of the specification bind it together: at most 350 ps of insertion
-at the top's registers, 590 ps at the lanes' registers, 80 ps of skew within a partition and
-100 ps of skew on paths across the hierarchy. A top register that exchanges data with a lane must
-therefore lie within 100 ps of the lane's port registers, and every other register of that lane
-within 80 ps of them, so the lane's whole window must end no later than about 450 ps. The tree is
-built to the windows below, which keep at least 10 ps of margin on each limit. Times count from
-the top's core_clk port at SS.
+core_clk enters on the south edge of the die 9.9 um from its west edge and reaches every register
+of the block through one tree. Four limits of the specification bind it together: at most 350 ps
+of insertion at the top's registers, 590 ps at the lanes' registers, 80 ps of skew within a
+partition and 100 ps of skew on paths across the hierarchy. A top register that exchanges data
+with a lane must therefore lie within 100 ps of the lane's port registers. Arrival is the mean of
+the early and the late arrival at each clock pin, in which the OCV derates cancel to first order,
+and insertion and skew are judged on it. Times count from the top's core_clk port at SS.
+
+Least arrival
+^^^^^^^^^^^^^
+
+The kit's cells and the platform's wire resistance and capacitance set a floor under every
+arrival. ``make clock-floor`` measures it on the estimate that the clock-tree stage is judged on:
+SS Liberty, placement parasitics, clock wires on M6 at the top and on M5 in the lane, which routes
+M1 to M5 only (``runs/clock_floor.rst``, on the layout of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - fastest choice
+     - delay at SS
+   * - repeated wire on M6 (11.86 ohm and 0.176 fF per um)
+     - SLVT BUFx12f every 140 um
+     - 34.1 ps per 100 um, against 39.3 ps for BUFx24 every 120 um
+   * - repeated wire on M5 (19.30 ohm and 0.172 fF per um)
+     - SLVT BUFx12f every 110 um
+     - 41.5 ps per 100 um
+   * - repeated wire on M7 (12.53 ohm and 0.147 fF per um)
+     - SLVT BUFx12f every 150 um
+     - 31.4 ps per 100 um
+   * - leaf buffer to 8 registers within 20 um (width plus height)
+     - BUFx16f
+     - 28.1 ps
+   * - clock gate to 8 registers within 20 um, or 24 within 40 um
+     - ICGx4, ICGx5
+     - 34.2 ps, 55.3 ps
+   * - tap to 24 clock gates within 80 um, then one gate's 24 registers within 40 um
+     - BUFx16f, ICGx5
+     - 114.7 ps
+
+INVx13 and INVx11 every 90 to 100 um come within 1% of the best repeated wire on M6, and any
+spacing from 120 to 170 um is within 1% of the best. LVT repeaters cost 8 to 19% more, RVT 28 to
+54%. Each floor below is the root's arrival, the repeated wire over the Manhattan distance less
+the reach of the last stage, and that stage. The tap and gate reach 60 um of the distance
+themselves, half the tap's span and half the gate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - distance from the port
+     - floor at SS
+   * - farthest top register (``u_qmgr``, at x 510 um, y 101 um), behind one leaf buffer
+     - 601 um
+     - 231 ps
+   * - the same register behind one clock gate
+     - 601 um
+     - 238 ps
+   * - the same register behind a tap and a clock gate
+     - 601 um
+     - 304 ps
+   * - far lane's core_clk pin (``u_lane3``)
+     - 560 um
+     - 191 ps
+   * - far lane's farthest port register
+     - 560 um to the pin, 156 um inside the lane
+     - 282 ps, 92 ps after the pin
+
+The floors leave out routed detours round the SRAMs, via resistance, coupling and the estimate's
+error against extraction. On release 1.1 the routed extraction put the lane pins about 40 ps
+sooner than this estimate and the top's latest registers about 15 ps later. The top's registers
+sit behind a tap and a gate or leaf in both trees built so far, so 304 ps is the floor that
+counts there, 36 ps under the top's window. The lane's registers sit 179 to 241 ps after the pin on
+release 1.1 against a floor of 92 ps for its farthest port register.
+
+Windows
+^^^^^^^
+
+The tree is built to the windows below, which keep at least 10 ps of margin on each limit.
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +356,18 @@ the top's core_clk port at SS.
      - SS
      - TT
      - FF
-   * - lane core_clk pins
+   * - lane core_clk pins, within 20 ps of each other
      - 210 to 230 ps
      - 176 to 193 ps
      - 158 to 173 ps
-   * - lane registers, port registers included
-     - pin plus 120 to 185 ps, so 330 to 415 ps
-     - 277 to 349 ps
-     - 248 to 311 ps
+   * - lane port registers
+     - pin plus at most 185 ps, so at most 415 ps
+     - 349 ps
+     - 311 ps
+   * - every lane register
+     - within 65 ps of its lane's earliest, at most 580 ps
+     - 487 ps
+     - 435 ps
    * - top registers
      - 270 to 340 ps
      - 227 to 286 ps
@@ -312,11 +388,11 @@ the top's core_clk port at SS.
 The TT and FF columns scale the SS window by 0.84 and 0.75, the ratios of the lane's insertion at
 those corners to its insertion at SS on the flat timing of lane ``route-6`` in top ``route-4``
 with its ECO (545.5, 455.9 and 411.2 ps). They are estimates; the clock-tree script measures every
-window at all three corners. Arrival is the mean of the early and the late arrival at each clock
-pin, in which the OCV derates cancel to first order, and insertion and skew are judged on it. The
-trunk is balanced so that the four lane pins lie within 20 ps of each other; a wider spread takes
-its excess from the 10 ps margin on skew across the hierarchy, and the clock-tree script reports
-it.
+window at all three corners on sign-off's extraction. A tree is judged at its clock-tree stage with
+``scripts/targets/clock_tree.py --stage 4_cts``, whose estimate puts every clock wire on M5, less the
+difference between that stage and sign-off on release 1.1: the lane pins came 80 ps sooner, the
+top's earliest registers 85 ps sooner and its latest 27 ps sooner, while the lane's port registers
+came 8 to 17 ps later after their pin.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +403,8 @@ it.
      - margin
    * - insertion at lane registers
      - 590 ps
-     - 415 ps
-     - 175 ps
+     - 580 ps
+     - 10 ps
    * - insertion at top registers
      - 350 ps
      - 340 ps
@@ -351,12 +427,11 @@ it.
      - 45 ps
 
 The lane's port registers get no branch of their own. They lie in the lane's window like every
-other register, so the lane's port budgets count the whole window. Two changes make the windows
-reachable. The trunk runs to a core_clk pin at the middle of each lane's south edge, on wide M6
-and M7 wires, so that it is about 60 ps faster than the corner-fed trunk to pins at 266 to 298 ps.
-Each PRB buffer of the pool is placed as one compact group with one clock gate per RE slot next to
-its 32 registers, so that the lane's tree needs no extra levels under its slot gates and ends about
-110 ps sooner than the 295 ps after the pin of ``route-6``.
+other register, so the lane's port budgets count the whole window. Release 1.1 meets the lane's
+limits and the skew across the hierarchy, and misses the top's insertion and skew: its trunk of
+BUFx24 stages reaches the lane pins at 232 to 242 ps, and the top's registers come 381.0 to
+478.3 ps after the port, 97.3 ps apart. The top's clock-tree record gives the four attempts at
+those two limits, and ``signoff/pending`` their figures.
 
 Port budgets on lane paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

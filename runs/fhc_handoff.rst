@@ -331,7 +331,7 @@ flip-flop next to its pin. The wires are estimated from placement, and the clock
 check fails on a missing file, a pin that one view lacks, a path that is not found, that misses
 its macro pin or its clock, or whose slack is not finite.
 
-It passed on the views of commit ``c3b80e3`` (release 1.1) in 3 seconds, with 770 signal pins in
+Its paths and pins passed on the views of commit ``c3b80e3`` (release 1.1) in 3 seconds, with 770 signal pins in
 both views at every corner and the timing model's area (58,299.6 um2) inside the outline. Slacks
 in ps:
 
@@ -412,8 +412,10 @@ The fast model gives ``core_clk`` a rising ``max_clock_tree_path`` of 176.95 ps,
 models (478.13 over 323.96 ps, 401.62 over 271.22 ps) are in order, and
 ``scripts/targets/clock_tree.py`` measured up to 360.0 ps at the top's registers at FF. The FF
 figures of the core_clk paths rest on that value, so ``scan_out[0]`` arrives at 300.5 ps at FF
-against 246.8 ps at SS. The check prints it as a note and does not fail on it. Its cause was not
-investigated.
+against 246.8 ps at SS. The check fails on a model whose latest insertion precedes its earliest,
+so it fails on these views: ``shell_check: FAIL: 1 problem with the views in .../fhc_top``. The
+model is written by OpenROAD's ``write_timing_model`` (``flow/common/handoff.tcl``), and the cause
+was not investigated.
 
 The check was seen to fail, with exit status 1, on three copies of the views outside the
 checkout:

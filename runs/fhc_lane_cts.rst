@@ -375,3 +375,50 @@ The two later clock-tree stages keep the same tree and widen the margin of the r
 (``flow/fhc_lane/pool_margin.tcl``), as the lane's routing record explains: ``cts-14`` also gives
 the head's 71 token registers 40 ps more (4 buffers inserted, 156 cells resized), and ``cts-15``
 gives them 80 ps more (4 buffers, 172 cells resized). Both place the same 398 hold buffers.
+
+Hubs towards the pin
+--------------------
+
+For the fourth attempt at the top's insertion limit, the lane's port registers had to come sooner
+after the pin, since the top's new tree brought its registers 110 ps sooner and the lane pins only
+7 to 16 ps (the top's clock-tree record). Two trials moved the four hubs (the free registers' hub,
+the two gate hubs and the large gates' hub) in the clock stage of ``route-11``'s placement, after
+the tree was built and before the repair; nothing else changed. They are trials and were not kept
+in the flow. Figures from ``flow/fhc_lane/clock_groups.tcl`` (SS, placement parasitics, clock
+wires on M5, counted from the lane's pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hubs
+     - all registers (ps)
+     - port registers (ps)
+     - free registers (ps)
+     - pool (ps)
+   * - route-11's clock stage
+     - at their loads' centres, the free hub at the core's centre
+     - 177.9 to 225.2
+     - 190.9 to 211.0
+     - 190.7 to 225.2
+     - 179.3 to 204.6
+   * - tree-10
+     - at the pin
+     - 157.5 to 252.7
+     - 173.8 to 204.2
+     - 164.6 to 224.7
+     - 157.5 to 210.0
+   * - tree-11
+     - half-way between the pin and their centres
+     - 158.7 to 219.1
+     - 169.4 to 182.5
+     - 168.9 to 196.5
+     - 158.7 to 198.9
+
+With the hubs at the pin the root's net shrank and the hubs' nets grew over the lane: u_packer's
+large gates came 37 ps later and the window widened to 95 ps. Half-way, the port registers came
+21 to 29 ps sooner, the latest register 6 ps sooner and the window widened from 47 to 60 ps.
+``scripts/targets/clock_tree.py --stage 4_cts`` on ``tree-11`` with the top's ``cts-26`` put the
+port registers 163.5 to 176.6 ps after the pin (185.0 to 205.1 on ``route-11``'s clock stage), the
+lane's skew at 60.5 ps and the skew across the hierarchy at 115.4 ps at SS (144.2 with
+``route-11``'s lane). Neither trial was routed.

@@ -233,3 +233,237 @@ router stopped with
 a value just under 65,536, which points at an underflow in the router's cost of wide nets rather
 than at congestion, so the trunk went back to single-width wires with double spacing and its
 two feed buffers for the top that was routed (``route-5``).
+
+Fourth attempt: a binary tree of the project's own
+--------------------------------------------------
+
+The least arrival that the kit allows (``runs/clock_floor.rst``, on the placement estimate with
+clock wires on M6) is 304 ps at the farthest top register behind a tap and a clock gate, and
+191 ps at the far lane's pin. Release 1.1's tree reaches that register at 456 ps on the same
+estimate: about 50 ps more in the trunk, 88 ps in four delay cells in front of its tap, and 87 ps
+in the node, the tap and three builder levels over its last 48 um. The fourth attempt replaces
+the tree below the port and leaves the placement and the lane unchanged.
+
+``make top-cts-binary`` builds it (``FHC_TOP_TREE=binary``, ``flow/fhc_top/binary_tree.tcl``) from
+the top's placement into ``build/fhc_top_binary`` and reads the windows on it and on the lane's
+clock-tree stage. Without ``FHC_TOP_TREE`` the clock stage is release 1.1's: with the trunk's
+common part moved to ``flow/fhc_top/clock_sinks.tcl`` and the balancing's window made a setting,
+release 1.1's placement gave the same clock-tree database as ``make signoff`` on ``c3b80e3``, every
+instance, location and connection alike.
+
+* Every core_clk gate drives its registers itself. A gate whose registers spread over more than
+  one cluster of up to 24 within 40 um gets a copy for each further cluster, with the same clock,
+  enable and test enable, at the cluster's centre: 318 copies of 382 gates.
+* Free registers hang on 166 BUFx12f leaves of up to 24 within 40 um.
+* 67 BUFx16f taps drive up to 24 gates or leaves within 80 um each.
+* The taps are halved along x three times. Each part gets a BUFx12f node midway across its taps,
+  the last eight a BUFx24, and every leg gets BUFx12f repeaters about every 160 um.
+* A second root at the port drives the lane pins through a tree of their own along the strip under
+  the lanes, so that the pins get equal wire and no load on the top's trunk.
+* Groups (one gate's or one leaf's registers) more than one delay cell earlier than 40 ps below the
+  latest group get BUFx4 cells; groups that hold a lane's partner go to 10 ps below the latest.
+* mac_clk's large gate keeps its cluster buffers as in release 1.1; with the tree builder below
+  it, mac_clk's skew rose from 78.9 to 108.0 ps on the clock-tree script's estimate (``cts-21``).
+
+Each candidate ran the clock stage on release 1.1's top placement, with the lane's views of
+``route-11``. Arrivals are the clock stage's own report (SS, no derate, clock wires on M6), before
+and after the balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - groups before (ps)
+     - groups after (ps)
+     - lane pins (ps)
+   * - release 1.1
+     - trunk of BUFx24 stages, builder's leaf trees, delay cells to the latest group
+     - 339.4 to 452.5
+     - 433.1 to 464.0
+     - 275.3 to 282.5
+   * - cts-14
+     - own tree of depth 3, taps of 12 within 60 um, CKINVDCx20 pairs about every 70 um, lane stubs on
+       the quarter nodes
+     - 366.8 to 435.5
+     - 397.5 to 447.3
+     - 306.3 to 335.7
+   * - cts-15
+     - INVx13 pairs about every 60 um
+     - 342.1 to 418.9
+     - 379.9 to 428.8
+     - 281.5 to 323.7
+   * - cts-16
+     - BUFx12f repeaters about every 140 um, BUFx24 nodes, groups to 40 ps below the latest
+     - 340.6 to 402.8
+     - 338.2 to 402.8
+     - 256.4 to 318.4
+   * - cts-17
+     - lane stubs on the trunk's first legs, every gate ICGx5
+     - 362.4 to 418.0
+     - 364.6 to 418.0
+     - 246.8 to 281.8
+   * - cts-18
+     - nodes midway across their taps and the split there, not by count
+     - 326.6 to 431.1
+     - stopped
+     - stopped
+   * - cts-19
+     - second root and tree for the lane pins, ICGx2 for gates of up to 12 registers
+     - 337.7 to 393.2
+     - 337.6 to 393.2
+     - 284.3 to 285.4
+   * - cts-20
+     - depth 2, taps of 24 within 80 um
+     - 325.1 to 382.9
+     - 323.4 to 382.9
+     - 284.3 to 285.4
+   * - cts-21
+     - nodes midway across their taps, split by count; stub as the last cell of its leg; partner
+       groups to the latest
+     - 311.3 to 381.6
+     - 320.0 to 395.3
+     - 261.7 to 262.8
+   * - cts-22
+     - BUFx12f nodes, repeaters about every 160 um, partner groups to 10 ps below the latest
+     - 303.7 to 371.2
+     - 311.3 to 375.8
+     - 262.3 to 263.4
+   * - cts-23
+     - BUFx24 taps
+     - 308.8 to 375.3
+     - 317.4 to 378.8
+     - 261.7 to 262.8
+   * - cts-24
+     - gates and leaves of up to 16 within 30 um, BUFx16f leaves
+     - 319.2 to 387.1
+     - 326.4 to 390.2
+     - 261.7 to 262.8
+   * - cts-25
+     - cts-22 with mac_clk's large gate on cluster buffers
+     - 303.7 to 371.2
+     - 311.3 to 375.8
+     - 262.3 to 263.4
+   * - cts-26
+     - cts-25 with depth 3, eight last nodes of about eight taps
+     - 317.0 to 362.1
+     - 316.1 to 362.2
+     - 262.3 to 263.4
+
+Inverter pairs at 60 to 70 um were slower than buffers every 140 um, and the repair before the
+tree cloned the inverters that drove two legs. Lane stubs on the trunk loaded its first legs and
+delayed every top register by 10 to 15 ps, and nodes placed and split midway left the eastern
+nodes with twice the taps of the western ones. On ``cts-26`` the root's output comes at 41.1 ps,
+the middle node after 106.3 ps of repeated wire at 147.4 ps, the eight last nodes at 263.1 to
+271.1 ps, the taps at 296.9 to 315.8 ps and the top's registers at 317.9 to 362.6 ps (the latest
+in ``u_qmgr``). The repair after the tree placed 2,546 hold buffers, against 1,141 on release
+1.1's.
+
+Judged on the clock-tree script
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/targets/clock_tree.py --stage 4_cts`` read ``cts-26`` with the lane's clock-tree stage of
+``route-11``. Its estimate puts every clock wire on M5. The same script on release 1.1's two
+clock-tree databases, against release 1.1's sign-off, gives the differences that the
+specification's windows section takes off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - release 1.1, clock-tree stage
+     - release 1.1, sign-off
+     - difference
+     - cts-26, clock-tree stage
+     - cts-26 less the difference
+   * - top insertion
+     - 505.2
+     - 478.3
+     - -26.9
+     - 394.9
+     - 368.0
+   * - top's earliest register
+     - 465.6
+     - 381.0
+     - -84.6
+     - 344.1
+     - 259.5
+   * - top core_clk skew
+     - 39.6
+     - 97.3
+     - +57.7
+     - 50.8
+     - 108.5
+   * - lane pins
+     - 312.1 to 322.9
+     - 232.0 to 242.1
+     - about -80
+     - 305.0 to 306.5
+     - about 225 to 227
+   * - lane port registers after the pin
+     - 186.1 to 206.2
+     - 194.3 to 222.8
+     - +8 to +17
+     - 185.0 to 205.1
+     - about 193 to 222
+   * - skew across the hierarchy
+     - 49.0
+     - 68.0
+     - +19.0
+     - 144.2
+     - 163.2
+
+``cts-26`` takes 110 ps off the top's insertion on this estimate (394.9 against 505.2 ps at SS,
+327.0 at TT and 293.1 at FF), keeps mac_clk's skew at 76.9 ps, and meets the TT and FF insertion
+limits on the estimate. It misses at SS by about 18 ps once release 1.1's difference is taken off,
+and the top's skew would miss too if it widened by release 1.1's 58 ps, which came from cluster
+buffers routed round the SRAMs that this tree no longer has. The skew across the hierarchy misses
+by itself: the top's registers came 110 ps sooner but the lane pins only 7 to 16 ps, so the lanes'
+port registers (490 to 511 ps) now lie 144 ps after ``lane_offset[3]``, the rate loop's register
+that feeds ``u_lane0/offset[3]``. Holding every lane partner late cannot close that within the
+top's own window of 70 ps. It needs the lane pins about 55 ps sooner on this estimate, near their
+floor of 191 ps on M6, or the lane's tree faster after its pin, neither of which this attempt
+changed.
+
+With the lane's hubs moved half-way towards its pin (``tree-11`` in the lane's clock-tree record),
+the same script put the lane's port registers 163.5 to 176.6 ps after the pin and the skew across
+the hierarchy at 115.4 ps at SS, 104.3 at TT, still over the limit on the estimate before
+release 1.1's 19 ps of difference is added.
+
+The tree was therefore not routed. A global route without repair, with arrivals on its own
+estimate, was the only step taken past the clock stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top core_clk registers at SS on the global route's estimate
+     - release 1.1
+     - cts-25
+     - cts-26
+   * - earliest, 1st percentile (ps)
+     - 435.3, 439.0
+     - 335.1, 344.3
+     - 328.0, 329.5
+   * - 99th percentile, latest (ps)
+     - 545.5, 608.7
+     - 432.1, 499.0
+     - 396.0, 450.0
+   * - lane pins (ps)
+     - 278.2 to 284.4
+     - 264.4 to 271.9
+     - 278.5 to 284.4
+
+On that estimate the new tree's top registers come 107 to 159 ps sooner than release 1.1's, and
+its lane pins at 278.5 to 284.4 ps, no sooner than release 1.1's (cts-25's, with the same tree
+for the lane pins, came at 264.4 to 271.9 ps). The cause was not examined. Release 1.1's global-route estimate lay 43 ps after its sign-off at the lane pins and
+130 ps after it at the top's latest register, before the timing ECO's branch repeaters, so it does
+not settle the difference for the new tree either.
+
+.. figure:: fhc_top_cts26.png
+
+   Clock tree of ``cts-26`` (``scripts/clock_png.py``): trunk in black, the lane pins' tree in
+   orange, taps' wires in blue, delay cells in green; SRAMs and lanes in grey, the port in red.
+
+Not done here: the route, extraction and sign-off of the new tree, its ECO, scan and equivalence
+checks on it, the lane's tree, and any tree with wide trunk wires, which would need a routing rule
+that the global router accepts.

@@ -990,3 +990,30 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 8,077.8
+   * - cts-14 to cts-25
+     - fhc_top
+     - clock-tree trials of the fourth attempt on route-7's placement: the project's own tree below the port, with inverter or BUFx12f repeaters, depth 2 or 3, lane stubs on the trunk or on a tree of their own, taps of 12 or 24 (top clock-tree record)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+   * - cts-26
+     - fhc_top
+     - clock tree of make top-cts-binary on route-7's placement: 382 gates with 318 copies, 166 leaves, 67 taps, binary trunk of depth 3, lane pins on their own tree; registers 317.9 to 362.6 ps on the clock stage's estimate, 394.9 ps at SS on the clock-tree script's; not routed
+     - +2.5 (repair's own figure)
+     - not measured
+     - 2,546 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - tree-10, tree-11
+     - fhc_lane
+     - clock-tree trials on route-11's placement with the four hubs at the pin, or half-way to it (lane clock-tree record); not routed
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured

@@ -241,7 +241,6 @@ def main():
     print(table(rows, header))
     inputs_rows = []
     outputs_rows = []
-    notes = []
     for name, clock, direction, pin, _ in PATHS:
         for corner in results:
             setup = results[corner].get((name, "max"))
@@ -254,17 +253,16 @@ def main():
             early, late = setup["tree"], hold["tree"]
             inputs_rows.append([name, corner, f"{setup['arrival']:.1f}", f"{setup['check']:.1f}", f"{hold['check']:.1f}",
                                 "-" if early is None else f"{early:.1f}", "-" if late is None else f"{late:.1f}"])
+            # A timing model whose latest insertion precedes its earliest is broken
             if early is not None and late is not None and late < early:
-                notes.append(f"{corner}: fhc_top_{corner}.lib gives {clock} a maximum insertion of {late:.1f} ps, "
-                             f"below its minimum of {early:.1f} ps")
+                problems.append(f"{corner}: fhc_top_{corner}.lib gives {clock} a maximum insertion of {late:.1f} ps, "
+                                f"below its minimum of {early:.1f} ps")
     print()
     print(table(inputs_rows, ["input", "corner", "arrival (ps)", "setup (ps)", "hold (ps)",
                               "insertion min (ps)", "insertion max (ps)"]))
     print()
     print(table(outputs_rows, ["output", "corner", "arrival, max (ps)", "arrival, min (ps)"]))
     print()
-    for note in notes:
-        log(f"note: {note}")
 
     for problem in problems:
         log(f"problem: {problem}")

@@ -29,8 +29,23 @@ record *make signoff*, "Run on commit c3b80e3"):
 - The project's own scripts pass, flat timing of both levels together included (setup +10.0 ps
   at SS, hold +6.8 ps at FF, shift hold +16.4 ps at TT), except the clock-tree script: the top's
   registers are reached at up to 478.3 ps at SS against 350 ps and spread over 97.3 ps against
-  80. These two misses are listed in `signoff/pending` with three attempts each, their best
+  80. These two misses are listed in `signoff/pending` with four attempts each, their best
   figures and their cause, and `make signoff` therefore ends with an error from that script.
+
+## Release 1.2
+
+| item | value |
+|---|---|
+| design | release 1.1's design; the default flow builds the same databases (release 1.1's placement, taken through this release's clock stage, gave the same database, every instance, location and connection) |
+| run | none: `make signoff` was not run on this release, so release 1.1 (commit `c3b80e3`) stays the signed-off one |
+| changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
+| fourth attempt | `cts-26`: top registers at 394.9 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 144.2 ps, so the tree was not routed (top clock-tree record) |
+| open items | the two top clock limits, with four attempts each in `signoff/pending`; the fast timing model of the top gives core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check fails (`make handoff` therefore fails on release 1.1's views; cause not examined); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
+
+A `make signoff` of commit `90eb61e` on another machine of the same kind gave release 1.1's
+verdicts and figures in 250 minutes, against 198 minutes on this machine for `c3b80e3`. At that
+spread the steps of `make signoff` take about 4.2 hours, within 5.5. The target now prints when
+each step starts, so each step's time is measured in its log.
 
 ## Release 1.1
 
@@ -86,7 +101,7 @@ the ECO of `eco-6`), unless the row says otherwise.
 | coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.4% and 98.9% | whole runs |
 | mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% of all by its own bench alone); every survivor is explained in its sign-off configuration | whole runs |
 | core_clk insertion at lane flops | at most 590 ps | 483.4 ps at SS (404.5 TT, 364.7 FF) | `scripts/targets/clock_tree.py` in `make signoff` |
-| core_clk insertion at top flops | at most 350 ps | 478.3 ps at SS, 399.4 TT, 360.0 FF (missed; best 474.5 ps on `eco-4`) | as above |
+| core_clk insertion at top flops | at most 350 ps | 478.3 ps at SS, 399.4 TT, 360.0 FF (missed; best 474.5 ps on `eco-4`; the fourth attempt's tree 394.9 ps at SS on the clock-tree stage's estimate, not routed) | as above |
 | skew within a partition | at most 80 ps | 62.2 ps in each lane at SS; top 97.3 ps at SS, 95.6 TT, 96.7 FF (missed; best 93.8 ps on `eco-4`) | as above |
 | skew across the hierarchy | at most 100 ps | 68.0 ps at SS, 66.9 TT, 68.0 FF | as above |
 | IR drop | lane 1%, top 2% of the supply | lane 0.39% VDD and 0.41% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.49% and 1.54% of 3% | whole runs; `scripts/targets/ir_split.py` |
@@ -109,7 +124,8 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
-| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts (198 minutes on commit `c3b80e3`, 237 on `cc1becd`, 288 on `836e978`; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (198 minutes on commit `c3b80e3`, 237 on `cc1becd`, 288 on `836e978` on this machine, 250 on `90eb61e` on another machine of the same kind; outside CI) |
+| `make top-cts-binary` | the fourth attempt's clock tree for the top (`flow/fhc_top/binary_tree.tcl`) from the top's placement into `build/fhc_top_binary`, read by the clock-tree script with the lane's clock-tree stage; it fails while the clock limits are missed (top clock-tree record) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make clock-floor` | the least core_clk arrivals that the kit allows at the farthest top register, the far lane's pin and its port registers: repeater sweep, leaves and distances at SS on the placement estimate (`runs/clock_floor.rst`; about 35 s) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
