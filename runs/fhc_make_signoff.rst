@@ -156,6 +156,13 @@ lines 99.4% and branches 98.9% (99.3% and 98.8% by the top's own bench), mutants
 The DRC deck ran on 260 of the die's 1,296 windows, as sign-off draws them. The levels check read
 the lane's ``SIGNOFF PASS``.
 
+Sign-off reads the constraints in one session a corner, so ``at_mean_arrival`` took a different
+core_clk register at each corner than the ECO's session of SS and FF together. Its effective
+constraints (``timing/func/CORNER/effective.sdc``) count the top's core_clk port budgets from
+``u_qmgr/g_lane[3].g_port[2].hold[50]`` at SS, ``u_regs/g_cfg[3].lane_wdata[20]`` at TT and
+``u_qmgr/g_lane[1].lost_mask[0]`` at FF, where the ECO took ``u_regs/g_eaxc[12].eaxc_value[5]``.
+The ECO's 8 ps of hold in hand covered the difference; no rule yet makes the two pick alike.
+
 The top's run was likewise repeated with the release bars from that checkout on the same build,
 after the target had ended (``signoff run signoff/fhc_top.toml --release -j 14`` into a folder of
 its own, 22:20 to 22:44, 24 minutes):
