@@ -360,7 +360,7 @@ in ``u_qmgr``). The repair after the tree placed 2,546 hold buffers, against 1,1
 1.1's.
 
 On the same estimate the repeated wire from the root to the middle node took 106.3 ps over
-297 um, 35.7 ps per 100 um with the load of the lanes' root beside it, against 132 ps over 307 um
+297 um, 35.7 ps per 100 um, against 132 ps over 307 um
 (43.1 ps per 100 um) from release 1.1's root to its centre buffer through two BUFx24 feed buffers
 (table above); the clock-floor record gives 34.1 ps per 100 um for a bare line of BUFx12f every
 140 um and 39.3 ps for BUFx24 every 120 um. The trunk keeps release 1.1's routing rule (single
