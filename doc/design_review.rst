@@ -248,8 +248,8 @@ others minor.
      - None in this attempt: the lane's tree was not changed. It needs a faster tree or a branch
        of its own for the port registers; the pending rows say so. Release 1.1 meets the limit
        across the hierarchy (68.0 ps at SS) with its partners late.
-     - cross skew of ``scripts/targets/clock_tree.py``; ``cts-26`` (133.9 ps on the clock-tree
-       stage's estimate)
+     - cross skew of ``scripts/targets/clock_tree.py``; ``cts-27`` (133.1 ps on the clock-tree
+       stage's estimate, 105.1 ps with the lane's ``tree-11``)
    * - K3
      - The windows use the mean of early and late arrival, while a skew check with 5% OCV and no
        common path gives 1.05 x 415 - 0.95 x 325 = 127 ps across the hierarchy.
@@ -272,7 +272,7 @@ others minor.
      - serious
      - The balancing takes groups that hold a lane partner to 10 ps below the latest group and the
        others to 40 ps below it (``flow/fhc_top/post_cts.tcl``).
-     - window row "top flops on lane paths" of ``cts-26``
+     - window row "top flops on lane paths" of ``cts-27``
    * - K6
      - The floor behind a tap and a gate (304 ps) implies 555 um of trunk, the others 595 um.
      - minor
@@ -299,7 +299,7 @@ others minor.
      - minor
      - Its legs are repeated like the trunk's, by BUFx12f about every 160 um
        (``flow/fhc_top/binary_tree.tcl``).
-     - ``cts-26``
+     - ``cts-27``
    * - K10
      - The SRAM clock pins had no window.
      - minor

@@ -255,11 +255,12 @@ instance, location and connection alike.
   one cluster of up to 24 within 40 um gets a copy for each further cluster, with the same clock,
   enable and test enable, at the cluster's centre: 318 copies of 382 gates.
 * Free registers hang on 166 BUFx12f leaves of up to 24 within 40 um.
-* 67 BUFx16f taps drive up to 24 gates or leaves within 80 um each.
+* 72 BUFx16f taps drive up to 16 gates or leaves within 60 um each.
 * The taps are halved along x three times. Each part gets a BUFx12f node midway across its taps,
-  the last eight a BUFx24, and every leg gets BUFx12f repeaters about every 160 um.
+  the last eight a BUFx16f, and every leg gets BUFx12f repeaters about every 160 um.
 * A second root at the port drives the lane pins through a tree of their own along the strip under
-  the lanes, so that the pins get equal wire and no load on the top's trunk.
+  the lanes, with BUFx12f nodes and stubs, so that the pins get equal wire and no load on the
+  top's trunk.
 * Groups (one gate's or one leaf's registers) more than one delay cell earlier than 40 ps below the
   latest group get BUFx4 cells; groups that hold a lane's partner go to 10 ps below the latest.
 * mac_clk's large gate keeps its cluster buffers as in release 1.1; with the tree builder below
@@ -349,15 +350,23 @@ and after the balancing:
      - 317.0 to 362.1
      - 316.1 to 362.2
      - 262.3 to 263.4
+   * - cts-27
+     - cts-26 with taps of 16 within 60 um, BUFx16f last nodes, BUFx12f nodes and stubs in the lane
+       pins' tree (each alone: -4.5, -1.9 and 0 ps at the latest group, the last 15.7 ps sooner at
+       the pins; repeaters every 140 um instead of 160 changed nothing)
+     - 314.1 to 357.0
+     - 313.8 to 357.8
+     - 246.5 to 247.1
 
 Inverter pairs at 60 to 70 um were slower than buffers every 140 um, and the repair before the
 tree cloned the inverters that drove two legs. Lane stubs on the trunk loaded its first legs and
 delayed every top register by 10 to 15 ps, and nodes placed and split midway left the eastern
-nodes with twice the taps of the western ones. On ``cts-26`` the root's output comes at 41.1 ps,
-the middle node after 106.3 ps of repeated wire at 147.4 ps, the eight last nodes at 263.1 to
-271.1 ps, the taps at 296.9 to 315.8 ps and the top's registers at 317.9 to 362.6 ps (the latest
-in ``u_qmgr``). The repair after the tree placed 2,546 hold buffers, against 1,141 on release
-1.1's.
+nodes with twice the taps of the western ones. On ``cts-27``, the tree that
+``flow/fhc_top/binary_tree.tcl`` builds, the root's output comes at 41.1 ps, the middle node
+after 106.3 ps of repeated wire at 147.4 ps, the eight last nodes at 256.9 to 266.5 ps, the taps
+at 291.5 to 313.1 ps and the top's registers at 314.6 to 359.5 ps (the latest in ``u_qmgr``).
+The repair after the tree placed 3,126 hold buffers (2,546 on ``cts-26``), against 1,141 on
+release 1.1's.
 
 On the same estimate the repeated wire from the root to the middle node took 106.3 ps over
 297 um, 35.7 ps per 100 um, against 132 ps over 307 um
@@ -369,8 +378,8 @@ width, twice the spacing on M6 and M7). Whether its taps' wires cross the SRAMs 
 Judged on the clock-tree script
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/targets/clock_tree.py --stage 4_cts`` read ``cts-26`` with the lane's clock-tree stage of
-``route-11``. Its estimate puts every clock wire on M5. The same script on release 1.1's two
+``scripts/targets/clock_tree.py --stage 4_cts`` read ``cts-26`` and ``cts-27`` with the lane's
+clock-tree stage of ``route-11``. Its estimate puts every clock wire on M5. The same script on release 1.1's two
 clock-tree databases, against release 1.1's sign-off, gives the differences that the
 specification's windows section takes off:
 
@@ -382,60 +391,69 @@ specification's windows section takes off:
      - release 1.1, sign-off
      - difference
      - cts-26, clock-tree stage
-     - cts-26 less the difference
+     - cts-27, clock-tree stage
+     - cts-27 less the difference
    * - top insertion
      - 505.2
      - 478.3
      - -26.9
      - 394.9
-     - 368.0
+     - 394.6
+     - 367.7
    * - top's earliest register
      - 465.6
      - 381.0
      - -84.6
      - 344.1
-     - 259.5
+     - 337.7
+     - 253.1
    * - top core_clk skew
      - 39.6
      - 97.3
      - +57.7
      - 50.8
-     - 108.5
+     - 56.9
+     - 114.6
    * - lane pins
      - 312.1 to 322.9
      - 232.0 to 242.1
      - about -80
      - 305.0 to 306.5
-     - about 225 to 227
+     - 285.6 to 286.5
+     - about 206
    * - lane port registers after the pin
      - 186.1 to 206.2
      - 194.3 to 222.8
      - +8 to +17
      - 185.0 to 205.1
-     - about 193 to 222
+     - 184.3 to 204.4
+     - about 192 to 221
    * - skew across the hierarchy
      - 49.0
      - 68.0
      - +19.0
      - 144.2
-     - 163.2
+     - 133.1
+     - 152.1
 
-``cts-26`` takes 110 ps off the top's insertion on this estimate (394.9 against 505.2 ps at SS,
-327.0 at TT and 293.1 at FF), keeps mac_clk's skew at 76.9 ps, and meets the TT and FF insertion
+``cts-27`` takes 111 ps off the top's insertion on this estimate (394.6 against 505.2 ps at SS,
+327.6 at TT and 293.4 at FF), keeps mac_clk's skew at 76.9 ps, and meets the TT and FF insertion
 limits on the estimate. It misses at SS by about 18 ps once release 1.1's difference is taken off,
 and the top's skew would miss too if it widened by release 1.1's 58 ps, which came from cluster
 buffers routed round the SRAMs that this tree no longer has. The skew across the hierarchy misses
-by itself: the top's registers came 110 ps sooner but the lane pins only 7 to 16 ps, so the lanes'
-port registers (490 to 511 ps) now lie 144 ps after ``lane_offset[3]``, the rate loop's register
-that feeds ``u_lane0/offset[3]``. Holding every lane partner late cannot close that within the
+by itself: the top's registers came 111 ps sooner but the lane pins only 26 to 36 ps, so the
+lanes' port registers (470 to 491 ps) lie 133 ps after ``u_regs/cfg_req[0]``, which feeds
+``u_lane0/u_regs/request_wdata[1]``; on ``cts-26`` the worst pair was ``lane_offset[3]``, the rate
+loop's register, into ``u_lane0/offset[3]`` at 144.2 ps. Holding every lane partner late cannot close that within the
 top's own window of 70 ps. It needs the lane pins about 55 ps sooner on this estimate, near their
 floor of 191 ps on M6, or the lane's tree faster after its pin, neither of which this attempt
 changed.
 
 With the lane's hubs moved half-way towards its pin (``tree-11`` in the lane's clock-tree record),
-the same script put the lane's port registers 163.5 to 176.6 ps after the pin and the skew across
-the hierarchy at 115.4 ps at SS, 104.3 at TT, still over the limit on the estimate before
-release 1.1's 19 ps of difference is added.
+the same script put the lane's port registers 162.8 to 175.9 ps after the pin and the skew across
+the hierarchy at 105.1 ps at SS and 97.5 ps at TT on ``cts-27`` (115.4 and 104.3 ps on
+``cts-26``), still over the limit at SS on the estimate before release 1.1's 19 ps of difference
+is added.
 
 The tree was therefore not routed. A global route without repair, with arrivals on its own
 estimate, was the only step taken past the clock stage:
@@ -466,9 +484,9 @@ for the lane pins, came at 264.4 to 271.9 ps). The cause was not examined. Relea
 130 ps after it at the top's latest register, before the timing ECO's branch repeaters, so it does
 not settle the difference for the new tree either.
 
-.. figure:: fhc_top_cts26.png
+.. figure:: fhc_top_cts27.png
 
-   Clock tree of ``cts-26`` (``scripts/clock_png.py``): trunk in black, the lane pins' tree in
+   Clock tree of ``cts-27`` (``scripts/clock_png.py``): trunk in black, the lane pins' tree in
    orange, taps' wires in blue, delay cells in green; SRAMs and lanes in grey, the port in red.
 
 Not done here: the route, extraction and sign-off of the new tree, its ECO, scan and equivalence

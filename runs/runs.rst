@@ -1001,10 +1001,19 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not measured
    * - cts-26
      - fhc_top
-     - clock tree of make top-cts-binary on route-7's placement: 382 gates with 318 copies, 166 leaves, 67 taps, binary trunk of depth 3, lane pins on their own tree; registers 317.9 to 362.6 ps on the clock stage's estimate, 394.9 ps at SS on the clock-tree script's; not routed
+     - clock-tree trial as cts-25 with a binary trunk of depth 3; registers 317.9 to 362.6 ps on the clock stage's estimate, 394.9 ps at SS on the clock-tree script's; not routed
      - +2.5 (repair's own figure)
      - not measured
      - 2,546 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - cts-27
+     - fhc_top
+     - clock tree of make top-cts-binary on route-7's placement: 382 gates with 318 copies, 166 leaves, 72 taps of up to 16, binary trunk of depth 3, lane pins on their own tree; registers 314.6 to 359.5 ps on the clock stage's estimate, 394.6 ps at SS on the clock-tree script's; not routed
+     - not measured
+     - not measured
+     - 3,126 hold buffers
      - not routed
      - not routed
      - not measured

@@ -88,11 +88,12 @@ foreach cluster [clusters_of $register_pins 24 40.0] {
 puts "Trunk: $leaf leaf buffers drive [llength $register_pins] free registers"
 
 # Feed the gates and leaves from taps
-# A tap drives up to 24 gates or leaves within 80 um, so that both kinds of register sit two
-# stages below the tap. With eight taps on each last node, the tree's latest group came 9 ps
-# sooner than with four nodes of 16 taps (cts-26 against cts-25).
+# A tap drives up to 16 gates or leaves within 60 um, so that both kinds of register sit two
+# stages below the tap. With eight last nodes of about nine taps, the tree's latest group came
+# 9 ps sooner than with four nodes of 16 (cts-26 against cts-25), and taps of 16 rather than 24
+# took off 4 ps more.
 set taps {}
-foreach cluster [clusters_of [concat $gate_loads $leaf_loads] 24 80.0] {
+foreach cluster [clusters_of [concat $gate_loads $leaf_loads] 16 60.0] {
   set name clk_top_tap[llength $taps]
   set net [trunk_buffer $name BUFx16f_ASAP7_75t_SL [centre_of $cluster] "" NETLIST]
   foreach iterm $cluster {
@@ -107,7 +108,7 @@ puts "Trunk: [llength $taps] taps"
 # through the same number of nodes and wire of about the same length. A leg is repeated by
 # BUFx12f cells about every 160 um, within 1% of the fastest repeated wire on M6 at SS on the
 # placement estimate (34 ps per 100 um, against 39 ps for BUFx24 every 120 um). The nodes that
-# drive two legs are BUFx12f too, and the eight that drive taps BUFx24.
+# drive two legs are BUFx12f too, and the eight that drive taps BUFx16f.
 set ::repeater_spacing 160.0
 proc trunk_leg {name from to input {last BUFx24_ASAP7_75t_SL}} {
   set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -145,7 +146,7 @@ proc tap_centre {items} {
 proc trunk_node {name from input items depth {start 0.0}} {
   set here [tap_centre $items]
   set ::leg_start $start
-  set net [trunk_leg $name $from $here $input [expr {$depth == 0 ? "BUFx24_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]]
+  set net [trunk_leg $name $from $here $input [expr {$depth == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]]
   set start [expr {$start + abs([lindex $here 0] - [lindex $from 0]) + abs([lindex $here 1] - [lindex $from 1])}]
   lappend ::fhc_trunk_nodes [list $name $here $depth $net]
   if {$depth == 0} {
@@ -178,7 +179,9 @@ trunk_node clk_trunk_n [list $port_x $root_y] $root $items $depth
 # The lanes' own trees add about 200 ps after their pins, so the pins need the earliest clock that
 # the distance allows, and their legs would load the top's trunk. A second root at the port feeds
 # a small tree along the strip under the lanes: a node midway between the lane pins, one between
-# each pair, and a buffer below each pin, so that the four pins get the same length of wire.
+# each pair, and a buffer below each pin, so that the four pins get the same length of wire. Its
+# nodes and stubs are BUFx12f, which brought the pins 16 ps sooner than BUFx24 nodes and BUFx12
+# stubs (cts-27 against cts-26).
 set stubs {}
 foreach pin $lanes {
   set pin_box [$pin getBBox]
@@ -188,14 +191,14 @@ set stub_y [lindex $stubs 0 1]
 set lane_root [trunk_buffer clk_lane_root BUFx24_ASAP7_75t_SL [list [expr {$port_x + 1.0}] $root_y] $clock_net]
 set middle [list [expr {([lindex $stubs 0 0] + [lindex $stubs 3 0]) / 2}] $stub_y]
 set ::leg_start 0.0
-set middle_net [trunk_leg clk_trunk_lanes [list $port_x $root_y] $middle $lane_root]
+set middle_net [trunk_leg clk_trunk_lanes [list $port_x $root_y] $middle $lane_root BUFx12f_ASAP7_75t_SL]
 foreach pair {0 1} {
   set first [lindex $stubs [expr {2 * $pair}]]
   set second [lindex $stubs [expr {2 * $pair + 1}]]
   set split [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $stub_y]
-  set pair_net [trunk_leg clk_trunk_lanes$pair $middle $split $middle_net]
+  set pair_net [trunk_leg clk_trunk_lanes$pair $middle $split $middle_net BUFx12f_ASAP7_75t_SL]
   foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    trunk_leg clk_lane_stub$lane $split [lindex $stubs $lane] $pair_net BUFx12_ASAP7_75t_SL
+    trunk_leg clk_lane_stub$lane $split [lindex $stubs $lane] $pair_net BUFx12f_ASAP7_75t_SL
   }
 }
 

@@ -39,7 +39,7 @@ record *make signoff*, "Run on commit c3b80e3"):
 | design | release 1.1's design; the default flow builds the same databases (release 1.1's placement, taken through this release's clock stage, gave the same database, every instance, location and connection) |
 | run | none: `make signoff` was not run on this release, so release 1.1 (commit `c3b80e3`) stays the signed-off one |
 | changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
-| fourth attempt | `cts-26`: top registers at 394.9 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 144.2 ps, so the tree was not routed (top clock-tree record) |
+| fourth attempt | `cts-27`: top registers at 394.6 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 133.1 ps (105.1 ps with the lane's hubs moved half-way to its pin), so the tree was not routed (top clock-tree record) |
 | open items | the two top clock limits, with four attempts each in `signoff/pending`; the fast timing model of the top gives core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check fails (`make handoff` therefore fails on release 1.1's views; cause not examined); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
 
 A `make signoff` of commit `90eb61e` on another machine of the same kind gave release 1.1's
@@ -101,7 +101,7 @@ the ECO of `eco-6`), unless the row says otherwise.
 | coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.4% and 98.9% | whole runs |
 | mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% of all by its own bench alone); every survivor is explained in its sign-off configuration | whole runs |
 | core_clk insertion at lane flops | at most 590 ps | 483.4 ps at SS (404.5 TT, 364.7 FF) | `scripts/targets/clock_tree.py` in `make signoff` |
-| core_clk insertion at top flops | at most 350 ps | 478.3 ps at SS, 399.4 TT, 360.0 FF (missed; best 474.5 ps on `eco-4`; the fourth attempt's tree 394.9 ps at SS on the clock-tree stage's estimate, not routed) | as above |
+| core_clk insertion at top flops | at most 350 ps | 478.3 ps at SS, 399.4 TT, 360.0 FF (missed; best 474.5 ps on `eco-4`; the fourth attempt's tree 394.6 ps at SS on the clock-tree stage's estimate, not routed) | as above |
 | skew within a partition | at most 80 ps | 62.2 ps in each lane at SS; top 97.3 ps at SS, 95.6 TT, 96.7 FF (missed; best 93.8 ps on `eco-4`) | as above |
 | skew across the hierarchy | at most 100 ps | 68.0 ps at SS, 66.9 TT, 68.0 FF | as above |
 | IR drop | lane 1%, top 2% of the supply | lane 0.39% VDD and 0.41% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.49% and 1.54% of 3% | whole runs; `scripts/targets/ir_split.py` |
