@@ -381,7 +381,7 @@ Hubs towards the pin
 
 For the fourth attempt at the top's insertion limit, the lane's port registers had to come sooner
 after the pin, since the top's new tree brought its registers 110 ps sooner and the lane pins only
-7 to 16 ps (the top's clock-tree record). Two trials moved the four hubs (the free registers' hub,
+7 to 36 ps (the top's clock-tree record). Four trials moved the four hubs (the free registers' hub,
 the two gate hubs and the large gates' hub) in the clock stage of ``route-11``'s placement, after
 the tree was built and before the repair; nothing else changed. They are trials and were not kept
 in the flow. Figures from ``flow/fhc_lane/clock_groups.tcl`` (SS, placement parasitics, clock
@@ -414,11 +414,24 @@ wires on M5, counted from the lane's pin):
      - 169.4 to 182.5
      - 168.9 to 196.5
      - 158.7 to 198.9
+   * - tree-12
+     - a third of the way from the pin
+     - 156.1 to 221.5
+     - 165.5 to 198.9
+     - 156.1 to 220.1
+     - 156.2 to 201.2
+   * - tree-13
+     - two thirds of the way from the pin
+     - 162.5 to 225.1
+     - 173.1 to 190.3
+     - 172.6 to 204.6
+     - 162.5 to 195.1
 
 With the hubs at the pin the root's net shrank and the hubs' nets grew over the lane: u_packer's
 large gates came 37 ps later and the window widened to 95 ps. Half-way, the port registers came
-21 to 29 ps sooner, the latest register 6 ps sooner and the window widened from 47 to 60 ps.
-``scripts/targets/clock_tree.py --stage 4_cts`` on ``tree-11`` with the top's ``cts-26`` put the
-port registers 163.5 to 176.6 ps after the pin (185.0 to 205.1 on ``route-11``'s clock stage), the
-lane's skew at 60.5 ps and the skew across the hierarchy at 115.4 ps at SS (144.2 with
-``route-11``'s lane). Neither trial was routed.
+21 to 29 ps sooner, the latest register 6 ps sooner and the window widened from 47 to 60 ps; a
+third or two thirds of the way kept the port registers later or the window wider.
+``scripts/targets/clock_tree.py --stage 4_cts`` on ``tree-11`` with the top's ``cts-27`` put the
+port registers 162.8 to 175.9 ps after the pin (184.3 to 204.4 with ``route-11``'s clock stage),
+the lane's skew at 60.5 ps and the skew across the hierarchy at 105.1 ps at SS (133.1 with
+``route-11``'s lane). No trial was routed, and none is kept in the flow.

@@ -1017,9 +1017,9 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not routed
      - not routed
      - not measured
-   * - tree-10, tree-11
+   * - tree-10 to tree-13
      - fhc_lane
-     - clock-tree trials on route-11's placement with the four hubs at the pin, or half-way to it (lane clock-tree record); not routed
+     - clock-tree trials on route-11's placement with the four hubs at the pin, or a third, half or two thirds of the way to it (lane clock-tree record); not routed
      - not measured
      - not measured
      - not measured
