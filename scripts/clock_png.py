@@ -5,13 +5,9 @@
 import os
 import sys
 
-import numpy
-import odb
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_png import write_png  # noqa: E402
+from layout_png import canvas, write_png  # noqa: E402
 
-BACKGROUND = (255, 255, 255)
 MACRO_COLOUR = (200, 200, 200)
 REGISTER_COLOUR = (225, 225, 225)
 PORT_COLOUR = (220, 0, 0)
@@ -44,13 +40,8 @@ def main():
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
 
     # Read the database
-    store = odb.dbDatabase.create()
-    odb.read_db(store, database)
-    block = store.getChip().getBlock()
-    die = block.getDieArea()
-    scale = width / die.dx()
-    height = max(1, int(die.dy() * scale))
-    pixels = numpy.full((height, width, 3), BACKGROUND, dtype=numpy.uint8)
+    store, block, die, scale, pixels = canvas(database, width)
+    height = pixels.shape[0]
 
     def point(x, y):
         column = min(width - 1, max(0, int((x - die.xMin()) * scale)))

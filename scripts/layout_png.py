@@ -54,11 +54,8 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
-    database, picture = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
-
-    # Read the database
+def canvas(database, width):
+    """A database's block, its die and a blank picture of the die, width pixels wide."""
     store = odb.dbDatabase.create()
     odb.read_db(store, database)
     block = store.getChip().getBlock()
@@ -66,6 +63,16 @@ def main():
     scale = width / die.dx()
     height = max(1, int(die.dy() * scale))
     pixels = numpy.full((height, width, 3), BACKGROUND, dtype=numpy.uint8)
+    return store, block, die, scale, pixels
+
+
+def main():
+    database, picture = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+
+    # Read the database
+    store, block, die, scale, pixels = canvas(database, width)
+    height = pixels.shape[0]
 
     # Paint standard cells first, then macros over them
     instances = sorted(block.getInsts(), key=lambda inst: inst.getMaster().isBlock())

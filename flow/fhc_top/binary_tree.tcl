@@ -49,7 +49,6 @@ puts "Trunk: [llength $gate_pins] clock gates drive their registers, with $copie
 # The gates of mac_clk and apb_clk stay below the tree builder's trees. A gate of more than 24
 # registers drives a BUFx16f at the centre of each cluster of up to 24 within 40 um, as every
 # large gate did in release 1.1, where mac_clk's skew came to 78 ps at SS.
-set gate_drivers 0
 foreach inst [$block getInsts] {
   # core_clk's gates and their copies are off the clock until the taps take them
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
@@ -61,18 +60,9 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster [expr {[llength $sinks] <= 12 ? "ICGx2_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]]
     continue
   }
-  $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
-  foreach iterm $sinks {
-    $iterm disconnect
-  }
-  foreach cluster [clusters_of $sinks 24 40.0] {
-    set driven [trunk_buffer clk_gate_driver[incr gate_drivers] BUFx16f_ASAP7_75t_SL [centre_of $cluster] $gated]
-    foreach iterm $cluster {
-      $iterm connect $driven
-    }
-  }
+  drive_gate_clusters $inst $gated $sinks
 }
-puts "Trunk: other clocks' gates drive their registers through $gate_drivers buffers"
+puts "Trunk: other clocks' gates drive their registers through $::fhc_gate_drivers buffers"
 
 # Drive the free registers from leaf buffers
 set leaf_loads {}

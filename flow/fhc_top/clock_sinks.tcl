@@ -87,7 +87,22 @@ proc trunk_buffer {name master location input {source TIMING}} {
   return $output
 }
 
+# Drive a large gate's registers through a BUFx16f at each cluster of up to 24 within 40 um
+proc drive_gate_clusters {inst gated sinks} {
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach cluster [clusters_of $sinks 24 40.0] {
+    set driven [trunk_buffer clk_gate_driver[incr ::fhc_gate_drivers] BUFx16f_ASAP7_75t_SL [centre_of $cluster] $gated]
+    foreach iterm $cluster {
+      $iterm connect $driven
+    }
+  }
+}
+
 set ::fhc_trunk_nets {}
+set ::fhc_gate_drivers 0
 
 # Find the clock port and the sinks on its net
 set port [$block findBTerm core_clk]

@@ -60,7 +60,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # top (cts-9).
 set small_gates 0
 set large_gates 0
-set gate_drivers 0
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -73,16 +72,7 @@ foreach inst [$block getInsts] {
     incr small_gates
     continue
   }
-  $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
-  foreach iterm $sinks {
-    $iterm disconnect
-  }
-  foreach cluster [clusters_of $sinks 24 40.0] {
-    set driven [trunk_buffer clk_gate_driver[incr gate_drivers] BUFx16f_ASAP7_75t_SL [centre_of $cluster] $gated]
-    foreach iterm $cluster {
-      $iterm connect $driven
-    }
-  }
+  drive_gate_clusters $inst $gated $sinks
   # Move a gate that stands far from its cluster drivers to their centre
   # On route-5 the gate of u_ctab's answer[2] registers stood 106 to 125 um from five of its
   # eight drivers, and their inputs reached 0.409 ns of slew at SS against 0.32 ns (33 pins),
@@ -104,7 +94,7 @@ foreach inst [$block getInsts] {
   }
   incr large_gates
 }
-puts "Trunk: $small_gates small clock gates drive their registers, $large_gates large ones through $gate_drivers buffers ($moved_gates gates moved)"
+puts "Trunk: $small_gates small clock gates drive their registers, $large_gates large ones through $::fhc_gate_drivers buffers ($moved_gates gates moved)"
 
 # Give every cluster of registers and of clock gates its own tap in its column
 # Each column has two nodes, one for the taps west of its centre and one for those east of it.
