@@ -414,8 +414,11 @@ models (478.13 over 323.96 ps, 401.62 over 271.22 ps) are in order, and
 figures of the core_clk paths rest on that value, so ``scan_out[0]`` arrives at 300.5 ps at FF
 against 246.8 ps at SS. The check fails on a model whose latest insertion precedes its earliest,
 so it fails on these views: ``shell_check: FAIL: 1 problem with the views in .../fhc_top``. The
-model is written by OpenROAD's ``write_timing_model`` (``flow/common/handoff.tcl``), and the cause
-was not investigated.
+model is written by OpenROAD's ``write_timing_model`` (``flow/common/handoff.tcl``). In a session
+of that script's fast corner on release 1.1's top, the top's registers reached up to 381.6 ps with
+the late derate (``u_qmgr/g_lane[2].g_port[5].hold[49]``) and the four lane pins 176.4 to
+185.8 ps, so the model's rising maximum of 176.95 ps lies among the lane pins' arrivals and not
+at any register's. Why the writer takes it there at FF and not at SS or TT was not found.
 
 The check was seen to fail, with exit status 1, on three copies of the views outside the
 checkout:
