@@ -7,6 +7,31 @@ of the repository with an empty ``build/`` folder on the project's 15-core machi
 commit ``c3b80e3`` (the top's ECO that measures its reference points on the routed tree), on
 commit ``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
 
+Run on commit 2a900d4
+---------------------
+
+Run from a clean clone from 05:18 to 08:17 UTC on 2026-12-28; the target printed each step's start
+and ``make signoff: 178 minutes``, and ended with an error from the clock-tree script and the new
+shell check, as expected.
+
+.. code-block:: text
+
+   make signoff: lane flow started at 05:18 UTC, 0 minutes in
+   make signoff: lane views started at 06:02 UTC, 43 minutes in
+   make signoff: lane sign-off and top flow started at 06:03 UTC, 44 minutes in
+   make signoff: top flow ended at 07:44 UTC, 145 minutes in
+   make signoff: top sign-off and layout targets started at 07:44 UTC, 145 minutes in
+   make signoff: layout targets ended at 08:01 UTC, 162 minutes in
+   make signoff: sign-off targets started at 08:10 UTC, 171 minutes in
+
+Both levels came out as on commit ``c3b80e3``: ``SIGNOFF PASS fhc_lane: 27 passed`` (setup
++14.1 ps, hold +6.8 ps) and ``SIGNOFF PASS fhc_top: 29 passed`` (setup +10.0 ps, hold +8.4 ps,
+8,077.8 um2, 661,470 um of wire, 176.2 mW); the ECO made the same edits. Floorplan, reference
+points, hand-off views, hold buffers, flat timing, cell budgets and IR split passed. The
+clock-tree script missed the same six figures (top insertion 478.3, 399.4 and 360.0 ps, top skew
+97.3, 95.6 and 96.7 ps). The shell check failed on the fast model's core_clk insertion (hand-off
+record). No run with the release bars was made.
+
 Run on commit c3b80e3
 ---------------------
 

@@ -36,8 +36,9 @@ record *make signoff*, "Run on commit c3b80e3"):
 
 | item | value |
 |---|---|
-| design | release 1.1's design; the default flow builds the same databases (release 1.1's placement, taken through this release's clock stage, gave the same database, every instance, location and connection) |
-| run | none: `make signoff` was not run on this release, so release 1.1 (commit `c3b80e3`) stays the signed-off one |
+| design | commit `2a900d4`, release 1.1's design; its default flow built the same databases and figures (below) |
+| run | `make signoff` from a clean checkout of commit `2a900d4`, 2026-12-28, 05:18 to 08:17 UTC, 178 minutes: lane 43 minutes, top flow 101 minutes beside the lane's sign-off, top sign-off and layout targets 26 minutes, sign-off targets 7 minutes (the run record *make signoff*, "Run on commit 2a900d4") |
+| verdicts | the same as release 1.1 in every figure: `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps), `SIGNOFF PASS fhc_top: 29 passed` (setup +10.0 ps, hold +8.4 ps); own scripts pass except the clock-tree script (the same six misses) and the new shell check (the fast model's inverted insertion); release 1.1 (commit `c3b80e3`) stays the release whose own scripts all pass but the clock tree |
 | changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
 | fourth attempt | `cts-27`: top registers at 394.6 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 133.1 ps (105.1 ps with the lane's hubs moved half-way to its pin), so the tree was not routed (top clock-tree record) |
 | open items | the two top clock limits, with four attempts each in `signoff/pending`; the fast timing model of the top gives core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check fails (`make handoff` therefore fails on release 1.1's views; cause not examined); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
@@ -124,7 +125,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
-| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (198 minutes on commit `c3b80e3`, 237 on `cc1becd`, 288 on `836e978` on this machine, 250 on `90eb61e` on another machine of the same kind; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the lane's views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (178 minutes on commit `2a900d4`, 198 on `c3b80e3`, 237 on `cc1becd`, 288 on `836e978` on this machine, 250 on `90eb61e` on another machine of the same kind; outside CI) |
 | `make top-cts-binary` | the fourth attempt's clock tree for the top (`flow/fhc_top/binary_tree.tcl`) from the top's placement into `build/fhc_top_binary`, read by the clock-tree script with the lane's clock-tree stage; it fails while the clock limits are missed (top clock-tree record) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make clock-floor` | the least core_clk arrivals that the kit allows at the farthest top register, the far lane's pin and its port registers: repeater sweep, leaves and distances at SS on the placement estimate (`runs/clock_floor.rst`; about 35 s) |
