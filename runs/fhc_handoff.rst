@@ -331,9 +331,11 @@ flip-flop next to its pin. The wires are estimated from placement, and the clock
 check fails on a missing file, a pin that one view lacks, a path that is not found, that misses
 its macro pin or its clock, or whose slack is not finite.
 
-Its paths and pins passed on the views of commit ``c3b80e3`` (release 1.1) in 3 seconds, with 770 signal pins in
-both views at every corner and the timing model's area (58,299.6 um2) inside the outline. Slacks
-in ps:
+On the views that ``make handoff`` wrote from the final databases of ``make signoff`` on commit
+``2a900d4`` (release 1.2's layouts, which equal release 1.1's), with the clock-tree paths of the
+top's timing models rewritten as described below, the check passed in 1 second a corner, with
+770 signal pins in both views at every corner and the timing model's area (58,299.6 um2) inside
+the outline. Slacks in ps:
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +355,12 @@ in ps:
      - 619.8
      - 658.8
      - 455.3
-     - 155.9
+     - 342.5
    * - core_clk top into a flop
      - ``scan_out[0]``
      - 639.3
      - 737.6
-     - 603.5
+     - 790.1
      - 365.3
      - 269.4
      - 215.4
@@ -407,18 +409,51 @@ reads:
               -136.0  453.0   library setup time
                       453.0   data required time
 
-The fast model gives ``core_clk`` a rising ``max_clock_tree_path`` of 176.95 ps, below its
-``min_clock_tree_path`` of 244.21 ps. Its falling arcs (396.74 and 255.49 ps) and the slow and typical
-models (478.13 over 323.96 ps, 401.62 over 271.22 ps) are in order, and
-``scripts/targets/clock_tree.py`` measured up to 360.0 ps at the top's registers at FF. The FF
-figures of the core_clk paths rest on that value, so ``scan_out[0]`` arrives at 300.5 ps at FF
-against 246.8 ps at SS. The check fails on a model whose latest insertion precedes its earliest,
-so it fails on these views: ``shell_check: FAIL: 1 problem with the views in .../fhc_top``. The
-model is written by OpenROAD's ``write_timing_model`` (``flow/common/handoff.tcl``). In a session
-of that script's fast corner on release 1.1's top, the top's registers reached up to 381.6 ps with
-the late derate (``u_qmgr/g_lane[2].g_port[5].hold[49]``) and the four lane pins 176.4 to
-185.8 ps, so the model's rising maximum of 176.95 ps lies among the lane pins' arrivals and not
-at any register's. Why the writer takes it there at FF and not at SS or TT was not found.
+Clock-tree paths of the top's timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written by OpenROAD's ``write_timing_model`` alone, the fast model of release 1.1 and of commit
+``2a900d4`` gave ``core_clk`` a rising ``max_clock_tree_path`` of 176.95 ps, below its
+``min_clock_tree_path`` of 244.21 ps, and the shell check failed on it:
+``shell_check: FAIL: 1 problem with the views in .../fhc_top``. The cause is in the writer
+(OpenSTA's ``MakeTimingModel::makeClkTreePaths``, read in its source). It picks each clock's
+earliest and latest sink by the sink's whole latency, which for a lane's ``core_clk`` pin includes
+the clock-tree path of the lane's own timing model, and then writes only the delay up to that pin.
+In the fast session, with the derates removed as the writer removes them, the latest rising
+arrival is lane 1's registers: 176.95 ps of network to ``u_lane1/core_clk`` and 186.58 ps inside the
+lane, 363.53 ps in all, while the earliest sink is a register of the top, ``u_qram5/u_ram/clk``
+at 244.21 ps. At SS and TT the latest ``core_clk`` sink is a register of the top, so only the
+dfe clocks were wrong there: their sinks are all lane pins, and the models gave them 0.8 to 1.1 ps,
+the wire from the top's pin to the lane's pin, in place of 76.9 to 145.6 ps at SS, 60.7 to
+110.3 ps at TT and 52.4 to 92.1 ps at FF.
+
+``flow/common/handoff.tcl`` therefore calls ``fhc_fix_clock_tree_paths``
+(``flow/common/clock_tree_paths.tcl``) on each model right after writing it. For each clock with
+a port, it reads ``report_clock_latency -include_internal_latency`` in the same session, checks
+that each value in the model is that report's network latency for the same edge and side, and
+writes the report's whole latency in its place. It stops with an error where the model's value
+differs from the report's network latency by more than 0.001 ps, where the report has a line it
+does not read, an inverted clock, a source latency or sums that do not add up, and where a model
+has no clock port. In ``make handoff`` on the final databases of commit ``2a900d4`` (2026-12-28,
+14:23 to 14:29 UTC) it read 8 values in each lane model and rewrote none, and read 28 values in
+each top model and rewrote 16 at SS, 16 at TT and 17 at FF; the top's ``core_clk`` now reads
+323.96 to 478.13 ps at SS, 271.22 to 401.62 ps at TT and 244.21 to 363.53 ps at FF. The target
+then passed through ``check_views.py`` (26 views) and the shell check. With the clock-tree path
+right, ``scan_out[0]`` arrives at FF later than before by the same 186.58 ps, and the two FF figures
+of the core_clk paths above rose by that amount (hold at ``scan_in[0]`` from 155.9 to 342.5 ps,
+setup at ``scan_out[0]`` from 603.5 to 790.1 ps).
+
+The procedure was seen to fail once on a bad input: on a copy of the fast model whose rising
+``min_clock_tree_path`` read 999 ps, it stopped with exit status 2 and
+
+.. code-block:: text
+
+   Error: clock-tree paths: core_clk min rise reads 999.00000 in the model but 244.20926 in report_clock_latency
+
+The lanes' own models, written by ``flow/fhc_lane/abstract.tcl`` for the top's flow and by
+``handoff.tcl`` for the hand-off, have no block inside, so the writer's values are already whole
+there, as the 0 rewritten values show. The procedure handles no inverted clock-tree path; none of
+the models has one, and it stops if one appears.
 
 The check was seen to fail, with exit status 1, on three copies of the views outside the
 checkout:
@@ -439,5 +474,4 @@ checkout:
        every check
 
 Only six of the top's 770 pins are timed, on placement estimates without a clock tree or routes,
-and the lane's views are not read, since the top's abstract needs none. ``make handoff`` itself
-was not run with the new step. The step ran alone on release 1.1's views.
+and the lane's views are not read, since the top's abstract needs none.

@@ -46,6 +46,11 @@ set_clock_latency -source 0 [all_clocks]
 set view $out/${name}_$corner.lib
 write_timing_model -scene $corner $view
 
+# Give the clock-tree paths the lanes' own clock latency
+# write_timing_model writes only the delay up to a block's clock pin (flow/common/clock_tree_paths.tcl).
+source $::env(FHC_ROOT)/flow/common/clock_tree_paths.tcl
+fhc_fix_clock_tree_paths $view
+
 # Drop the supply pins from the timing model
 # write_timing_model lists VDD and VSS as plain inputs, which synthesis and the timer above
 # would take for unconnected signal pins. The abstract carries them as supplies.

@@ -41,7 +41,7 @@ record *make signoff*, "Run on commit c3b80e3"):
 | verdicts | the same as release 1.1 in every figure: `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps), `SIGNOFF PASS fhc_top: 29 passed` (setup +10.0 ps, hold +8.4 ps); own scripts pass except the clock-tree script (the same six misses) and the new shell check (the fast model's inverted insertion); release 1.1 (commit `c3b80e3`) stays the release whose own scripts all pass but the clock tree |
 | changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
 | fourth attempt | `cts-27`: top registers at 394.6 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 133.1 ps (105.1 ps with the lane's hubs moved half-way to its pin), so the tree was not routed (top clock-tree record) |
-| open items | the two top clock limits, with four attempts each in `signoff/pending`; the fast timing model of the top gives core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check fails (`make handoff` therefore fails on release 1.1's views; cause not examined); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
+| open items | the two top clock limits, with four attempts each in `signoff/pending`; on commit `2a900d4` the fast timing model of the top gave core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check failed: the model writer measures only up to a lane's clock pin and leaves out the lane's own latency, and the hand-off now writes the whole latency into every clock-tree path (`flow/common/clock_tree_paths.tcl`), on which `make handoff` passed on the final databases of that run (hand-off record, "Clock-tree paths of the top's timing models"); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
 
 A `make signoff` of commit `90eb61e` on another machine of the same kind gave release 1.1's
 verdicts and figures in 250 minutes, against 198 minutes on this machine for `c3b80e3`. At that
