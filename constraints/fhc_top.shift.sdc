@@ -34,15 +34,48 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # Reference points
 # Budgets count from the mean arrival at each clock's registers, once the tree is built.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set mac_outside [at_mean_arrival mac_clk]
-set apb_outside [at_mean_arrival apb_clk]
+
+# Reference registers: begin
+# Sign-off reads these constraints in one session a corner, where at_mean_arrival alone would take
+# the register nearest that corner's mean, a different one at each corner. Once the tree is built,
+# the budgets count instead from one register per clock at every corner: the top's flip-flop whose
+# clock arrival (midway between early and late) lies nearest the mean of the top's flip-flops at
+# SS, TT and FF together on the final layout, by the least largest distance, ties by name. The
+# table below is written by scripts/handoff/reference_points.py --registers, and the same script
+# in make handoff fails when the final layout gives other registers. A clock keeps
+# at_mean_arrival's register of each session where that flip-flop lies more than 1% of the mean
+# from it at some corner, since sign-off restates the budgets against the mean within 1% (mac_clk,
+# whose flip-flops arrive in two groups), and a clock that reaches none of the top's flip-flops
+# keeps at_mean_arrival's words, which count from its port. The flow's own sessions
+# (flow/fhc_top/flow.sdc) set fhc_session_references and keep at_mean_arrival.
+proc fhc_reference {clock} {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] == 2 || [info exists ::fhc_session_references]
+      || ![dict exists $::fhc_reference_registers $clock]} {
+    return $words
+  }
+  set name [dict get $::fhc_reference_registers $clock]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "fhc_reference: $name is not one pin of the design"
+  }
+  return [list -clock $clock -reference_pin [lindex $pin 0]]
+}
+# Written by scripts/handoff/reference_points.py --registers; do not edit.
+set fhc_reference_registers {
+  apb_clk {u_apb/apb_prdata[12]$_SDFFE_PN0P_/CLK}
+  core_clk {u_regs/g_cfg[2].lane_wdata[30]$_DFF_P_/CLK}
+}
+# Reference registers: end
+set core_outside [fhc_reference core_clk]
+set mac_outside [fhc_reference mac_clk]
+set apb_outside [fhc_reference apb_clk]
 
 # Scan ports
 # The tester's budget is 40% of the shift period each way.
 set core_scan_bits {64 65 66 67 68 69 70 71 72 73 74}
 foreach lane {0 1 2 3} {
-  set dfe_outside [at_mean_arrival dfe_clk$lane]
+  set dfe_outside [fhc_reference dfe_clk$lane]
   for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_bits [expr {16 * $lane + $chain}]
   }
@@ -70,7 +103,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[76]}]
 # Functional ports
 # Same budgets as in functional mode.
 foreach lane {0 1 2 3} {
-  set dfe_outside [at_mean_arrival dfe_clk$lane]
+  set dfe_outside [fhc_reference dfe_clk$lane]
   set dfe_inputs [get_ports "dfe${lane}_valid dfe${lane}_data[*] dfe${lane}_port[*] dfe${lane}_sos dfe${lane}_time[*]"]
   set_input_delay {*}$dfe_outside -max 915 $dfe_inputs
   set_input_delay {*}$dfe_outside -min 0 $dfe_inputs

@@ -306,7 +306,8 @@ own, holds the same means rounded to whole picoseconds (core_clk 403, 325 and 28
 
 To time your side of an interface, count its budget from the block's pin plus this mean, or
 balance your registers on that interface to arrive that much after the block's clock pin. The
-top's SDC finds each reference with the sign-off installation's ``at_mean_arrival`` procedure.
+top's SDC counts from a named register within 1% of each corner's mean (core_clk and apb_clk) or
+finds the reference with the sign-off installation's ``at_mean_arrival`` procedure (mac_clk).
 The hand-off SDC carries the means of SS, TT and FF as whole picoseconds instead, and the Tcl
 variable ``fhc_corner`` (``SS``, ``TT`` or ``FF``, ``SS`` when unset) picks the set. Set it before
 you read the SDC for each corner.

@@ -520,10 +520,30 @@ Budget reference points
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's AXI4-Stream, APB and scan budgets count from the mean arrival of their clock at the
-top's own flip-flops. The constraints in ``constraints/`` find that point at every corner through
-sign-off's ``at_mean_arrival``. They must keep it, because sign-off takes a port delay as written
-before the tree and restates it against the mean arrival of each corner after it, so a typed SS
-figure would break the budgets at TT and FF. The hand-off constraints that ``make handoff``
+top's own flip-flops. The constraints in ``constraints/`` find that point through sign-off's
+``at_mean_arrival`` before the tree and through a reference register after it. They must not type
+a figure, because sign-off takes a port delay as written before the tree and restates it against
+the mean arrival of each corner after it, so a typed SS figure would break the budgets at TT and
+FF.
+
+Sign-off reads the constraints in one session a corner, where ``at_mean_arrival`` takes the
+register nearest that corner's mean: in ``make signoff`` on commit ``c3b80e3`` three different
+core_clk registers at SS, TT and FF, none of them the one that the timing ECO had counted from.
+The constraints therefore name one register per clock for every corner, by a fixed rule: the
+top's flip-flop whose clock arrival, midway between early and late, lies nearest the clock's
+mean over the top's flip-flops at SS, TT and FF together on the final layout (the least largest
+distance, ties by name). ``scripts/handoff/reference_points.py --registers`` writes the table of
+both modes' constraints from the final layout, and the same script in ``make handoff`` fails when
+the final layout gives other registers. A clock keeps ``at_mean_arrival``'s register of each
+session where the rule's flip-flop lies more than 1% of the mean from it at some corner, since
+sign-off restates a budget against the mean within 1% of it and the budgets would then leave the
+specification's: ``mac_clk``, whose flip-flops arrive in two groups, so that the nearest lies
+10.5, 7.3 and 5.4 ps after the mean at SS, TT and FF. The flow's own sessions
+(``flow/fhc_top/flow.sdc``) keep ``at_mean_arrival``, so the timing ECO counts from the register
+of its session of SS and FF. On the final layout of ``make signoff`` on commit ``2a900d4`` the named
+core_clk register lies 0.18, 0.01 and 0.21 ps before the mean at SS, TT and FF, the ECO's 0.29 ps
+after, 0.17 ps after and 0.15 ps before it, and the named apb_clk register 0.06, 0.06 and 0.03 ps
+before it (hand-off record, "Reference registers"). The hand-off constraints that ``make handoff``
 writes source nothing and carry the point as a number instead, one for each clock at each of SS,
 TT and FF. Every delay that counted from the point is shifted by the number of the corner that you
 select. Set the Tcl variable ``fhc_corner`` to ``SS``, ``TT`` or ``FF`` before you read the file.

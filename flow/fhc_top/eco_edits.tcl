@@ -175,7 +175,10 @@ puts "ECO: $detours cluster-driver nets routed around a macro, $moved registers 
 # make signoff on commit cc1becd the flow's register, u_regs/g_cfg[1].lane_wdata[27], arrived
 # 281.6 ps at FF and sign-off's, u_regs/g_eaxc[16].eaxc_value[9], 264.0 ps, so a scan input that
 # the ECO read at +7.9 ps of hold missed by 9.7 ps in sign-off. Read again here, on the extracted
-# wires and after the edits above, the repair works to the reference points that sign-off takes.
+# wires and after the edits above, the repair works to at_mean_arrival's register of this session
+# (flow/fhc_top/flow.sdc keeps it in every session of the flow). Sign-off counts instead from the
+# reference registers that the constraints name, read on the final layout; the hand-off record
+# gives the distance between the two at each corner.
 set ::clock_tree_built 1
 read_sdc $::env(FHC_ROOT)/flow/fhc_top/flow.sdc
 set_propagated_clock [all_clocks]

@@ -1,5 +1,10 @@
 # fhc_top constraints for the flow
 
+# Port budgets of the flow's sessions
+# Every session of the flow counts the port budgets from at_mean_arrival's register of that
+# session, and not from the reference registers that the constraints name for sign-off, which are
+# read on the final layout (see the constraints' "Reference registers").
+set ::fhc_session_references 1
 source $::env(FHC_FUNC_SDC)
 
 # Free shift enable so that placement and repair also see the scan paths, whose hold is

@@ -147,6 +147,7 @@ def check_sdc(text):
     if not re.search(r"^\s*create_clock ", text, re.M):
         problems.append("creates no clock")
     for pattern, what in ((r"^\s*source\b", "sources a file"), (r"at_mean_arrival|mean_clock_arrival", "calls a sign-off procedure"),
+                          (r"fhc_reference", "calls the constraints' reference procedure"),
                           (r"/opt/", "names an installed path"), (r"::env|\benv\(", "reads the environment")):
         for number, line in enumerate(text.splitlines(), 1):
             if re.search(pattern, line) and not line.lstrip().startswith("#"):
