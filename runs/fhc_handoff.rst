@@ -475,3 +475,65 @@ checkout:
 
 Only six of the top's 770 pins are timed, on placement estimates without a clock tree or routes,
 and the lane's views are not read, since the top's abstract needs none.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads the top's constraints in one session a corner, and ``at_mean_arrival`` takes the
+register nearest the mean of that corner alone, so in ``make signoff`` on commit ``2a900d4`` the
+core_clk budgets counted from ``u_qmgr/g_lane[3].g_port[2].hold[50]`` at SS,
+``u_regs/g_cfg[3].lane_wdata[20]`` at TT and ``u_qmgr/g_lane[1].lost_mask[0]`` at FF, and the
+timing ECO, whose session holds SS and FF, from ``u_regs/g_eaxc[12].eaxc_value[5]``. The
+constraints now name one register per clock for every corner, chosen by a fixed rule (specification,
+"Budget reference points"): the top's flip-flop whose clock arrival, midway between early and late, lies
+nearest the mean of the top's flip-flops at SS, TT and FF together, by the least largest distance,
+ties by name. ``scripts/handoff/reference_points.py`` measures every flip-flop's arrival in a
+session per mode and corner on the final layout and applies the rule; with ``--registers`` it
+writes the table in both modes' constraints, and otherwise, as in ``make handoff``, it fails when
+the table names other registers. A clock whose nearest flip-flop lies more than 1% of the mean
+from it at some corner is not named and keeps ``at_mean_arrival``, since sign-off restates a
+budget against the mean within 1% of it. The flow's own sessions keep ``at_mean_arrival``
+(``flow/fhc_top/flow.sdc``), so the flow's databases do not depend on the table.
+
+On the final databases of ``make signoff`` on commit ``2a900d4`` (release 1.2's layouts) the
+script gave, in both modes alike:
+
+.. code-block:: text
+
+   clock     nearest flip-flop (clock pin)               from the mean SS (ps)  TT      FF      in the constraints
+   apb_clk   u_apb/apb_prdata[12]$_SDFFE_PN0P_/CLK       -0.06                  -0.06   -0.03   named
+   core_clk  u_regs/g_cfg[2].lane_wdata[30]$_DFF_P_/CLK  -0.18                  +0.01   -0.21   named
+   mac_clk   u_axis/m_axis_tdata[23]$_DFF_P_/CLK         +10.53                 +7.26   +5.36   not named: over 1% of the mean
+
+From the same measurement, the ECO's register ``u_regs/g_eaxc[12].eaxc_value[5]`` lies +0.29,
++0.17 and -0.15 ps from the core_clk mean at SS, TT and FF, and sign-off's three earlier
+registers each lie at 0.00 ps at their own corner and up to 5.75 ps off at the others
+(``hold[50]`` at FF). The mac_clk flip-flops arrive in two groups (39.5 to 90.5 ps at FF), so no
+flip-flop lies near their mean.
+
+Sign-off's timing groups (``sdc``, ``slack``, ``clocks``, ``constrained``, ``exceptions``) ran
+with these constraints on the same databases, from a copy of the checkout, with ``--only`` and a
+folder of their own: all five passed, setup +9.955 ps and hold +8.373 ps (against +10.0 and +8.4
+ps with ``at_mean_arrival`` alone). Its effective constraints count every core_clk budget from
+``u_regs/g_cfg[2].lane_wdata[30]`` and every apb_clk budget from ``u_apb/apb_prdata[12]`` at SS,
+TT and FF in both modes; ``at_mean_arrival`` took ``u_axis/m_axis_tdata[23]`` for mac_clk at each
+of the three corners, the rule's flip-flop, which sign-off's budget check takes as the mean.
+
+The check was seen to fail once on a bad input: with the functional constraints' core_clk entry
+changed to ``u_regs/g_cfg[3].lane_wdata[20]``, the script ended with exit status 2 and
+
+.. code-block:: text
+
+   reference_points: problem: func core_clk: the constraints name u_regs/g_cfg[3].lane_wdata[20]$_DFF_P_/CLK but the final layout gives u_regs/g_cfg[2].lane_wdata[30]$_DFF_P_/CLK
+   reference_points: FAIL: 1 reference points disagree across corners or with the constraints' reference registers; see .../rp_bad
+
+``make signoff`` on commit ``4b5c508`` rebuilt both levels from a clean clone; its
+``reference_points.py`` gave the same table and passed, and sign-off counted from the named
+registers at every corner (run record *make signoff*, "Run on commit 4b5c508").
+
+Limits of the rule: the table belongs to one layout, and a layout whose clock tree moves gives
+other registers, so the script fails and the table must be written again, which rebuilds the top
+from synthesis since the constraints changed (its flow does not read the table, so the rebuilt
+layout is the same). The timing ECO still counts from its own session's register, 0.29 ps from the
+mean at most on this layout, and not from the named one. The hand-off constraints count from the
+mean itself, as numbers, up to 0.21 ps from the named register.

@@ -7,6 +7,39 @@ of the repository with an empty ``build/`` folder on the project's 15-core machi
 commit ``c3b80e3`` (the top's ECO that measures its reference points on the routed tree), on
 commit ``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
 
+Run on commit 4b5c508
+---------------------
+
+Run from a clean clone with an empty home folder from 15:04 to 18:13 UTC on 2026-12-28; the target
+printed each step's start and ``make signoff: 189 minutes``, and ended with an error from the
+clock-tree script alone. A CI run (``.ci/run``) of the same commit ran beside the lane's flow in
+another clone from 15:05 to 15:27 and passed, which is why the lane's flow took 48 minutes here
+against 43 on commit ``2a900d4``.
+
+.. code-block:: text
+
+   make signoff: lane flow started at 15:04 UTC, 0 minutes in
+   make signoff: lane views started at 15:52 UTC, 48 minutes in
+   make signoff: lane sign-off and top flow started at 15:54 UTC, 49 minutes in
+   make signoff: top flow ended at 17:40 UTC, 155 minutes in
+   make signoff: top sign-off and layout targets started at 17:40 UTC, 155 minutes in
+   make signoff: layout targets ended at 17:57 UTC, 173 minutes in
+   make signoff: sign-off targets started at 18:06 UTC, 182 minutes in
+   make signoff: 189 minutes
+
+``SIGNOFF PASS fhc_lane: 27 passed`` (setup +14.1 ps, hold +6.8 ps) and ``SIGNOFF PASS fhc_top:
+29 passed`` (setup +9.955 ps, hold +8.373 ps; 8,077.8 um2, 661,470 um of wire, 176.2 mW). The
+flow's databases are those of commit ``2a900d4``: the ECO counted from the same register
+(``u_regs/g_eaxc[12].eaxc_value[5]``) and gave the same hold-buffer counts (lane 1,442, 1.55%;
+top 2,652, 2.40%). Sign-off's effective constraints count the core_clk budgets from
+``u_regs/g_cfg[2].lane_wdata[30]`` and the apb_clk budgets from ``u_apb/apb_prdata[12]`` at SS,
+TT and FF, and the mac_clk budgets from ``at_mean_arrival``'s ``u_axis/m_axis_tdata[23]`` at each
+corner, so the top's setup and hold moved from +10.0 and +8.4 ps to +9.955 and +8.373 ps. Floorplan,
+scan simulation, reference points (the constraints' reference registers among them), hand-off
+views, the shell check, hold buffers, flat timing, cell budgets and IR split passed. The
+clock-tree script missed the same six figures (top insertion 478.3, 399.4 and 360.0 ps, top skew
+97.3, 95.6 and 96.7 ps). No run with the release bars was made.
+
 Run on commit 2a900d4
 ---------------------
 

@@ -36,12 +36,16 @@ record *make signoff*, "Run on commit c3b80e3"):
 
 | item | value |
 |---|---|
-| design | commit `2a900d4`, release 1.1's design; its default flow built the same databases and figures (below) |
-| run | `make signoff` from a clean checkout of commit `2a900d4`, 2026-12-28, 05:18 to 08:17 UTC, 178 minutes: lane 43 minutes, top flow 101 minutes beside the lane's sign-off, top sign-off and layout targets 26 minutes, sign-off targets 7 minutes (the run record *make signoff*, "Run on commit 2a900d4") |
-| verdicts | the same as release 1.1 in every figure: `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps), `SIGNOFF PASS fhc_top: 29 passed` (setup +10.0 ps, hold +8.4 ps); own scripts pass except the clock-tree script (the same six misses) and the new shell check (the fast model's inverted insertion); release 1.1 (commit `c3b80e3`) stays the release whose own scripts all pass but the clock tree |
-| changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
+| design | commit `4b5c508`: release 1.1's RTL and flow, whose default flow built release 1.1's databases again; the hand-off timing models' clock-tree paths and the port budgets' reference registers changed (below) |
+| run | `make signoff` from a clean checkout of commit `4b5c508` with an empty home folder, 2026-12-28, 15:04 to 18:13 UTC, 189 minutes: lane 48 minutes (a CI run shared the machine for its first 22 minutes), top flow 106 minutes beside the lane's sign-off, top sign-off and layout targets 26 minutes, sign-off targets 7 minutes (the run record *make signoff*, "Run on commit 4b5c508"); the same target on commit `2a900d4` took 178 minutes ("Run on commit 2a900d4") |
+| verdicts | `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps), `SIGNOFF PASS fhc_top: 29 passed` (setup +9.955 ps, hold +8.373 ps, against release 1.1's +10.0 and +8.4 ps, since the budgets count from the named registers); every own script passes, the shell check and the reference registers' check included, except the clock-tree script (the same six misses as release 1.1) |
+| changes | the top's abstract and timing models read back above the top (`make handoff-shell`); the timing models' clock-tree paths carry the lanes' own clock latency, which OpenROAD's model writer leaves out (hand-off record, "Clock-tree paths of the top's timing models"); the port budgets of core_clk and apb_clk count from one register per clock at every corner, chosen by a fixed rule and checked by `scripts/handoff/reference_points.py` (specification, "Budget reference points"; hand-off record, "Reference registers"); the least clock arrival that the kit allows (`make clock-floor`), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (`make top-cts-binary`); `make signoff` prints the start of each step |
 | fourth attempt | `cts-27`: top registers at 394.6 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 133.1 ps (105.1 ps with the lane's hubs moved half-way to its pin), so the tree was not routed (top clock-tree record) |
-| open items | the two top clock limits, with four attempts each in `signoff/pending`; on commit `2a900d4` the fast timing model of the top gave core_clk a rising `max_clock_tree_path` of 176.95 ps, below its minimum of 244.21 ps, on which the shell check failed: the model writer measures only up to a lane's clock pin and leaves out the lane's own latency, and the hand-off now writes the whole latency into every clock-tree path (`flow/common/clock_tree_paths.tcl`), on which `make handoff` passed on the final databases of that run (hand-off record, "Clock-tree paths of the top's timing models"); the port-budget reference register is still chosen in each session by the constraints' `at_mean_arrival` |
+| open items | the two top clock limits, with four attempts each in `signoff/pending`; mac_clk's budgets still count from `at_mean_arrival`'s register of each session, since no mac_clk flip-flop lies within 1% of the mean (the nearest 10.5 ps after it at SS; in this run that session register was the same flip-flop at every corner); the timing ECO counts from its own session's register (0.29 ps from the mean at most on this layout), not from the named one |
+
+Release 1.2 (commit `4b5c508`) is the signed-off release: both levels end `SIGNOFF PASS`, and the
+specification's two top clock limits stay open as in release 1.1, with the floor, the four attempts
+and the best figure in `signoff/pending`.
 
 A `make signoff` of commit `90eb61e` on another machine of the same kind gave release 1.1's
 verdicts and figures in 250 minutes, against 198 minutes on this machine for `c3b80e3`. At that
