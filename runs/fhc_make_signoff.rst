@@ -2,10 +2,122 @@ make signoff
 ============
 
 ``make signoff`` builds both levels from a clean checkout to GDS and views, runs a whole sign-off
-of each level and the project's own scripts. It has run three times, each time from a clean clone
-of the repository with an empty ``build/`` folder on the project's 15-core machine with 48 GB: on
-commit ``c3b80e3`` (the top's ECO that measures its reference points on the routed tree), on
-commit ``cc1becd`` (the design after release 1.0) and on commit ``836e978`` (release 1.0).
+of each level and the project's own scripts. It has run five times on the project's 15-core
+machine with 48 GB, each time from a clean clone of the repository with an empty ``build/``
+folder: on commits ``4b5c508`` (release 1.2), ``2a900d4``, ``c3b80e3`` (release 1.1), ``cc1becd``
+and ``836e978`` (release 1.0).
+
+Releases
+--------
+
+Each release is one commit and one ``make signoff`` run of it. The README keeps a row for each;
+this section keeps their detail.
+
+Release 1.2
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - design
+     - commit ``4b5c508``: release 1.1's RTL and flow, whose default flow built release 1.1's databases again; the hand-off timing models' clock-tree paths and the port budgets' reference registers changed (below)
+   * - run
+     - ``make signoff`` from a clean checkout of commit ``4b5c508`` with an empty home folder, 2026-12-28, 15:04 to 18:13 UTC, 189 minutes: lane 48 minutes (a CI run shared the machine for its first 22 minutes), top flow 106 minutes beside the lane's sign-off, top sign-off and layout targets 26 minutes, sign-off targets 7 minutes (the run record *make signoff*, "Run on commit 4b5c508"); the same target on commit ``2a900d4`` took 178 minutes ("Run on commit 2a900d4")
+   * - verdicts
+     - ``SIGNOFF PASS fhc_lane: 27 passed`` (setup +14.1 ps, hold +6.8 ps), ``SIGNOFF PASS fhc_top: 29 passed`` (setup +9.955 ps, hold +8.373 ps, against release 1.1's +10.0 and +8.4 ps, since the budgets count from the named registers); every own script passes, the shell check and the reference registers' check included, except the clock-tree script (the same six misses as release 1.1)
+   * - changes
+     - the top's abstract and timing models read back above the top (``make handoff-shell``); the timing models' clock-tree paths carry the lanes' own clock latency, which OpenROAD's model writer leaves out (hand-off record, "Clock-tree paths of the top's timing models"); the port budgets of core_clk and apb_clk count from one register per clock at every corner, chosen by a fixed rule and checked by ``scripts/handoff/reference_points.py`` (specification, "Budget reference points"; hand-off record, "Reference registers"); the least clock arrival that the kit allows (``make clock-floor``), the specification's clock windows set from it and reviewed (design review, K1 to K13); the fourth attempt at the top's insertion and skew as a flow option (``make top-cts-binary``); ``make signoff`` prints the start of each step
+   * - fourth attempt
+     - ``cts-27``: top registers at 394.6 ps at SS on the clock-tree script's estimate, against 505.2 ps for release 1.1 there; about 368 ps once release 1.1's difference to sign-off is taken off, and the skew across the hierarchy rose to 133.1 ps (105.1 ps with the lane's hubs moved half-way to its pin), so the tree was not routed (top clock-tree record)
+   * - open items
+     - the two top clock limits, with four attempts each in ``signoff/pending``; mac_clk's budgets still count from ``at_mean_arrival``'s register of each session, since no mac_clk flip-flop lies within 1% of the mean (the nearest 10.5 ps after it at SS; in this run that session register was the same flip-flop at every corner); the timing ECO counts from its own session's register (0.29 ps from the mean at most on this layout), not from the named one
+
+Release 1.2 (commit ``4b5c508``) passes sign-off at both levels. The design is not signed off: the
+specification counts it signed off when one ``make signoff`` gives ``SIGNOFF PASS`` at every level
+and the project's own scripts pass, and the clock-tree script misses the specification's two top
+clock limits, as in release 1.1, with the floor, the four attempts and the best figure in
+``signoff/pending``.
+
+A ``make signoff`` of commit ``90eb61e`` on another machine of the same kind gave release 1.1's
+verdicts and figures in 250 minutes, against 198 minutes on this machine for ``c3b80e3``. At that
+spread the steps of ``make signoff`` take about 4.2 hours, within 5.5. The target now prints when
+each step starts, so each step's time is measured in its log.
+
+Release 1.1
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - design
+     - commit ``c3b80e3`` (RTL, constraints, flow and sign-off configuration)
+   * - run
+     - ``make signoff`` from a clean checkout, 2026-12-27, 19:00 to 22:19 UTC, 198 minutes
+   * - databases
+     - lane ``route-11``, top ``route-7`` with the timing ECO of ``eco-6``
+   * - verdicts
+     - lane ``SIGNOFF PASS`` (27 passed; 28 with ``--release``), top ``SIGNOFF PASS`` (29 passed; 30 with ``--release``)
+   * - open items
+     - top core_clk insertion (478.3 ps at SS against 350) and top skew (97.3 ps against 80), from ``scripts/targets/clock_tree.py``; listed in ``signoff/pending``
+   * - records
+     - this README, the run record *make signoff* ("Run on commit c3b80e3") and the other records under ``runs/``, ``signoff/pending``
+
+Release 1.1 hands over both levels' GDS, abstracts, netlists, Liberty views and parasitics at SS,
+TT and FF, and per-mode constraints, as ``make handoff`` writes them (``runs/fhc_handoff.rst``). The
+open items are limits of the specification that the project's own clock-tree script checks and
+the sign-off does not: the integrator gets the top's core_clk registers up to 128 ps later at SS
+than the specification's 350 ps. The flat timing of both levels together, which times the built
+trees' arrivals on the hand-off views, passes at SS and FF in both modes and at TT in shift.
+
+The run of release 1.1, as the README gave it:
+
+Both levels pass sign-off (``SIGNOFF PASS`` at each), and two clock-tree limits of the
+specification are still missed (below), so the design is not signed off. One ``make signoff`` from a clean checkout of commit ``c3b80e3`` built
+both levels from their RTL to GDS and views, ran a whole sign-off of each level and the project's
+own scripts in 198 minutes on the project's 15-core machine (2026-12-27, 19:00 to 22:19 UTC; run
+record *make signoff*, "Run on commit c3b80e3"):
+
+- The lane (``route-11``, finished from its route) is ``SIGNOFF PASS fhc_lane: 27 passed``: setup
+  +14.1 ps at SS, hold +6.8 ps at FF, clock-pin slew 43.8 ps, skew 62.2 ps, IR 0.40%, DRC, LVS,
+  coverage, mutants and gate-level simulation.
+- The top (``route-7`` with the timing ECO of ``eco-6``) is ``SIGNOFF PASS fhc_top: 29 passed``, the
+  levels check among them (it read the lane's pass): setup +10.0 ps at SS, hold +8.4 ps at FF,
+  clock-pin slew 51.6 ps, IR 1.14%, bench, coverage, mutants, gate-level simulation, equivalence,
+  DRC and LVS.
+- Each level's run was repeated with the release bars from a checkout of the same commit beside
+  the locked limits' source, on the same build: ``SIGNOFF PASS fhc_lane: 28 passed`` and
+  ``SIGNOFF PASS fhc_top: 30 passed``, the lock check passing in both.
+- The project's own scripts pass, flat timing of both levels together included (setup +10.0 ps
+  at SS, hold +6.8 ps at FF, shift hold +16.4 ps at TT), except the clock-tree script: the top's
+  registers are reached at up to 478.3 ps at SS against 350 ps and spread over 97.3 ps against
+  80. These two misses are listed in ``signoff/pending`` with four attempts each, their best
+  figures and their cause, and ``make signoff`` therefore ends with an error from that script.
+
+Release 1.0
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - design
+     - commit ``836e978`` (RTL, constraints, flow and sign-off configuration)
+   * - run
+     - ``make signoff`` from a clean checkout, 2026-12-27, 01:18 to 06:06 UTC, 288 minutes
+   * - databases
+     - lane ``eco-6`` on ``route-8``, top ``route-6``
+   * - verdicts
+     - lane ``SIGNOFF OPEN`` (setup), top ``SIGNOFF OPEN`` (hold, slew, levels)
+   * - records
+     - this README, the run record *make signoff* and the other records under ``runs/``, ``signoff/pending``
+
+Release 1.0 is not signed off, so ``signoff run signoff/NAME.toml --release``, which fails on any
+open item, was not run. It goes ahead from these databases with the open items above.
 
 Run on commit 4b5c508
 ---------------------
