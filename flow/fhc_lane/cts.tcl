@@ -234,7 +234,22 @@ set root [fhc_tree_buffer clk_root BUFx24_ASAP7_75t_SL $pin_x $pin_y]
 [$root findITerm A] connect $root_net
 
 # Drive the hubs from the root
-fhc_drive $root [concat [list [$hub findITerm A]] $gate_hubs $big_hubs]
+set hub_inputs [concat [list [$hub findITerm A]] $gate_hubs $big_hubs]
+fhc_drive $root $hub_inputs
+
+# Move each hub half-way from its loads' centre towards the root
+# The lane's port registers must come within 185 ps of the pin for the top's registers to meet
+# 350 ps of insertion with 100 ps of skew across the hierarchy. With the four hubs half-way, the
+# port registers came 169.4 to 182.5 ps after the pin on the clock stage's estimate, 21 to 29 ps
+# sooner than with the hubs at their loads' centres, and the latest register 6 ps sooner; at the
+# pin, a third or two thirds of the way they came later or the lane's window was wider (lane
+# clock-tree record, "Hubs towards the pin", tree-10 to tree-13).
+lassign [$root getLocation] root_x root_y
+foreach iterm $hub_inputs {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] hub_x hub_y
+  $inst setLocation [expr {($hub_x + $root_x) / 2}] [expr {($hub_y + $root_y) / 2}]
+}
 
 # Give dfe_clk a root at its pin and leave the rest to the tree builder
 set dfe_net [$block findNet dfe_clk]

@@ -97,10 +97,13 @@ puts "Trunk: [llength $taps] taps"
 # The taps are halved along x three times, and each part gets a node, so that every tap is reached
 # through the same number of nodes and wire of about the same length. A leg is repeated by
 # BUFx12f cells about every 160 um, within 1% of the fastest repeated wire on M6 at SS on the
-# placement estimate (34 ps per 100 um, against 39 ps for BUFx24 every 120 um). The nodes that
-# drive two legs are BUFx12f too, and the eight that drive taps BUFx16f.
+# placement estimate (34 ps per 100 um, against 39 ps for BUFx24 every 120 um). A node that
+# starts two legs is a pair of BUFx12f, one for each leg, and the eight that drive taps are
+# BUFx16f. Driven by one BUFx12f, the middle node's two legs took it 34 ps from input to output
+# and left 98 ps of slew at the next node; as a pair the top's registers came 291.6 to 350.6 ps
+# on the clock stage's estimate against 314.0 to 356.9 ps before the balancing (cts-30, cts-29).
 set ::repeater_spacing 160.0
-proc trunk_leg {name from to input {last BUFx24_ASAP7_75t_SL}} {
+proc trunk_leg {name from to input {last BUFx24_ASAP7_75t_SL} {pair 0}} {
   set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   set stages [expr {max(1, int(ceil($length / $::repeater_spacing - 0.2)))}]
   set along_x [expr {abs([lindex $to 0] - [lindex $from 0])}]
@@ -117,8 +120,16 @@ proc trunk_leg {name from to input {last BUFx24_ASAP7_75t_SL}} {
       set y [expr {[lindex $from 1] + ([lindex $to 1] >= [lindex $from 1] ? $rest : -$rest)}]
     }
     set master [expr {$stage == $stages ? $last : "BUFx12f_ASAP7_75t_SL"}]
+    if {$stage == $stages && $pair} {
+      # A node that starts two legs is two buffers side by side on the same input, one for each
+      # leg, so that neither drives the other's wire.
+      set second [trunk_buffer ${name}_b $master [list $x $y] $net]
+    }
     set net [trunk_buffer [expr {$stage == $stages ? $name : "${name}_$stage"}] $master [list $x $y] $net]
     lappend ::fhc_trunk_points [list $net $x $y [expr {$::leg_start + $walked}]]
+  }
+  if {$pair} {
+    return [list $net $second]
   }
   return $net
 }
@@ -136,19 +147,19 @@ proc tap_centre {items} {
 proc trunk_node {name from input items depth {start 0.0}} {
   set here [tap_centre $items]
   set ::leg_start $start
-  set net [trunk_leg $name $from $here $input [expr {$depth == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]]
+  set nets [trunk_leg $name $from $here $input [expr {$depth == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}] [expr {$depth > 0}]]
   set start [expr {$start + abs([lindex $here 0] - [lindex $from 0]) + abs([lindex $here 1] - [lindex $from 1])}]
-  lappend ::fhc_trunk_nodes [list $name $here $depth $net]
+  lappend ::fhc_trunk_nodes [list $name $here $depth [lindex $nets 0]]
   if {$depth == 0} {
     foreach item $items {
-      [lindex $item 2] connect $net
+      [lindex $item 2] connect $nets
     }
     return
   }
   set sorted [lsort -real -index 0 $items]
   set half [expr {[llength $sorted] / 2}]
-  trunk_node ${name}0 $here $net [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}] $start
-  trunk_node ${name}1 $here $net [lrange $sorted $half end] [expr {$depth - 1}] $start
+  trunk_node ${name}0 $here [lindex $nets 0] [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}] $start
+  trunk_node ${name}1 $here [lindex $nets 1] [lrange $sorted $half end] [expr {$depth - 1}] $start
 }
 
 set items {}
@@ -165,31 +176,107 @@ set ::fhc_trunk_points {}
 set depth 3
 trunk_node clk_trunk_n [list $port_x $root_y] $root $items $depth
 
-# Drive the lanes' clock pins from a root of their own
-# The lanes' own trees add about 200 ps after their pins, so the pins need the earliest clock that
-# the distance allows, and their legs would load the top's trunk. A second root at the port feeds
-# a small tree along the strip under the lanes: a node midway between the lane pins, one between
-# each pair, and a buffer below each pin, so that the four pins get the same length of wire. Its
-# nodes and stubs are BUFx12f, which brought the pins 16 ps sooner than BUFx24 nodes and BUFx12
-# stubs (cts-27 against cts-26).
-set stubs {}
+# Drive the lanes' clock pins from a line of their own
+# The lanes' own trees add about 170 to 200 ps after their pins, so the pins need the earliest
+# clock that the distance allows, and their legs would load the top's trunk. A second root at the
+# port starts one repeated line along the strip south of the SRAMs, which is free of macros, to
+# the far lane's pin: east to below u_lane3's pin, then north through the gap between its SRAMs.
+# Its BUFx12f repeaters stand at even steps of at most 150 um, the fastest repeated wire of the
+# clock-floor record, and the last of them drives u_lane3's pin. Each nearer pin leaves the line
+# at a point of its own through a stub of BUFx12f stages that runs back west along the strip and
+# north through the gap below its pin. The point is chosen so that the stub's pin comes with the
+# far pin: first for equal wire, then moved by the closing step (post_cts.tcl) for the arrivals
+# that the estimate gives. No delay cell balances the pins.
+set ::fhc_line_step 150.0
+set ::fhc_line_y $root_y
+set pin_points {}
 foreach pin $lanes {
   set pin_box [$pin getBBox]
-  lappend stubs [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[microns [[[$pin getInst] getBBox] yMin]] - 5.0}]]
+  lappend pin_points [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns [$pin_box yMin]]]
 }
-set stub_y [lindex $stubs 0 1]
-set lane_root [trunk_buffer clk_lane_root BUFx24_ASAP7_75t_SL [list [expr {$port_x + 1.0}] $root_y] $clock_net]
-set middle [list [expr {([lindex $stubs 0 0] + [lindex $stubs 3 0]) / 2}] $stub_y]
-set ::leg_start 0.0
-set middle_net [trunk_leg clk_trunk_lanes [list $port_x $root_y] $middle $lane_root BUFx12f_ASAP7_75t_SL]
-foreach pair {0 1} {
-  set first [lindex $stubs [expr {2 * $pair}]]
-  set second [lindex $stubs [expr {2 * $pair + 1}]]
-  set split [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $stub_y]
-  set pair_net [trunk_leg clk_trunk_lanes$pair $middle $split $middle_net BUFx12f_ASAP7_75t_SL]
-  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    trunk_leg clk_lane_stub$lane $split [lindex $stubs $lane] $pair_net BUFx12f_ASAP7_75t_SL
+set line_x0 [expr {$port_x + 1.0}]
+lassign [lindex $pin_points 3] far_x far_y
+set line_length [expr {($far_x - $line_x0) + ($far_y - $::fhc_line_y)}]
+set hops [expr {int(ceil($line_length / $::fhc_line_step))}]
+set hop [expr {$line_length / $hops}]
+
+# A point on a path east along the line, then north
+proc line_point {x0 y0 x1 arc} {
+  if {$arc <= $x1 - $x0} {
+    return [list [expr {$x0 + $arc}] $y0]
   }
+  return [list $x1 [expr {$y0 + $arc - ($x1 - $x0)}]]
+}
+
+set net [trunk_buffer clk_lane_root BUFx12f_ASAP7_75t_SL [list $line_x0 $::fhc_line_y] $clock_net]
+set ::fhc_lane_spine [list [list 0.0 $hop $net]]
+for {set stage 1} {$stage < $hops} {incr stage} {
+  set arc [expr {$stage * $hop}]
+  set name [expr {$stage == $hops - 1 ? "clk_lane_stub3" : "clk_lane_line$stage"}]
+  set net [trunk_buffer $name BUFx12f_ASAP7_75t_SL [line_point $line_x0 $::fhc_line_y $far_x $arc] $net]
+  lappend ::fhc_lane_spine [list $arc [expr {$arc + $hop}] $net]
+}
+puts [format "Trunk: lane line of %.1f um in %d hops of %.1f um to u_lane3's pin" $line_length $hops $hop]
+
+# Place a nearer lane's stub for a point of the line at x, and hang it on the line there
+# The stub runs from the line at x back west to below the lane's pin and north to it, in even
+# steps of at most 150 um; its first buffer stands on the line and its last one drives the pin.
+proc place_lane_stub {lane x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lindex $::fhc_lane_pin_points $lane] pin_x pin_y
+  set line_x0 [lindex $::fhc_lane_line_origin 0]
+  set far_x [lindex $::fhc_lane_pin_points 3 0]
+  set x [expr {min(max($x, $pin_x), $far_x)}]
+  set arc [expr {$x - $line_x0}]
+  foreach hop $::fhc_lane_spine {
+    lassign $hop start end net
+    if {$arc >= $start && $arc < $end} {
+      break
+    }
+  }
+  set length [expr {($x - $pin_x) + ($pin_y - $::fhc_line_y)}]
+  set names [dict get $::fhc_lane_stubs $lane]
+  set stages [llength $names]
+  set first [$block findInst [lindex $names 0]]
+  if {[[$first findITerm A] getNet] ne $net} {
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set walked [expr {$length * $stage / $stages}]
+    if {$walked <= $x - $pin_x} {
+      set point [list [expr {$x - $walked}] $::fhc_line_y]
+    } else {
+      set point [list $pin_x [expr {$::fhc_line_y + $walked - ($x - $pin_x)}]]
+    }
+    lassign [clear_of_macros {*}$point] px py
+    [$block findInst [lindex $names $stage]] setLocation [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+  }
+  dict set ::fhc_lane_takeoff $lane $x
+  return $length
+}
+
+set ::fhc_lane_pin_points $pin_points
+set ::fhc_lane_line_origin [list $line_x0 $::fhc_line_y]
+set ::fhc_lane_stubs {}
+set ::fhc_lane_takeoff {}
+foreach lane {0 1 2} {
+  lassign [lindex $pin_points $lane] pin_x pin_y
+  # Equal wire: the line to the point and the stub back are as long as the line to the far pin.
+  set x [expr {($far_x + $pin_x) / 2.0}]
+  set length [expr {($x - $pin_x) + ($pin_y - $::fhc_line_y)}]
+  set stages [expr {int(ceil($length / $::fhc_line_step))}]
+  set names {}
+  set input ""
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set name [expr {$stage == $stages ? "clk_lane_stub$lane" : "clk_lane_stub${lane}_$stage"}]
+    set input [trunk_buffer $name BUFx12f_ASAP7_75t_SL [list $x $::fhc_line_y] $input]
+    lappend names $name
+  }
+  dict set ::fhc_lane_stubs $lane $names
+  place_lane_stub $lane $x
+  puts [format "Trunk: u_lane%d's stub of %d stages leaves the line at x %.1f um" $lane $stages $x]
 }
 
 foreach node $::fhc_trunk_nodes {
@@ -207,16 +294,21 @@ foreach clock {mac_clk apb_clk} {
   lappend ::fhc_builder_nets [[[$block findBTerm $clock] getNet] getName]
 }
 
-# Keep the trunk apart and on the upper layers
-# Nets between clock buffers route on M6 (east-west) and M7 (north-south), and the trunk's nets
-# get twice the M6 and M7 spacing to avoid coupling onto the long legs. Wires of 0.16 um, the
-# kit's next width, would bring the lane pins about 30 to 50 ps sooner on the estimate, but with
-# them the global router stopped with GRT-0228 (edge usage 65,345 against 3,300, an underflow
-# in its cost of wide nets; grt-16).
+# Keep the trunk apart and on the upper layers, in wide wires
+# Nets between clock buffers route on M6 (east-west) and M7 (north-south). The trunk's legs and
+# the lane line take the kit's next width on both, 0.16 um against 0.032 um, with 0.096 um of
+# spacing (three times the layers' own) against coupling onto the long legs. On the global
+# route's estimate of the fifth attempt's clock stage, the wide rule brought the lane pins from
+# 217.1 to 239.7 ps to 173.4 to 194.0 ps and the top's registers' 99th percentile from 403.6 to
+# 317.6 ps at SS, against the spacing rule alone, and the global router ended with no overflow.
+# The M7 legs are the vertical ones: the platform's M7 runs north-south only, and M8 and M9 carry
+# the supply mesh and no signals. The same width stopped the global router of release 1.1's
+# trunk with GRT-0228 (an underflow of an edge's usage, grt-16); on this tree's 27 nets it did not
+# return.
 set_routing_layers -clock M6-M7
-create_ndr -name clock_trunk -spacing {M6:M7 0.096}
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.096}
 foreach name $::fhc_trunk_nets {
-  if {[string match clk_trunk_* $name]} {
+  if {[string match clk_trunk_* $name] || [string match clk_lane_* $name]} {
     assign_ndr -ndr clock_trunk -net $name
   }
 }

@@ -6,11 +6,11 @@
 set_wire_rc -clock -layer M6
 set buffers [list BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL]
 
-# Build the binary tree of the fourth insertion attempt when asked
-# FHC_TOP_TREE=binary (make top-cts-binary) builds core_clk's whole tree in
-# flow/fhc_top/binary_tree.tcl and leaves the tree builder mac_clk and apb_clk alone. The top's
-# clock-tree record compares it with the trunk below.
-if {[info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary"} {
+# Build the binary tree of the fourth and fifth insertion attempts unless asked for the trunk
+# flow/fhc_top/binary_tree.tcl builds core_clk's whole tree and leaves the tree builder mac_clk and
+# apb_clk alone. FHC_TOP_TREE=trunk (make top-cts-trunk) builds release 1.2's trunk below instead;
+# the top's clock-tree record compares the two.
+if {![info exists ::env(FHC_TOP_TREE)] || $::env(FHC_TOP_TREE) ne "trunk"} {
   source $::env(FHC_ROOT)/flow/fhc_top/binary_tree.tcl
   set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -buf_list $buffers \
     -root_buf BUFx16f_ASAP7_75t_SL -clk_nets [join $::fhc_builder_nets " "]]

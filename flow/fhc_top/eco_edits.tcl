@@ -19,6 +19,13 @@ set limit 0.320
 set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 
+# The binary tree's clock ECO comes first (flow/fhc_top/clock_eco.tcl): it evens out the top's
+# register groups on the extracted wires, and the repair below then sees the clock as it will
+# be routed.
+if {[$block findInst clk_lane_root] ne "NULL"} {
+  source $::env(FHC_ROOT)/flow/fhc_top/clock_eco.tcl
+}
+
 # Find the slow branches first, all on the extracted wires
 set slow {}
 foreach inst [$block getInsts] {

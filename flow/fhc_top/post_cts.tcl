@@ -61,6 +61,40 @@ proc clock_arrival {pin} {
   return [expr {[get_property $pin arrival_max_rise] / 1.05}]
 }
 
+# Bring each nearer lane pin to the far one by the point at which its stub leaves the lane line
+# Moving the point by d um east lengthens the line to it and the stub back by d each, about
+# 0.68 ps per um on M6 at SS. Four rounds move the points; the pins then lie within a few
+# picoseconds of the far pin.
+# The estimator counts the net from each stub to its lane's pin as a signal net, since no register
+# of the top lies behind the pin, and gave it the platform's signal wire (32 ohm/um): u_lane3's
+# last hop took 47 ps against 24 ps for the same wire between two of the line's repeaters. The
+# rounds therefore read the arrivals with signal wires on M6 too, and the platform's settings
+# come back after them.
+if {[info exists ::fhc_lane_stubs] && [dict size $::fhc_lane_stubs] > 0} {
+  set lane_pins [lmap item $::fhc_lane_clock_pins {get_pins [join $item /]}]
+  set_wire_rc -signal -layer M6
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 4} {incr round} {
+    # Read every pin before moving any point: a moved stub's nets have no parasitics until the
+    # next estimate.
+    set times [lmap pin $lane_pins {clock_arrival $pin}]
+    set far [lindex $times 3]
+    set line [format "Clock tree: lane line round %d, u_lane3 at %.1f ps" $round $far]
+    foreach lane {0 1 2} {
+      set early [expr {$far - [lindex $times $lane]}]
+      set x [expr {[dict get $::fhc_lane_takeoff $lane] + $early / 0.68}]
+      place_lane_stub $lane $x
+      append line [format ", u_lane%d %+.1f ps, point moved to x %.1f um" $lane [expr {-$early}] [dict get $::fhc_lane_takeoff $lane]]
+    }
+    puts $line
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: lane pins at %s ps" [join [lmap pin $lane_pins {format %.1f [clock_arrival $pin]}] ", "]]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+}
+
 # Find the tap and the clock gate above a register's clock pin
 proc clock_source {pin} {
   set gate ""
@@ -110,10 +144,14 @@ proc delay_ahead {iterm count name} {
 
 # Balance the trunk's groups to the latest, and the binary tree's to a window below it
 # The binary tree's groups come within about 70 ps of each other, and delay cells would only
-# add to the latest group's insertion.
-if {[info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary"} {
+# add to the latest group's insertion. The lanes' partners go to the same window: with the lane
+# line and the lanes' hubs half-way to their pins, the lanes' port registers come about 40 ps
+# sooner than on cts-27, and held 10 ps below the latest, a partner group behind one BUFx4 (about
+# 30 ps at SS, not the 20 ps counted) became the latest group (353.5 ps against 350.6 ps before
+# the balancing, fifth attempt's clock stage).
+if {![info exists ::env(FHC_TOP_TREE)] || $::env(FHC_TOP_TREE) ne "trunk"} {
   set ::fhc_balance_span 40.0
-  set ::fhc_partner_span 10.0
+  set ::fhc_partner_span 40.0
 } else {
   set ::fhc_balance_span 0.0
   set ::fhc_partner_span 0.0

@@ -1,0 +1,230 @@
+# fhc_top clock ECO on the routed database, ahead of the timing repair
+#
+# Sourced by flow/fhc_top/eco_edits.tcl in the ECO run (flow/common/eco.tcl), after the routed
+# wires are extracted for every corner and before any repair. It reads core_clk's arrival at
+# every top register on the extracted wires, groups the registers by the cell that drives their
+# clock pins (a leaf buffer, a clock gate or a gate's copy), and evens the groups out:
+#
+# * a group whose latest register comes after the top's window at SS (340 ps, the specification's
+#   350 ps less 10 ps of margin) gets its driver one size larger, and, where every group under
+#   a tap is late, the tap too, in up to three passes;
+# * a group whose earliest register comes more than 70 ps (the top's skew window) before the
+#   latest group after those changes gets BUFx4 delay cells in front of its driver, as many as
+#   bring it into the window without passing the latest.
+#
+# Groups with a register on a path to or from a lane are not delayed beyond 340 ps and not sped
+# up, since the skew across the hierarchy counts from them. Each edit is printed with its group
+# and its arrivals before and after, the latter on the extracted wires of the unchanged nets and
+# the clock stage's estimate (M6) for the new ones. The ECO's incremental global route and its
+# detailed route then route every changed net again.
+#
+# Arrivals are the slow corner's late arrivals without the 5% late derate, as in the clock stage.
+
+set block [ord::get_db_block]
+set ::fhc_clock_eco_high 340.0
+set ::fhc_clock_eco_window 70.0
+set ::fhc_clock_eco_delay 20.0
+
+proc fhc_ceco_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "clock ECO: no arrival at [get_full_name $pin]"
+  }
+  return [expr {$value / 1.05}]
+}
+
+# The top's registers on paths to and from the lanes
+proc fhc_ceco_partners {} {
+  set partners {}
+  set outputs {}
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells u_lane*]] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(q_|sec_req|sec_port|sec_symbol|sec_parity|cfg_ack|cfg_rdata)} $name]} {
+      lappend outputs $pin
+    } elseif {[regexp {^(rl_|sec_r|cfg_req|cfg_write|cfg_addr|cfg_wdata)} $name]} {
+      lappend inputs $pin
+    }
+  }
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only -flat] [get_fanin -to $inputs -startpoints_only -flat]] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      dict set partners [get_full_name $cell] 1
+    }
+  }
+  return $partners
+}
+
+# Group the top's core_clk registers by the driver of their clock net
+proc fhc_ceco_groups {partners} {
+  set groups {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match u_lane* $name] || [string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "clock ECO: no single driver on the clock net of $name"
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set key [get_full_name $driver_cell]
+    set time [fhc_ceco_arrival $pin]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [dict create min $time max $time sum 0.0 count 0 partner 0 \
+        inst [sta::sta_to_db_inst $driver_cell] cell $driver_cell]
+    }
+    dict with groups $key {
+      set min [expr {min($min, $time)}]
+      set max [expr {max($max, $time)}]
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+    if {[dict exists $partners $name]} {
+      dict set groups $key partner 1
+    }
+  }
+  return $groups
+}
+
+# The next larger master of a clock driver, or nothing
+proc fhc_ceco_larger {master} {
+  set ladder {
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+  }
+  foreach {from to} $ladder {
+    if {$master eq $from} {
+      return $to
+    }
+  }
+  return ""
+}
+
+# The driver of a cell's clock input
+proc fhc_ceco_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+proc fhc_ceco_feeder {inst} {
+  set net [[$inst findITerm [fhc_ceco_input $inst]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Give changed and new nets the clock stage's estimate and every other net its extracted wires
+# again: without this, arrivals read right after a resize came up to 6 ps early.
+proc fhc_ceco_refresh {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before.spef
+  }
+}
+
+set partners [fhc_ceco_partners]
+set before [fhc_ceco_groups $partners]
+if {[dict size $before] == 0} {
+  error "clock ECO: no top register groups on core_clk"
+}
+set latest [tcl::mathfunc::max {*}[lmap {key group} $before {dict get $group max}]]
+set earliest [tcl::mathfunc::min {*}[lmap {key group} $before {dict get $group min}]]
+puts [format "Clock ECO: %d groups, registers from %.1f to %.1f ps before" [dict size $before] $earliest $latest]
+
+# Speed up the late groups, one size a pass, in up to three passes
+set edits {}
+set last {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass > 1} {
+    fhc_ceco_refresh
+  }
+  set groups [expr {$pass == 1 ? $before : [fhc_ceco_groups $partners]}]
+  set taps {}
+  set resized 0
+  set next {}
+  dict for {key group} $groups {
+    dict with group {}
+    set feeder [fhc_ceco_feeder $inst]
+    if {$feeder ne ""} {
+      dict lappend taps [$feeder getName] [expr {$max > $::fhc_clock_eco_high}]
+    }
+    if {$max <= $::fhc_clock_eco_high || $partner} {
+      continue
+    }
+    # A further size only where the last one gained a picosecond or more
+    if {$pass > 1 && (![dict exists $last $key] || [dict get $last $key] - $max < 1.0)} {
+      continue
+    }
+    set larger [fhc_ceco_larger [[$inst getMaster] getName]]
+    if {$larger eq ""} {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    lappend edits [list $key "pass $pass: driver $old to $larger" $min $max]
+    dict set next $key $max
+    incr resized
+  }
+  dict for {tap flags} $taps {
+    if {[llength $flags] > 1 && [tcl::mathop::+ {*}$flags] == [llength $flags] && [string match clk_top_tap* $tap]} {
+      set inst [$block findInst $tap]
+      set larger [fhc_ceco_larger [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        set old [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        lappend edits [list $tap "pass $pass: tap $old to $larger for its [llength $flags] late groups" "" ""]
+        incr resized
+      }
+    }
+  }
+  set last $next
+  if {$resized == 0} {
+    break
+  }
+}
+
+# Delay the early groups towards the latest group after the changes above
+fhc_ceco_refresh
+set middle [fhc_ceco_groups $partners]
+set latest [tcl::mathfunc::max {*}[lmap {key group} $middle {dict get $group max}]]
+set low [expr {min($latest, $::fhc_clock_eco_high) - $::fhc_clock_eco_window}]
+set delays 0
+dict for {key group} $middle {
+  dict with group {}
+  if {$min >= $low} {
+    continue
+  }
+  set room [expr {($partner ? $::fhc_clock_eco_high : $latest) - $max}]
+  set count [expr {min(int(ceil(($low - $min) / $::fhc_clock_eco_delay)), int(floor($room / $::fhc_clock_eco_delay)))}]
+  if {$count <= 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == [fhc_ceco_input $inst]"]
+  for {set step 0} {$step < $count} {incr step} {
+    set name clk_eco_delay[incr delays]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    set pin [get_pins $name/A]
+  }
+  lappend edits [list $key "$count BUFx4 delay cells in front" $min $max]
+}
+fhc_ceco_refresh
+
+# Report each edit with its group's arrivals before and after
+set after [fhc_ceco_groups $partners]
+foreach edit $edits {
+  lassign $edit key what min max
+  if {[dict exists $after $key]} {
+    puts [format "Clock ECO: %-40s %-44s before %6.1f to %6.1f ps, after %6.1f to %6.1f ps" $key $what \
+      $min $max [dict get $after $key min] [dict get $after $key max]]
+  } else {
+    puts [format "Clock ECO: %-40s %s" $key $what]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap {key group} $after {dict get $group max}]]
+set earliest [tcl::mathfunc::min {*}[lmap {key group} $after {dict get $group min}]]
+puts [format "Clock ECO: %d edits, %d delay cells; registers from %.1f to %.1f ps after" [llength $edits] $delays $earliest $latest]

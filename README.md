@@ -83,7 +83,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS and views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (189 minutes on commit `4b5c508` on this machine; outside CI) |
-| `make top-cts-binary` | the fourth attempt's clock tree for the top (`flow/fhc_top/binary_tree.tcl`) from the top's placement into `build/fhc_top_binary`, read by the clock-tree script with the lane's clock-tree stage; it fails while the clock limits are missed (top clock-tree record) |
+| `make top-cts-trunk` | release 1.2's trunk for the top's clock (`flow/fhc_top/trunk.tcl`) from the top's placement into `build/fhc_top_trunk`, read by the clock-tree script with the lane's clock-tree stage, for comparison with the binary tree that the flow builds (top clock-tree record) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make clock-floor` | the least core_clk arrivals that the kit allows at the farthest top register, the far lane's pin and its port registers: repeater sweep, leaves and distances at SS on the placement estimate (`runs/clock_floor.rst`; about 35 s) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
