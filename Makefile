@@ -30,7 +30,7 @@ TOP := $(BUILD)/fhc_top/results/asap7/fhc_top/base
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-cts-trunk top-route top-eco top-final top-checks flow-ci signoff targets handoff handoff-shell"
+	@echo "lane-synth lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-sizes top-synth top-place top-cts top-cts-binary top-route top-eco top-final top-checks flow-ci signoff targets handoff handoff-shell"
 
 # Lane synthesis
 # A change of the settings in config.mk restarts the flow at the floorplan; run clean-lane to
@@ -249,22 +249,22 @@ top-cts: $(TOP)/4_cts.odb
 		FHC_STAGE=4_cts FHC_REPORT=$(BUILD)/fhc_top/timing_4_cts.txt
 	@head -40 $(BUILD)/fhc_top/timing_4_cts.txt
 
-# Release 1.2's trunk at the clock-tree stage, beside the top's own build
-# The top's own clock stage builds the binary tree of the fifth insertion attempt
-# (flow/fhc_top/binary_tree.tcl). This target builds release 1.2's trunk (FHC_TOP_TREE=trunk) from
-# the top's placement into build/fhc_top_trunk and reads the windows on it and on the lane's
-# clock-tree stage. The top's clock-tree record compares the two.
-TOP_TRUNK := $(BUILD)/fhc_top_trunk/results/asap7/fhc_top/base
+# The fifth insertion attempt's tree at the clock-tree stage, beside the top's own build
+# It starts from the top's placement, builds core_clk's tree in flow/fhc_top/binary_tree.tcl
+# (FHC_TOP_TREE=binary) into build/fhc_top_binary, and reads the windows on it and on the lane's
+# clock-tree stage. The whole fifth attempt, the lane's hubs included, is the flow with
+# FHC_CLOCK=fifth (top clock-tree record).
+TOP_BINARY := $(BUILD)/fhc_top_binary/results/asap7/fhc_top/base
 
-.PHONY: top-cts-trunk
-top-cts-trunk: $(TOP)/3_place.odb $(LANE)/4_cts.odb
-	mkdir -p $(TOP_TRUNK)
-	cp $(TOP)/1_synth.sdc $(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP)/clock_period.txt $(TOP_TRUNK)/
-	FHC_TOP_TREE=trunk $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
-		DESIGN_CONFIG=$(FHC_ROOT)/flow/fhc_top/config.mk WORK_HOME=$(BUILD)/fhc_top_trunk \
+.PHONY: top-cts-binary
+top-cts-binary: $(TOP)/3_place.odb $(LANE)/4_cts.odb
+	mkdir -p $(TOP_BINARY)
+	cp $(TOP)/1_synth.sdc $(TOP)/3_place.odb $(TOP)/3_place.sdc $(TOP)/clock_period.txt $(TOP_BINARY)/
+	FHC_TOP_TREE=binary $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
+		DESIGN_CONFIG=$(FHC_ROOT)/flow/fhc_top/config.mk WORK_HOME=$(BUILD)/fhc_top_binary \
 		NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(TOP_HOLD_MARGIN) do-cts
-	python3 scripts/targets/clock_tree.py --stage 4_cts --top-db $(TOP_TRUNK)/4_cts.odb \
-		--work $(BUILD)/targets/clock_tree_trunk
+	python3 scripts/targets/clock_tree.py --stage 4_cts --top-db $(TOP_BINARY)/4_cts.odb \
+		--work $(BUILD)/targets/clock_tree_binary
 
 # The flow's repair after global routing buffers long wires over the lanes, and the legalizer
 # is given the reach to move those buffers off them (flow/fhc_top/route.tcl).
@@ -293,9 +293,15 @@ top-route: $(TOP)/5_3_fillcell.odb
 # gate, and read the constraints again so that the port budgets count from the register nearest
 # the routed tree's mean arrival, as in sign-off; the repair then meets slew, setup and hold on
 # the extracted wires. With 4 ps of hold in hand, eco-4 ended
-# at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), so the repair now
-# keeps 8 ps.
+# at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), so the repair kept
+# 8 ps. On the fifth clock attempt (eco-7), whose clock ECO delays early groups, a scan hop in
+# u_ctab's answer registers ended at -0.03 ps at FF in sign-off, so with FHC_CLOCK=fifth it keeps
+# 12 ps.
+ifeq ($(FHC_CLOCK),fifth)
+TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=25
+else
 TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=25
+endif
 TOP_ECO_INPUTS := flow/common/eco.tcl flow/fhc_top/route.tcl flow/fhc_top/eco_edits.tcl \
 	flow/fhc_top/clock_eco.tcl
 

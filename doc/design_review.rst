@@ -325,6 +325,67 @@ others minor.
        corners.
      - ``scripts/targets/clock_tree.py``
 
+Cases of the fifth clock attempt
+--------------------------------
+
+The fifth attempt at the top's insertion and skew limits changed the clock plan in six places.
+Each row gives the case that the change meets or opens, what the flow does about it, and the run
+or script that reads it (the top's and the lane's clock-tree records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - K2 again: with the top's registers 111 ps sooner and the lanes' port registers about
+       200 ps after their pins, the skew across the hierarchy reached 133.1 ps on ``cts-27``.
+     - serious
+     - The lane's hubs stand half-way to its pin in the lane's flow, and the lane pins hang on a
+       line of their own near their floor.
+     - cross skew of ``scripts/targets/clock_tree.py`` on the routed layout; lane ``route-12``'s
+       sign-off
+   * - F2
+     - The estimator counts the net from a stub to a lane's pin as a signal net and gives it the
+       platform's signal wire, 23 ps too slow at the far pin; balancing on it sets the stubs'
+       points for an error.
+     - minor
+     - The balancing rounds read the pins with signal wires on M6 and restore the platform's
+       settings afterwards (``flow/fhc_top/post_cts.tcl``).
+     - ``cts-32`` (pins 203.8 to 204.7 ps); the lane-pin window of the clock-tree script
+   * - F3
+     - K5's fix held partner groups 10 ps below the latest, and one BUFx4 (about 30 ps, not 20)
+       made such a group the latest.
+     - minor
+     - Partner groups share the others' 40 ps window; the lane side of the crossing comes sooner.
+     - ``cts-31``; cross skew of the clock-tree script
+   * - F4
+     - The stubs' points are set on the placement estimate with single-width wires, while the line
+       is routed 0.16 um wide: the pins can spread on the routed layout (173.4 to 194.0 ps on the
+       global route's estimate of ``grt-21``).
+     - minor
+     - None in the flow: the clock-tree script reports the pins against their window and the
+       skew across the hierarchy on sign-off's extraction.
+     - lane-pin window of ``scripts/targets/clock_tree.py``
+   * - F5
+     - Wide trunk wires stopped the global router with GRT-0228 on release 1.1's trunk.
+     - serious
+     - The rule (0.16 um, 0.096 um spacing on M6 and M7) is assigned to the binary tree's 27 trunk
+       and line nets only; a stop of the global router stops the flow.
+     - ``grt-21``; the top's global route in ``make signoff``
+   * - F6
+     - A clock ECO after routing changes clock nets whose routes the timing ECO then routes again;
+       a resized driver also loads its tap and can move its neighbours.
+     - minor
+     - The clock ECO reads every group again after each pass on the extracted wires, prints each
+       edit with its group's arrivals before and after, and runs inside the ECO, whose detailed
+       route covers every changed net.
+     - the ECO's log; the clock-tree script on sign-off's extraction
+
 Correction from verification
 ----------------------------
 

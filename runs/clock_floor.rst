@@ -370,6 +370,11 @@ M7 rows are for comparison only: the judged estimate puts the top's clock wires 
      - before
      -
 
+The script builds every path on each of the three layers and keeps all of them in the work
+folder's ``paths.tsv``. For the far lane's pin on M7 it built 176.7 ps (BUFx12f every 150 um in
+four hops of 138.4 um, root 7.0 ps), against 190.7 ps on M6; the fifth clock attempt's lane line
+is measured against both (the top's clock-tree record).
+
 The "about 476 ps" figure adds the lane alone's 199.9 ps after its pin, where the constraints'
 BUFx4 drives the pin, to the top's pin arrival. It is an estimate of the sum, not a timed path.
 

@@ -434,4 +434,33 @@ third or two thirds of the way kept the port registers later or the window wider
 ``scripts/targets/clock_tree.py --stage 4_cts`` on ``tree-11`` with the top's ``cts-27`` put the
 port registers 162.8 to 175.9 ps after the pin (184.3 to 204.4 with ``route-11``'s clock stage),
 the lane's skew at 60.5 ps and the skew across the hierarchy at 105.1 ps at SS (133.1 with
-``route-11``'s lane). No trial was routed, and none is kept in the flow.
+``route-11``'s lane). No trial was routed, and none was kept in the flow then.
+
+Hubs in the flow
+----------------
+
+For the fifth attempt at the top's limits, ``tree-11``'s placement of the hubs was the lane's
+default flow in commit ``e8b45c8`` and is kept in it as ``FHC_CLOCK=fifth``:
+``flow/fhc_lane/cts.tcl`` moves each of the four hubs half-way from its
+loads' centre to the root at the pin, after the tree is built and before the repair. Its clock
+stage on ``route-11``'s placement (``cts-16``) gave ``tree-11``'s figures again:
+
+.. code-block:: text
+
+   core_clk arrival of fhc_lane at 4_cts, corner slow, placement parasitics
+   group                    count  min (ps)  max (ps) mean (ps)
+   all registers            14086     158.7     219.1     182.7
+   free registers            2783     168.9     196.5     178.5
+   gated u_packer            1335     182.7     219.1     197.1
+   gated u_regs               304     175.3     187.2     181.6
+   gated u_stage             2210     159.6     216.8     193.6
+   gated u_widthsel           336     165.5     177.7     173.9
+   pool                      6912     158.7     198.9     178.7
+   port registers             206     169.4     182.5     175.1
+
+The lane was then routed from it with the flow's settings (``route-12``): global route with no
+overflow, detailed route in 9 rounds (26,445 violations after the first, 0 after the last) in
+27.6 minutes at 23.1 GB, finished from its route. Its whole sign-off run ended
+``SIGNOFF PASS fhc_lane: 28 passed`` with setup +15.5 ps at SS and hold +6.4 ps at FF, against
++14.1 and +6.8 ps on ``route-11``. Its routed arrivals are in the top's clock-tree record, "Fifth
+attempt".

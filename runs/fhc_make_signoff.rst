@@ -2,9 +2,9 @@ make signoff
 ============
 
 ``make signoff`` builds both levels from a clean checkout to GDS and views, runs a whole sign-off
-of each level and the project's own scripts. It has run five times on the project's 15-core
+of each level and the project's own scripts. It has run six times on the project's 15-core
 machine with 48 GB, each time from a clean clone of the repository with an empty ``build/``
-folder: on commits ``4b5c508`` (release 1.2), ``2a900d4``, ``c3b80e3`` (release 1.1), ``cc1becd``
+folder: on commits ``e8b45c8`` (the fifth clock attempt), ``4b5c508`` (release 1.2), ``2a900d4``, ``c3b80e3`` (release 1.1), ``cc1becd``
 and ``836e978`` (release 1.0).
 
 Releases
@@ -118,6 +118,41 @@ Release 1.0
 
 Release 1.0 is not signed off, so ``signoff run signoff/NAME.toml --release``, which fails on any
 open item, was not run. It goes ahead from these databases with the open items above.
+
+Run on commit e8b45c8 (fifth clock attempt as the default flow)
+---------------------------------------------------------------
+
+Run from a clean clone with an empty home folder from 21:05 UTC on 2026-12-28 to 00:39 UTC on
+2026-12-29; the target printed ``make signoff: 214 minutes`` and ended with errors. The trials of
+the fifth attempt in the working build (top clock-tree record) shared the machine for most of it.
+This commit made the fifth clock attempt the default flow, without the clock ECO's partner window,
+the detour edit for leaves and the 12 ps of ECO hold that came after it; it is not a release.
+
+.. code-block:: text
+
+   make signoff: lane flow started at 21:05 UTC, 0 minutes in
+   make signoff: lane views started at 21:59 UTC, 53 minutes in
+   make signoff: lane sign-off and top flow started at 22:00 UTC, 55 minutes in
+   make signoff: top flow ended at 00:06 UTC, 180 minutes in
+   make signoff: layout targets ended at 00:15 UTC, 190 minutes in
+   make signoff: sign-off targets started at 00:32 UTC, 207 minutes in
+   make signoff: 214 minutes
+
+* ``SIGNOFF PASS fhc_lane: 27 passed`` (the lane with its hubs half-way to its pin).
+* ``SIGNOFF FAIL fhc_top (not signed off): 24 passed; failed: slack, clocks, electrical, sdc,
+  record``: setup -9.6 ps at SS (``u_qmgr/g_lane[2].commit_head[0]`` into ``u_framer``), one clock
+  pin at 218.6 ps of slew at TT (``u_qmgr/g_lane[1].g_port[0].hold[33]``), one data pin at
+  0.340 ns against 0.32 ns, the scan ports' budgets against the mean clock arrival (the
+  constraints' reference registers belong to release 1.2's layout), and the record check (power
+  170.2 mW, setup and wire 679,200 um against the recorded release).
+* Own scripts: the reference registers' check failed for the same reason, so ``make handoff``
+  wrote no top netlist and flat timing failed; cell budgets, floorplan and scan simulation passed.
+  The clock-tree script: top insertion 348.6 ps at SS (293.3 TT, 266.0 FF), within 350; top skew
+  87.3, 84.6 and 83.8 ps against 80; skew across the hierarchy 119.3, 108.0 and 102.2 ps against
+  100.
+
+On its own placement the fifth attempt's top came later and wider than on the trial, which
+reused release 1.2's placement (326.0 ps and 68.3 ps there).
 
 Run on commit 4b5c508
 ---------------------

@@ -492,3 +492,341 @@ not settle the difference for the new tree either.
 Not done here: the route, extraction and sign-off of the new tree, its ECO, scan and equivalence
 checks on it, the lane's tree, and any tree with wide trunk wires, which would need a routing rule
 that the global router accepts.
+
+Fifth attempt: the lane pins on a line, wide trunk wires and a clock ECO
+------------------------------------------------------------------------
+
+The fourth attempt left the skew across the hierarchy to the lanes: its top registers came 111 ps
+sooner, the lane pins only 26 to 36 ps sooner, and the lanes' port registers stayed about 200 ps
+after their pins. The fifth attempt changes all three together and is judged on the routed
+extraction. It was the default flow in commit ``e8b45c8``; since its routed trials missed the
+skew across the hierarchy and sign-off (below), the default flow is release 1.2's clock plan again,
+and ``FHC_CLOCK=fifth`` on any flow target builds the fifth attempt at both levels
+(``make top-cts-binary`` builds its top tree alone).
+
+* The lane's four hubs stand half-way from their loads' centres to the lane's pin (``tree-11``,
+  kept in the lane's flow; the lane's clock-tree record, "Hubs in the flow").
+* The lane pins hang on a line of their own. A second root at the port (BUFx12f) starts a
+  repeated line east along the strip south of the SRAMs, which holds no macro, and north through
+  the gap between ``u_qram6`` and ``u_qram7`` to ``u_lane3``'s pin: 552.8 um in four hops of
+  138.2 um, BUFx12f repeaters, the last of which drives the pin. Each nearer pin leaves the line
+  through a stub of two BUFx12f stages that runs back west along the strip and north through the
+  gap below its pin. The point at which a stub leaves the line balances the pins: it starts at
+  equal wire and moves by 1/0.68 um per picosecond of difference in four rounds of the closing
+  step (``flow/fhc_top/post_cts.tcl``). No delay cell balances the pins.
+* A trunk node that starts two legs is a pair of BUFx12f side by side, one for each leg.
+* The trunk's legs and the lane line take 0.16 um wires on M6 and M7 with 0.096 um of spacing.
+  M7 is the platform's north-south layer and carries the vertical legs; M6 carries the east-west
+  ones, since M8 and M9 hold the supply mesh and no signals (``MAX_ROUTING_LAYER = M7``).
+* Groups with a lane partner are balanced to the same 40 ps below the latest group as the others.
+* A clock ECO on the routed database evens out the top's register groups on the extracted
+  arrivals before the timing ECO repairs anything (``flow/fhc_top/clock_eco.tcl``, below).
+
+Clock stage
+~~~~~~~~~~~
+
+Trials on release 1.2's top placement with the lane views of ``route-11`` (``cts-28`` to
+``cts-31``), then the clock stage of the routed candidate on the same placement with the lane
+views of ``route-12`` (``cts-32``). Figures are the clock stage's own (SS, no derate, clock wires
+on M6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - groups before balancing (ps)
+     - groups after (ps)
+     - lane pins (ps)
+     - hold buffers
+   * - cts-27
+     - fourth attempt, for comparison
+     - 314.1 to 357.0
+     - 313.8 to 357.8
+     - 246.5 to 247.1
+     - 3,126
+   * - cts-28
+     - lane line; the rounds read the pins after moving a stub, before the next estimate
+     - 314.0 to 356.9
+     - 313.7 to 357.7
+     - 230.1 to 298.0
+     - 3,132
+   * - cts-29
+     - every pin read before any stub moves
+     - 314.0 to 356.9
+     - 313.7 to 357.7
+     - 230.8 (all four)
+     - 3,126
+   * - cts-30
+     - node pairs
+     - 291.6 to 350.6
+     - 297.6 to 352.0
+     - 230.8
+     - 3,539
+   * - cts-31
+     - partner groups in the 40 ps window
+     - 291.6 to 350.6
+     - 298.5 to 350.6
+     - 230.8
+     - 3,404
+   * - cts-32
+     - the stub-to-pin nets read on M6 in the rounds; lane views of ``route-12``; wide rule
+     - 291.8 to 350.8
+     - 298.7 to 350.8
+     - 203.8 to 204.7 on M6 (210.2 to 234.1 on the platform's signal wire)
+     - 3,430
+
+On ``cts-28`` the rounds read each nearer pin right after the stub before it had moved, when the
+moved stub's nets had no parasitics until the next estimate, so the points ran east and the pins
+ended 35 and 67 ps late. On ``cts-30`` a partner group held 10 ps below the latest got one BUFx4,
+which takes about 30 ps at SS and not the 20 ps counted, and became the latest group (353.5 ps).
+
+The lane line on the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``cts-29`` the line's arrivals at SS on the clock stage's estimate were:
+
+.. code-block:: text
+
+   cell              A (ps)  Y (ps)  input slew (ps)  at (um)
+   clk_lane_root       12.7    35.7   31.8            10.9, 5.9
+   clk_lane_line1      56.1    82.4   70.1           149.1, 6.2
+   clk_lane_line2     105.3   132.5   79.0           287.3, 6.2
+   clk_lane_stub3     156.5   183.5   82.6           425.5, 6.2
+   u_lane3/core_clk   230.8           151.6          465.9, 104.0
+
+The last hop took 47.3 ps for 138 um, against 23 to 24 ps for the same length between two of the
+line's repeaters. The estimator counts the net from a stub to a lane's pin as a signal net, since
+no register of the top lies behind the pin, and gives it the platform's signal wire (32.3 ohm/um)
+instead of M6 (11.9 ohm/um). With signal wires on M6 too, the same database put the pins at 202.5,
+215.3, 221.3 and 204.8 ps. From ``cts-32`` on, the balancing rounds read the pins with signal wires
+on M6 and put the platform's settings back afterwards: the far pin came at 203.8 ps, 13.1 ps after
+its floor of 190.7 ps on M6, and the four pins within 0.9 ps of each other. The same line on M7
+has a floor of 176.7 ps (BUFx12f every 150 um, built by ``make clock-floor`` on release 1.1's
+layout, ``paths.tsv``); M7 runs north-south only here, so the line's east-west legs are on M6. The
+same effect explains part of release 1.1's 40 ps between the estimate and the routed extraction at
+the lane pins.
+
+Wide trunk wires
+~~~~~~~~~~~~~~~~
+
+Two global routes without repair of ``cts-29``, with arrivals on the global route's estimate at SS
+(``grt-20`` with the spacing rule alone, ``grt-21`` with 0.16 um wires on the same 27 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grt-20
+     - grt-21
+   * - lane pins (ps)
+     - 217.1 to 239.7
+     - 173.4 to 194.0
+   * - top registers: least, 1st percentile (ps)
+     - 323.0, 328.1
+     - 261.1, 267.0
+   * - median, 99th percentile (ps)
+     - 359.8, 403.6
+     - 289.3, 317.6
+   * - overflow, wire
+     - 0, 781,282 um
+     - 0, 779,734 um
+
+The global router accepted the rule: no GRT-0228 and no overflow, on OpenROAD's current build
+and this tree's 27 nets. On release 1.1's trunk the same width had stopped it with GRT-0228
+(``grt-16``).
+
+First route of the fifth attempt (route-8, eco-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cts-32`` was routed with the flow's settings on release 1.2's top placement and the lane of
+``route-12`` (top routing record, "Fifth clock attempt"), and its ECO (``eco-7``) ran the clock ECO
+of commit ``e8b45c8`` before the timing repair. The clock ECO read the top's registers at 260.9 to
+334.9 ps on the extracted wires at SS (late arrival less its 5% derate) and put BUFx4 delay cells
+in front of nine groups more than 70 ps before the latest:
+
+.. code-block:: text
+
+   Clock ECO: 866 groups, registers from 260.9 to 334.9 ps before
+   Clock ECO: clk_top_leaf1                            1 BUFx4 delay cells in front  before 263.5 to 263.5 ps, after 283.3 to 283.3 ps
+   Clock ECO: clk_top_leaf2                            1 BUFx4 delay cells in front  before 260.9 to 260.9 ps, after 283.9 to 283.9 ps
+   Clock ECO: clk_top_leaf150                          1 BUFx4 delay cells in front  before 264.8 to 264.8 ps, after 286.6 to 286.6 ps
+   Clock ECO: u_ctab/g_answer[0].u_gate/u_icg_copy2    1 BUFx4 delay cells in front  before 263.2 to 263.3 ps, after 283.1 to 283.2 ps
+   Clock ECO: clk_top_leaf5                            1 BUFx4 delay cells in front  before 263.9 to 264.8 ps, after 283.1 to 284.1 ps
+   Clock ECO: u_framer/u_desc_gate/u_icg_copy2         1 BUFx4 delay cells in front  before 262.7 to 262.7 ps, after 279.7 to 279.7 ps
+   Clock ECO: clk_top_leaf111                          1 BUFx4 delay cells in front  before 263.5 to 265.2 ps, after 287.1 to 288.8 ps
+   Clock ECO: u_qmgr/g_lane[1].g_commit[3].u_row_gate/u_icg 1 BUFx4 delay cells in front before 264.8 to 265.0 ps, after 287.0 to 287.2 ps
+   Clock ECO: u_regs/u_table_low_gate/u_icg_copy3      1 BUFx4 delay cells in front  before 262.7 to 262.7 ps, after 285.0 to 285.0 ps
+   Clock ECO: 9 edits, 9 delay cells; registers from 265.4 to 334.9 ps after
+
+No group came after 340 ps, so no driver was resized. ``scripts/targets/clock_tree.py`` on the
+sign-off runs of both levels (lane ``route-12``, top ``route-8`` with ``eco-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - TT
+     - FF
+     - release 1.2 at SS
+   * - top insertion (ps)
+     - 350
+     - **326.0**
+     - 275.8
+     - 251.6
+     - 478.3
+   * - top core_clk registers (ps)
+     -
+     - 257.7 to 326.0
+     - 207.3 to 275.8
+     - 181.5 to 251.6
+     - 381.0 to 478.3
+   * - skew within a partition (ps)
+     - 80
+     - 74.2 (mac_clk; core_clk 68.3)
+     - 68.5
+     - 70.2
+     - 97.3
+   * - lane insertion (ps)
+     - 590
+     - 434.7
+     - 370.1
+     - 338.9
+     - 483.4
+   * - skew across the hierarchy (ps)
+     - 100
+     - **131.5** (missed)
+     - **117.8** (missed)
+     - **112.2** (missed)
+     - 68.0
+   * - lane pins (ps)
+     - window 210 to 230
+     - 173.3 to 189.1
+     - 142.7 to 162.5
+     - 127.5 to 149.7
+     - 232.0 to 242.1
+   * - lane port registers after their pin (ps)
+     - window 0 to 185
+     - 177.6 to 209.8
+     - 146.0 to 173.1
+     - 129.3 to 154.4
+     - 194.3 to 222.8
+   * - lane registers after their lane's earliest (ps)
+     - window 0 to 65
+     - 67.6 to 68.1
+     - 66.5 to 66.9
+     - 67.8 to 68.1
+     -
+
+Both top limits are met on the routed extraction at SS, TT and FF: the top's registers come
+152 ps sooner than release 1.2's at SS and within 68.3 ps of each other. The skew across the
+hierarchy is missed instead. The worst pair at SS runs from ``u_lane3/u_packer/q_data[30]`` to
+``u_qmgr/g_lane[3].word_data[30]``, at TT and FF from ``u_lane3/u_unpack/claim_valid`` to
+``u_ctab/request[3]``. The lanes' port registers come 177.6 to 209.8 ps after pins at 173.3 to
+189.1 ps, so up to about 399 ps, while the top's partners lie anywhere in the top's window
+(258.8 ps at the earliest): the clock stage balanced them to 40 ps below its latest group
+(case F3 of the design review), and the routed tree spread them further. The lane's port
+registers also miss the lane's own window by up to 24.8 ps, 8 to 27 ps later than on the clock
+stage's estimate, as on release 1.1.
+
+The routed lane line and trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS on the flow's own extraction of the final database (OpenRCX, ``6_final.spef``), the line's
+and the trunk's repeaters arrive at:
+
+.. code-block:: text
+
+   cell             A (ps)   leg to the next cell                      next A (ps)  ps per 100 um
+   clk_lane_root     12.1    138.2 um to clk_lane_line1                   45.6        24.2
+   clk_lane_line1    45.6    138.2 um to clk_lane_line2                   85.8        29.1
+   clk_lane_line2    85.8    138.2 um to clk_lane_stub3                  128.9        31.2
+   clk_lane_stub3   128.9    137 um to u_lane3's pin                     193.1        46.9
+   clk_trunk_root    12.0    148.8 um to clk_trunk_n_1                    53.0        27.6
+   clk_trunk_n_1     53.0    148.5 um to clk_trunk_n                      94.7        28.1
+   clk_trunk_n       94.7    158.5 um to clk_trunk_n1                    141.3        29.4
+
+Leg lengths are the Manhattan distances between the placed cells. The repeated wire in 0.16 um
+on M6 and M7 takes 28.2 ps per 100 um over the line's three hops and 28.4 ps over the trunk's
+first three legs, against the clock-floor record's 34.05 ps on M6 and 31.42 ps on M7 for single
+width on the placement estimate. The last hop to each lane pin is slower (46.9 ps per 100 um to
+``u_lane3``): its net ends at a block's clock pin, which the global router counts as a leaf, so the
+router's clock layers (M6 and M7) do not apply to it and it was routed on M2 to M5 (M3 74.2 um,
+M2 39.0 um, M5 23.4 um for ``u_lane3``). The same holds for the stubs' last nets.
+
+ECO again with the partner window (eco-8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO ran again on ``route-8`` with the clock ECO's 15 ps window for the lanes' partners, the
+detour edit for leaves and 12 ps of hold (top routing record, "Fifth clock attempt"). Only the
+timing, clock and macro groups of sign-off were run on it (``--only parasitics,slack,clocks,
+electrical,macros``), then ``scripts/targets/clock_tree.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - TT
+     - FF
+   * - top insertion (ps)
+     - 350
+     - 329.9
+     - 266.3
+     - 235.5
+   * - top core_clk registers (ps)
+     -
+     - 254.7 to 329.9
+     -
+     -
+   * - skew within a partition (ps)
+     - 80
+     - 75.2
+     - 66.9
+     - 68.1
+   * - skew across the hierarchy (ps)
+     - 100
+     - **114.8** (missed)
+     - **103.4** (missed)
+     - 97.0
+   * - lane pins (ps)
+     - window 210 to 230
+     - 173.4 to 196.8
+     -
+     -
+   * - lane port registers after their pin (ps)
+     - window 0 to 185
+     - 177.7 to 212.2
+     -
+     -
+
+The worst pair is now ``u_lane0/u_regs/cfg_rdata[22]`` into ``u_regs/cfg_rdata_seen[22]``, the
+register that stayed on ``clk_top_leaf4`` when the detour edit moved four others off it. Sign-off's
+clock group passed (the six slow clock pins are gone), and its timing group failed hold at FF by
+2.1 ps on ``u_apb/u_request_sync/stage[0][0]`` into ``stage[0][1]``, whose first stage also stayed
+on that leaf. The macro group failed as on ``eco-7``, from the trial's floorplan. The rest of
+sign-off was not run on ``eco-8``.
+
+What is left
+~~~~~~~~~~~~
+
+The fifth attempt meets the top's insertion (326.0 and 329.9 ps at SS on sign-off's extraction)
+and skew (68.3 and 75.2 ps) on both routed trials, 148 ps sooner than release 1.2, and misses the
+skew across the hierarchy, by 31.5 ps at SS before the partner window and by 14.8 ps after it.
+Not done: a leaf for the registers that ``clk_top_leaf4`` reaches only around ``u_qram1``
+(its remaining two registers decide both the worst crossing pair and the hold miss); the lane
+pins' last nets on M6 and M7 (the router treats them as leaf nets); the lane's port registers
+within 185 ps of the pin (they come 8 to 27 ps later routed than on the clock stage's estimate);
+a build of the fifth attempt from its own placement through sign-off, since both trials reused
+release 1.2's top placement and floorplan. ``make signoff`` on commit ``e8b45c8`` (the fifth
+attempt as the default flow, without the partner window) ran from a clean checkout; the run
+record *make signoff* gives what it reached.
+
+.. figure:: fhc_top_clock_eco8.png
+
+   Clock tree of ``route-8`` with ``eco-8`` (``scripts/clock_png.py`` on its final database): the
+   trunk in black, the lane line and its stubs in orange, taps' wires in blue, the clock ECO's and
+   the clock stage's delay cells in green; SRAMs and lanes in grey, the port in red.

@@ -620,3 +620,76 @@ top's whole sign-off gave every figure of ``eco-6`` again (``SIGNOFF PASS fhc_to
 30 passed with the release bars and the lock check). The project's own scripts ran in that run:
 all pass but the clock-tree script (top insertion 478.3 ps, top skew 97.3 ps at SS); see the run
 record *make signoff*, "Run on commit c3b80e3".
+
+Fifth clock attempt (route-8, eco-7, eco-8)
+-------------------------------------------
+
+The fifth attempt's tree (top clock-tree record, "Fifth attempt") was routed on release 1.2's
+top placement with the lane of ``route-12`` and the flow's settings, as a trial in the working
+build, not from a clean checkout:
+
+* Clock stage ``cts-32``: 5.8 minutes at 4 threads, 3,430 hold buffers in the repair after it.
+* Global route ``grt-22``: no overflow (M6 at 18.0% and M7 at 0.5% of their capacity), 21.1
+  minutes with the repair after it (1,051 buffers for slew, 5 for setup, 741 for hold; setup at
+  +0.9 ps and hold at +12.0 ps on its own estimate); no GRT-0228.
+* Detailed route ``route-8``: 7 rounds (20,770 violations after the first, then 2,461, 1,727, 50,
+  6, 6 and 0), 27.4 minutes at 12 threads, 20.0 GB.
+
+Its ECO (``eco-7``, 34 minutes) read setup at +0.6 ps and hold at +1.0 ps on the extracted wires
+before its repair, ran the clock ECO (nine groups delayed by one BUFx4, no driver resized), then
+the timing repair (100 cells new, resized or moved) and routed the whole top again in 7 rounds.
+The whole sign-off run of the top on it ended:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed
+        fail hold/func/FF: -3e-05 ns (at least 0), u_ctab/g_answer[0].answer_data[6]$_DFF_P_/QN to u_ctab/g_answer[0].answer_data[9]$_DFF_P_/SI
+   FAIL  macros       14 of 15 items passed
+        fail lef/fhc_lane: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  clocks       20 of 22 items passed
+        fail slew/func/TT: 232.8 ps (at most 60), u_regs/cfg_rdata_seen[22]$_DFF_P_/CLK; 6 of 10709 pins over
+   FAIL  record       16 of 17 items passed
+        fail power_mw: 170.07, recorded as 176.2 (within 3.52)
+   SIGNOFF FAIL fhc_top (not signed off): 26 passed; failed: macros, slack, clocks, record
+
+Setup was +16.8 ps at SS; 7,979.4 um2 of cells, 664,970 um of wire. Each failure has its cause:
+
+* **macros**: the trial kept release 1.2's floorplan, which holds the LEF of the lane's
+  ``route-11``, while sign-off reads ``route-12``'s; a build from a clean checkout floorplans the
+  top on the lane's own LEF. This failure belongs to the trial's shortcut, not to the flow.
+* **slack**: one scan hop into ``u_ctab``'s answer registers lost the ECO's 8 ps of hold in the
+  detailed route; its capture group had one of the clock ECO's delay cells. The ECO now keeps
+  12 ps of hold.
+* **clocks**: ``clk_top_leaf4`` stood east of ``u_qram1`` and reached five registers west of it
+  and one in the strip above, over 214.5 um of wire for a half-perimeter of 47.6 um. The ECO's
+  detour edit, which moved such registers for the cluster drivers of release 1.1, now takes the
+  binary tree's leaves too.
+* **record**: the power differs from the recorded release's by more than the check allows, as a
+  new layout does; the release's figures are recorded with ``--record`` on its own run.
+
+The clock-tree script passed both top limits on this layout and missed the skew across the
+hierarchy (top clock-tree record). The ECO was therefore run again on ``route-8`` with the clock
+ECO's partner window of 15 ps, the detour edit for leaves and 12 ps of hold (``eco-8``). Its
+clock ECO's first two runs stopped: the first put only one delay cell in front of each group
+(``insert_buffer`` numbers the cell's name, so the next cell's load was not found: 89
+``RSZ-3015`` warnings), and both stopped with ``EST-0104`` (inconsistent parasitics) at the
+repair, after the clock ECO had read the extracted wires again and the detour edit had moved
+registers. The clock ECO now finds each new cell as the driver of its load and reads nothing
+again. The third run delayed 91 groups (15 by one BUFx4, 63 by two, 13 by three; 180 cells), put
+the top's registers at 264.8 to 339.2 ps at SS on its own reading, and moved four registers from
+``clk_top_leaf4`` to ``clk_top_leaf3``:
+
+.. code-block:: text
+
+   Clock ECO: 866 groups, registers from 260.9 to 334.9 ps before
+   Clock ECO: clk_top_leaf44                           2 BUFx4 delay cells in front  before 283.9 to 285.6 ps, after 326.1 to 327.7 ps
+   Clock ECO: u_ctab/g_answer[1].u_gate/u_icg_copy1    3 BUFx4 delay cells in front  before 270.9 to 271.0 ps, after 331.1 to 331.2 ps
+   Clock ECO: u_regs/g_cfg[0].u_gate/u_icg_copy1       1 BUFx4 delay cells in front  before 293.6 to 295.2 ps, after 312.4 to 314.0 ps
+   ...
+   Clock ECO: 91 edits, 180 delay cells; registers from 264.8 to 339.2 ps after
+   ECO: clk_top_leaf4_net routed 214.5 um over a half-perimeter of 47.6 um
+   ECO: u_apb/reg_addr\[1\]$_DFFE_PP_ moved from clk_top_leaf4 (24.5 um) to clk_top_leaf3 (7.7 um)
+   ECO: 1 cluster-driver nets routed around a macro, 4 registers moved
+
+The whole list of edits is in the ECO's log (``5_4_eco.log``), one line per group with its
+arrivals before and after.

@@ -1026,3 +1026,66 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - not routed
      - not routed
      - not measured
+   * - cts-16, route-12
+     - fhc_lane
+     - the lane's hubs half-way to its pin (fifth clock attempt) on route-11's placement; detailed route 9 rounds, 27.6 minutes, 23.1 GB; SIGNOFF PASS, 28 passed
+     - +15.5 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - not measured
+   * - cts-28 to cts-31
+     - fhc_top
+     - clock-tree trials of the fifth attempt on release 1.2's placement: lane line, node pairs, partner window (top clock-tree record)
+     - not measured
+     - not measured
+     - 3,126 to 3,539 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - grt-20, grt-21
+     - fhc_top
+     - global routes of cts-29 without repair, spacing rule alone and 0.16 um trunk wires; no overflow, no GRT-0228
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not routed
+     - not measured
+   * - cts-32, grt-22, route-8
+     - fhc_top
+     - fifth attempt routed on release 1.2's placement with the lane of route-12 (trial in the working build): clock stage 5.8 minutes, global route 21.1 minutes, detailed route 7 rounds, 27.4 minutes, 20.0 GB
+     - +0.6 (ECO's extraction)
+     - 0
+     - +1.0 (ECO's extraction)
+     - 0
+     - 0
+     - not measured
+   * - eco-7
+     - fhc_top
+     - ECO of route-8 with the clock ECO (9 delay cells); SIGNOFF FAIL (hold -0.03 ps, 6 clock pins, trial's lane LEF, record); top insertion 326.0 ps, skew 68.3 ps, cross skew 131.5 ps at SS
+     - +16.8 (sign-off, SS)
+     - 0
+     - -0.03 (sign-off, FF)
+     - 0
+     - 0
+     - 7,979.4
+   * - eco-8
+     - fhc_top
+     - ECO of route-8 with the partner window (180 delay cells), leaf detour edit and 12 ps of hold; timing groups of sign-off only: hold -2.1 ps at FF; top insertion 329.9 ps, skew 75.2 ps, cross skew 114.8 ps at SS
+     - not measured
+     - not measured
+     - -2.1 (sign-off, FF)
+     - 0
+     - 0
+     - not measured
+   * - make signoff on e8b45c8
+     - both
+     - fifth attempt as the default flow from a clean checkout, 214 minutes: lane SIGNOFF PASS (27), top SIGNOFF FAIL (setup, clock and data slew, scan port budgets, record); top insertion 348.6 ps, skew 87.3 ps, cross skew 119.3 ps at SS
+     - -9.6 (sign-off, SS)
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - not measured

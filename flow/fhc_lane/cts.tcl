@@ -244,11 +244,15 @@ fhc_drive $root $hub_inputs
 # sooner than with the hubs at their loads' centres, and the latest register 6 ps sooner; at the
 # pin, a third or two thirds of the way they came later or the lane's window was wider (lane
 # clock-tree record, "Hubs towards the pin", tree-10 to tree-13).
-lassign [$root getLocation] root_x root_y
-foreach iterm $hub_inputs {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] hub_x hub_y
-  $inst setLocation [expr {($hub_x + $root_x) / 2}] [expr {($hub_y + $root_y) / 2}]
+# Only with FHC_CLOCK=fifth, the fifth clock attempt, whose routed trial did not pass sign-off; the
+# default keeps release 1.2's hubs at their loads' centres.
+if {[info exists ::env(FHC_CLOCK)] && $::env(FHC_CLOCK) eq "fifth"} {
+  lassign [$root getLocation] root_x root_y
+  foreach iterm $hub_inputs {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] hub_x hub_y
+    $inst setLocation [expr {($hub_x + $root_x) / 2}] [expr {($hub_y + $root_y) / 2}]
+  }
 }
 
 # Give dfe_clk a root at its pin and leave the rest to the tree builder

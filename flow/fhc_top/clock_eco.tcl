@@ -10,12 +10,16 @@
 #   a tap is late, the tap too, in up to three passes;
 # * a group whose earliest register comes more than 70 ps (the top's skew window) before the
 #   latest group after those changes gets BUFx4 delay cells in front of its driver, as many as
-#   bring it into the window without passing the latest.
+#   bring it into the window without passing the latest;
+# * a group with a register on a path to or from a lane gets them for a window of 15 ps below
+#   the latest instead, and is never sped up. The lanes' port registers come about 180 to 210 ps
+#   after their pins at SS, so these groups must lie near the top's latest for the skew across
+#   the hierarchy: with the 40 ps window of the clock stage alone, the fifth attempt's first
+#   route (route-8, eco-7) put the top's partners at 258.8 to 326.0 ps and missed that limit
+#   with 131.5 ps at SS, 117.8 ps at TT and 112.2 ps at FF.
 #
-# Groups with a register on a path to or from a lane are not delayed beyond 340 ps and not sped
-# up, since the skew across the hierarchy counts from them. Each edit is printed with its group
-# and its arrivals before and after, the latter on the extracted wires of the unchanged nets and
-# the clock stage's estimate (M6) for the new ones. The ECO's incremental global route and its
+# Each edit is printed with its group and its arrivals before and after, the latter on the
+# extracted wires of the unchanged nets and the clock stage's estimate (M6) for the new ones. The ECO's incremental global route and its
 # detailed route then route every changed net again.
 #
 # Arrivals are the slow corner's late arrivals without the 5% late derate, as in the clock stage.
@@ -24,6 +28,7 @@ set block [ord::get_db_block]
 set ::fhc_clock_eco_high 340.0
 set ::fhc_clock_eco_window 70.0
 set ::fhc_clock_eco_delay 20.0
+set ::fhc_clock_eco_partner_window 15.0
 
 proc fhc_ceco_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -116,13 +121,13 @@ proc fhc_ceco_feeder {inst} {
   return ""
 }
 
-# Give changed and new nets the clock stage's estimate and every other net its extracted wires
-# again: without this, arrivals read right after a resize came up to 6 ps early.
+# Arrivals after an edit
+# The ECO estimated every net before it read the extracted wires, so the resizer estimates each
+# net that an edit changes again by itself and every other net keeps its extracted wires. Reading
+# the extracted wires once more after the edits left the parasitics inconsistent for the repair
+# that follows (EST-0104 once registers had been moved, eco-8's first two runs), so nothing is
+# read again here.
 proc fhc_ceco_refresh {} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before.spef
-  }
 }
 
 set partners [fhc_ceco_partners]
@@ -192,13 +197,15 @@ set middle [fhc_ceco_groups $partners]
 set latest [tcl::mathfunc::max {*}[lmap {key group} $middle {dict get $group max}]]
 set low [expr {min($latest, $::fhc_clock_eco_high) - $::fhc_clock_eco_window}]
 set delays 0
+set partner_low [expr {min($latest, $::fhc_clock_eco_high) - $::fhc_clock_eco_partner_window}]
 dict for {key group} $middle {
   dict with group {}
-  if {$min >= $low} {
+  set goal [expr {$partner ? $partner_low : $low}]
+  if {$min >= $goal} {
     continue
   }
-  set room [expr {($partner ? $::fhc_clock_eco_high : $latest) - $max}]
-  set count [expr {min(int(ceil(($low - $min) / $::fhc_clock_eco_delay)), int(floor($room / $::fhc_clock_eco_delay)))}]
+  set room [expr {$latest - $max}]
+  set count [expr {min(int(ceil(($goal - $min) / $::fhc_clock_eco_delay)), int(floor($room / $::fhc_clock_eco_delay)))}]
   if {$count <= 0} {
     continue
   }
@@ -208,7 +215,13 @@ dict for {key group} $middle {
     set name clk_eco_delay[incr delays]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    set pin [get_pins $name/A]
+    # The next cell goes in front of this one; insert_buffer adds a number to the name given, so
+    # the new cell is found as the driver of the load pin.
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "BUFx4_ASAP7_75t_SL"} {
+      error "clock ECO: no delay cell in front of [get_full_name $pin]"
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
   }
   lappend edits [list $key "$count BUFx4 delay cells in front" $min $max]
 }

@@ -6,11 +6,14 @@
 set_wire_rc -clock -layer M6
 set buffers [list BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL]
 
-# Build the binary tree of the fourth and fifth insertion attempts unless asked for the trunk
-# flow/fhc_top/binary_tree.tcl builds core_clk's whole tree and leaves the tree builder mac_clk and
-# apb_clk alone. FHC_TOP_TREE=trunk (make top-cts-trunk) builds release 1.2's trunk below instead;
-# the top's clock-tree record compares the two.
-if {![info exists ::env(FHC_TOP_TREE)] || $::env(FHC_TOP_TREE) ne "trunk"} {
+# Build the binary tree of the fifth insertion attempt when asked
+# FHC_CLOCK=fifth (or FHC_TOP_TREE=binary, make top-cts-binary) builds core_clk's whole tree in
+# flow/fhc_top/binary_tree.tcl and leaves the tree builder mac_clk and apb_clk alone. Its routed
+# trial met the top's insertion and skew limits but missed the skew across the hierarchy and
+# sign-off, so the default stays release 1.2's trunk below; the top's clock-tree record compares
+# them.
+if {([info exists ::env(FHC_CLOCK)] && $::env(FHC_CLOCK) eq "fifth")
+    || ([info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary")} {
   source $::env(FHC_ROOT)/flow/fhc_top/binary_tree.tcl
   set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -buf_list $buffers \
     -root_buf BUFx16f_ASAP7_75t_SL -clk_nets [join $::fhc_builder_nets " "]]

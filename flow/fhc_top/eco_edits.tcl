@@ -77,6 +77,11 @@ puts "ECO: $repeaters repeaters on clock-gate branches"
 # than twice its half-perimeter (plus 10 um) has each register that stands more than 10 um from
 # its driver, and more than twice as far as from another driver of the same gate, moved to that
 # nearer driver. The net's pins change, so the ECO routes it again.
+# The binary tree's leaf buffers (clk_top_leaf*) are treated alike, with every other leaf as a
+# nearer driver, since all of them drive free core_clk registers: on the fifth attempt's route
+# (route-8 with the ECO of eco-7), clk_top_leaf4 stood east of u_qram1 and reached five of its
+# registers west of it and one in the strip above it, and sign-off read up to 232.8 ps of slew at
+# their clock pins at TT.
 proc fhc_eco_wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -115,8 +120,14 @@ proc fhc_eco_distance {a b} {
 set dbu [$block getDbUnitsPerMicron]
 set detours 0
 set moved 0
+set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clk_gate_driver* [$inst getName]]} {
+  if {[string match clk_top_leaf* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match clk_gate_driver* [$inst getName]] && ![string match clk_top_leaf* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -143,8 +154,11 @@ foreach inst [$block getInsts] {
   incr detours
   puts "ECO: [$net getName] routed [format %.1f [expr {$length / double($dbu)}]] um over a\
     half-perimeter of [format %.1f [expr {$half / double($dbu)}]] um"
-  # The other drivers of the same gate
+  # The other drivers of the same gate, or every other leaf
   set siblings {}
+  if {[string match clk_top_leaf* [$inst getName]]} {
+    set siblings [lsearch -all -inline -not -exact $leaves $inst]
+  }
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     set other [$iterm getInst]
     if {![$iterm isOutputSignal] && $other ne $inst && [string match clk_gate_driver* [$other getName]]} {

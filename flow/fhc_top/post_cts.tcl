@@ -149,7 +149,8 @@ proc delay_ahead {iterm count name} {
 # sooner than on cts-27, and held 10 ps below the latest, a partner group behind one BUFx4 (about
 # 30 ps at SS, not the 20 ps counted) became the latest group (353.5 ps against 350.6 ps before
 # the balancing, fifth attempt's clock stage).
-if {![info exists ::env(FHC_TOP_TREE)] || $::env(FHC_TOP_TREE) ne "trunk"} {
+if {([info exists ::env(FHC_CLOCK)] && $::env(FHC_CLOCK) eq "fifth")
+    || ([info exists ::env(FHC_TOP_TREE)] && $::env(FHC_TOP_TREE) eq "binary")} {
   set ::fhc_balance_span 40.0
   set ::fhc_partner_span 40.0
 } else {

@@ -16,7 +16,7 @@ Sign-off passes at both levels, and the design is **not signed off**: the specif
 signed off when one `make signoff` gives `SIGNOFF PASS` at every level and the project's own
 scripts pass, and the clock-tree script misses two limits of the specification. The top's
 core_clk registers are reached at up to 478.3 ps at SS against 350 ps, and spread over 97.3 ps
-against 80 ps (`signoff/pending`, four attempts each).
+against 80 ps (`signoff/pending`, five attempts each).
 
 - Run: `make signoff` from a clean checkout of commit `4b5c508` (release 1.2), 2026-12-28, 15:04
   to 18:13 UTC, 189 minutes (run record *make signoff*, "Run on commit 4b5c508").
@@ -24,7 +24,12 @@ against 80 ps (`signoff/pending`, four attempts each).
   `SIGNOFF PASS fhc_top: 29 passed` (setup +9.955 ps, hold +8.373 ps); every own script passes but
   the clock-tree script.
 - Best routed database: release 1.2's (lane `route-11`, top `route-7` with the timing ECO of
-  `eco-6`, the layout of release 1.1), the best signed-off result so far.
+  `eco-6`, the layout of release 1.1), the best signed-off result so far; the default flow builds
+  it.
+- Fifth clock attempt (`FHC_CLOCK=fifth`, top clock-tree record): on routed trials the top's
+  registers came at 326.0 ps at SS within 68.3 ps, but the skew across the hierarchy rose to
+  114.8 ps at best against 100 and sign-off failed on hold; `make signoff` with it as the default
+  (commit `e8b45c8`, 214 minutes) ended `SIGNOFF FAIL` at the top (run record *make signoff*).
 
 ## Releases
 
@@ -83,7 +88,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
 | `make signoff` | every level from a clean checkout to GDS and views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (189 minutes on commit `4b5c508` on this machine; outside CI) |
-| `make top-cts-trunk` | release 1.2's trunk for the top's clock (`flow/fhc_top/trunk.tcl`) from the top's placement into `build/fhc_top_trunk`, read by the clock-tree script with the lane's clock-tree stage, for comparison with the binary tree that the flow builds (top clock-tree record) |
+| `make top-cts-binary` | the fifth attempt's clock tree for the top (`flow/fhc_top/binary_tree.tcl`) from the top's placement into `build/fhc_top_binary`, read by the clock-tree script with the lane's clock-tree stage; `FHC_CLOCK=fifth` on any flow target builds the whole fifth attempt (top clock-tree record) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
 | `make clock-floor` | the least core_clk arrivals that the kit allows at the farthest top register, the far lane's pin and its port registers: repeater sweep, leaves and distances at SS on the placement estimate (`runs/clock_floor.rst`; about 35 s) |
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
