@@ -186,8 +186,19 @@ $(LANE)/fhc_lane_slow.lib $(LANE)/fhc_lane.lef: $(LANE)/$(LANE_VIEW_STAGE).odb
 	$(MAKE) --no-print-directory lane-abstract
 
 # Top synthesis, with the lanes as black boxes from their views
-TOP_SYNTH_INPUTS := flow/fhc_top/flow.sdc constraints/fhc_top.func.sdc \
+# The flow's sessions ignore the reference registers' table, so the top is built again only when
+# the rest of the constraints changes, and make signoff can write the table from its own layout.
+TOP_FLOW_SDC := $(BUILD)/fhc_top_flow.sdc
+TOP_SYNTH_INPUTS := flow/fhc_top/flow.sdc $(TOP_FLOW_SDC) \
 	flow/common/synth_canonicalize.tcl flow/common/fhc_clkgate_icg.v $(LANE)/fhc_lane_slow.lib
+
+$(TOP_FLOW_SDC): FORCE
+	@mkdir -p $(dir $@)
+	@sed '/^set fhc_reference_registers {/,/^}/d' constraints/fhc_top.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 $(TOP)/1_synth.odb: $(TOP_SYNTH_INPUTS) $(wildcard $(FHC_RTL)/common/*.sv $(FHC_RTL)/top/*.sv)
 	$(call orfs,fhc_top) clean_synth
@@ -482,6 +493,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane > $(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory top-final || failed=1; \
 	stamp "top flow ended"; \
+	$(MAKE) --no-print-directory reference-registers || failed=1; \
 	wait $$lane || failed=1; \
 	tail -5 $(BUILD)/signoff_lane.log; \
 	stamp "top sign-off and layout targets started"; \
@@ -494,6 +506,13 @@ signoff:
 	$(MAKE) --no-print-directory targets-signoff || failed=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$failed
+
+# Reference registers of the top's budgets, written into both modes' constraints from the final
+# layout and the lane's views
+.PHONY: reference-registers
+reference-registers: $(TOP)/6_final.odb $(LANE)/fhc_lane_slow.lib
+	python3 scripts/handoff/reference_points.py --registers --top-db $(TOP)/6_final.odb \
+		--lane-views $(LANE) --work $(BUILD)/reference_registers
 
 # Hand-off views of both levels, from their final databases
 # Each level gets its GDS, abstract, netlists, per-mode constraints, and parasitics and a timing

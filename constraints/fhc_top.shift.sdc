@@ -41,8 +41,9 @@ source /opt/signoff/sdc.tcl
 # the budgets count instead from one register per clock at every corner: the top's flip-flop whose
 # clock arrival (midway between early and late) lies nearest the mean of the top's flip-flops at
 # SS, TT and FF together on the final layout, by the least largest distance, ties by name. The
-# table below is written by scripts/handoff/reference_points.py --registers, and the same script
-# in make handoff fails when the final layout gives other registers. A clock keeps
+# table below is written by scripts/handoff/reference_points.py --registers, which make signoff
+# runs on its own final layout before sign-off, and the same script in make handoff fails when the
+# final layout gives other registers. The flow's sessions do not use the table. A clock keeps
 # at_mean_arrival's register of each session where that flip-flop lies more than 1% of the mean
 # from it at some corner, since sign-off restates the budgets against the mean within 1% (mac_clk,
 # whose flip-flops arrive in two groups), and a clock that reaches none of the top's flip-flops
