@@ -27,7 +27,8 @@ Top ports
      - in
      - 1
      -
-     - DFE clock (491.52 MHz) and reset of lane N
+     - DFE clock (491.52 MHz) and reset of lane N. The clock may stop between symbols, after an
+       edge that samples ``dfeN_valid`` low
    * - ``mac_clk``, ``mac_rst_n``
      - in
      - 1
@@ -326,12 +327,20 @@ Each packet is one frame. ``P`` is the port (``8N + lane port``), and the header
 Registers
 ---------
 
-APB accesses take wait states (``apb_pready`` low) while the core side works. An access to an
-address not listed, or any access to core registers while core_clk's logic is in reset, ends with
-``apb_pslverr`` and has no effect. After ``core_rst_n`` is released, accesses still end with
-PSLVERR for up to three apb_clk cycles. After ``apb_rst_n`` is released, an access waits with ``apb_pready`` low until
-the slave leaves reset two apb_clk cycles later. An access that the core completed just before its reset
-was asserted ends normally. Writes to read-only registers are ignored without an error, unused
+APB accesses take wait states (``apb_pready`` low) while the core side works, at most 7 apb_clk
+cycles at the specified clocks. The request and the answer each cross through a two-flop
+synchronizer, and the core side answers a top register 6 core cycles after it sees the request, a
+lane register 9 and a table row 10, so an access waits up to 4 cycles for a top register and 5
+for a lane register or a table row. A table access also waits for a cycle that its lane leaves
+unused, up to 27 core cycles when both lanes of its SRAM start a symbol on every DFE word, which
+makes the 7.
+
+An access to an address not listed, or any access to core registers while core_clk's logic is in
+reset, ends with ``apb_pslverr`` and has no effect, and a read then returns ``apb_prdata`` 0.
+After ``core_rst_n`` is released, accesses still end with PSLVERR for up to three apb_clk cycles.
+After ``apb_rst_n`` is released, an access waits with ``apb_pready`` low until the slave leaves
+reset two apb_clk cycles later. An access that the core completed just before its reset was
+asserted ends normally. Writes to read-only registers are ignored without an error, unused
 bits read 0, and writes return ``apb_prdata`` 0.
 
 .. list-table::
@@ -371,7 +380,8 @@ bits read 0, and writes return ``apb_prdata`` 0.
      - FRAMES
      - RO
      - 0
-     - frames written towards the MAC
+     - frames whose last beat entered the output FIFO, those that a MAC reset then clears from
+       the FIFO included
    * - 0x0400 + 4P
      - EAXC_ID port P
      - RW
@@ -422,12 +432,13 @@ Lane registers, by word address ``w`` on the ``cfg_`` bus (``p`` is the lane por
      - ENABLE
      - RW
      - 0
-     - [0] the port is served
+     - [0] the port is served. Writing 1 to an enabled port changes nothing
    * - 64
      - FIFO_OVF
      - RW1C
      - 0
-     - [0] a DFE word was lost to a full input FIFO
+     - [0] a DFE word was lost to a full input FIFO, which happens only when core_clk runs slower
+       than the specified clocks. The later REs of that symbol then take the places of the lost ones
    * - 65
      - BADPORT
      - RO
@@ -464,7 +475,8 @@ Where requests meet
        new one. The APB write ends after its SRAM cycle, so every start of symbol that reads the
        row after the write has completed uses the new row
    * - TABLE_LO and TABLE_HI
-     - TABLE_LO only loads a holding register (one for the whole table, reset to 0). TABLE_HI
+     - TABLE_LO only loads a holding register (one for the whole table, reset to 0 by ``core_rst_n``
+       and kept through an APB reset). TABLE_HI
        writes the whole row ``{TABLE_HI, holding register}`` in one SRAM cycle, so a read never
        sees half a row. A read of either address returns that half of the stored row
    * - queue write and framer read on one queue SRAM

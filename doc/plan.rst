@@ -7,7 +7,7 @@ clusters, mute and compress each PRB with block floating point, and pass packed 
 top (``fhc_top``). The top queues the compressed sections in eight SRAMs, frames them as eCPRI
 U-plane packets, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop reads the queue
 backlog and lowers every lane's compressed width when the output cannot keep up. The block is
-built in ASAP7 at 1.0625 GHz with about 103,000 cells and ten SRAMs.
+built in ASAP7 at 1.0625 GHz with about 226,000 cells and ten SRAMs.
 
 The ports, registers and the buses between the levels are given in the interface description.
 This document gives the function, the architecture, the clocking and the
@@ -52,8 +52,9 @@ A port's REs are dropped, word by word, in these cases:
 
 Every start of symbol of an enabled port reads the port's section-table row ``{port, symbol}``
 (``symbol`` is ``dfe_time[3:0]``) into one of the port's two section entries, chosen by the port's
-symbol parity, a bit that toggles at each accepted start of symbol. The entry also keeps the
-symbol's time. The read is made on demand, and the REs wait in a fixed delay of 8 core cycles
+symbol parity, a bit that toggles at each accepted start of symbol. A start of symbol that finds
+no free section entry makes no section read and leaves the parity as it is. The entry also keeps
+the symbol's time. The read is made on demand, and the REs wait in a fixed delay of 8 core cycles
 before masking, which is longer than the table's answer time (see the interface description), so
 the lane never stalls and the first symbol after a reset, an enable or a gap is handled like any
 other. An entry is released when the last PRB of its symbol leaves the packer, or when the close
@@ -76,9 +77,9 @@ paid for from the two other buffers and from the time gained on later words:
   PRBs on a busy bus, 96 words bring 216 cycles of work in 207.5 core cycles, and PRBs are dropped
   after about eight symbols.
 
-If no buffer is free when a PRB starts, that PRB is dropped. It is not counted in ``PRBS``, and the
-packet rule on consecutive PRBs below keeps every packet's PRB numbering true. The rule holds for
-core_clk at 1.0625 GHz. With core_clk at twice the DFE clock (983.04 MHz), the compressor gains
+If no buffer is free when a PRB starts, that PRB is dropped. It is not counted in ``PRBS``, it
+leaves the port's level ``L`` unchanged, and the packet rule on consecutive PRBs below keeps every
+packet's PRB numbering true. The rule holds for core_clk at 1.0625 GHz. With core_clk at twice the DFE clock (983.04 MHz), the compressor gains
 nothing on a busy bus, and steady close markers empty the pool.
 
 Muting and energy
