@@ -214,16 +214,21 @@ module lane_rx (
   end
 
   // Flag the start of a DFE reset
+  // The synchronizer clears at any moment of the cycle, so only dfe_up_seen samples it and the
+  // event is formed from registered values to avoid two flops taking the fall at different edges.
   logic dfe_up_seen;
+  logic dfe_up_last;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       dfe_up_seen <= 1'b0;
+      dfe_up_last <= 1'b0;
       dfe_reset_event <= 1'b0;
     end
     else begin
       dfe_up_seen <= dfe_reset_core_n;
-      dfe_reset_event <= dfe_up_seen & ~dfe_reset_core_n;
+      dfe_up_last <= dfe_up_seen;
+      dfe_reset_event <= dfe_up_last & ~dfe_up_seen;
     end
   end
 
