@@ -397,10 +397,11 @@ check-design:
 	@echo "CHECK PASS: $(BLOCK) $(STAGE) $(MODE) constraints"
 
 # Continuous integration: function checks of both levels beside the lane's flow through
-# global placement, then the early sign-off of both levels and the four-state reset check
+# global placement, then the early sign-off of both levels, the four-state reset check and the
+# reset race benches
 SIGNOFF_CORES ?= 5
 
-.PHONY: ci function-lane function-top xcheck-rtl
+.PHONY: ci function-lane function-top xcheck-rtl races
 function-lane:
 	signoff run signoff/fhc_lane.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/ci/function_lane
@@ -413,9 +414,14 @@ xcheck-rtl:
 	python3 scripts/xcheck/xcheck.py fhc_lane
 	python3 scripts/xcheck/xcheck.py fhc_top
 
+# Reset races: each bench makes one flop take a reset's assertion an edge after the others
+races:
+	python3 scripts/races/run_races.py --work $(BUILD)/races
+
 ci:
 	$(MAKE) --no-print-directory -j3 function-lane function-top flow-ci
 	$(MAKE) --no-print-directory xcheck-rtl
+	$(MAKE) --no-print-directory races
 
 # Sign-off of both levels, then the project's own checks on the final data
 # Each step runs even when one before it fails, and the target fails at the end if any did.
