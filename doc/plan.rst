@@ -202,8 +202,11 @@ Resets
 ------
 
 Every reset is active low, asserted asynchronously and released through a synchronizer in each
-domain that uses it. Data-path flops take the synchronized reset synchronously. Each reset must be
-held for at least four cycles of the slowest clock that it reaches.
+domain that uses it. Data-path flops take the synchronized reset synchronously. Where logic uses a
+synchronized reset as data (the lane's DFE reset event and the output stage's closing beat), it
+takes a copy registered once more in the same domain, because the synchronizer's output falls at
+any moment of the cycle and every flop behind that logic must see the assertion at the same edge.
+Each reset must be held for at least four cycles of the slowest clock that it reaches.
 
 .. list-table::
    :header-rows: 1

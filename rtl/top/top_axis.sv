@@ -158,6 +158,7 @@ module top_axis (
 
   // Output stage
 
+  logic             read_up;
   logic             stage_free;
   logic             frame_open;
   logic             close_pending;
@@ -166,12 +167,19 @@ module top_axis (
   logic             load_clk;
   logic [WIDTH-1:0] head;
 
+  // Register the read-side reset
+  // The synchronizer clears at any moment of the cycle, so the stage's flops and its clock gate
+  // take this copy to see the assertion at the same edge.
+  always_ff @(posedge mac_clk) begin
+    read_up <= read_rst_n;
+  end
+
   assign stage_free = ~m_axis_tvalid | m_axis_tready;
 
   // Close a frame left open by a core reset with an empty tlast beat, because the reset has
   // emptied the FIFO and the rest of the frame will never come.
-  assign close_frame = close_pending | (~read_rst_n & frame_open);
-  assign pop = stage_free & ~close_frame & ~empty & read_rst_n;
+  assign close_frame = close_pending | (~read_up & frame_open);
+  assign pop = stage_free & ~close_frame & ~empty & read_up;
   assign load = stage_free & (close_frame | pop);
 
   // Select the head entry, or all zeros for the closing beat
