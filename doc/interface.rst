@@ -480,9 +480,9 @@ Where requests meet
    * - register access while core_clk's logic is in reset
      - PSLVERR, no effect, and a read returns ``apb_prdata`` 0
    * - register access and the assertion of ``core_rst_n``
-     - an access that ends with PSLVERR has had no effect, and a read that the reset cuts short
-       ends with PSLVERR and ``apb_prdata`` 0. A TABLE_HI write that ends normally leaves its row
-       with either the old or the new value, because the core may have taken the write just
-       before its reset
+     - a write that ends normally has been done, and an access that ends with PSLVERR has had
+       no effect. An access that the reset cuts short ends with PSLVERR, and a read then returns
+       ``apb_prdata`` 0. The exception is a TABLE_HI write whose SRAM cycle was made before the
+       reset, which ends normally, and its row keeps the new value through the reset
    * - ``rl_offset`` change while a packet is open
      - the port takes it at its next packet start

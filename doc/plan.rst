@@ -734,8 +734,10 @@ offset. The top testbench configures everything through APB and parses every fra
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
 mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets
 in steps of 1.3 ns across a TABLE_HI write and then across a read of the same row, and you can run
-it alone with ``make probe-apb-reset``. Each swept read follows a read of ID, so an answer left
-over from that read cannot pass for the row or for the error that a cut-short read must return.
+it alone with ``make probe-apb-reset``. After every swept write the row must hold the new value if
+the write ended normally and the old one if it ended with PSLVERR, and both ends must occur. Each
+swept read follows a read of ID, so an answer left over from that read cannot pass for the row or
+for the error that a cut-short read must return.
 
 RTL freeze
 ~~~~~~~~~~
@@ -747,8 +749,8 @@ the failing ``apb_reset`` run, in which a TABLE_HI write ended with PSLVERR whil
 held the new value. The APB side had failed an access as soon as it saw the core reset, although
 the row is written about four core cycles before the acknowledge. The core side now answers every
 request that its reset cuts short and keeps an acknowledge that it has already given, and the APB
-side waits for that answer. Of the accesses that the reset cuts short, a write that the core has
-taken ends normally and every other access ends with PSLVERR, so the ``apb_reset`` run passes.
+side waits for that answer. Of the accesses that the reset cuts short, only a TABLE_HI write whose
+SRAM cycle has been made ends normally, as the interface's section Where requests meet states.
 
 The second change reorganized the lane's pool read, for the misses of the lane's route-6 (Lane
 sign-off, section Sign-off of route-6). Setup failed by 39.9 ps at SS on 14 endpoints of the pool

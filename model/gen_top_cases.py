@@ -44,6 +44,7 @@ OP_EXPECT_CUT_READS = 20
 OP_MAC_PERIOD = 21
 OP_FRAMER_START = 22
 OP_FRAMER_STOP = 23
+OP_EXPECT_CUT_WRITES = 24
 OP_END = 255
 
 # Reset mask bits and minimum lengths in ps
@@ -134,15 +135,19 @@ class Case:
         return error
 
     def read(self, address, expected=None, mask=0xFFFFFFFF, any_error=False, either=None, within=None,
-             unless_error=None, near_reset=None):
+             unless_error=None, near_reset=None, after_write=None):
         """APB read. either: one of two values. unless_error: (old, new) after a write that may have met a
-        core reset, where old is required if the write ended with PSLVERR. near_reset: the value of a read
-        that may meet a core reset, which the bench sorts by when the reset arrived."""
+        core reset, where old is required if the write ended with PSLVERR. after_write: (old, new) of a
+        table row after a write that may have met a core reset, where new is required if the write ended
+        normally and old if it ended with PSLVERR. near_reset: the value of a read that may meet a core
+        reset, which the bench sorts by when the reset arrived."""
         value, error = self.model.apb_read(address)
         if expected is not None:
             value = expected
         if near_reset is not None:
             self.op(OP_READ, a=128, b=address, c=near_reset)
+        elif after_write is not None:
+            self.op(OP_READ, a=256 | (2 if any_error else error), b=address, c=after_write[0], d=after_write[1])
         elif unless_error is not None:
             self.op(OP_READ, a=64 | (2 if any_error else error), b=address, c=unless_error[0], d=unless_error[1])
         elif within is not None:
@@ -1467,9 +1472,10 @@ def run_apb_reset():
         case.model.core_in_reset = False
         case.op(OP_WAIT_RELEASE, a=1)
         case.wait_clock(CLOCK_APB, 4)
-        case.read(REG_TABLE_HI(30, 14), unless_error=(old_value, new_value))
+        case.read(REG_TABLE_HI(30, 14), after_write=(old_value, new_value))
         case.write(REG_TABLE_LO(30, 14), 0)
         case.write(REG_TABLE_HI(30, 14), old_value)
+    case.op(OP_EXPECT_CUT_WRITES)
 
     # Sweep the reset across a read of the row
     # Read ID first in every step, so that a stale answer would show the ID with PSLVERR low and

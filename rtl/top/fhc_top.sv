@@ -505,6 +505,9 @@ module fhc_top (
   logic [63:0]  tab_wdata;
   logic         tab_ack;
   logic [63:0]  tab_rdata;
+  logic         tab_written;
+
+  assign tab_written = |ctab_we;
 
   top_apb u_apb (
     .apb_clk     (apb_clk),
@@ -525,7 +528,8 @@ module fhc_top (
     .reg_wdata   (reg_wdata),
     .reg_ack     (reg_ack),
     .reg_err     (reg_err),
-    .reg_rdata   (reg_rdata)
+    .reg_rdata   (reg_rdata),
+    .tab_written (tab_written)
   );
 
   top_regs u_regs (

@@ -20,7 +20,8 @@ module top_apb (
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
   input  logic        reg_err,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+  input  logic        tab_written
 );
 
   // APB side
@@ -99,6 +100,7 @@ module top_apb (
   logic request_seen;
   logic busy;
   logic withdrawn;
+  logic written;
   logic accept;
 
   fhc_sync u_request_sync (
@@ -148,13 +150,24 @@ module top_apb (
     end
   end
 
+  // Note the SRAM cycle of a table write
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      written <= 1'b0;
+    end
+    else if (tab_written) begin
+      written <= 1'b1;
+    end
+  end
+
   // Hold the answer until the handshake ends
-  // A write that the core has taken ends without an error when the reset cuts it short, since
-  // its table row may already hold the new value. Any other access cut short ends with an error.
+  // An access that the reset cuts short ends with an error, except a table write whose SRAM cycle
+  // has been made, because the row keeps the new value through the reset. The cycle at the SRAM
+  // pins counts too, since the SRAM takes it at the edge at which its driver is reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       if (!core_ack) begin
-        core_err   <= ~(busy & reg_write & ~withdrawn);
+        core_err   <= ~(busy & ~withdrawn & (written | tab_written));
         core_rdata <= '0;
       end
     end

@@ -23,6 +23,7 @@ localparam int OP_EXPECT_CUT_READS = 20;
 localparam int OP_MAC_PERIOD = 21;
 localparam int OP_FRAMER_START = 22;
 localparam int OP_FRAMER_STOP = 23;
+localparam int OP_EXPECT_CUT_WRITES = 24;
 localparam int OP_END = 255;
 
 localparam int RESET_CORE = 0;
@@ -105,6 +106,13 @@ endtask
 
 bit apb_background = 1'b0;
 bit last_write_error = 1'b0;
+bit last_write_refused = 1'b0;
+bit last_write_met_reset = 1'b0;
+
+// Row writes against a core reset
+int writes_refused = 0;
+int writes_cut = 0;
+int writes_answered = 0;
 
 // Reads against a core reset
 int reads_refused = 0;
@@ -151,6 +159,8 @@ task automatic apb_write_background(input logic [15:0] address, input logic [31:
     fail($sformatf("APB write 0x%04h = %08h: pslverr %b, expected %b", address, wdata, error, expected[0]));
   end
   last_write_error = error;
+  last_write_refused = apb_setup_in_reset;
+  last_write_met_reset = apb_met_core_reset;
   apb_background = 1'b0;
 endtask
 
@@ -189,6 +199,8 @@ task automatic run_sequence();
             fail($sformatf("APB write 0x%04h = %08h: pslverr %b, expected %b", b, c, error, a[0]));
           end
           last_write_error = error;
+          last_write_refused = apb_setup_in_reset;
+          last_write_met_reset = apb_met_core_reset;
         end
       end
       OP_READ: begin
@@ -214,6 +226,23 @@ task automatic run_sequence();
             if (int'(rdata[3:0]) > offset + 1 || int'(rdata[3:0]) + 1 < offset) begin
               fail($sformatf("RL_STATUS %08h: offset %0d for backlog %0d, target %0d and shift %0d gives %0d", rdata,
                              rdata[3:0], backlog, c, d, offset));
+            end
+          end
+          else if (a[8]) begin
+            // A table row keeps its value across a core reset, so a write that met one must have
+            // written the row exactly when it ended without PSLVERR
+            if (last_write_refused) begin
+              writes_refused++;
+            end
+            else if (last_write_met_reset && last_write_error) begin
+              writes_cut++;
+            end
+            else if (last_write_met_reset) begin
+              writes_answered++;
+            end
+            if (rdata != (last_write_error ? 32'(c) : 32'(d))) begin
+              fail($sformatf("APB read 0x%04h = %08h after a write that ended with pslverr %b, expected %08h", b,
+                             rdata, last_write_error, last_write_error ? 32'(c) : 32'(d)));
             end
           end
           else if (a[6]) begin
@@ -411,6 +440,13 @@ task automatic run_sequence();
                  reads_refused, reads_cut, reads_answered);
         if (reads_refused == 0 || reads_cut == 0 || reads_answered == 0) begin
           fail("the reads swept against a core reset did not give all three outcomes");
+        end
+      end
+      OP_EXPECT_CUT_WRITES: begin
+        $display("[%0t] row writes against a core reset: %0d refused, %0d cut short, %0d answered across it", $time,
+                 writes_refused, writes_cut, writes_answered);
+        if (writes_cut == 0 || writes_answered == 0) begin
+          fail("the row writes swept against a core reset were not both cut short and answered across it");
         end
       end
       OP_LOG: begin
