@@ -97,11 +97,18 @@ module top_apb (
 
   // Core side
 
+  logic rst_n_q;
   logic request_seen;
   logic busy;
   logic withdrawn;
   logic written;
   logic accept;
+
+  // Register the synchronized reset once. It falls at any point of a core_clk cycle, and the
+  // registers of the answer below must all take it at the same edge.
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
 
   fhc_sync u_request_sync (
     .clk (core_clk),
@@ -114,7 +121,7 @@ module top_apb (
   // Answer every request seen during the core reset and keep an acknowledge already given, so
   // that the APB side never ends an access on the reset alone.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       busy      <= 1'b0;
       withdrawn <= 1'b0;
       core_ack  <= request_seen;
@@ -162,10 +169,10 @@ module top_apb (
 
   // Hold the answer until the handshake ends
   // An access that the reset cuts short ends with an error, except a table write whose SRAM cycle
-  // has been made, because the row keeps the new value through the reset. The cycle at the SRAM
-  // pins counts too, since the SRAM takes it at the edge at which its driver is reset.
+  // has been made, because the row keeps the new value through the reset. The SRAM pins count as
+  // they are at this edge too, since top_ctab can take the reset an edge after rst_n_q does.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       if (!core_ack) begin
         core_err   <= ~(busy & ~withdrawn & (written | tab_written));
         core_rdata <= '0;
