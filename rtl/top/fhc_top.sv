@@ -507,7 +507,9 @@ module fhc_top (
   logic [63:0]  tab_rdata;
   logic         tab_written;
 
-  assign tab_written = |ctab_we;
+  // Report a row write as the SRAM takes it. The enables are separate registers, which can take
+  // the reset's fall at different edges.
+  assign tab_written = |(ctab_ce & ctab_we);
 
   top_apb u_apb (
     .apb_clk     (apb_clk),

@@ -104,16 +104,22 @@ module top_apb_race_tb;
   int failures = 0;
   int checked = 0;
   int cut = 0;
+  int writes_cut = 0;
+  int writes_done = 0;
 
-  // Value held on the forced register, static because a force cannot take an automatic variable
-  logic held;
+  // Values held on forced registers, static because a force cannot take an automatic variable
+  logic       held;
+  logic [1:0] held_ce;
+  logic [1:0] held_we;
 
-  // One APB read, setup phase then access phase
-  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output logic error);
+  // One APB access, setup phase then access phase
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] data, output logic error);
     @(posedge apb_clk);
     apb_psel <= 1'b1;
-    apb_pwrite <= 1'b0;
+    apb_pwrite <= write;
     apb_paddr <= address;
+    apb_pwdata <= wdata;
     @(posedge apb_clk);
     apb_penable <= 1'b1;
     do begin
@@ -123,27 +129,17 @@ module top_apb_race_tb;
     error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
   endtask
 
-  // One APB write
-  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
-    @(posedge apb_clk);
-    apb_psel <= 1'b1;
-    apb_pwrite <= 1'b1;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    @(posedge apb_clk);
-    apb_penable <= 1'b1;
-    do begin
-      @(posedge apb_clk);
-    end while (apb_pready !== 1'b1);
-    if (apb_pslverr !== 1'b0) begin
-      $display("[%0t] write of 0x%04h ended with pslverr %b", $time, address, apb_pslverr);
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b1, address, wdata, data, error);
+    if (error !== 1'b0) begin
+      $display("[%0t] write of 0x%04h ended with pslverr %b", $time, address, error);
       failures++;
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
   endtask
 
   // Read while the core reset arrives, with the register that first takes the synchronized reset
@@ -156,26 +152,29 @@ module top_apb_race_tb;
     bit answered;
 
     // Leave the previous answer with data and no error
-    apb_read(REG_ID, id_data, id_error);
+    apb_access(1'b0, REG_ID, 32'd0, id_data, id_error);
     if (id_error !== 1'b0 || id_data !== ID_VALUE) begin
       $display("[%0t] read of ID gave pslverr %b, prdata %08h", $time, id_error, id_data);
       failures++;
     end
 
     fork
-      apb_read(address, data, error);
+      apb_access(1'b0, address, 32'd0, data, error);
       begin
         wait (dut.u_apb.busy === 1'b1);
         repeat (delay_cycles + 1) @(posedge core_clk);
         #0.1;
         answered = dut.u_apb.core_ack !== 1'b0 || dut.u_regs.reg_ack !== 1'b0;
 
-        // Hold the first capture register through the assertion edge, as if the fall reached it late
+        // Let the first capture register take its input from before the fall at the assertion edge,
+        // as if the fall reached it late, and hold that value until the next edge. The force comes
+        // just after the edge, so that every register has sampled it first.
         held = dut.u_apb.rst_n_q;
-        force dut.u_apb.rst_n_q = held;
         core_rst_n = 1'b0;
         @(posedge core_clk);
-        #0.1;
+        #0.01;
+        force dut.u_apb.rst_n_q = held;
+        #0.8;
         release dut.u_apb.rst_n_q;
       end
     join
@@ -208,8 +207,68 @@ module top_apb_race_tb;
     #100;
   endtask
 
+  // Write a row while the core reset arrives, with the SRAM's chip enable, write enable or both
+  // taking the reset an edge late, so that the SRAM can still be written at the first edge of the
+  // reset in top_apb
+  task automatic write_across_reset(input bit late_ce, input bit late_we, input int delay_cycles);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    logic [31:0] row;
+    logic row_error;
+
+    apb_write(REG_TABLE_LO_30_14, 32'd0);
+    apb_write(REG_TABLE_HI_30_14, ROW_HIGH);
+    value = ROW_HIGH + 32'(delay_cycles) + 32'd1;
+
+    fork
+      apb_access(1'b1, REG_TABLE_HI_30_14, value, data, error);
+      begin
+        wait (dut.u_apb.busy === 1'b1);
+        repeat (delay_cycles + 1) @(posedge core_clk);
+        #0.1;
+        held_ce = dut.u_ctab.apb_go;
+        held_we = dut.u_ctab.apb_go & {2{dut.u_ctab.tab_write}};
+        core_rst_n = 1'b0;
+        @(posedge core_clk);
+        #0.01;
+        if (late_ce) begin
+          force dut.u_ctab.ctab_ce = held_ce;
+        end
+        if (late_we) begin
+          force dut.u_ctab.ctab_we = held_we;
+        end
+        #0.8;
+        release dut.u_ctab.ctab_ce;
+        release dut.u_ctab.ctab_we;
+      end
+    join
+
+    #40;
+    core_rst_n = 1'b1;
+    #100;
+
+    // Read the row back: new after a normal end, old after PSLVERR
+    apb_access(1'b0, REG_TABLE_HI_30_14, 32'd0, row, row_error);
+    if (row_error !== 1'b0 || row !== (error ? ROW_HIGH : value)) begin
+      $display("[%0t] write %08h, reset %0d cycles after accept, late ce %b we %b: pslverr %b, then the row reads %08h (pslverr %b)",
+               $time, value, delay_cycles, late_ce, late_we, error, row, row_error);
+      failures++;
+    end
+    else begin
+      $display("[%0t] write %08h, reset %0d cycles after accept, late ce %b we %b: pslverr %b, row %08h", $time,
+               value, delay_cycles, late_ce, late_we, error, row);
+    end
+    if (error) begin
+      writes_cut++;
+    end
+    else begin
+      writes_done++;
+    end
+  endtask
+
   initial begin
-    #30000;
+    #60000;
     $display("[%0t] watchdog", $time);
     $display("RACE FAIL");
     $finish;
@@ -232,8 +291,15 @@ module top_apb_race_tb;
     for (int delay = 0; delay < 8; delay++) begin
       read_across_reset(REG_TABLE_HI_30_14, ROW_HIGH, delay);
     end
-    $display("[%0t] %0d reads, %0d cut short by the reset, %0d failed", $time, checked, cut, failures);
-    if (failures == 0 && cut > 0) begin
+    $display("[%0t] table row writes", $time);
+    for (int late = 1; late < 4; late++) begin
+      for (int delay = 2; delay < 7; delay++) begin
+        write_across_reset(late[0], late[1], delay);
+      end
+    end
+    $display("[%0t] %0d reads, %0d cut short by the reset; writes: %0d cut short, %0d done; %0d failed", $time,
+             checked, cut, writes_cut, writes_done, failures);
+    if (failures == 0 && cut > 0 && writes_cut > 0 && writes_done > 0) begin
       $display("RACE PASS");
     end
     else begin
