@@ -505,6 +505,11 @@ module fhc_top (
   logic [63:0]  tab_wdata;
   logic         tab_ack;
   logic [63:0]  tab_rdata;
+  logic         tab_written;
+
+  // Report a row write as the SRAM takes it. The enables are separate registers, which can take
+  // the reset's fall at different edges.
+  assign tab_written = |(ctab_ce & ctab_we);
 
   top_apb u_apb (
     .apb_clk     (apb_clk),
@@ -525,7 +530,8 @@ module fhc_top (
     .reg_wdata   (reg_wdata),
     .reg_ack     (reg_ack),
     .reg_err     (reg_err),
-    .reg_rdata   (reg_rdata)
+    .reg_rdata   (reg_rdata),
+    .tab_written (tab_written)
   );
 
   top_regs u_regs (
