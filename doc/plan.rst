@@ -191,12 +191,21 @@ Rate loop
 The loop keeps the backlog ``B`` in output beats. When a descriptor is written into the queue,
 ``B`` grows by the frame's beat count, ``ceil((12 + 6 * runs + payload bytes) / 16)``, which
 counts the section headers and the padding of the last beat. Each beat that the framer writes
-towards the MAC takes 1 from it. With ``RL_ENABLE`` set the offset is
-``min(15, (B - RL_TARGET) >> RL_SHIFT)`` when ``B`` exceeds ``RL_TARGET``, and 0 otherwise; with it
-clear, the offset is ``RL_MANUAL``. The same offset goes to every lane. Because every port takes a
-new offset only at its next packet, the backlog swings by several hundred beats, so the reset
-values (``RL_SHIFT`` 6, ``RL_TARGET`` 512) leave the output busy without dropping packets. From the queue write of a
-descriptor to the new offset at every lane's width selector takes at most 7 core cycles.
+towards the MAC takes 1 from it. The loop also keeps ``P``, the number of pages that packets hold
+in the fullest lane, counted from the page request that takes a page until the framer or a drop
+frees it. With ``RL_ENABLE`` set the offset is the larger of two terms, limited to 15:
+``(B - RL_TARGET) >> RL_SHIFT`` when ``B`` exceeds ``RL_TARGET`` (0 otherwise), and
+``(12 * P) >> RL_SHIFT``. With it clear, the offset is ``RL_MANUAL``. The same offset goes to every
+lane.
+
+The page term is there because the framer serves the lanes one packet at a time. A lane of short
+packets then gets few of the output's beats and holds most of the backlog, and its 64 pages hold
+fewer beats than the first term settles at. At 12 beats a page such a lane settles well below its
+64 pages, and the offset does not swing so far that the queue empties. The backlog still swings by
+several hundred beats, because every port takes a new offset only at its next packet. At the
+reset values (``RL_SHIFT`` 6, ``RL_TARGET`` 512) and the carrier's load, no lane drops a packet and
+the output carries at least 47.5 Gb/s. From the queue write of a descriptor, or the page request
+of a packet, to the new offset at every lane's width selector takes at most 7 core cycles.
 
 Resets
 ------
@@ -728,8 +737,11 @@ offset. The top testbench configures everything through APB and parses every fra
    * - top
      - ``ordinary``, ``extremes``, ``widths``, ``overflow`` (prints ``framer_entries_per_kcycle``),
        ``first_symbol``, ``reset_core``, ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload``
-       (prints ``axis_gbps``), ``apb_reset``, and the counter bench ``fhc_top_count_tb`` as an extra
-       run that carries ``FRAMES`` into its upper half
+       (prints ``axis_gbps``), ``apb_reset``, the counter bench ``fhc_top_count_tb`` as an extra
+       run that carries ``FRAMES`` into its upper half, and the rate-loop bench ``fhc_top_rate_tb``
+       as two extra runs at the carrier's load: ``alternate`` (one lane whose level alternates from
+       PRB to PRB, 2,400-RE symbols) and ``walk`` (random-walk levels on every port, 3,276-RE
+       symbols)
 
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
 mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets

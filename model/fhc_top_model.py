@@ -188,13 +188,18 @@ def packet_pages(payload_bytes):
 
 # Rate loop
 
-def rl_offset(backlog, enable, manual, shift, target):
-    """Offset sent to every lane for a backlog B in beats."""
+# Beats of backlog that each page of the fullest lane counts for
+PAGE_WEIGHT = 12
+
+
+def rl_offset(backlog, enable, manual, shift, target, pages=0):
+    """Offset sent to every lane for a backlog B in beats and P pages in use in the fullest lane."""
     if not enable:
         return manual & 0xF
+    offset = (PAGE_WEIGHT * pages) >> shift
     if backlog > target:
-        return min(15, (backlog - target) >> shift)
-    return 0
+        offset = max(offset, (backlog - target) >> shift)
+    return min(15, offset)
 
 
 class TopModel:
@@ -206,7 +211,8 @@ class TopModel:
     port, with sequence numbers counted as if no frame were lost. The order
     across ports, queue drops and the rate-loop offset over time depend on the
     output's timing; for those the module gives the rules (packet_pages,
-    frame_beats, rl_offset) that a testbench checks against.
+    frame_beats, rl_offset) that a testbench checks against. With the queue
+    empty the backlog and the page count are 0.
     """
 
     def __init__(self):

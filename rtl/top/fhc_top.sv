@@ -345,6 +345,7 @@ module fhc_top (
   logic [3:0]   ev_qdrop;
   logic [3:0]   commit_valid;
   logic [23:0]  commit_beats;
+  logic [27:0]  pages_used;
   logic [3:0]   queue_valid;
   logic [23:0]  queue_page;
   logic         queue_pop;
@@ -376,6 +377,7 @@ module fhc_top (
   logic [11:0]  rl_target;
   logic [3:0]   rl_offset;
   logic [11:0]  rl_backlog;
+  logic [6:0]   rl_pages;
 
   top_qmgr u_qmgr (
     .core_clk       (core_clk),
@@ -393,6 +395,7 @@ module fhc_top (
     .ev_qdrop       (ev_qdrop),
     .commit_valid   (commit_valid),
     .commit_beats   (commit_beats),
+    .pages_used     (pages_used),
     .queue_valid    (queue_valid),
     .queue_page     (queue_page),
     .queue_pop      (queue_pop),
@@ -445,12 +448,14 @@ module fhc_top (
     .commit_valid (commit_valid),
     .commit_beats (commit_beats),
     .ev_beat      (ev_beat),
+    .pages_used   (pages_used),
     .rl_enable    (rl_enable),
     .rl_manual    (rl_manual),
     .rl_shift     (rl_shift),
     .rl_target    (rl_target),
     .rl_offset    (rl_offset),
-    .rl_backlog   (rl_backlog)
+    .rl_backlog   (rl_backlog),
+    .rl_pages     (rl_pages)
   );
 
   // Register the offset towards the lanes
@@ -545,6 +550,7 @@ module fhc_top (
     .rl_target    (rl_target),
     .rl_offset    (rl_offset),
     .rl_backlog   (rl_backlog),
+    .rl_pages     (rl_pages),
     .ev_qdrop     (ev_qdrop),
     .ev_frame     (ev_frame),
     .eaxc_id      (eaxc_id),

@@ -19,6 +19,7 @@ module top_qmgr (
   output logic [3:0]    ev_qdrop,
   output logic [3:0]    commit_valid,
   output logic [23:0]   commit_beats,
+  output logic [27:0]   pages_used,
 
   output logic [3:0]    queue_valid,
   output logic [23:0]   queue_page,
@@ -388,6 +389,30 @@ module top_qmgr (
         end
       end
     end
+
+    // Count the pages that packets hold
+    // The count follows the takes and releases rather than the free bitmap, so that it is ready in
+    // the cycle of the queue write. The take only selects the sum, because it settles late.
+    logic [2:0] lost_count;
+    logic [2:0] freed;
+    logic [6:0] pages_kept;
+    logic [6:0] lane_pages_used;
+
+    assign lost_count = lost_valid ? 3'd1 + {2'd0, lost_mask[1]} + {2'd0, lost_mask[2]} + {2'd0, lost_mask[3]} : 3'd0;
+    assign freed = lost_count + {2'd0, release_valid && release_lane == 2'(lane)};
+    assign pages_kept = lane_pages_used - {4'd0, freed};
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        lane_pages_used <= '0;
+      end else if (lane_take) begin
+        lane_pages_used <= pages_kept + 7'd1;
+      end else begin
+        lane_pages_used <= pages_kept;
+      end
+    end
+
+    assign pages_used[7*lane +: 7] = lane_pages_used;
 
     // Find the lowest free page, in groups of eight
 

@@ -7,6 +7,7 @@ module top_rate (
   input  logic [3:0]    commit_valid,
   input  logic [23:0]   commit_beats,
   input  logic          ev_beat,
+  input  logic [27:0]   pages_used,
 
   input  logic          rl_enable,
   input  logic [3:0]    rl_manual,
@@ -14,7 +15,8 @@ module top_rate (
   input  logic [11:0]   rl_target,
 
   output logic [3:0]    rl_offset,
-  output logic [11:0]   rl_backlog
+  output logic [11:0]   rl_backlog,
+  output logic [6:0]    rl_pages
 );
 
   localparam logic [11:0] BACKLOG_MAX = 12'hfff;
@@ -81,22 +83,75 @@ module top_rate (
 
   assign rl_backlog = backlog;
 
-  // Scale the excess into the offset
+  // Find the fullest lane
+
+  logic [6:0] pages_low;
+  logic [6:0] pages_high;
+  logic [6:0] fullest;
+
+  assign pages_low = pages_used[6:0] > pages_used[13:7] ? pages_used[6:0] : pages_used[13:7];
+  assign pages_high = pages_used[20:14] > pages_used[27:21] ? pages_used[20:14] : pages_used[27:21];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fullest <= '0;
+    end else begin
+      fullest <= pages_low > pages_high ? pages_low : pages_high;
+    end
+  end
+
+  // Count each page of the fullest lane as 12 beats above the target
+  // The weight sets the loop gain when one lane holds the whole backlog. A lower weight lets a lane
+  // of short packets run out of pages, and a higher one makes the offset swing until the queue
+  // empties and the output idles.
+  logic [9:0] page_beats;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      rl_pages <= '0;
+      page_beats <= '0;
+    end else begin
+      rl_pages <= fullest;
+      page_beats <= {fullest, 3'd0} + {1'b0, fullest, 2'd0};
+    end
+  end
+
+  // Scale both terms into offsets, and send the larger
 
   logic [11:0] scaled;
+  logic [11:0] page_scaled;
+  logic [3:0]  backlog_offset;
+  logic [3:0]  page_offset;
   logic [3:0]  offset_next;
 
   assign scaled = excess[11:0] >> rl_shift;
+  assign page_scaled = {2'd0, page_beats} >> rl_shift;
+
+  always_comb begin
+    if (excess <= 0) begin
+      backlog_offset = '0;
+    end else if (|scaled[11:4]) begin
+      backlog_offset = 4'd15;
+    end else begin
+      backlog_offset = scaled[3:0];
+    end
+  end
+
+  always_comb begin
+    if (|page_scaled[11:4]) begin
+      page_offset = 4'd15;
+    end else begin
+      page_offset = page_scaled[3:0];
+    end
+  end
 
   always_comb begin
     if (!rl_enable) begin
       offset_next = rl_manual;
-    end else if (excess <= 0) begin
-      offset_next = '0;
-    end else if (|scaled[11:4]) begin
-      offset_next = 4'd15;
+    end else if (page_offset > backlog_offset) begin
+      offset_next = page_offset;
     end else begin
-      offset_next = scaled[3:0];
+      offset_next = backlog_offset;
     end
   end
 

@@ -19,6 +19,7 @@ module top_regs (
   output logic [11:0]  rl_target,
   input  logic [3:0]   rl_offset,
   input  logic [11:0]  rl_backlog,
+  input  logic [6:0]   rl_pages,
 
   input  logic [3:0]   ev_qdrop,
   input  logic         ev_frame,
@@ -370,7 +371,7 @@ module top_regs (
       misc_rdata = {20'd0, rl_target};
     end
     if (hit_rl_status) begin
-      misc_rdata = {4'd0, rl_backlog, 12'd0, rl_offset};
+      misc_rdata = {4'd0, rl_backlog, 1'd0, rl_pages, 4'd0, rl_offset};
     end
     if (hit_qdrop) begin
       misc_rdata = count_value[{1'b0, reg_addr[1:0]}];

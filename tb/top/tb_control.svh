@@ -204,16 +204,20 @@ task automatic run_sequence();
         end
         if (!error && !a[0] && !a[7]) begin
           if (a[5]) begin
-            // RL_STATUS: the offset follows the backlog read with it. The offset register
-            // lags the backlog by a cycle, so a step of one is allowed.
+            // RL_STATUS: the offset follows the backlog and the fullest lane's pages read with it.
+            // The offset register lags them by a cycle, so a step of one is allowed.
             int backlog = int'(rdata[27:16]);
+            int pages = int'(rdata[14:8]);
             int offset = backlog > c ? (backlog - c) >> d : 0;
+            if ((12 * pages) >> d > offset) begin
+              offset = (12 * pages) >> d;
+            end
             if (offset > 15) begin
               offset = 15;
             end
             if (int'(rdata[3:0]) > offset + 1 || int'(rdata[3:0]) + 1 < offset) begin
-              fail($sformatf("RL_STATUS %08h: offset %0d for backlog %0d, target %0d and shift %0d gives %0d", rdata,
-                             rdata[3:0], backlog, c, d, offset));
+              fail($sformatf("RL_STATUS %08h: offset %0d for backlog %0d and %0d pages, target %0d and shift %0d gives %0d",
+                             rdata, rdata[3:0], backlog, pages, c, d, offset));
             end
           end
           else if (a[6]) begin
