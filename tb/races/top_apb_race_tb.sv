@@ -271,7 +271,7 @@ module top_apb_race_tb;
     #60000;
     $display("[%0t] watchdog", $time);
     $display("RACE FAIL");
-    $finish;
+    $finish(0);
   end
 
   initial begin
@@ -305,7 +305,7 @@ module top_apb_race_tb;
     else begin
       $display("RACE FAIL");
     end
-    $finish;
+    $finish(0);
   end
 
 endmodule
