@@ -79,7 +79,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its constraint, supply, floorplan and early sign-off checks, the top's early sign-off, and the four-state reset check |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its constraint, supply, floorplan and early sign-off checks, the top's early sign-off, the four-state reset check and the reset race testbenches |
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
@@ -94,6 +94,8 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make probe-apb-reset` | the top run `apb_reset` alone, which sweeps core resets across a table write; it passes since the `top_apb` fix and is also one of the bench's runs |
 | `python3 scripts/scan_sim/scan_sim.py fhc_lane` | traces every scan chain of a level's database and flushes a pattern through all of them |
 | `make xcheck-rtl` | four-state reset check of both levels' RTL in Icarus |
+| `make races` | the reset race testbenches (`tb/races`) in Icarus: each holds one register that samples a synchronizer's output for one edge at the reset's assertion, and checks the ports; part of `make ci` |
+| `make reference-registers` | writes the top's reference registers for the port budgets into both modes' constraints from the final layout; `make signoff` runs it before the top's sign-off, and the top's flow does not read the table |
 | `python3 model/gen_lane_cases.py`, `python3 model/gen_top_cases.py` | rewrite the testbench case files from the reference model |
 
 `build/` holds every run's output and is never committed.
