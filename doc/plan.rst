@@ -755,6 +755,12 @@ the write ended normally and the old one if it ended with PSLVERR, and both ends
 swept read follows a read of ID, so an answer left over from that read cannot pass for the row or
 for the error that a cut-short read must return.
 
+A synchronizer's output falls at any moment of a cycle, which a zero-delay simulation never
+shows. The reset race testbenches (``tb/races``, ``make races``, in Icarus) therefore hold the one
+register that first samples such an output at its old value across the assertion edge, so that
+it takes the reset an edge after the others, and check the ports: the lane's DFE reset event, the
+output stage's closing beat, and APB reads and TABLE_HI writes that a core reset cuts short.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -776,6 +782,10 @@ cycle. Placement therefore laid the pool out in bit slices, each select net reac
 and each slot's registers spread over the lane. Each buffer is now a ``lane_pool_buffer`` with
 its own read select, registered a cycle ahead, and one clock gate per RE slot in place of one per
 byte. The read keeps its latency, so nothing changes at the lane's ports.
+
+The third change mended five faults seen at the ports, each with a test that failed before it:
+the rate loop's page term (section Rate loop), the answer to a TABLE_HI write that a core reset
+cuts short, and three places where a synchronized reset was used as data (section Resets).
 
 
 Scan and reset checks
