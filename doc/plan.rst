@@ -646,8 +646,10 @@ Size
 The synthesis in ASAP7 (``make lane-sizes`` and ``make top-synth``, before scan flops are
 swapped in) counts the lane at the three accepted values of ``LANE_PORTS``. The figures below are
 those of the pool read by buffer, with one clock gate per RE slot and a registered read select
-in each buffer. The first synthesis, with the pool gated a byte at a time, gave 38,494, 45,138
-and 50,546 cells.
+in each buffer, from before the third change after the RTL freeze (section Verification). That
+change adds one flop to the lane, which ``make signoff`` on commit ``dbb8878`` synthesized at
+45,093 cells (7,585 um2). The first synthesis, with the pool gated a byte at a time, gave 38,494,
+45,138 and 50,546 cells.
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +676,8 @@ without contexts that have no queue pages, table rows or eAxC IDs. The lane is t
 estimate of 22,000 cells. The pool holds 6,912 data flops as planned and 216 read-select flops, but
 the per-buffer energy sums, the sixteen section entries, the 34-deep token queue, the packer's
 per-port words and the scan flops' size were not in that estimate. The planned size is therefore
-corrected to about 45,000 cells a lane, and the function is kept whole. The top holds 45,584 cells
-of its own, of which the queue manager (hold registers, commit queues and page release) is the
+corrected to about 45,000 cells a lane, and the function is kept whole. The top holds 46,252 cells
+of its own (``make signoff`` on commit ``dbb8878``), of which the queue manager (hold registers, commit queues and page release) is the
 largest part. The block holds about 226,000 cells.
 
 Floorplan
