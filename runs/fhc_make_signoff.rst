@@ -2,10 +2,11 @@ make signoff
 ============
 
 ``make signoff`` builds both levels from a clean checkout to GDS and views, runs a whole sign-off
-of each level and the project's own scripts. It has run six times on the project's 15-core
+of each level and the project's own scripts. It has run six times to its end on the project's 15-core
 machine with 48 GB, each time from a clean clone of the repository with an empty ``build/``
 folder: on commits ``e8b45c8`` (the fifth clock attempt), ``4b5c508`` (release 1.2), ``2a900d4``, ``c3b80e3`` (release 1.1), ``cc1becd``
-and ``836e978`` (release 1.0).
+and ``836e978`` (release 1.0). Its run on commit ``dbb8878`` was stopped in the top's global
+route (below).
 
 Releases
 --------
@@ -118,6 +119,45 @@ Release 1.0
 
 Release 1.0 is not signed off, so ``signoff run signoff/NAME.toml --release``, which fails on any
 open item, was not run. It goes ahead from these databases with the open items above.
+
+Run on commit dbb8878 (the third RTL change, not finished)
+-----------------------------------------------------------
+
+Commit ``dbb8878`` carries the third change after the RTL freeze (specification, Verification):
+the rate loop's page term, the answer to a TABLE_HI write that a core reset cuts short, and three
+synchronized resets taken through one more register. It builds as one new run from the changed
+RTL, with release 1.2's clock plan, and the top's reference registers written by ``make
+reference-registers`` before its sign-off.
+
+The lane was built first in a clean clone of commit ``b94449e``, whose lane RTL, constraints and
+flow equal those of ``dbb8878`` (``make lane-final`` and ``make lane-abstract
+LANE_VIEW_STAGE=6_final``, 21:21 to 23:32 UTC on 2026-12-29, beside three testbench sessions).
+The clone then moved to ``dbb8878``, which changed no input of the lane's flow, and ``make
+signoff`` started at 00:05 UTC on 2026-12-30 with an empty home folder. It found the lane's
+stages up to date, wrote its views again and started the lane's sign-off and the top's flow:
+
+.. code-block:: text
+
+   make signoff: lane flow started at 00:05 UTC, 0 minutes in
+   make signoff: lane views started at 00:05 UTC, 0 minutes in
+   make signoff: lane sign-off and top flow started at 00:08 UTC, 3 minutes in
+
+* ``SIGNOFF PASS fhc_lane: 27 passed`` (setup +27.6 ps at SS, hold +6.3 ps at FF; 45,093 cells
+  at synthesis, 9,482.1 um2 of cells, 437,240 um of wire, 16.8 mW), against release 1.2's lane
+  at +14.1 and +6.8 ps.
+* The top synthesized at 46,252 cells (release 1.2: 45,618). Placement ended at 00:31 UTC and the
+  clock stage at 00:40 UTC with setup +12.4 ps after its repair and 681 hold buffers.
+* The top's global route had not ended at 02:30 UTC, after 110 minutes. Its first pass left
+  overflow, and each round of 30 extra iterations ended with the router taking the non-default
+  rule off one more clock net (GRT-0273 on ``clknet_0_apb_clk``, ``clknet_0_clk_top_tap37_net``
+  and ``clknet_0_clk_top_tap24_net``). The router's congestion reports put the overflow in a
+  row of gcells at y = 40.5 um, x = 324 to 345 um, where the trunk net ``clk_trunk_node5_net``
+  (rule ``clock_trunk``) and ``clknet_0_clk_top_tap25_net`` each use 200 tracks against a
+  capacity of 15 to 18. The clock stage's delay cells for ``clk_top_tap50_net``
+  (``clk_delay_gate80_0`` to ``clk_delay_gate83_0``) and the SRAM clock buffer ``clk_sram_2`` lie
+  there, at x = 343 um and y = 33 to 46 um. Release 1.2's run had one such net. The session ended
+  the run there, so the top's detailed route, ECO, GDS, sign-off and the project's own scripts
+  were not run on the changed design.
 
 Run on commit e8b45c8 (fifth clock attempt as the default flow)
 ---------------------------------------------------------------

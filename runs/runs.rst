@@ -1089,3 +1089,21 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - not measured
+   * - make signoff on dbb8878
+     - fhc_lane
+     - the third RTL change (one flop more in ``lane_rx``): SIGNOFF PASS (27)
+     - +27.6 (sign-off, SS)
+     - not measured
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,482.1
+   * - make signoff on dbb8878
+     - fhc_top
+     - the third RTL change, release 1.2's clock plan: 46,252 cells at synthesis; clock stage +12.4 ps after its repair, 681 hold buffers; global route stopped by the session's end while removing overflow at y = 40.5 um, x = 324 to 345 um (GRT-0273 on three clock nets)
+     - +12.4 (clock stage)
+     - not measured
+     - not measured
+     - overflow, not resolved
+     - not routed
+     - not measured

@@ -12,20 +12,30 @@ scan-shift mode.
 
 ## Status
 
-Sign-off passes at both levels, and the design is **not signed off**: the specification counts it
-signed off when one `make signoff` gives `SIGNOFF PASS` at every level and the project's own
-scripts pass, and the clock-tree script misses two limits of the specification. The top's
-core_clk registers are reached at up to 478.3 ps at SS against 350 ps, and spread over 97.3 ps
-against 80 ps (`signoff/pending`, five attempts each).
+The RTL at this commit carries the third change after the RTL freeze, which mends five faults seen
+at the ports, each with a test that failed before the mend (specification, Verification). The
+changed design has **not passed sign-off at the top**. `make signoff` on commit `dbb8878` gave
+`SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps), and the top's run was stopped
+in its global route, which was still removing overflow around the clock stage's delay cells near
+x = 343 um, y = 40 um (run record *make signoff*, "Run on commit dbb8878"). The top's detailed
+route, ECO, sign-off and the project's own scripts have not run on the changed RTL.
 
-- Run: `make signoff` from a clean checkout of commit `4b5c508` (release 1.2), 2026-12-28, 15:04
+The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
+change. The design is not signed off there either: the specification counts it signed off when
+one `make signoff` gives `SIGNOFF PASS` at every level and the project's own scripts pass, and the
+clock-tree script misses two limits of the specification. The top's core_clk registers are reached
+at up to 478.3 ps at SS against 350 ps, and spread over 97.3 ps against 80 ps (`signoff/pending`,
+five attempts each).
+
+- Release 1.2's run: `make signoff` from a clean checkout of commit `4b5c508`, 2026-12-28, 15:04
   to 18:13 UTC, 189 minutes (run record *make signoff*, "Run on commit 4b5c508").
-- Verdicts: `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps) and
+- Release 1.2's verdicts: `SIGNOFF PASS fhc_lane: 27 passed` (setup +14.1 ps, hold +6.8 ps) and
   `SIGNOFF PASS fhc_top: 29 passed` (setup +9.955 ps, hold +8.373 ps); every own script passes but
   the clock-tree script.
 - Best routed database: release 1.2's (lane `route-11`, top `route-7` with the timing ECO of
-  `eco-6`, the layout of release 1.1), the best signed-off result so far; the default flow builds
-  it.
+  `eco-6`, the layout of release 1.1), the best signed-off result so far; `make signoff` on commit
+  `4b5c508` builds it, and the default flow at this commit builds the changed RTL with the same
+  clock plan.
 - Fifth clock attempt (`FHC_CLOCK=fifth`, top clock-tree record): on routed trials the top's
   registers came at 326.0 ps at SS within 68.3 ps, but the skew across the hierarchy rose to
   114.8 ps at best against 100 and sign-off failed on hold; `make signoff` with it as the default
@@ -35,6 +45,7 @@ against 80 ps (`signoff/pending`, five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
+| none | `dbb8878` | 2026-12-30, stopped in the top's global route | lane `SIGNOFF PASS` (27), top not run | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
 | 1.0 | `836e978` | 2026-12-27, 288 minutes | lane `SIGNOFF OPEN` (setup), top `SIGNOFF OPEN` (hold, slew, levels) | not signed off |
@@ -44,7 +55,7 @@ Each release's detail is in the run record *make signoff*, "Releases".
 ## Targets and results
 
 Figures come from the `make signoff` run on commit `c3b80e3` (lane `route-11`, top `route-7` with
-the ECO of `eco-6`), unless the row says otherwise.
+the ECO of `eco-6`), of the RTL before the third change, unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,9 +63,9 @@ the ECO of `eco-6`), unless the row says otherwise.
 | hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps | as above |
 | scan-shift hold | clean at SS, TT and FF | lane +26.3, +16.4 and +6.8 ps at SS, TT and FF; top +29.6, +17.6 and +8.4 ps; flat +26.3, +16.4 and +6.8 ps | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the lane's whole run |
-| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles) | top bench in the top's whole run |
-| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis) | lane's whole run |
-| top cells of its own | about 45,600 | 45,618 (synthesis) | top's whole run |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles); with the third change, 48.48 Gb/s, and at the carrier's load with the rate loop at its reset values 47.73 Gb/s (one lane's level alternating from PRB to PRB) and 48.52 Gb/s (random-walk levels), no packet dropped | top bench in the top's whole run; the rate-loop bench `fhc_top_rate_tb` on the RTL of `dbb8878` |
+| lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis); 45,093 cells with the third change | lane's whole run; `make signoff` on `dbb8878` |
+| top cells of its own | about 45,600 | 45,618 (synthesis); 46,252 with the third change | top's whole run; `make signoff` on `dbb8878` |
 | outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs |
 | lane starting utilization | 58% | 58.5% at the floorplan (58.8% with taps); final 64.2% | `scripts/targets/cell_budgets.py`; lane's whole run |
 | top channels | at most 12 um | 9.9 um between lanes | `scripts/check_floorplan.py` |
