@@ -5,8 +5,8 @@ make signoff
 of each level and the project's own scripts. It has run six times to its end on the project's 15-core
 machine with 48 GB, each time from a clean clone of the repository with an empty ``build/``
 folder: on commits ``e8b45c8`` (the fifth clock attempt), ``4b5c508`` (release 1.2), ``2a900d4``, ``c3b80e3`` (release 1.1), ``cc1becd``
-and ``836e978`` (release 1.0). Its run on commit ``dbb8878`` was stopped in the top's global
-route (below).
+and ``836e978`` (release 1.0). Its run on commit ``dbb8878`` was stopped in the top's repair after
+global routing (below).
 
 Releases
 --------
@@ -147,15 +147,20 @@ stages up to date, wrote its views again and started the lane's sign-off and the
   at +14.1 and +6.8 ps.
 * The top synthesized at 46,252 cells (release 1.2: 45,618). Placement ended at 00:31 UTC and the
   clock stage at 00:40 UTC with setup +12.4 ps after its repair and 681 hold buffers.
-* The top's global route had not ended at 02:30 UTC, after 110 minutes. Its first pass left
-  overflow, and each round of 30 extra iterations ended with the router taking the non-default
-  rule off one more clock net (GRT-0273 on ``clknet_0_apb_clk``, ``clknet_0_clk_top_tap37_net``
-  and ``clknet_0_clk_top_tap24_net``). The router's congestion reports put the overflow in a
-  row of gcells at y = 40.5 um, x = 324 to 345 um, where the trunk net ``clk_trunk_node5_net``
-  (rule ``clock_trunk``) and ``clknet_0_clk_top_tap25_net`` each use 200 tracks against a
-  capacity of 15 to 18. The clock stage's delay cells for ``clk_top_tap50_net``
-  (``clk_delay_gate80_0`` to ``clk_delay_gate83_0``) and the SRAM clock buffer ``clk_sram_2`` lie
-  there, at x = 343 um and y = 33 to 46 um. Release 1.2's run had one such net. The session ended
+* The top's global route took 50 minutes (3,028 s after pin access) and ended at about 01:35 UTC
+  with no overflow and 801,458 um of wire. Its first pass left overflow, and each round of 30
+  extra iterations ended with the router taking the non-default rule off one more clock net
+  (GRT-0273 on ``clknet_0_apb_clk``, ``clknet_0_clk_top_tap37_net``,
+  ``clknet_0_clk_top_tap24_net`` and ``clknet_0_clk_top_tap25_net``). The router's congestion
+  reports put the overflow in a row of gcells at y = 40.5 um, x = 324 to 345 um, where the trunk
+  net ``clk_trunk_node5_net`` (rule ``clock_trunk``) and ``clknet_0_clk_top_tap25_net`` each used
+  200 tracks against a capacity of 15 to 18. The clock stage's delay cells for
+  ``clk_top_tap50_net`` (``clk_delay_gate80_0`` to ``clk_delay_gate83_0``) and the SRAM clock
+  buffer ``clk_sram_2`` lie there, at x = 343 um and y = 33 to 46 um. Release 1.2's run had one
+  such net.
+* The repair after the global route found 63 setup and 1,413 hold endpoints. At 02:12 UTC it had
+  placed 1,330 hold buffers, and its worst hold endpoint had stayed at -134.8 ps
+  (``u_qmgr/g_lane[1].g_port[4].hold[6]``, scan input) since its first rounds. The session ended
   the run there, so the top's detailed route, ECO, GDS, sign-off and the project's own scripts
   were not run on the changed design.
 

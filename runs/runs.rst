@@ -1100,10 +1100,10 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 9,482.1
    * - make signoff on dbb8878
      - fhc_top
-     - the third RTL change, release 1.2's clock plan: 46,252 cells at synthesis; clock stage +12.4 ps after its repair, 681 hold buffers; global route stopped by the session's end while removing overflow at y = 40.5 um, x = 324 to 345 um (GRT-0273 on three clock nets)
+     - the third RTL change, release 1.2's clock plan: 46,252 cells at synthesis; clock stage +12.4 ps after its repair, 681 hold buffers; global route 50 minutes, its overflow at y = 40.5 um, x = 324 to 345 um removed by taking the non-default rule off four clock nets (GRT-0273); the repair after it stopped by the session's end with hold at -134.8 ps
      - +12.4 (clock stage)
      - not measured
-     - not measured
-     - overflow, not resolved
+     - -134.8 (global route's repair, not finished)
+     - 0
      - not routed
      - not measured

@@ -15,10 +15,11 @@ scan-shift mode.
 The RTL at this commit carries the third change after the RTL freeze, which mends five faults seen
 at the ports, each with a test that failed before the mend (specification, Verification). The
 changed design has **not passed sign-off at the top**. `make signoff` on commit `dbb8878` gave
-`SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps), and the top's run was stopped
-in its global route, which was still removing overflow around the clock stage's delay cells near
-x = 343 um, y = 40 um (run record *make signoff*, "Run on commit dbb8878"). The top's detailed
-route, ECO, sign-off and the project's own scripts have not run on the changed RTL.
+`SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps). The top's run was stopped in
+the repair after its global route, which had taken 50 minutes to clear overflow around the clock
+stage's delay cells near x = 343 um, y = 40 um (run record *make signoff*, "Run on commit
+dbb8878"). The top's detailed route, ECO, sign-off and the project's own scripts have not run on
+the changed RTL.
 
 The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
 change. The design is not signed off there either: the specification counts it signed off when
@@ -45,7 +46,7 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
-| none | `dbb8878` | 2026-12-30, stopped in the top's global route | lane `SIGNOFF PASS` (27), top not run | the third RTL change; not a release |
+| none | `dbb8878` | 2026-12-30, stopped in the top's repair after global routing | lane `SIGNOFF PASS` (27), top not run | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
 | 1.0 | `836e978` | 2026-12-27, 288 minutes | lane `SIGNOFF OPEN` (setup), top `SIGNOFF OPEN` (hold, slew, levels) | not signed off |
