@@ -66,8 +66,8 @@ proc fhc_reference {clock} {
 }
 # Written by scripts/handoff/reference_points.py --registers; do not edit.
 set fhc_reference_registers {
-  apb_clk {u_apb/apb_prdata[12]$_SDFFE_PN0P_/CLK}
-  core_clk {u_regs/g_cfg[2].lane_wdata[30]$_DFF_P_/CLK}
+  apb_clk {u_apb/hold_wdata[7]$_DFFE_PP_/CLK}
+  core_clk {u_regs/g_count[2].low[2]$_SDFF_PN0_/CLK}
 }
 # Reference registers: end
 set core_outside [fhc_reference core_clk]

@@ -1100,10 +1100,10 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 9,482.1
    * - make signoff on dbb8878
      - fhc_top
-     - the third RTL change, release 1.2's clock plan: 46,252 cells at synthesis; clock stage +12.4 ps after its repair, 681 hold buffers; global route 50 minutes, its overflow at y = 40.5 um, x = 324 to 345 um removed by taking the non-default rule off four clock nets (GRT-0273); the repair after it stopped by the session's end with hold at -134.8 ps
-     - +12.4 (clock stage)
+     - the third RTL change, release 1.2's clock plan: 46,252 cells at synthesis; clock stage +12.4 ps after its repair, 681 hold buffers; global route 50 minutes, its overflow at y = 40.5 um, x = 324 to 345 um removed by taking the non-default rule off four clock nets (GRT-0273); resumed from the clock-tree database: the global route's repair kept 45 hold buffers (hold -108.7 ps on the estimate), detailed route clean, timing ECO (4 branch repeaters, 8 registers moved, 60 buffers, 13 hold buffers); sign-off failed ``clocks`` (17 of 10,761 clock pins over 60 ps of slew at TT, worst 167.35 ps at ``u_ctab/g_answer[2].answer_data[46]``)
+     - +16.7 (sign-off, SS)
      - not measured
-     - -134.8 (global route's repair, not finished)
+     - +1.1 (sign-off, FF)
      - 0
-     - not routed
+     - 0
      - not measured

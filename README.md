@@ -8,18 +8,31 @@ SRAMs, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop lowers ev
 when the output cannot keep up. It is built in ASAP7 at 1.0625 GHz, in a functional mode and a
 scan-shift mode.
 
-![Routed top of make signoff on commit c3b80e3 (route-7 with the ECO of eco-6): four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_eco7.png)
+![Routed top of make signoff on commit dbb8878 (the third RTL change, resumed from its clock-tree stage, with its timing ECO): four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_dbb8878.png)
 
 ## Status
 
 The RTL at this commit carries the third change after the RTL freeze, which mends five faults seen
-at the ports, each with a test that failed before the mend (specification, Verification). The
-changed design has **not passed sign-off at the top**. `make signoff` on commit `dbb8878` gave
-`SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps). The top's run was stopped in
-the repair after its global route, which had taken 50 minutes to clear overflow around the clock
-stage's delay cells near x = 343 um, y = 40 um (run record *make signoff*, "Run on commit
-dbb8878"). The top's detailed route, ECO, sign-off and the project's own scripts have not run on
-the changed RTL.
+at the ports, each with a test that failed before the mend (specification, Verification). Sign-off
+has run on the changed design at both levels, the top's not to its end, and the changed design has
+**not passed sign-off at the top**: `make signoff` on commit `dbb8878`, its top resumed from its clock-tree database after
+the session that ran it ended (run record *make signoff*, "Run on commit dbb8878", "Resumed from
+the top's clock-tree stage"), gave
+
+- `SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps);
+- the top's sign-off failed on `clocks`: 17 of 10,761 clock pins over the 60 ps slew limit at TT,
+  worst 167.35 ps at `u_ctab/g_answer[2].answer_data[46]/CLK`, in both modes; setup +16.7 ps at SS
+  and hold +1.1 ps at FF passed (`slack`, 39 items), as did design, size, structure, placement,
+  bench, grid, crossings, equiv, coverage, gatesim, parasitics, electrical, corners, macros, power,
+  ir, lvs, routing, exceptions, constrained and sdc. When this commit was made, sign-off's drc (41
+  of 260 windows read), mutants, record, levels and goals had not ended, so the verdict line
+  `SIGNOFF FAIL` has not been printed; the failed `clocks` check already makes the top's verdict a
+  fail. Of the project's own scripts on this layout, the reference points, floorplan, scan
+  simulation of both levels (16 and 77 chains), hand-off views, hold buffers and the shell check
+  passed; flat timing, cell budgets, the clock-tree script and the IR split had not ended.
+
+The paths to those 17 clock pins have not been read yet. The next step is to find their cause on
+this routed database and mend it by an ECO stage, then run sign-off again.
 
 The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
 change. The design is not signed off there either: the specification counts it signed off when
@@ -46,7 +59,7 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
-| none | `dbb8878` | 2026-12-30, stopped in the top's repair after global routing | lane `SIGNOFF PASS` (27), top not run | the third RTL change; not a release |
+| none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
 | 1.0 | `836e978` | 2026-12-27, 288 minutes | lane `SIGNOFF OPEN` (setup), top `SIGNOFF OPEN` (hold, slew, levels) | not signed off |
@@ -60,8 +73,8 @@ the ECO of `eco-6`), of the RTL before the third change, unless the row says oth
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane +14.1 ps, top +10.0 ps; flat timing on the hand-off views +10.0 ps | whole runs of both levels; `scripts/targets/flat_timing.py --handoff` |
-| hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps | as above |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane +14.1 ps, top +10.0 ps; flat timing on the hand-off views +10.0 ps; changed design (`dbb8878`): lane +27.6 ps, top +16.7 ps | whole runs of both levels; `scripts/targets/flat_timing.py --handoff` |
+| hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps; changed design (`dbb8878`): lane +6.3 ps, top +1.1 ps | as above |
 | scan-shift hold | clean at SS, TT and FF | lane +26.3, +16.4 and +6.8 ps at SS, TT and FF; top +29.6, +17.6 and +8.4 ps; flat +26.3, +16.4 and +6.8 ps | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the lane's whole run |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles); with the third change, 48.48 Gb/s, and at the carrier's load with the rate loop at its reset values 47.73 Gb/s (one lane's level alternating from PRB to PRB) and 48.52 Gb/s (random-walk levels), no packet dropped | top bench in the top's whole run; the rate-loop bench `fhc_top_rate_tb` on the RTL of `dbb8878` |
