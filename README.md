@@ -31,8 +31,12 @@ the top's clock-tree stage"), gave
   simulation of both levels (16 and 77 chains), hand-off views, hold buffers and the shell check
   passed; flat timing, cell budgets, the clock-tree script and the IR split had not ended.
 
-The paths to those 17 clock pins have not been read yet. The next step is to find their cause on
-this routed database and mend it by an ECO stage, then run sign-off again.
+Of the 17 clock pins, only the worst one's net has been read on the final database: its cluster
+driver `clk_gate_driver92` (x = 397.5 um) drives 18 pins on 139.8 um of wire strung along the
+channel between the queue SRAMs and the lanes (x = 265.9 to 397.5 um, y = 100.4 to 104.8 um), a
+spread that the timing ECO's register move does not catch, since it looks only for wires much
+longer than their pins' half-perimeter. The next step is an ECO stage that splits or repeats such
+leaves on this routed database, then sign-off again.
 
 The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
 change. The design is not signed off there either: the specification counts it signed off when
