@@ -370,7 +370,7 @@ bits read 0, and writes return ``apb_prdata`` 0.
      - RL_STATUS
      - RO
      -
-     - [3:0] offset, [14:8] pages P in use in the fullest lane, [27:16] backlog B in beats
+     - [3:0] offset, [14:8] pages P that committed packets hold in the fullest lane, [27:16] backlog B in beats
    * - 0x0020 + 4N
      - QDROP lane N
      - RO

@@ -173,8 +173,11 @@ port with no open packet are ignored.
 Framer
 ~~~~~~
 
-The framer takes committed packets in commit order within a lane and round robin between lanes,
-one packet at a time. Each packet becomes one AXI4-Stream frame: the eCPRI common header (8 bytes),
+The framer takes committed packets in commit order within a lane, one packet at a time, and serves
+the lanes by deficit round robin. Each turn gives a lane 32 entries of credit, and the lane keeps
+its turn while it has credit left and packets queued. Each packet takes its entry count from the
+credit when its descriptor is read, and a debt carries over to the lane's next turn, so the lanes
+share the output by beats rather than by packets. Each packet becomes one AXI4-Stream frame: the eCPRI common header (8 bytes),
 the U-plane application header (4 bytes), and for each width run a section header of 6 bytes
 followed by the run's PRBs. The frame starts on a new beat and its last beat has ``tlast``, with
 ``tkeep`` marking the valid bytes. The pages of the packet are freed once its last entry is read.
@@ -192,21 +195,21 @@ Rate loop
 The loop keeps the backlog ``B`` in output beats. When a descriptor is written into the queue,
 ``B`` grows by the frame's beat count, ``ceil((12 + 6 * runs + payload bytes) / 16)``, which
 counts the section headers and the padding of the last beat. Each beat that the framer writes
-towards the MAC takes 1 from it. The loop also keeps ``P``, the number of pages that packets hold
-in the fullest lane, counted from the page request that takes a page until the framer or a drop
-frees it. With ``RL_ENABLE`` set the offset is the larger of two terms, limited to 15:
+towards the MAC takes 1 from it. The loop also keeps ``P``, the number of pages that committed
+packets hold in the fullest lane, counted from the descriptor write of a packet until the framer
+frees its pages. With ``RL_ENABLE`` set the offset is the larger of two terms, limited to 15:
 ``(B - RL_TARGET) >> RL_SHIFT`` when ``B`` exceeds ``RL_TARGET`` (0 otherwise), and
-``(12 * P) >> RL_SHIFT``. With it clear, the offset is ``RL_MANUAL``. The same offset goes to every
-lane.
+``(32 * (P - 20)) >> RL_SHIFT`` when ``P`` exceeds 20 (0 otherwise). With it clear, the offset is
+``RL_MANUAL``. The same offset goes to every lane.
 
-The page term is there because the framer serves the lanes one packet at a time. A lane of short
-packets then gets few of the output's beats and holds most of the backlog, and its 64 pages hold
-fewer beats than the first term settles at. At 12 beats a page such a lane settles well below its
-64 pages, and the offset does not swing so far that the queue empties. The backlog still swings by
-several hundred beats, because every port takes a new offset only at its next packet. At the
-reset values (``RL_SHIFT`` 6, ``RL_TARGET`` 512) and the carrier's load, no lane drops a packet and
-the output carries at least 47.5 Gb/s. From the queue write of a descriptor, or the page request
-of a packet, to the new offset at every lane's width selector takes at most 7 core cycles.
+The page term keeps a lane clear of its 64 pages when its packets are short or its queue is long.
+Each of a lane's eight ports also holds the pages of the packet that it is building, up to 16
+pages in all, and those pages do not count in ``P``, because they would raise the offset while the
+queue is empty and the output would idle. Below 20 committed pages the backlog term alone sets the
+offset. The backlog still swings by several hundred beats, because every port takes a new offset
+only at its next packet. At the reset values (``RL_SHIFT`` 6, ``RL_TARGET`` 512) and the carrier's
+load, no lane drops a packet and the output carries at least 47.5 Gb/s. From the queue write of a
+descriptor to the new offset at every lane's width selector takes at most 7 core cycles.
 
 Resets
 ------

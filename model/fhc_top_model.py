@@ -188,15 +188,17 @@ def packet_pages(payload_bytes):
 
 # Rate loop
 
-# Beats of backlog that each page of the fullest lane counts for
-PAGE_WEIGHT = 12
+# Committed pages of the fullest lane past PAGE_FLOOR count PAGE_WEIGHT beats each
+PAGE_FLOOR = 20
+PAGE_WEIGHT = 32
 
 
 def rl_offset(backlog, enable, manual, shift, target, pages=0):
-    """Offset sent to every lane for a backlog B in beats and P pages in use in the fullest lane."""
+    """Offset sent to every lane for a backlog B in beats and P pages that committed packets hold
+    in the fullest lane."""
     if not enable:
         return manual & 0xF
-    offset = (PAGE_WEIGHT * pages) >> shift
+    offset = (PAGE_WEIGHT * max(0, pages - PAGE_FLOOR)) >> shift
     if backlog > target:
         offset = max(offset, (backlog - target) >> shift)
     return min(15, offset)

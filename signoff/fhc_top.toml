@@ -171,13 +171,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=frames"]
 
 # The rate loop at its reset values under the carrier's load: one lane of short packets beside
-# three of long ones, and random-walk levels on all 32 ports. Each run takes 30 to 40 us of traffic
-# and about 20 seconds.
+# three of long ones, random-walk levels on all 32 ports, and scheduled allocations of 2 to 24
+# PRBs on all 32 ports over two symbols. Each run takes 30 to 75 us of traffic and 20 to 40
+# seconds.
 [[extra_bench]]
 top = "fhc_top_rate_tb"
 files = ["tb/top/fhc_top_rate_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=alternate +seed=1", "+test=walk +seed=2"]
+plusargs = ["+test=alternate +seed=1", "+test=walk +seed=2", "+test=allocations +seed=3"]
 
 # Mutants
 # A lane's answer_valid stuck at 1 (fhc_lane.sv, in u_lane0) changes no output of the top. The lane

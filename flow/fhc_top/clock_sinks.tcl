@@ -64,14 +64,18 @@ proc clear_of_macros {x y} {
 # Place a clock buffer on a net and return the net that it drives
 # Buffers marked as built by timing are left alone by the tree builder, and so are the nets
 # that they touch. Taps stay unmarked, so that the builder grows a leaf tree below each.
-proc trunk_buffer {name master location input {source TIMING}} {
+proc trunk_buffer {name master location input {source TIMING} {clear 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
     error "no master $master"
   }
-  lassign [clear_of_macros {*}$location] x y
+  if {$clear} {
+    lassign [clear_of_macros {*}$location] x y
+  } else {
+    lassign $location x y
+  }
   set inst [odb::dbInst_create $block $cell $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -87,6 +91,33 @@ proc trunk_buffer {name master location input {source TIMING}} {
   return $output
 }
 
+# Return the centre of a cluster, or where the centre falls into a macro's keep-out, the
+# location of the cluster's register nearest to it
+# A register stands on a row, so the legalizer finds a site beside it. Pushing the centre east
+# of the keep-out instead can carry a driver a lane's width from its registers: a cluster of
+# u_ctab's answer[2] registers in the channel under the lanes got its driver 100 um away, and 17
+# of its 18 clock pins saw up to 167 ps of slew at TT.
+proc cluster_site {cluster} {
+  lassign [centre_of $cluster] x y
+  lassign [clear_of_macros $x $y] clear_x clear_y
+  if {$clear_x == $x && $clear_y == $y} {
+    return [list $x $y]
+  }
+  set best ""
+  set best_distance 0.0
+  foreach iterm $cluster {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set sink_x [microns $sink_x]
+    set sink_y [microns $sink_y]
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $sink_x $sink_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Drive a large gate's registers through a BUFx16f at each cluster of up to 24 within 40 um
 proc drive_gate_clusters {inst gated sinks} {
   $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
@@ -94,15 +125,21 @@ proc drive_gate_clusters {inst gated sinks} {
     $iterm disconnect
   }
   foreach cluster [clusters_of $sinks 24 40.0] {
-    set driven [trunk_buffer clk_gate_driver[incr ::fhc_gate_drivers] BUFx16f_ASAP7_75t_SL [centre_of $cluster] $gated]
+    set site [cluster_site $cluster]
+    set driven [trunk_buffer clk_gate_driver[incr ::fhc_gate_drivers] BUFx16f_ASAP7_75t_SL $site $gated "TIMING" 0]
+    set farthest 0.0
     foreach iterm $cluster {
       $iterm connect $driven
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set farthest [expr {max($farthest, abs([microns $sink_x] - [lindex $site 0]) + abs([microns $sink_y] - [lindex $site 1]))}]
     }
+    set ::fhc_gate_driver_reach [expr {max($::fhc_gate_driver_reach, $farthest)}]
   }
 }
 
 set ::fhc_trunk_nets {}
 set ::fhc_gate_drivers 0
+set ::fhc_gate_driver_reach 0.0
 
 # Find the clock port and the sinks on its net
 set port [$block findBTerm core_clk]

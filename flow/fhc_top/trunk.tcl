@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
   incr large_gates
 }
 puts "Trunk: $small_gates small clock gates drive their registers, $large_gates large ones through $::fhc_gate_drivers buffers ($moved_gates gates moved)"
+puts [format "Trunk: the farthest register of a gate driver's cluster is %.1f um from it" $::fhc_gate_driver_reach]
 
 # Give every cluster of registers and of clock gates its own tap in its column
 # Each column has two nodes, one for the taps west of its centre and one for those east of it.

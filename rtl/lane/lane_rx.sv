@@ -52,11 +52,15 @@ module lane_rx (
   );
 
   // Either reset clears both pointers
+  // The read side takes the DFE reset from dfe_up_seen, a copy registered once more in core_clk,
+  // because the synchronizer's output falls at any moment of the cycle and the read flops must
+  // all see the assertion at the same edge.
   logic write_rst_n;
   logic read_rst_n;
+  logic dfe_up_seen;
 
   assign write_rst_n = dfe_reset_n & core_reset_dfe_n;
-  assign read_rst_n = rst_n & dfe_reset_core_n;
+  assign read_rst_n = rst_n & dfe_up_seen;
 
   // DFE input registers
   logic        in_valid;
@@ -216,7 +220,6 @@ module lane_rx (
   // Flag the start of a DFE reset
   // The synchronizer clears at any moment of the cycle, so only dfe_up_seen samples it and the
   // event is formed from registered values to avoid two flops taking the fall at different edges.
-  logic dfe_up_seen;
   logic dfe_up_last;
 
   always_ff @(posedge core_clk) begin

@@ -132,6 +132,7 @@ module top_axis (
   logic [7:0] read_select;
   logic [3:0] write_gray_seen;
   logic       empty;
+  logic       read_up;
 
   fhc_sync #(.WIDTH(4)) u_write_gray_sync (
     .clk (mac_clk),
@@ -143,8 +144,10 @@ module top_axis (
   assign read_bin_next = read_bin + 4'd1;
 
   // Keep a one-hot copy of the read index to drive an AND-OR read mux
+  // The pointers take the read-side reset from read_up, the registered copy that the output stage
+  // takes, so that a pop never sees pointers cleared a cycle before the stage sees the reset.
   always_ff @(posedge mac_clk) begin
-    if (!read_rst_n) begin
+    if (!read_up) begin
       read_bin    <= '0;
       read_gray   <= '0;
       read_select <= 8'd1;
@@ -158,7 +161,6 @@ module top_axis (
 
   // Output stage
 
-  logic             read_up;
   logic             stage_free;
   logic             frame_open;
   logic             close_pending;
@@ -168,8 +170,8 @@ module top_axis (
   logic [WIDTH-1:0] head;
 
   // Register the read-side reset
-  // The synchronizer clears at any moment of the cycle, so the stage's flops and its clock gate
-  // take this copy to see the assertion at the same edge.
+  // The synchronizer clears at any moment of the cycle, so the read pointers, the stage's flops and
+  // its clock gate take this copy to see the assertion at the same edge.
   always_ff @(posedge mac_clk) begin
     read_up <= read_rst_n;
   end

@@ -53,17 +53,30 @@ module top_framer (
     SEQ_FLUSH
   } seq_state_t;
 
-  // Pick the next lane after the last one served
+  // Pick the next lane by deficit round robin
+  // A lane keeps its turn while it has credit left and packets queued. Each turn adds 32 entries
+  // of credit, and each packet takes its entries when its descriptor is read, so the lanes share
+  // the output by beats rather than by packets and a lane of short packets is not starved.
+  localparam logic signed [6:0] QUANTUM = 7'sd32;
 
-  logic [1:0] last_lane;
-  logic [1:0] next_lane;
-  logic       any_queued;
+  logic [1:0]        last_lane;
+  logic [1:0]        next_lane;
+  logic              any_queued;
+  logic              keep_turn;
+  logic signed [6:0] turn_credit;
+  logic signed [6:0] credit_kept;
+  logic signed [6:0] lane_credit [4];
+
+  assign keep_turn = queue_valid[last_lane] & (turn_credit > 7'sd0);
+  assign credit_kept = turn_credit > 7'sd0 ? 7'sd0 : turn_credit;
 
   always_comb begin
     next_lane = last_lane;
-    for (int step = 3; step >= 0; step--) begin
-      if (queue_valid[2'(last_lane + 2'(step) + 2'd1)]) begin
-        next_lane = 2'(last_lane + 2'(step) + 2'd1);
+    if (!keep_turn) begin
+      for (int step = 3; step >= 0; step--) begin
+        if (queue_valid[2'(last_lane + 2'(step) + 2'd1)]) begin
+          next_lane = 2'(last_lane + 2'(step) + 2'd1);
+        end
       end
     end
   end
@@ -168,6 +181,21 @@ module top_framer (
           read_state <= READ_IDLE;
         end
       endcase
+    end
+  end
+
+  // Charge each packet to its lane's turn, and carry a lane's debt to its next turn
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      turn_credit <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_credit[lane] <= '0;
+      end
+    end else if (start_read && !keep_turn) begin
+      lane_credit[last_lane] <= credit_kept;
+      turn_credit <= (next_lane == last_lane ? credit_kept : lane_credit[next_lane]) + QUANTUM;
+    end else if (read_state == READ_WAIT && tag_valid) begin
+      turn_credit <= turn_credit - $signed({2'b00, desc_entries});
     end
   end
 

@@ -390,23 +390,23 @@ module top_qmgr (
       end
     end
 
-    // Count the pages that packets hold
-    // The count follows the takes and releases rather than the free bitmap, so that it is ready in
-    // the cycle of the queue write. The take only selects the sum, because it settles late.
-    logic [2:0] lost_count;
-    logic [2:0] freed;
+    // Count the pages that committed packets hold
+    // A packet's pages count from its descriptor write until the framer frees them, so that the
+    // pages of the packets that the ports are still building never raise the offset. The count is
+    // ready in the cycle after the descriptor write; the commit only selects the sum, because it
+    // settles late.
+    logic [2:0] commit_pages;
     logic [6:0] pages_kept;
     logic [6:0] lane_pages_used;
 
-    assign lost_count = lost_valid ? 3'd1 + {2'd0, lost_mask[1]} + {2'd0, lost_mask[2]} + {2'd0, lost_mask[3]} : 3'd0;
-    assign freed = lost_count + {2'd0, release_valid && release_lane == 2'(lane)};
-    assign pages_kept = lane_pages_used - {4'd0, freed};
+    assign commit_pages = {1'b0, lane_slot} + 3'd1;
+    assign pages_kept = lane_pages_used - {6'd0, release_valid && release_lane == 2'(lane)};
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         lane_pages_used <= '0;
-      end else if (lane_take) begin
-        lane_pages_used <= pages_kept + 7'd1;
+      end else if (lane_commit) begin
+        lane_pages_used <= pages_kept + {4'd0, commit_pages};
       end else begin
         lane_pages_used <= pages_kept;
       end

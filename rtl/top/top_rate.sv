@@ -100,11 +100,13 @@ module top_rate (
     end
   end
 
-  // Count each page of the fullest lane as 12 beats above the target
-  // The weight sets the loop gain when one lane holds the whole backlog. A lower weight lets a lane
-  // of short packets run out of pages, and a higher one makes the offset swing until the queue
-  // empties and the output idles.
-  logic [9:0] page_beats;
+  // Count each committed page of the fullest lane past 20 as 32 beats
+  // Below 20 pages the backlog term alone sets the offset, so that a short queue does not hold
+  // the output below its rate. Above it the steep term keeps the lane clear of its 64 pages,
+  // since the ports still building packets hold up to 16 more.
+  localparam logic [6:0] PAGE_FLOOR = 7'd20;
+
+  logic [10:0] page_beats;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -112,7 +114,7 @@ module top_rate (
       page_beats <= '0;
     end else begin
       rl_pages <= fullest;
-      page_beats <= {fullest, 3'd0} + {1'b0, fullest, 2'd0};
+      page_beats <= fullest > PAGE_FLOOR ? {6'(fullest - PAGE_FLOOR), 5'd0} : 11'd0;
     end
   end
 
@@ -125,7 +127,7 @@ module top_rate (
   logic [3:0]  offset_next;
 
   assign scaled = excess[11:0] >> rl_shift;
-  assign page_scaled = {2'd0, page_beats} >> rl_shift;
+  assign page_scaled = {1'd0, page_beats} >> rl_shift;
 
   always_comb begin
     if (excess <= 0) begin

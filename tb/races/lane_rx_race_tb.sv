@@ -171,6 +171,23 @@ module lane_rx_race_tb;
     end
   end
 
+  // Count the FIFO words that come out while no new word has been written
+  logic quiet_on = 1'b0;
+  int quiet_words = 0;
+
+  always @(negedge core_clk) begin
+    if (quiet_on) begin
+      if (dut.u_rx.fifo_valid === 1'b1) begin
+        quiet_words++;
+        $display("%0.3f ns: FIFO word of symbol %0d out, sos %b, entry select %b", $realtime,
+                 dut.u_rx.fifo_word[90:69], dut.u_rx.fifo_word[68], dut.u_rx.read_select);
+      end
+      else if (dut.u_rx.fifo_valid !== 1'b0) begin
+        fail("fifo_valid unknown");
+      end
+    end
+  end
+
   // DFE words of equal energy on port 0, three of every four dfe_clk cycles
   int word_index = 0;
 
@@ -214,6 +231,7 @@ module lane_rx_race_tb;
 
   initial begin
     logic up_seen;
+    logic ready_held;
 
     #(DFE_RESET_NS + 0.06);
     dfe_rst_n = 1'b1;
@@ -285,6 +303,76 @@ module lane_rx_race_tb;
         fail($sformatf("packet %0d is symbol %0d PRBs %0d to %0d, expected symbol %0d PRBs %0d to %0d", packet,
                        packet_time[packet], packet_start[packet], packet_start[packet] + packet_prbs[packet] - 1,
                        symbol, start, start + prbs - 1));
+      end
+    end
+
+    // Race read_ready against the read pointers with the FIFO empty
+    // Entry 0 holds an old word, and the write pointer must not be 0, where the read pointer's reset
+    // would still find the FIFO empty.
+    if (dut.u_rx.fifo_valid !== 1'b0 || dut.u_rx.read_gray !== dut.u_rx.write_gray_core) fail("FIFO not empty");
+    if (dut.u_rx.write_gray_core == 4'd0) fail("write pointer at 0 before the reset");
+    $display("%0.3f ns: FIFO empty, write pointer %0d, entry 0 holds a word of symbol %0d", $realtime,
+             dut.u_rx.write_bin, dut.u_rx.memory[0][90:69]);
+
+    // Assert the DFE reset 20 ps before a core_clk edge, and let read_ready take the fall one edge
+    // after the read pointers by holding its value across that edge.
+    @(posedge core_clk);
+    #(CORE_PERIOD - 0.02);
+    dfe_rst_n = 1'b0;
+    quiet_on = 1'b1;
+    ready_held = dut.u_rx.read_ready;
+    force dut.u_rx.read_ready = ready_held;
+    $display("%0.3f ns: dfe_rst_n asserted for %0.2f ns, read_ready held at %b across the next edge", $realtime,
+             DFE_RESET_NS, ready_held);
+    fork
+      begin
+        @(posedge core_clk);
+        #0.05;
+        release dut.u_rx.read_ready;
+      end
+      begin
+        #(DFE_RESET_NS);
+        dfe_rst_n = 1'b1;
+        $display("%0.3f ns: dfe_rst_n released", $realtime);
+      end
+    join
+    repeat (100) @(posedge core_clk);
+    quiet_on = 1'b0;
+    if (quiet_words != 0) begin
+      fail($sformatf("old words out of the FIFO in %0d cycles after the DFE reset, expected none before a new word",
+                     quiet_words));
+    end
+    $display("%0.3f ns: lane quiet after the reset, %0d packets out", $realtime, packet_count);
+
+    // Symbol 7: PRBs 0 to 11, whose first word must be the first out of the FIFO
+    fork
+      send_symbol(7, 0, 6 * 12 - 1);
+      begin
+        do @(negedge core_clk); while (dut.u_rx.fifo_valid !== 1'b1);
+        if (dut.u_rx.fifo_word[90:68] !== {22'd7, 1'b1}) begin
+          fail($sformatf("first FIFO word after the DFE reset is symbol %0d sos %b, expected the start of symbol 7",
+                         dut.u_rx.fifo_word[90:69], dut.u_rx.fifo_word[68]));
+        end
+      end
+    join
+    stop_words();
+    repeat (400) @(posedge core_clk);
+    $display("%0.3f ns: symbol 7 sent, %0d packets out", $realtime, packet_count);
+
+    // The reset closes symbol 6 after PRB 31, then symbol 7 comes whole
+    if (dut.u_stage.free_map !== '1) fail($sformatf("pool buffers still held: free map %b", dut.u_stage.free_map));
+    if (event_cycles != 2) fail($sformatf("DFE reset event raised in %0d core cycles, expected 2", event_cycles));
+    if (packet_count != PACKETS_EXPECTED + 2) begin
+      fail($sformatf("%0d packets, expected %0d", packet_count, PACKETS_EXPECTED + 2));
+    end
+    else begin
+      if (packet_time[11] != 6 || packet_start[11] != 24 || packet_prbs[11] != 8) begin
+        fail($sformatf("packet 11 is symbol %0d PRBs %0d to %0d, expected symbol 6 PRBs 24 to 31", packet_time[11],
+                       packet_start[11], packet_start[11] + packet_prbs[11] - 1));
+      end
+      if (packet_time[12] != 7 || packet_start[12] != 0 || packet_prbs[12] != 12) begin
+        fail($sformatf("packet 12 is symbol %0d PRBs %0d to %0d, expected symbol 7 PRBs 0 to 11", packet_time[12],
+                       packet_start[12], packet_start[12] + packet_prbs[12] - 1));
       end
     end
 

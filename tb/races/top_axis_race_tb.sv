@@ -7,7 +7,7 @@ module top_axis_race_tb;
   localparam realtime CORE_PERIOD = 0.94118;
   localparam realtime MAC_PERIOD = 2.56;
   localparam realtime CORE_RESET_NS = 40.0;
-  localparam int BEATS_MAX = 16;
+  localparam int BEATS_MAX = 48;
 
   logic core_clk = 1'b0;
   logic mac_clk = 1'b0;
@@ -60,16 +60,27 @@ module top_axis_race_tb;
     failures++;
   endtask
 
-  // Record every beat taken; tready stays high, so a beat is taken in each cycle with tvalid
+  // Record every beat taken
+  // The bench changes tready only just after a mac_clk edge, so that the value seen here is the one
+  // that the next edge takes.
   logic monitor_on = 1'b0;
   int beat_count = 0;
   logic [127:0] beat_data [BEATS_MAX];
   logic [15:0] beat_keep [BEATS_MAX];
   logic beat_last [BEATS_MAX];
+  logic beat_waiting = 1'b0;
+  logic [144:0] beat_waited;
+  logic [144:0] beat_now;
 
   always @(negedge mac_clk) begin
     if (monitor_on) begin
-      if (m_axis_tvalid === 1'b1) begin
+      beat_now = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+      if (beat_waiting && (m_axis_tvalid !== 1'b1 || beat_now !== beat_waited)) begin
+        fail("beat changed or withdrawn while tready was low");
+      end
+      beat_waiting = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      beat_waited = beat_now;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         if (beat_count == BEATS_MAX) begin
           fail("too many beats");
         end
@@ -82,7 +93,7 @@ module top_axis_race_tb;
           beat_count++;
         end
       end
-      else if (m_axis_tvalid !== 1'b0) begin
+      else if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) begin
         fail("m_axis_tvalid unknown");
       end
     end
@@ -109,6 +120,98 @@ module top_axis_race_tb;
     else if (beat_keep[index] !== keep || beat_last[index] !== last || (keep != '0 && beat_data[index] !== {4{32'(label)}})) begin
       fail($sformatf("beat %0d is tdata %h tkeep %h tlast %b, expected tdata %h tkeep %h tlast %b", index,
                      beat_data[index][31:0], beat_keep[index], beat_last[index], 32'(label), keep, last));
+    end
+  endtask
+
+  // Race the read pointers against read_up in an open frame
+  // read_up is held across the edge at which core_rst_n is asserted. Pointers that took the reset
+  // ahead of read_up would pop entry 0 again at the next edge.
+  logic up_held;
+
+  task automatic read_up_race(input int first, input bit earlier_frame);
+    int start;
+    int index;
+    int label;
+    int failures_before;
+
+    failures_before = failures;
+    start = beat_count;
+
+    // Clear the pointers with a core reset while no frame is open
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    wait (ax_wready === 1'b1);
+    $display("%0.3f ns: FIFO pointers cleared, %0d beats taken", $realtime, beat_count);
+
+    // Send a one-beat frame from entry 0
+    if (earlier_frame) begin
+      push_beat(first - 1, 1'b1);
+      repeat (20) @(posedge mac_clk);
+      expect_beat(start, first - 1, 16'hFFFF, 1'b1);
+      start++;
+      $display("%0.3f ns: one-beat frame %0h taken from entry 0", $realtime, first - 1);
+    end
+
+    // Let the MAC take the first two beats of the frame
+    push_beat(first, 1'b0);
+    push_beat(first + 1, 1'b0);
+    repeat (20) @(posedge mac_clk);
+
+    // Stop the MAC and queue four more beats
+    @(posedge mac_clk);
+    #0.1;
+    m_axis_tready = 1'b0;
+    for (int beat = 2; beat < 6; beat++) push_beat(first + beat, 1'b0);
+    repeat (20) @(posedge mac_clk);
+    if (beat_count != start + 2 || m_axis_tvalid !== 1'b1 || m_axis_tdata[31:0] !== 32'(first + 2)) begin
+      fail($sformatf("%0d beats taken and tvalid %b with tdata %h, expected beat %0h waiting", beat_count - start,
+                     m_axis_tvalid, m_axis_tdata[31:0], first + 2));
+    end
+    $display("%0.3f ns: beats %0h and %0h taken, %0h waits in the stage, %0h to %0h in the FIFO", $realtime, first,
+             first + 1, first + 2, first + 3, first + 5);
+
+    // Raise tready and assert core_rst_n 20 ps before the next mac_clk edge
+    @(posedge mac_clk);
+    #0.1;
+    m_axis_tready = 1'b1;
+    $display("%0.3f ns: tready raised", $realtime);
+    #(MAC_PERIOD - 0.12);
+    core_rst_n = 1'b0;
+    up_held = dut.read_up;
+    force dut.read_up = up_held;
+    $display("%0.3f ns: core_rst_n asserted for %0.1f ns, read_up held at %b across the next edge", $realtime,
+             CORE_RESET_NS, up_held);
+    @(posedge mac_clk);
+    #0.05;
+    release dut.read_up;
+    #(CORE_RESET_NS - 0.07);
+    core_rst_n = 1'b1;
+    $display("%0.3f ns: core_rst_n released", $realtime);
+
+    // Send a new frame of two beats after the reset
+    wait (ax_wready === 1'b1);
+    push_beat(first + 6, 1'b0);
+    push_beat(first + 7, 1'b1);
+    repeat (20) @(posedge mac_clk);
+    $display("%0.3f ns: new frame sent, %0d beats taken", $realtime, beat_count);
+
+    // Expect the open frame's own beats in order from its first, one empty tlast beat, then the new frame
+    index = start;
+    label = first;
+    while (index < beat_count && label < first + 6 && beat_keep[index] !== 16'h0000 && beat_last[index] !== 1'b1) begin
+      expect_beat(index, label, 16'hFFFF, 1'b0);
+      index++;
+      label++;
+    end
+    if (label < first + 3) fail($sformatf("frame closed after beat %0h, before the beat in the stage", label - 1));
+    expect_beat(index, 0, 16'h0000, 1'b1);
+    expect_beat(index + 1, first + 6, 16'hFFFF, 1'b0);
+    expect_beat(index + 2, first + 7, 16'hFFFF, 1'b1);
+    if (beat_count != index + 3) fail($sformatf("%0d beats, expected %0d", beat_count, index + 3));
+    if (failures != failures_before) begin
+      fail("core reset must end the open frame with its own beats, each once and in order, then a tlast beat with tkeep 0");
     end
   endtask
 
@@ -160,6 +263,14 @@ module top_axis_race_tb;
     expect_beat(4, 4, 16'hFFFF, 1'b0);
     expect_beat(5, 5, 16'hFFFF, 1'b1);
     if (beat_count != 6) fail($sformatf("%0d beats, expected 6", beat_count));
+
+    // Race read_up with the frame's first beat at entry 0
+    $display("%0.3f ns: read_up race, frame from entry 0", $realtime);
+    read_up_race('h11, 1'b0);
+
+    // Race read_up with a one-beat frame's tlast beat at entry 0
+    $display("%0.3f ns: read_up race, one-beat frame at entry 0", $realtime);
+    read_up_race('h21, 1'b1);
 
     if (failures == 0) $display("RACE PASS");
     else $display("RACE FAIL");

@@ -13,6 +13,7 @@ module fhc_top_rate_tb;
   localparam int DUTY_DENOMINATOR = 10000;
 
   localparam int SYMBOL = 3;
+  localparam int SECOND_SYMBOL = 5;
   localparam int FLUSH_SYMBOL = 4;
   localparam real MIN_GBPS = 47.5;
 
@@ -123,7 +124,10 @@ module fhc_top_rate_tb;
   string test_name;
   int unsigned seed = 1;
   int symbol_res;
+  int symbols;
   bit walk;
+  bit allocations;
+  real window_start_ns;
 
   task automatic fail(input string reason);
     $display("[%0t] BENCH FAIL %s", $time, reason);
@@ -201,9 +205,20 @@ module fhc_top_rate_tb;
   endtask
 
   // Pick the level k of a PRB, so that its I and Q are uniform within +/-2^(k-1)
+  // Scheduled allocations last 2 to 24 PRBs at one level: k from 9 to 15 in seven of ten, and
+  // noise (k from 3 to 5) in the others.
   int walk_level [PORTS];
+  int allocation_left [PORTS];
 
   function automatic int prb_level(input int lane, input int port, input int prb);
+    if (allocations) begin
+      if (prb == 0 || allocation_left[port] == 0) begin
+        allocation_left[port] = int'($urandom_range(24, 2));
+        walk_level[port] = int'($urandom_range(9, 0)) < 7 ? int'($urandom_range(15, 9)) : int'($urandom_range(5, 3));
+      end
+      allocation_left[port]--;
+      return walk_level[port];
+    end
     if (walk) begin
       int step = int'($urandom_range(3)) - 1;
       if (prb == 0) begin
@@ -227,8 +242,8 @@ module fhc_top_rate_tb;
     return 16'(int'($urandom_range((1 << level) - 1)) - (1 << (level - 1)));
   endfunction
 
-  // Drive each lane's eight ports in turn, one symbol each, then a start of symbol of an empty
-  // section that closes every port's last packet
+  // Drive each lane's eight ports in turn, one or two symbols each, then a start of symbol of an
+  // empty section that closes every port's last packet
   bit traffic_on = 1'b0;
   int lanes_done = 0;
   realtime traffic_start_ns;
@@ -242,6 +257,7 @@ module fhc_top_rate_tb;
       int re;
       int level [8];
       int credit;
+      int symbol_index;
       dfe_valid[lane] = 1'b0;
       dfe_data[lane] = '0;
       dfe_port[lane] = '0;
@@ -251,7 +267,7 @@ module fhc_top_rate_tb;
       words_per_symbol = symbol_res / 2;
       word_count = 0;
       credit = 1733 * lane;
-      while (word_count < 8 * (words_per_symbol + 1)) begin
+      while (word_count < 8 * (symbols * words_per_symbol + 1)) begin
         @(posedge dfe_clk[lane]);
         credit += DUTY_NUMERATOR;
         if (credit < DUTY_DENOMINATOR) begin
@@ -260,11 +276,12 @@ module fhc_top_rate_tb;
         end
         credit -= DUTY_DENOMINATOR;
         port = word_count % 8;
-        re = 2 * (word_count / 8);
-        if (re < symbol_res) begin
+        symbol_index = (word_count / 8) / words_per_symbol;
+        re = 2 * ((word_count / 8) % words_per_symbol);
+        if (symbol_index < symbols) begin
           if (re % 12 == 0) level[port] = prb_level(lane, 8 * lane + port, re / 12);
           dfe_sos[lane] <= re == 0;
-          dfe_time[lane] <= 22'((1 << 14) | (2 << 10) | (5 << 4) | SYMBOL);
+          dfe_time[lane] <= 22'((1 << 14) | (2 << 10) | (5 << 4) | (symbol_index == 0 ? SYMBOL : SECOND_SYMBOL));
           dfe_data[lane] <= {sample(level[port]), sample(level[port]), sample(level[port]), sample(level[port])};
         end
         else begin
@@ -331,7 +348,7 @@ module fhc_top_rate_tb;
         fail($sformatf("frame %0d of port %0d has sectionId %02h%01h", frames, port, frame[position],
                        frame[position + 1][7:4]));
       end
-      if (int'({frame[position + 1][1:0], frame[position + 2]}) != port_prbs[port]) begin
+      if (int'({frame[position + 1][1:0], frame[position + 2]}) != port_prbs[port] % (symbol_res / 12)) begin
         if (gaps == 0) begin
           first_gap = $sformatf("port %0d frame starts at PRB %0d after %0d PRBs", port,
                                 int'({frame[position + 1][1:0], frame[position + 2]}), port_prbs[port]);
@@ -355,7 +372,7 @@ module fhc_top_rate_tb;
   // one is allowed
   task automatic check_offset(input logic [31:0] status);
     int backlog_offset = int'(status[27:16]) > 512 ? (int'(status[27:16]) - 512) >> 6 : 0;
-    int page_offset = (12 * int'(status[14:8])) >> 6;
+    int page_offset = int'(status[14:8]) > 20 ? (32 * (int'(status[14:8]) - 20)) >> 6 : 0;
     int offset = backlog_offset > page_offset ? backlog_offset : page_offset;
     if (offset > 15) offset = 15;
     if (int'(status[3:0]) > offset + 1 || int'(status[3:0]) + 1 < offset) begin
@@ -392,18 +409,27 @@ module fhc_top_rate_tb;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME");
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    case (test_name)
-      "alternate": begin
-        walk = 1'b0;
-        symbol_res = 2400;
-      end
-      "walk": begin
-        walk = 1'b1;
-        symbol_res = 3276;
-      end
-      default: fail({"unknown test ", test_name});
-    endcase
-    expected_prbs = symbol_res / 12;
+    symbols = 1;
+    walk = 1'b0;
+    allocations = 1'b0;
+    window_start_ns = 6000.0;
+    if (test_name == "alternate") begin
+      symbol_res = 2400;
+    end
+    else if (test_name == "walk") begin
+      walk = 1'b1;
+      symbol_res = 3276;
+    end
+    else if (test_name == "allocations") begin
+      allocations = 1'b1;
+      symbol_res = 3276;
+      symbols = 2;
+      window_start_ns = 8000.0;
+    end
+    else begin
+      fail({"unknown test ", test_name});
+    end
+    expected_prbs = symbols * symbol_res / 12;
 
     fork
       begin
@@ -422,7 +448,7 @@ module fhc_top_rate_tb;
     #(100.0);
 
     // Keep the rate loop at its reset values and configure every port
-    $display("[%0t] run %s, seed %0d: %0d REs a symbol", $time, test_name, seed, symbol_res);
+    $display("[%0t] run %s, seed %0d: %0d symbols of %0d REs", $time, test_name, seed, symbols, symbol_res);
     apb_read(REG_RL_CTRL, value);
     if (value != 32'h0000_0601) fail($sformatf("RL_CTRL reads %08h", value));
     apb_read(REG_RL_TARGET, value);
@@ -431,6 +457,8 @@ module fhc_top_rate_tb;
       row = 64'(12'hFFF) | 64'(port) << 12 | 64'(0) << 24 | 64'(273) << 34;
       apb_write(16'(REG_TABLE_LO + 8 * (16 * port + SYMBOL)), row[31:0]);
       apb_write(16'(REG_TABLE_LO + 8 * (16 * port + SYMBOL) + 4), row[63:32]);
+      apb_write(16'(REG_TABLE_LO + 8 * (16 * port + SECOND_SYMBOL)), row[31:0]);
+      apb_write(16'(REG_TABLE_LO + 8 * (16 * port + SECOND_SYMBOL) + 4), row[63:32]);
       row = 64'(12'hFFF) | 64'(port) << 12;
       apb_write(16'(REG_TABLE_LO + 8 * (16 * port + FLUSH_SYMBOL)), row[31:0]);
       apb_write(16'(REG_TABLE_LO + 8 * (16 * port + FLUSH_SYMBOL) + 4), row[63:32]);
@@ -440,13 +468,13 @@ module fhc_top_rate_tb;
       apb_write(16'(REG_LANE + 16'h0400 * (port / 8) + 4 * (4 * (port % 8) + 2)), 32'd1);
     end
 
-    // Send one symbol on every port, and measure the output once the loop has settled
-    $display("[%0t] %s traffic on 32 ports", $time, walk ? "random-walk" : "alternating");
+    // Send the symbols on every port, and measure the output once the loop has settled
+    $display("[%0t] %s traffic on 32 ports", $time, allocations ? "allocation" : walk ? "random-walk" : "alternating");
     traffic_on = 1'b1;
     traffic_start_ns = $realtime;
     fork
       begin
-        #(6000.0);
+        #(window_start_ns);
         window_bytes = 0;
         window_on = 1'b1;
       end
@@ -457,8 +485,8 @@ module fhc_top_rate_tb;
     end
     window_on = 1'b0;
     traffic_end_ns = $realtime;
-    gbps = 8.0 * window_bytes / (traffic_end_ns - traffic_start_ns - 6000.0);
-    $display("[%0t] output %0.2f Gb/s from %0.1f to %0.1f us", $time, gbps, (traffic_start_ns + 6000.0) / 1000.0,
+    gbps = 8.0 * window_bytes / (traffic_end_ns - traffic_start_ns - window_start_ns);
+    $display("[%0t] output %0.2f Gb/s from %0.1f to %0.1f us", $time, gbps, (traffic_start_ns + window_start_ns) / 1000.0,
              traffic_end_ns / 1000.0);
 
     // Wait for the queue to drain

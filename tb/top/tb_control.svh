@@ -216,13 +216,13 @@ task automatic run_sequence();
         end
         if (!error && !a[0] && !a[7]) begin
           if (a[5]) begin
-            // RL_STATUS: the offset follows the backlog and the fullest lane's pages read with it.
+            // RL_STATUS: the offset follows the backlog and the fullest lane's committed pages read with it.
             // The offset register lags them by a cycle, so a step of one is allowed.
             int backlog = int'(rdata[27:16]);
             int pages = int'(rdata[14:8]);
             int offset = backlog > c ? (backlog - c) >> d : 0;
-            if ((12 * pages) >> d > offset) begin
-              offset = (12 * pages) >> d;
+            if (pages > 20 && (32 * (pages - 20)) >> d > offset) begin
+              offset = (32 * (pages - 20)) >> d;
             end
             if (offset > 15) begin
               offset = 15;
