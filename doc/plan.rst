@@ -748,9 +748,11 @@ offset. The top testbench configures everything through APB and parses every fra
        ``first_symbol``, ``reset_core``, ``reset_dfe_mac``, ``reset_min``, ``apb``, ``workload``
        (prints ``axis_gbps``), ``apb_reset``, the counter bench ``fhc_top_count_tb`` as an extra
        run that carries ``FRAMES`` into its upper half, and the rate-loop bench ``fhc_top_rate_tb``
-       as two extra runs at the carrier's load: ``alternate`` (one lane whose level alternates from
-       PRB to PRB, 2,400-RE symbols) and ``walk`` (random-walk levels on every port, 3,276-RE
-       symbols)
+       as three extra runs at the carrier's load: ``alternate`` (one lane whose level alternates
+       from PRB to PRB, 2,400-RE symbols), ``walk`` (random-walk levels on every port, 3,276-RE
+       symbols) and ``allocations`` (two 3,276-RE symbols on every port, each a sequence of
+       allocations of 2 to 24 PRBs at one level, k from 9 to 15 in seven of ten and 3 to 5 in the
+       others, output measured from 8 us)
 
 The sign-off command judges both benches for coverage (90% of lines and branches) and for
 mutants on every run of ``make ci``. The top run ``apb_reset`` sweeps minimum-length core resets
@@ -764,7 +766,9 @@ A synchronizer's output falls at any moment of a cycle, which a zero-delay simul
 shows. The reset race testbenches (``tb/races``, ``make races``, in Icarus) therefore hold the one
 register that first samples such an output at its old value across the assertion edge, so that
 it takes the reset an edge after the others, and check the ports: the lane's DFE reset event, the
-output stage's closing beat, and APB reads and TABLE_HI writes that a core reset cuts short.
+output stage's closing beat, and APB reads and TABLE_HI writes that a core reset cuts short. Two
+more cases hold the registered copy that the FIFO read sides take (``read_ready`` in ``lane_rx``,
+``read_up`` in ``top_axis``) across the edge, and check that no old FIFO word or beat comes out.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1478,7 +1478,10 @@ def case_counters(seed):
     case = Case("counters", seed, watchdog_us=1500)
 
     # Words with a bad port, each counted
+    # The burst waits out the 10 dfe_clk cycles after the reset release in which the lane may
+    # drop words, because every word of it must count.
     badport = UPPER_HALF + COUNTER_MARGIN
+    case.idle(10)
     case.begin(MODE_FREE)
     case.burst(BURST_BADPORT, badport)
     drain(case)
