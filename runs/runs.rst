@@ -1107,3 +1107,21 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - not measured
+   * - make signoff on 548f2a9
+     - fhc_lane
+     - the fourth RTL change (the FIFO read side's reset from the registered copy): SIGNOFF FAIL, electrical (2 pins of ``u_stage/_02744_`` at 0.3263 ns of slew at SS against 0.32 ns); a trial of the lane's timing ECO stage was stopped in its detailed route for memory
+     - +15.6 (sign-off, SS)
+     - not measured
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,485.6
+   * - make signoff on 548f2a9
+     - fhc_top
+     - the fourth RTL change, gate drivers at a register of their cluster (farthest register 38.7 um from its driver): clock stage 1,326 hold buffers; global route 79 minutes, no overflow, 809,083 um, the non-default rule taken off five clock nets (GRT-0273); its repair kept 44 hold buffers; in detailed routing when recorded
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - not measured

@@ -13,7 +13,8 @@
 # stopped. So every signal wire is taken up before the detailed route.
 #
 # FHC_ECO_ROUTE_TCL names the level's global-routing hook (layers, derates and repair
-# settings), FHC_ECO_EDITS optional edits of the level made ahead of the repair.
+# settings), FHC_ECO_EDITS optional edits of the level made ahead of the repair, and
+# FHC_ECO_REPAIR=slew limits the repair to slew.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -67,11 +68,17 @@ global_route -start_incremental
 if {[info exists ::env(FHC_ECO_EDITS)] && $::env(FHC_ECO_EDITS) ne ""} {
   source $::env(FHC_ECO_EDITS)
 }
-repair_design_helper
-repair_timing_helper -setup
-# Setup repair resizes cells, whose nets then take the estimate: repair their slew again
-repair_design_helper
-repair_timing_helper -hold
+# FHC_ECO_REPAIR=slew repairs only the slew on the extracted wires, for a level whose timing
+# already holds on them
+if {[info exists ::env(FHC_ECO_REPAIR)] && $::env(FHC_ECO_REPAIR) eq "slew"} {
+  repair_design_helper
+} else {
+  repair_design_helper
+  repair_timing_helper -setup
+  # Setup repair resizes cells, whose nets then take the estimate: repair their slew again
+  repair_design_helper
+  repair_timing_helper -hold
+}
 
 # Legalize only new and resized cells
 # Every cell that the repair left as it was is locked, so that the legalizer moves none of the

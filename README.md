@@ -12,31 +12,28 @@ scan-shift mode.
 
 ## Status
 
-The RTL at this commit carries the third change after the RTL freeze, which mends five faults seen
-at the ports, each with a test that failed before the mend (specification, Verification). Sign-off
-has run on the changed design at both levels, the top's not to its end, and the changed design has
-**not passed sign-off at the top**: `make signoff` on commit `dbb8878`, its top resumed from its clock-tree database after
-the session that ran it ended (run record *make signoff*, "Run on commit dbb8878", "Resumed from
-the top's clock-tree stage"), gave
+The RTL at this commit carries the fourth change after the RTL freeze, which mends three faults
+seen at the ports, each with a test that failed before the mend: the rate loop counts only the
+pages of committed packets above a floor and the framer serves the lanes by deficit round robin,
+and the FIFO read sides of `lane_rx` and `top_axis` take their reset from the registered copy
+(specification, sections Framer, Rate loop and Resets). The changed design has **not passed
+sign-off**. `make signoff` on commit `548f2a9` (run record *make signoff*, "Run on commit
+548f2a9") gave
 
-- `SIGNOFF PASS fhc_lane: 27 passed` (setup +27.6 ps, hold +6.3 ps);
-- the top's sign-off failed on `clocks`: 17 of 10,761 clock pins over the 60 ps slew limit at TT,
-  worst 167.35 ps at `u_ctab/g_answer[2].answer_data[46]/CLK`, in both modes; setup +16.7 ps at SS
-  and hold +1.1 ps at FF passed (`slack`, 39 items), as did design, size, structure, placement,
-  bench, grid, crossings, equiv, coverage, gatesim, parasitics, electrical, corners, macros, power,
-  ir, lvs, routing, exceptions, constrained and sdc. When this commit was made, sign-off's drc (41
-  of 260 windows read), mutants, record, levels and goals had not ended, so the verdict line
-  `SIGNOFF FAIL` has not been printed; the failed `clocks` check already makes the top's verdict a
-  fail. Of the project's own scripts on this layout, the reference points, floorplan, scan
-  simulation of both levels (16 and 77 chains), hand-off views, hold buffers and the shell check
-  passed; flat timing, cell budgets, the clock-tree script and the IR split had not ended.
+- `SIGNOFF FAIL fhc_lane (not signed off): 26 passed; failed: electrical`: two pins of one net in
+  `u_stage` at 0.3263 ns of slew at SS against 0.32 ns; setup +15.6 ps and hold +4.0 ps passed;
+- the top's flow had reached detailed routing when this commit was made (global route clean,
+  809,083 um), so the top's sign-off and the project's own scripts have not run on the changed
+  design.
 
-Of the 17 clock pins, only the worst one's net has been read on the final database: its cluster
-driver `clk_gate_driver92` (x = 397.5 um) drives 18 pins on 139.8 um of wire strung along the
-channel between the queue SRAMs and the lanes (x = 265.9 to 397.5 um, y = 100.4 to 104.8 um), a
-spread that the timing ECO's register move does not catch, since it looks only for wires much
-longer than their pins' half-perimeter. The next step is an ECO stage that splits or repeats such
-leaves on this routed database, then sign-off again.
+The lane's miss needs a fix of that net on the routed lane. A trial of the lane's timing ECO stage
+was stopped for memory beside the top's detailed route, and no fix has been run.
+
+The third change's run (`make signoff` on `dbb8878`, its top resumed from its clock-tree database)
+gave `SIGNOFF PASS fhc_lane: 27 passed` and a top sign-off that failed `clocks`: 17 of 10,761 clock
+pins over the 60 ps slew limit at TT behind one gate driver that the clock stage had pushed 100 um
+east of its registers, out of a lane's keep-out. The clock stage now places such a driver at the
+cluster's register nearest its centre.
 
 The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
 change. The design is not signed off there either: the specification counts it signed off when
@@ -63,6 +60,7 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
+| none | `548f2a9` | 2026-12-30, from 16:51 UTC; the top not ended at this commit | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns) | the fourth RTL change; not a release |
 | none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
@@ -81,7 +79,7 @@ the ECO of `eco-6`), of the RTL before the third change, unless the row says oth
 | hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps; changed design (`dbb8878`): lane +6.3 ps, top +1.1 ps | as above |
 | scan-shift hold | clean at SS, TT and FF | lane +26.3, +16.4 and +6.8 ps at SS, TT and FF; top +29.6, +17.6 and +8.4 ps; flat +26.3, +16.4 and +6.8 ps | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the lane's whole run |
-| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles); with the third change, 48.48 Gb/s, and at the carrier's load with the rate loop at its reset values 47.73 Gb/s (one lane's level alternating from PRB to PRB) and 48.52 Gb/s (random-walk levels), no packet dropped | top bench in the top's whole run; the rate-loop bench `fhc_top_rate_tb` on the RTL of `dbb8878` |
+| output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles); with the fourth change, 48.41 Gb/s, and at the carrier's load with the rate loop at its reset values 47.62 to 47.85 Gb/s (one lane's level alternating from PRB to PRB, seeds 1 to 8), 48.41 to 48.53 Gb/s (random-walk levels, seeds 1 to 6) and 48.35 to 48.93 Gb/s (allocations of 2 to 24 PRBs, seeds 1 to 6), no packet dropped | top bench in the top's whole run and in `make ci` on `548f2a9`; the rate-loop bench `fhc_top_rate_tb` on the RTL of `548f2a9`, compiled with Verilator, one run a seed |
 | lane cells | about 45,000 (corrected from 22,000) | 45,091 cells, 14,928 flops (synthesis); 45,093 cells with the third change | lane's whole run; `make signoff` on `dbb8878` |
 | top cells of its own | about 45,600 | 45,618 (synthesis); 46,252 with the third change | top's whole run; `make signoff` on `dbb8878` |
 | outline | lane at most 15,800 um2, top at most 127,500 um2 | lane 15,365 um2, top 125,447 um2 | whole runs |
