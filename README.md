@@ -22,12 +22,19 @@ sign-off**. `make signoff` on commit `548f2a9` (run record *make signoff*, "Run 
 
 - `SIGNOFF FAIL fhc_lane (not signed off): 26 passed; failed: electrical`: two pins of one net in
   `u_stage` at 0.3263 ns of slew at SS against 0.32 ns; setup +15.6 ps and hold +4.0 ps passed;
-- the top's flow had reached detailed routing when this commit was made (global route clean,
-  809,083 um), so the top's sign-off and the project's own scripts have not run on the changed
-  design.
+- the top's flow ended at 21:17 UTC (its timing ECO left setup +2.6 ps and hold +7.9 ps on the
+  flow's own extraction). When this commit was made, the top's sign-off had passed design, size,
+  structure, placement, bench, equiv, grid, crossings, coverage, parasitics, electrical, slack,
+  corners, power, macros, gatesim, rtl, ir, lvs, exceptions, clocks (22 of 22, no clock pin over
+  the slew limit), constrained, sdc and routing, and drc, mutants, record, levels and goals were
+  still running, so its verdict line had not been printed. The project's own scripts had not
+  ended either.
 
-The lane's miss needs a fix of that net on the routed lane. A trial of the lane's timing ECO stage
-was stopped for memory beside the top's detailed route, and no fix has been run.
+The lane's miss needs a fix of that net on the routed lane. The lane's ECO stage with a repair of
+slew only (`FHC_ECO_REPAIR=slew`) found exactly that net on the extracted wires and buffered it (2
+buffers), but its detailed route of the whole lane was stopped twice, at 60% and 50%, because it
+and the top's detailed route or sign-off would not fit the machine's 47 GB together. No fixed lane
+has been signed off.
 
 The third change's run (`make signoff` on `dbb8878`, its top resumed from its clock-tree database)
 gave `SIGNOFF PASS fhc_lane: 27 passed` and a top sign-off that failed `clocks`: 17 of 10,761 clock
@@ -60,7 +67,7 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
-| none | `548f2a9` | 2026-12-30, from 16:51 UTC; the top not ended at this commit | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns) | the fourth RTL change; not a release |
+| none | `548f2a9` | 2026-12-30, from 16:51 UTC; the top's sign-off not ended at this commit | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns); top: 24 checks passed, clocks among them, 5 running | the fourth RTL change; not a release |
 | none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
