@@ -1118,10 +1118,10 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 9,485.6
    * - make signoff on 548f2a9
      - fhc_top
-     - the fourth RTL change, gate drivers at a register of their cluster (farthest register 38.7 um from its driver): clock stage 1,326 hold buffers; global route 79 minutes, no overflow, 809,083 um, the non-default rule taken off five clock nets (GRT-0273); its repair kept 44 hold buffers; detailed route clean; timing ECO (13 branch repeaters, 3 registers moved, 87 cells changed); sign-off running when recorded, with clocks, slack and electrical passed
-     - +2.6 (ECO's extraction, SS)
+     - the fourth RTL change, gate drivers at a register of their cluster (farthest register 38.7 um from its driver): clock stage 1,326 hold buffers; global route 79 minutes, no overflow, 809,083 um, the non-default rule taken off five clock nets (GRT-0273); its repair kept 44 hold buffers; detailed route clean; timing ECO (13 branch repeaters, 3 registers moved, 87 cells changed); SIGNOFF FAIL (levels, from the lane's FAIL; record, against release 1.2's recorded figures), clocks and electrical passed
+     - +2.6 (sign-off, SS)
      - not measured
-     - +7.9 (ECO's extraction, FF)
+     - +7.9 (sign-off, FF)
      - 0
      - 0
-     - not measured
+     - 8,272.7

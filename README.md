@@ -8,7 +8,7 @@ SRAMs, and sends them on a 128-bit AXI4-Stream at 50 Gb/s. A rate loop lowers ev
 when the output cannot keep up. It is built in ASAP7 at 1.0625 GHz, in a functional mode and a
 scan-shift mode.
 
-![Routed top of make signoff on commit dbb8878 (the third RTL change, resumed from its clock-tree stage, with its timing ECO): four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_dbb8878.png)
+![Routed top of make signoff on commit 548f2a9 (the fourth RTL change, with its timing ECO): four lanes along the north edge, queue SRAM pairs under them](runs/fhc_top_548f2a9.png)
 
 ## Status
 
@@ -17,24 +17,29 @@ seen at the ports, each with a test that failed before the mend: the rate loop c
 pages of committed packets above a floor and the framer serves the lanes by deficit round robin,
 and the FIFO read sides of `lane_rx` and `top_axis` take their reset from the registered copy
 (specification, sections Framer, Rate loop and Resets). The changed design has **not passed
-sign-off**. `make signoff` on commit `548f2a9` (run record *make signoff*, "Run on commit
-548f2a9") gave
+sign-off**. `make signoff` on commit `548f2a9` ran from a clean clone in 317 minutes (16:51 to
+22:08 UTC on 2026-12-30; run record *make signoff*, "Run on commit 548f2a9") and gave
 
 - `SIGNOFF FAIL fhc_lane (not signed off): 26 passed; failed: electrical`: two pins of one net in
-  `u_stage` at 0.3263 ns of slew at SS against 0.32 ns; setup +15.6 ps and hold +4.0 ps passed;
-- the top's flow ended at 21:17 UTC (its timing ECO left setup +2.6 ps and hold +7.9 ps on the
-  flow's own extraction). When this commit was made, the top's sign-off had passed design, size,
-  structure, placement, bench, equiv, grid, crossings, coverage, parasitics, electrical, slack,
-  corners, power, macros, gatesim, rtl, ir, lvs, exceptions, clocks (22 of 22, no clock pin over
-  the slew limit), constrained, sdc and routing, and drc, mutants, record, levels and goals were
-  still running, so its verdict line had not been printed. The project's own scripts had not
-  ended either.
+  `u_stage` at 0.3263 ns of slew at SS against 0.32 ns; setup +15.6 ps at SS and hold +4.0 ps at
+  FF passed;
+- `SIGNOFF FAIL fhc_top (not signed off): 27 passed; failed: levels, record`. `levels` fails
+  because the lane's report says FAIL. `record` failed on the top's cell area (8,272.7 um2),
+  synthesis cells (46,582) and wire (686,596 um), which `runs/signoff.csv` still gave for
+  release 1.2. That file now holds this run's figures. Setup +2.6 ps at SS, hold +7.9 ps at FF,
+  clocks (22 of 22, no clock pin over the slew limit), electrical, drc, mutants and every other
+  check passed;
+- the project's own scripts: floorplan, scan simulation (lane 16 chains, top 77 chains of 70,365
+  flops), reference points, hand-off views, hold buffers, shell check, flat timing, cell budgets
+  and IR split passed. The clock-tree script missed the top's insertion (465.0 ps at SS against
+  350 ps) and skew (98.5 ps at SS against 80 ps), the two limits that `signoff/pending` already
+  holds open. Lane insertion was 511.4 ps and the skew across the hierarchy 89.3 ps at SS.
 
 The lane's miss needs a fix of that net on the routed lane. The lane's ECO stage with a repair of
 slew only (`FHC_ECO_REPAIR=slew`) found exactly that net on the extracted wires and buffered it (2
 buffers), but its detailed route of the whole lane was stopped twice, at 60% and 50%, because it
 and the top's detailed route or sign-off would not fit the machine's 47 GB together. No fixed lane
-has been signed off.
+has been signed off, and the default flow still finishes the lane from its route.
 
 The third change's run (`make signoff` on `dbb8878`, its top resumed from its clock-tree database)
 gave `SIGNOFF PASS fhc_lane: 27 passed` and a top sign-off that failed `clocks`: 17 of 10,761 clock
@@ -67,7 +72,7 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
-| none | `548f2a9` | 2026-12-30, from 16:51 UTC; the top's sign-off not ended at this commit | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns); top: 24 checks passed, clocks among them, 5 running | the fourth RTL change; not a release |
+| none | `548f2a9` | 2026-12-30, 317 minutes | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns), top `SIGNOFF FAIL` (levels, from the lane; record) with setup +2.6 ps and hold +7.9 ps | the fourth RTL change; not a release | the fourth RTL change; not a release |
 | none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
@@ -82,8 +87,8 @@ the ECO of `eco-6`), of the RTL before the third change, unless the row says oth
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane +14.1 ps, top +10.0 ps; flat timing on the hand-off views +10.0 ps; changed design (`dbb8878`): lane +27.6 ps, top +16.7 ps | whole runs of both levels; `scripts/targets/flat_timing.py --handoff` |
-| hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps; changed design (`dbb8878`): lane +6.3 ps, top +1.1 ps | as above |
+| core_clk period | 941.18 ps (1.0625 GHz) | sign-off at SS: lane +14.1 ps, top +10.0 ps; flat timing on the hand-off views +10.0 ps; third change (`dbb8878`): lane +27.6 ps, top +16.7 ps; fourth change (`548f2a9`): lane +15.6 ps, top +2.6 ps | whole runs of both levels; `scripts/targets/flat_timing.py --handoff` |
+| hold | no negative slack | sign-off at FF: lane +6.8 ps, top +8.4 ps; flat +6.8 ps; third change (`dbb8878`): lane +6.3 ps, top +1.1 ps; fourth change (`548f2a9`): lane +4.0 ps, top +7.9 ps | as above |
 | scan-shift hold | clean at SS, TT and FF | lane +26.3, +16.4 and +6.8 ps at SS, TT and FF; top +29.6, +17.6 and +8.4 ps; flat +26.3, +16.4 and +6.8 ps | as above |
 | lane throughput | at least 990 REs per 1,000 core cycles | 1000 | lane bench in the lane's whole run |
 | output throughput | at least 47.5 Gb/s | 48.48 Gb/s (framer 757 entries per 1,000 core cycles); with the fourth change, 48.41 Gb/s, and at the carrier's load with the rate loop at its reset values 47.62 to 47.85 Gb/s (one lane's level alternating from PRB to PRB, seeds 1 to 8), 48.41 to 48.53 Gb/s (random-walk levels, seeds 1 to 6) and 48.35 to 48.93 Gb/s (allocations of 2 to 24 PRBs, seeds 1 to 6), no packet dropped | top bench in the top's whole run and in `make ci` on `548f2a9`; the rate-loop bench `fhc_top_rate_tb` on the RTL of `548f2a9`, compiled with Verilator, one run a seed |
