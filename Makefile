@@ -157,10 +157,20 @@ else
 LANE_FINISH_FROM := $(LANE)/5_3_fillcell.odb
 endif
 
-$(LANE)/6_final.gds: $(LANE_FINISH_FROM)
+# The final report starts with a slew ECO by flavor on the extracted wires (flow/common/flavor_eco.tcl).
+# Detailed routing left two pins of one u_stage net at 0.3263 ns against the 0.32 ns limit at SS
+# (run on 548f2a9, lane sign-off); a slew-only repair of the routed lane followed by a second
+# detailed route of the whole lane left 110 pins over and setup at -45 ps (lane routing record).
+# The hook swaps the driver of each pin within 10% of the limit to the next faster flavor of its
+# footprint, which moves no cell and no wire. The settings are given here rather than in
+# config.mk, whose every change restarts the flow at the floorplan.
+LANE_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FHC_ROOT)/flow/common/flavor_eco.tcl \
+	FHC_FLAVOR_SLEW_LIMIT=320 FHC_FLAVOR_SLEW_MARGIN=10
+
+$(LANE)/6_final.gds: $(LANE_FINISH_FROM) flow/common/flavor_eco.tcl
 	$(if $(filter 1,$(LANE_ECO)),,$(call orfs,fhc_lane) do-5_route)
 	$(call orfs,fhc_lane) clean_finish
-	$(call orfs,fhc_lane) finish
+	$(call orfs,fhc_lane) $(LANE_FINISH_SETTINGS) finish
 
 $(LANE)/6_final.odb: $(LANE)/6_final.gds
 	@test -f $@
