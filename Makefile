@@ -157,20 +157,25 @@ else
 LANE_FINISH_FROM := $(LANE)/5_3_fillcell.odb
 endif
 
-# The final report starts with a slew ECO by flavor on the extracted wires (flow/common/flavor_eco.tcl).
-# Detailed routing left two pins of one u_stage net at 0.3263 ns against the 0.32 ns limit at SS
-# (run on 548f2a9, lane sign-off); a slew-only repair of the routed lane followed by a second
-# detailed route of the whole lane left 110 pins over and setup at -45 ps (lane routing record).
-# The hook swaps the driver of each pin within 10% of the limit to the next faster flavor of its
-# footprint, which moves no cell and no wire. The settings are given here rather than in
-# config.mk, whose every change restarts the flow at the floorplan.
-LANE_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FHC_ROOT)/flow/common/flavor_eco.tcl \
-	FHC_FLAVOR_SLEW_LIMIT=320 FHC_FLAVOR_SLEW_MARGIN=10
+# The finished lane gets a slew ECO by flavor on the final report's extraction
+# (flow/common/flavor_eco.tcl). Detailed routing left two pins of one u_stage net at 0.3263 ns
+# against the 0.32 ns limit at SS (run on 548f2a9, lane sign-off); a slew-only repair of the
+# routed lane followed by a second detailed route of the whole lane left 110 pins over and setup
+# at -45 ps (lane routing record). The stage swaps the driver of each pin within 10% of the
+# limit to the next faster flavor of its footprint, which moves no cell and no wire; when it
+# swapped a cell, its database becomes 6_1_fill.odb and the final report and GDS are made again.
+LANE_FLAVOR_SETTINGS := FHC_FLAVOR_SLEW_LIMIT=320 FHC_FLAVOR_SLEW_MARGIN=10
 
 $(LANE)/6_final.gds: $(LANE_FINISH_FROM) flow/common/flavor_eco.tcl
 	$(if $(filter 1,$(LANE_ECO)),,$(call orfs,fhc_lane) do-5_route)
 	$(call orfs,fhc_lane) clean_finish
-	$(call orfs,fhc_lane) $(LANE_FINISH_SETTINGS) finish
+	$(call orfs,fhc_lane) finish
+	$(call orfs,fhc_lane) $(LANE_FLAVOR_SETTINGS) run RUN_SCRIPT=$(FHC_ROOT)/flow/common/flavor_eco.tcl \
+		RUN_LOG_NAME_STEM=6_flavor
+	if test -f $(LANE)/6_flavor.odb; then \
+		mv $(LANE)/6_flavor.odb $(LANE)/6_1_fill.odb && \
+		$(call orfs,fhc_lane) do-6_report do-gds; \
+	fi
 
 $(LANE)/6_final.odb: $(LANE)/6_final.gds
 	@test -f $@

@@ -1,17 +1,27 @@
-# Slew ECO by threshold-voltage flavor, on the routed and filled block before its final report
+# Slew ECO by threshold-voltage flavor, on the finished block
 #
-# Sourced as PRE_FINAL_REPORT_TCL: the final report then writes 6_final.odb, its DEF, netlist and
-# extraction from the edited block, and the GDS follows from them.
+# Reads 6_final.odb with the final report's extraction (6_final.spef) and the loaded corners'
+# Liberty. Detailed routing can leave a pin over the kit's slew limit (0.32 ns at SS) where the
+# repair after global routing, on estimated wires, saw it inside its margin (lane routing
+# record). The next faster flavor of the driving cell (R to L, L to SL) has the same footprint
+# and pins, so the swap needs no placement or routing. The stage lists every load pin off the
+# clock network whose slew over the loaded corners lies within FHC_FLAVOR_SLEW_MARGIN percent
+# of FHC_FLAVOR_SLEW_LIMIT (ps), and swaps each such pin's driver once. When it swapped a cell it
+# writes the block as 6_flavor.odb, from which the final report and the GDS are made again; it
+# writes nothing when no pin is listed. It stops the flow when a listed pin has no faster flavor
+# of the same width, when a pin is still over the limit after the swap, or when the swaps make
+# the worst setup or hold slack negative where it was not.
 #
-# Detailed routing can leave a pin over the kit's slew limit (0.32 ns at SS) where the repair
-# after global routing, on estimated wires, saw it inside its margin (lane routing record). The
-# next faster flavor of the driving cell (R to L, L to SL) has the same footprint and pins, so
-# the swap needs no placement or routing. The hook extracts the routed wires as the final report
-# does, lists every load pin off the clock network whose slew over the loaded corners lies
-# within FHC_FLAVOR_SLEW_MARGIN percent of FHC_FLAVOR_SLEW_LIMIT (ps), and swaps each such
-# pin's driver once. It stops the flow when a listed pin has no faster flavor of the same width,
-# when a pin is still over the limit after the swap, or when the swaps make the worst setup or
-# hold slack negative where it was not.
+# The database is not extracted here: extraction rewrites the routed wires' encoding, and a
+# final report written after it left 13 wires out of the GDS (lane sign-off, lvs).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 
 proc fhc_flavor_faster {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavor]} {
@@ -48,20 +58,13 @@ proc fhc_flavor_listed {threshold} {
 }
 
 proc fhc_flavor_eco {} {
-  foreach name {RCX_RULES FHC_FLAVOR_SLEW_LIMIT FHC_FLAVOR_SLEW_MARGIN} {
+  foreach name {FHC_FLAVOR_SLEW_LIMIT FHC_FLAVOR_SLEW_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "flavor ECO: $name is not set"
     }
   }
   set limit $::env(FHC_FLAVOR_SLEW_LIMIT)
   set threshold [expr {$limit * (1.0 - $::env(FHC_FLAVOR_SLEW_MARGIN) / 100.0)}]
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_flavor.spef
-  write_spef $spef
-  read_spef $spef
-  set_propagated_clock [all_clocks]
 
   set setup_before [sta::worst_slack_cmd max]
   set hold_before [sta::worst_slack_cmd min]
@@ -115,7 +118,12 @@ proc fhc_flavor_eco {} {
       || ($hold_after < 0 && $hold_after < $hold_before)} {
     error "flavor ECO: the swaps made a slack negative"
   }
-  file delete $spef
+  set out $::env(RESULTS_DIR)/6_flavor.odb
+  file delete $out
+  if {[dict size $swapped] > 0} {
+    write_db $out
+    puts "flavor ECO: wrote $out"
+  }
 }
 
 fhc_flavor_eco
