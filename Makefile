@@ -159,11 +159,12 @@ endif
 
 # The finished lane gets a slew ECO by flavor on the final report's extraction
 # (flow/common/flavor_eco.tcl). Detailed routing left two pins of one u_stage net at 0.3263 ns
-# against the 0.32 ns limit at SS (run on 548f2a9, lane sign-off); a slew-only repair of the
-# routed lane followed by a second detailed route of the whole lane left 110 pins over and setup
-# at -45 ps (lane routing record). The stage swaps the driver of each pin within 10% of the
-# limit to the next faster flavor of its footprint, which moves no cell and no wire; when it
-# swapped a cell, its database becomes 6_1_fill.odb and the final report and GDS are made again.
+# against the 0.32 ns limit at SS in the run on 548f2a9; a slew-only repair of the routed lane
+# followed by a second detailed route of the whole lane left 110 pins over and setup at -45 ps
+# (run record *make signoff*, "Lane slew fix on the run of 548f2a9"). The stage swaps the driver
+# of each pin within 10% of the limit to the next faster flavor of its footprint, which moves no
+# cell and no wire; when it swapped a cell, its database becomes 6_1_fill.odb and the final
+# report and GDS are made again.
 LANE_FLAVOR_SETTINGS := FHC_FLAVOR_SLEW_LIMIT=320 FHC_FLAVOR_SLEW_MARGIN=10
 
 $(LANE)/6_final.gds: $(LANE_FINISH_FROM) flow/common/flavor_eco.tcl

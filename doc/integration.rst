@@ -14,6 +14,13 @@ The final pair of databases was built by ``make signoff`` from a clean checkout 
 top of ``eco-6`` (the timing ECO on ``route-7``), whose GDS holds that lane. Each figure names its
 run; "lane ``route-11`` in top ``eco-6``" is that pair, as that ``make signoff`` built it.
 
+The fourth RTL change (commit ``548f2a9``) was laid out by ``make signoff`` on that commit with
+the same floorplan, pin and clock-stage scripts, and its lane was given the slew ECO by flavor
+(run record *make signoff*, "Run on commit 548f2a9" and "Lane slew fix on the run of
+548f2a9"); both levels pass sign-off there. The figures of this note were not read again from
+those databases: they stay release 1.1's, and the README gives the new run's timing and clock
+figures.
+
 Macro contents
 --------------
 

@@ -1125,3 +1125,21 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 8,272.7
+   * - flavor ECO on 548f2a9
+     - fhc_lane
+     - the lane of ``make signoff`` on 548f2a9 with the slew ECO by flavor (``flow/common/flavor_eco.tcl``, commit ``975e7db``): ``u_stage/g_buffer[15].low[16]`` SDFHx2 from RVT to LVT, the two pins from 326.3 to 286.2 ps at SS; views unchanged; SIGNOFF PASS (27); before it, the slew-only timing ECO with a second detailed route of the whole lane gave SIGNOFF FAIL (setup -45.4 ps, 110 pins over the slew limit at SS), and the stage as a final-report hook failed lvs (13 wires left out of the GDS)
+     - +15.6 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,485.6
+   * - flavor ECO on 548f2a9
+     - fhc_top
+     - the top of ``make signoff`` on 548f2a9, its database unchanged, its GDS merged again with the mended lane; SIGNOFF PASS (29), levels passing on the lane's PASS
+     - +2.6 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 8,272.7

@@ -2,8 +2,8 @@
 #
 # Reads 6_final.odb with the final report's extraction (6_final.spef) and the loaded corners'
 # Liberty. Detailed routing can leave a pin over the kit's slew limit (0.32 ns at SS) where the
-# repair after global routing, on estimated wires, saw it inside its margin (lane routing
-# record). The next faster flavor of the driving cell (R to L, L to SL) has the same footprint
+# repair after global routing, on estimated wires, saw it inside its margin (run record
+# *make signoff*, "Lane slew fix on the run of 548f2a9"). The next faster flavor of the driving cell (R to L, L to SL) has the same footprint
 # and pins, so the swap needs no placement or routing. The stage lists every load pin off the
 # clock network whose slew over the loaded corners lies within FHC_FLAVOR_SLEW_MARGIN percent
 # of FHC_FLAVOR_SLEW_LIMIT (ps), and swaps each such pin's driver once. When it swapped a cell it
@@ -13,7 +13,7 @@
 # the worst setup or hold slack negative where it was not.
 #
 # The database is not extracted here: extraction rewrites the routed wires' encoding, and a
-# final report written after it left 13 wires out of the GDS (lane sign-off, lvs).
+# final report written after it left 13 wires out of the GDS (sign-off's lvs, same record).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -16,43 +16,42 @@ The RTL at this commit carries the fourth change after the RTL freeze, which men
 seen at the ports, each with a test that failed before the mend: the rate loop counts only the
 pages of committed packets above a floor and the framer serves the lanes by deficit round robin,
 and the FIFO read sides of `lane_rx` and `top_axis` take their reset from the registered copy
-(specification, sections Framer, Rate loop and Resets). The changed design has **not passed
-sign-off**. `make signoff` on commit `548f2a9` ran from a clean clone in 317 minutes (16:51 to
-22:08 UTC on 2026-12-30; run record *make signoff*, "Run on commit 548f2a9") and gave
+(specification, sections Framer, Rate loop and Resets).
 
-- `SIGNOFF FAIL fhc_lane (not signed off): 26 passed; failed: electrical`: two pins of one net in
-  `u_stage` at 0.3263 ns of slew at SS against 0.32 ns; setup +15.6 ps at SS and hold +4.0 ps at
-  FF passed;
-- `SIGNOFF FAIL fhc_top (not signed off): 27 passed; failed: levels, record`. `levels` fails
-  because the lane's report says FAIL. `record` failed on the top's cell area (8,272.7 um2),
-  synthesis cells (46,582) and wire (686,596 um), which `runs/signoff.csv` still gave for
-  release 1.2. That file now holds this run's figures. Setup +2.6 ps at SS, hold +7.9 ps at FF,
-  clocks (22 of 22, no clock pin over the slew limit), electrical, drc, mutants and every other
-  check passed;
-- the project's own scripts: floorplan, scan simulation (lane 16 chains, top 77 chains of 70,365
-  flops), reference points, hand-off views, hold buffers, shell check, flat timing, cell budgets
-  and IR split passed. The clock-tree script missed the top's insertion (465.0 ps at SS against
-  350 ps) and skew (98.5 ps at SS against 80 ps), the two limits that `signoff/pending` already
-  holds open. Lane insertion was 511.4 ps and the skew across the hierarchy 89.3 ps at SS.
+The changed design passes sign-off at both levels on the layout of the run on commit `548f2a9`
+with the lane's slew ECO by flavor (run record *make signoff*, "Run on commit 548f2a9" and "Lane
+slew fix on the run of 548f2a9"):
 
-The lane's miss needs a fix of that net on the routed lane. The lane's ECO stage with a repair of
-slew only (`FHC_ECO_REPAIR=slew`) found exactly that net on the extracted wires and buffered it (2
-buffers), but its detailed route of the whole lane was stopped twice, at 60% and 50%, because it
-and the top's detailed route or sign-off would not fit the machine's 47 GB together. No fixed lane
-has been signed off, and the default flow still finishes the lane from its route.
+- `make signoff` on commit `548f2a9` ran from a clean clone in 317 minutes (2026-12-30) and
+  failed at the lane on two pins of one `u_stage` net at 0.3263 ns of slew at SS against
+  0.32 ns, and at the top on `levels` (the lane's FAIL) and `record` (release 1.2's figures);
+- the flow now ends the lane with a stage that swaps the driver of each pin within 10% of the
+  slew limit for the next faster flavor of its footprint (`flow/common/flavor_eco.tcl`, commit
+  `975e7db`). On that run's routed lane it swapped one SDFHx2 from RVT to LVT and took the two
+  pins to 286.2 ps; the lane's views written again are byte for byte those the top was built
+  on, and the top's GDS was merged again with the mended lane;
+- sign-off on those databases (2026-12-31): `SIGNOFF PASS fhc_lane: 27 passed` (setup +15.6 ps
+  at SS, hold +4.0 ps at FF) and `SIGNOFF PASS fhc_top: 29 passed`
+  (setup +2.6 ps at SS, hold +7.9 ps at FF, clocks 22 of 22, drc, levels and record passed);
+- the project's own scripts on them: floorplan, scan simulation (lane 16 chains of 14,901
+  flops, top 77 chains of 70,365 flops), reference points, hand-off GDS and views, hold buffers,
+  shell check, flat timing, cell budgets and IR split passed. The clock-tree script missed 6
+  limits: the top's insertion (465.0 ps at SS, 387.4 ps at TT against 350 ps) and skew (98.5 ps
+  at SS against 80 ps, and mac_clk 97.6 ps), the limits that `signoff/pending` holds open. Lane
+  insertion was 511.4 ps at SS against 590 ps and the skew across the hierarchy 89.3 ps against
+  100 ps.
 
-The third change's run (`make signoff` on `dbb8878`, its top resumed from its clock-tree database)
-gave `SIGNOFF PASS fhc_lane: 27 passed` and a top sign-off that failed `clocks`: 17 of 10,761 clock
-pins over the 60 ps slew limit at TT behind one gate driver that the clock stage had pushed 100 um
-east of its registers, out of a lane's keep-out. The clock stage now places such a driver at the
-cluster's register nearest its centre.
+A `make signoff` of this flow from a clean clone (commit `975e7db`), which makes these steps in
+one run, started at 05:22 UTC on 2026-12-31 and had not ended at this commit. Its lane stage
+swapped the same cell with the same figures.
 
-The latest layout that passed sign-off at both levels is release 1.2's, of the RTL before that
-change. The design is not signed off there either: the specification counts it signed off when
-one `make signoff` gives `SIGNOFF PASS` at every level and the project's own scripts pass, and the
-clock-tree script misses two limits of the specification. The top's core_clk registers are reached
-at up to 478.3 ps at SS against 350 ps, and spread over 97.3 ps against 80 ps (`signoff/pending`,
-five attempts each).
+The design is not signed off: the specification counts it signed off when one `make signoff`
+gives `SIGNOFF PASS` at every level and the project's own scripts pass, and the clock-tree script
+misses two limits of the specification. The top's core_clk registers are reached at up to
+465.0 ps at SS against 350 ps, and spread over 98.5 ps against 80 ps (`signoff/pending`, five
+attempts each).
+
+Release 1.2 is the latest release, of the RTL before the fourth change:
 
 - Release 1.2's run: `make signoff` from a clean checkout of commit `4b5c508`, 2026-12-28, 15:04
   to 18:13 UTC, 189 minutes (run record *make signoff*, "Run on commit 4b5c508").
@@ -72,7 +71,8 @@ five attempts each).
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
-| none | `548f2a9` | 2026-12-30, 317 minutes | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns), top `SIGNOFF FAIL` (levels, from the lane; record) with setup +2.6 ps and hold +7.9 ps | the fourth RTL change; not a release | the fourth RTL change; not a release |
+| none | `548f2a9` with the flavor ECO of `975e7db` | the run below, its lane given the slew ECO by flavor and both levels signed off again, 2026-12-31 | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | the fourth RTL change; not a release |
+| none | `548f2a9` | 2026-12-30, 317 minutes | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns), top `SIGNOFF FAIL` (levels, from the lane; record) with setup +2.6 ps and hold +7.9 ps | the fourth RTL change; not a release |
 | none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
 | 1.2 | `4b5c508` | 2026-12-28, 189 minutes | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | not signed off: clock-tree script misses top insertion and skew; hand-off views corrected, reference registers named |
 | 1.1 | `c3b80e3` | 2026-12-27, 198 minutes | lane `SIGNOFF PASS` (27; 28 with `--release`), top `SIGNOFF PASS` (29; 30 with `--release`) | not signed off: the same two clock limits missed |
@@ -122,10 +122,10 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
-| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1`, the top through its timing ECO unless `TOP_ECO=0` |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1` and then given its slew ECO by flavor (`flow/common/flavor_eco.tcl`), the top through its timing ECO unless `TOP_ECO=0` |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
-| `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes |
+| `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes; `FHC_ECO_REPAIR=slew` repairs slew only. The default flow uses the lane's ECO in neither form; both last ran on the routed lane of commit `548f2a9` (run record *make signoff*, "Lane slew fix on the run of 548f2a9") |
 | `make signoff` | every level from a clean checkout to GDS and views, a whole sign-off run of each level, and the project's own target scripts, with the start of each step printed (189 minutes on commit `4b5c508` on this machine; outside CI) |
 | `make top-cts-binary` | the fifth attempt's clock tree for the top (`flow/fhc_top/binary_tree.tcl`) from the top's placement into `build/fhc_top_binary`, read by the clock-tree script with the lane's clock-tree stage; `FHC_CLOCK=fifth` on any flow target builds the whole fifth attempt (top clock-tree record) |
 | `make targets` | the project's own scripts on the final databases: floorplan and scan targets, scan shift simulation, the hand-off views and flat timing on them, cell budgets (`make targets-layout`), then clock-tree insertion, skew and windows and IR split, which read the sign-off reports (`make targets-signoff`) |
