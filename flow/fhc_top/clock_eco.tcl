@@ -18,6 +18,10 @@
 #   route (route-8, eco-7) put the top's partners at 258.8 to 326.0 ps and missed that limit
 #   with 131.5 ps at SS, 117.8 ps at TT and 112.2 ps at FF.
 #
+# That is the binary tree's clock ECO (::fhc_clock_eco_mode binary). With release 1.2's trunk, the
+# default clock plan, eco_edits.tcl sources it after its other edits instead (mode trunk), and it
+# evens out every top clock's groups by delay cells alone (see "Release 1.2's trunk" below).
+#
 # Each edit is printed with its group and its arrivals before and after, the latter on the
 # extracted wires of the unchanged nets and the clock stage's estimate (M6) for the new ones. The ECO's incremental global route and its
 # detailed route then route every changed net again.
@@ -128,6 +132,132 @@ proc fhc_ceco_feeder {inst} {
 # that follows (EST-0104 once registers had been moved, eco-8's first two runs), so nothing is
 # read again here.
 proc fhc_ceco_refresh {} {
+}
+
+
+# Release 1.2's trunk: even out every top clock's register groups, after the ECO's edits
+#
+# Sourced by flow/fhc_top/eco_edits.tcl with ::fhc_clock_eco_mode trunk, after the repeaters on
+# slow gate branches and the register moves, so that it reads the clock as it will be routed:
+# the extracted wires of the unchanged nets and the clock stage's estimate (M6) for the new ones.
+# For each of core_clk, mac_clk and apb_clk it groups the top's flip-flops by the cell that drives
+# their clock pins and gives each group whose earliest flip-flop comes more than the window before
+# the clock's latest a chain of BUFx4 delay cells, one cell at a time, until the group is inside
+# the window or the next cell would carry its latest flip-flop past the clock's latest. Every
+# cell's delay is read on the timer after it goes in, and the next one is counted with it. No
+# group is made faster and no group passes the clock's latest, so the insertion does not grow.
+#
+# Two spreads of make signoff on commit 548f2a9 set the window. mac_clk's free flip-flops hang two
+# builder stages below the port (81.7 to 83.7 ps at SS on the clock stage's estimate), and the 145
+# behind the AXI4-Stream load gate come through the gate, hung on one of those leaves, and twelve
+# cluster drivers (180.5 to 188.0 ps): 106.4 ps on the estimate and 97.6 ps in sign-off, against
+# 80. core_clk's flip-flops lie within 36.7 ps on the estimate (418.8 to 455.5 ps) and spread to
+# 98.5 ps once routed, with the repeaters that the ECO puts on slow gate branches among the
+# latest. A window of 60 ps leaves 20 ps of the limit for the routing of the new nets.
+set ::fhc_clock_eco_trunk_window 60.0
+set ::fhc_clock_eco_trunk_first 25.0
+
+# Clock pins of a clock's top flip-flops, by the cell that drives their clock net
+proc fhc_ceco_by_driver {clock} {
+  set found {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_lane* [get_full_name $cell]] || [string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "clock ECO: no single cell drives the clock net of [get_full_name $cell]"
+    }
+    dict lappend found [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  return $found
+}
+
+proc fhc_ceco_span {pins} {
+  set times [lmap pin $pins {fhc_ceco_arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+if {$::fhc_clock_eco_mode eq "trunk"} {
+  set delays 0
+  foreach clock {core_clk mac_clk apb_clk} {
+    set groups [fhc_ceco_by_driver $clock]
+    if {[dict size $groups] == 0} {
+      error "clock ECO: no top flip-flops on $clock"
+    }
+    set spans {}
+    dict for {key pins} $groups {
+      dict set spans $key [fhc_ceco_span $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {key span} $spans {lindex $span 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap {key span} $spans {lindex $span 0}]]
+    set goal [expr {$latest - $::fhc_clock_eco_trunk_window}]
+    puts [format "Clock ECO: %s, %d groups, flip-flops from %.1f to %.1f ps before" $clock [dict size $groups] $earliest $latest]
+    set cells 0
+    set delayed 0
+    dict for {key span} $spans {
+      lassign $span min max
+      if {$min >= $goal} {
+        continue
+      }
+      # A driver that also clocks a gate or a buffer gets the delay cells on its group's own clock
+      # pins, at their centre, so that the gate's registers keep their arrival; any other gets
+      # them in front of its input.
+      set pins [dict get $groups $key]
+      set loads [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]
+      if {[llength $loads] > [llength $pins]} {
+        set pin $pins
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $pins {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+          set sum_x [expr {$sum_x + $load_x}]
+          set sum_y [expr {$sum_y + $load_y}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        set where "on its [llength $pins] clock pins"
+      } else {
+        set inst [sta::sta_to_db_inst [get_cells $key]]
+        lassign [$inst getLocation] x y
+        set pin [get_pins -of_objects [get_cells $key] -filter "lib_pin_name == [fhc_ceco_input $inst]"]
+        set where "in front"
+      }
+      set step $::fhc_clock_eco_trunk_first
+      set count 0
+      set before_min $min
+      set before_max $max
+      while {$min < $goal && $max + $step <= $latest} {
+        set name clk_eco_delay[incr delays]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $pin 0]] -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "BUFx4_ASAP7_75t_SL"} {
+          error "clock ECO: no delay cell in front of [get_full_name [lindex $pin 0]]"
+        }
+        set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        incr count
+        lassign [fhc_ceco_span [dict get $groups $key]] new_min new_max
+        set step [expr {max(5.0, $new_max - $max)}]
+        set min $new_min
+        set max $new_max
+      }
+      if {$count > 0} {
+        incr cells $count
+        incr delayed
+        puts [format "Clock ECO: %-44s %d BUFx4 delay cells %s, before %6.1f to %6.1f ps, after %6.1f to %6.1f ps" \
+          $key $count $where $before_min $before_max $min $max]
+      }
+    }
+    set after {}
+    dict for {key pins} $groups {
+      lappend after {*}[fhc_ceco_span $pins]
+    }
+    puts [format "Clock ECO: %s, %d delay cells on %d groups; flip-flops from %.1f to %.1f ps after" $clock $cells $delayed \
+      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  }
+  return
 }
 
 set partners [fhc_ceco_partners]

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 # register groups on the extracted wires, and the repair below then sees the clock as it will
 # be routed.
 if {[$block findInst clk_lane_root] ne "NULL"} {
+  set ::fhc_clock_eco_mode binary
   source $::env(FHC_ROOT)/flow/fhc_top/clock_eco.tcl
 }
 
@@ -188,6 +189,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $detours cluster-driver nets routed around a macro, $moved registers moved"
+
+# Release 1.2's trunk gets its clock ECO last (flow/fhc_top/clock_eco.tcl): it delays the early
+# register groups of each clock towards that clock's latest, on the clock as the edits above left
+# it, so that the branch repeaters and the moved registers are counted.
+if {[$block findInst clk_lane_root] eq "NULL"} {
+  set ::fhc_clock_eco_mode trunk
+  source $::env(FHC_ROOT)/flow/fhc_top/clock_eco.tcl
+}
 
 # Measure the port budgets' reference points again on the routed tree
 # The constraints count the port budgets from the register nearest the mean clock arrival
