@@ -317,15 +317,20 @@ top-route: $(TOP)/5_3_fillcell.odb
 # Its edits (flow/fhc_top/eco_edits.tcl) put a repeater half-way on any slow branch from a large
 # clock gate to a cluster driver, which the repair leaves alone as a clock net, move a register
 # that its cluster driver reaches only by a wire around a macro to a nearer driver of the same
-# gate, delay each clock's early register groups to within 60 ps of its latest
-# (flow/fhc_top/clock_eco.tcl), and read the constraints again so that the port budgets count
+# gate, with FHC_TRUNK_CLOCK_ECO=1 delay each clock's early register groups to within 60 ps of its
+# latest (flow/fhc_top/clock_eco.tcl; off by default, run record make signoff, "Trunk clock ECO
+# on the route of commit 6daed13"), and read the constraints again so that the port budgets count
 # from the register nearest the routed tree's mean arrival, as in sign-off; the repair then meets
 # slew, setup and hold on the extracted wires. With 4 ps of hold in hand, eco-4 ended
-# at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), and with 8 ps the
-# fifth clock attempt's ECO (eco-7), whose clock ECO delays early groups, left a scan hop in
-# u_ctab's answer registers at -0.03 ps at FF in sign-off; both clock plans' ECOs delay early
-# groups now, so the repair keeps 12 ps.
+# at +1.9 ps at FF in sign-off (u_regs table_low into u_ctab1's write data), so the repair keeps
+# 8 ps. On the fifth clock attempt (eco-7), whose clock ECO delays early groups, a scan hop in
+# u_ctab's answer registers ended at -0.03 ps at FF in sign-off, so with FHC_CLOCK=fifth or
+# FHC_TRUNK_CLOCK_ECO=1 it keeps 12 ps.
+ifneq ($(filter fifth,$(FHC_CLOCK))$(filter 1,$(FHC_TRUNK_CLOCK_ECO)),)
 TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=25
+else
+TOP_ECO_MARGINS := SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 SLEW_MARGIN=25
+endif
 TOP_ECO_INPUTS := flow/common/eco.tcl flow/fhc_top/route.tcl flow/fhc_top/eco_edits.tcl \
 	flow/fhc_top/clock_eco.tcl
 

@@ -1143,3 +1143,21 @@ an estimate. Hold, overflow and DRC are given once a run reaches the stage that 
      - 0
      - 0
      - 8,272.7
+   * - clock ECO trial on 6daed13
+     - fhc_lane
+     - the flow of ``975e7db`` run again on a new machine by the make targets of ``make signoff``: the same flavor swap and figures as the run on 548f2a9; SIGNOFF PASS (28, ``lock`` now judged)
+     - +15.6 (sign-off, SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0
+     - 9,485.6
+   * - clock ECO trial on 6daed13
+     - fhc_top
+     - the figures of the run on 548f2a9 through the route (1,326 hold buffers at the tree, 809,083 um, 44 hold buffers kept); timing ECO with the trunk's clock ECO (1,476 BUFx4 delay cells on 1,007 of 1,053 core_clk groups, 8 on 4 of mac_clk's 16), 289 hold and 48 slew buffers; on its own extraction setup +4.3 ps and hold -34.7 ps; SIGNOFF FAIL (slack: hold -34.7 ps at FF on 6 endpoints, -20.9 ps at TT, -2.0 ps at SS; record); clocks, electrical, drc and lvs passed
+     - +4.3 (sign-off, SS)
+     - 0
+     - -34.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8,451.9

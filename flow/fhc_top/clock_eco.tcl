@@ -126,20 +126,21 @@ proc fhc_ceco_feeder {inst} {
 }
 
 # Arrivals after an edit
-# The ECO estimated every net before it read the extracted wires, so the resizer estimates each
-# net that an edit changes again by itself and every other net keeps its extracted wires. Reading
-# the extracted wires once more after the edits left the parasitics inconsistent for the repair
-# that follows (EST-0104 once registers had been moved, eco-8's first two runs), so nothing is
-# read again here.
+# Nothing is read again after the edits: reading the extracted wires once more left the
+# parasitics inconsistent for the repair that follows (EST-0104 once registers had been moved,
+# eco-8's first two runs). Arrivals read after an edit keep the extracted wires of the nets it
+# left alone, and a pin that an edit adds to an extracted net is read without the net's wire to
+# it (a probe on the route of commit 6daed13, see the trunk's section below), so the figures of
+# such nets are short.
 proc fhc_ceco_refresh {} {
 }
 
 
 # Release 1.2's trunk: even out every top clock's register groups, after the ECO's edits
 #
-# Sourced by flow/fhc_top/eco_edits.tcl with ::fhc_clock_eco_mode trunk, after the repeaters on
-# slow gate branches and the register moves, so that it reads the clock as it will be routed:
-# the extracted wires of the unchanged nets and the clock stage's estimate (M6) for the new ones.
+# Sourced by flow/fhc_top/eco_edits.tcl with ::fhc_clock_eco_mode trunk when
+# FHC_TRUNK_CLOCK_ECO=1 (off by default), after the repeaters on slow gate branches and the
+# register moves, so that it reads the clock with them.
 # For each of core_clk, mac_clk and apb_clk it groups the top's flip-flops by the cell that drives
 # their clock pins and gives each group whose earliest flip-flop comes more than the window before
 # the clock's latest a chain of BUFx4 delay cells, one cell at a time, until the group is inside
@@ -152,8 +153,18 @@ proc fhc_ceco_refresh {} {
 # behind the AXI4-Stream load gate come through the gate, hung on one of those leaves, and twelve
 # cluster drivers (180.5 to 188.0 ps): 106.4 ps on the estimate and 97.6 ps in sign-off, against
 # 80. core_clk's flip-flops lie within 36.7 ps on the estimate (418.8 to 455.5 ps) and spread to
-# 98.5 ps once routed, with the repeaters that the ECO puts on slow gate branches among the
-# latest. A window of 60 ps leaves 20 ps of the limit for the routing of the new nets.
+# 98.5 ps once routed, where the groups behind slow gate branches come last. A window of 60 ps
+# leaves 20 ps of the limit for the routing of the new nets.
+#
+# Its one run, on the route of commit 6daed13 (run record make signoff, "Trunk clock ECO on the
+# route of commit 6daed13"), shows two faults, which keep it off by default. It read core_clk's
+# latest at 476.9 ps before the branch repeaters' nets had an estimate and 450.7 ps after its
+# first cell, so its goal put 1,476 cells on 1,007 of 1,053 groups. After the detailed route the
+# first cell of a chain far from its gate took up to 100.6 ps at FF, where one near the gate took
+# 22.3 ps and each cell about 20 ps was counted, and hold ended at -34.7 ps at FF into
+# u_regs/g_cfg[1].lane_addr[6]. The cells stood beside their drivers: a pin that an edit adds to
+# an extracted net is read without the net's wire to it (a BUFx4 in front of clk_gate_driver100
+# read its input at 383.7 ps at SS, where the driver's own pin had read 392.8 ps).
 set ::fhc_clock_eco_trunk_window 60.0
 set ::fhc_clock_eco_trunk_first 25.0
 

@@ -190,10 +190,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $detours cluster-driver nets routed around a macro, $moved registers moved"
 
-# Release 1.2's trunk gets its clock ECO last (flow/fhc_top/clock_eco.tcl): it delays the early
-# register groups of each clock towards that clock's latest, on the clock as the edits above left
-# it, so that the branch repeaters and the moved registers are counted.
-if {[$block findInst clk_lane_root] eq "NULL"} {
+# With FHC_TRUNK_CLOCK_ECO=1, release 1.2's trunk gets a clock ECO last
+# (flow/fhc_top/clock_eco.tcl): it delays the early register groups of each clock towards that
+# clock's latest, on the clock as the edits above left it, so that the branch repeaters and the
+# moved registers are counted. It is off by default: on the route of commit 6daed13 it left hold at -34.7 ps at FF (run record
+# make signoff, "Trunk clock ECO on the route of commit 6daed13").
+if {[$block findInst clk_lane_root] eq "NULL" && [info exists ::env(FHC_TRUNK_CLOCK_ECO)]
+    && $::env(FHC_TRUNK_CLOCK_ECO) eq "1"} {
   set ::fhc_clock_eco_mode trunk
   source $::env(FHC_ROOT)/flow/fhc_top/clock_eco.tcl
 }

@@ -41,15 +41,30 @@ slew fix on the run of 548f2a9"):
   insertion was 511.4 ps at SS against 590 ps and the skew across the hierarchy 89.3 ps against
   100 ps.
 
-A `make signoff` of this flow from a clean clone (commit `975e7db`), which makes these steps in
-one run, started at 05:22 UTC on 2026-12-31 and had not ended at this commit. Its lane stage
-swapped the same cell with the same figures.
+The default flow at this commit is that of commit `975e7db`: the flow that built that layout,
+with the lane's flavor stage added. Run again on a new machine (2026-12-31 to 2027-01-01), stage
+by stage with the make targets that `make signoff` calls, it gave the lane's `SIGNOFF PASS
+fhc_lane: 28 passed` (setup +15.6 ps, hold +4.0 ps, the same flavor swap; the `lock` check is now
+judged) and the top's figures of the run on `548f2a9` through its route; the default top ECO
+was not run again. Its top ECO ran instead with a clock ECO for the trunk (commit `6daed13`; now only with `FHC_TRUNK_CLOCK_ECO=1`), which delays
+each top clock's early register groups to within 60 ps of its latest: on its estimate it took
+mac_clk from 71.1-170.5 ps to 115.3-168.1 ps and core_clk from 374.6-476.9 ps to 386.9-450.7 ps,
+with 1,484 BUFx4 cells. On sign-off's extraction the clock-tree script then read mac_clk within
+47.8 ps at SS, but core_clk spread over 137.8 ps and reached 514.6 ps, and sign-off failed
+(`SIGNOFF FAIL fhc_top`: hold -34.7 ps at FF, -20.9 ps at TT and -2.0 ps at SS into
+`u_regs/g_cfg[1].lane_addr[6]`; run record *make signoff*, "Trunk clock ECO on the route of
+commit 6daed13"). A delay cell added to a gate's extracted net was read without the net's wire
+to it. The default flow therefore keeps the ECO of `548f2a9`.
 
 The design is not signed off: the specification counts it signed off when one `make signoff`
 gives `SIGNOFF PASS` at every level and the project's own scripts pass, and the clock-tree script
 misses two limits of the specification. The top's core_clk registers are reached at up to
-465.0 ps at SS against 350 ps, and spread over 98.5 ps against 80 ps (`signoff/pending`, five
-attempts each).
+465.0 ps at SS against 350 ps, and the top's registers spread over 98.5 ps (core_clk) and 97.6 ps
+(mac_clk) at SS against 80 ps (`signoff/pending`, six attempts at the skew). mac_clk's spread is
+set at the clock stage: its free flip-flops hang two builder stages below the port, and the 145
+behind the AXI4-Stream load gate come through the gate and a cluster driver, about 100 ps later.
+core_clk's is set once routed, by the slow branches of `u_ctab`'s answer[2] gate and two `u_qmgr`
+hold gates.
 
 Release 1.2 is the latest release, of the RTL before the fourth change:
 
@@ -71,6 +86,7 @@ Release 1.2 is the latest release, of the RTL before the fourth change:
 
 | release | commit | `make signoff` run | verdicts | status |
 |---|---|---|---|---|
+| none | `6daed13` (trunk clock ECO in the top's ECO) | stage by stage on a new machine with the make targets of `make signoff`, 2026-12-31 to 2027-01-01 | lane `SIGNOFF PASS` (28), top `SIGNOFF FAIL` (slack: hold -34.7 ps at FF; record) with setup +4.3 ps | a trial of the clock ECO; not a release, and its ECO is off by default |
 | none | `548f2a9` with the flavor ECO of `975e7db` | the run below, its lane given the slew ECO by flavor and both levels signed off again, 2026-12-31 | lane `SIGNOFF PASS` (27), top `SIGNOFF PASS` (29) | the fourth RTL change; not a release |
 | none | `548f2a9` | 2026-12-30, 317 minutes | lane `SIGNOFF FAIL` (electrical: 2 pins at 0.3263 ns against 0.32 ns), top `SIGNOFF FAIL` (levels, from the lane; record) with setup +2.6 ps and hold +7.9 ps | the fourth RTL change; not a release |
 | none | `dbb8878` | 2026-12-30; the top resumed from its clock-tree database after the first session's stop | lane `SIGNOFF PASS` (27), top failed `clocks` (17 clock pins over 60 ps of slew at TT) | the third RTL change; not a release |
@@ -102,10 +118,10 @@ the ECO of `eco-6`), of the RTL before the third change, unless the row says oth
 | scan chains | at most about 1,000 flops, one clock each | lane 15 of 938 or 939 and one of 828, all shift in simulation; top 11 of 948 or 949, 163 and 82, all shift in simulation (70,275 flops) | `scripts/scan_sim/scan_sim.py`, `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | lane 100% and 99.7%; top 99.4% and 98.9% | whole runs |
 | mutants | 26 of 30 and 14 of 20 | by each level's own bench: lane 30 of 30 and 18 of 20; top 29 of 30 and 20 of 20 (96.7% of all by its own bench alone); every survivor is explained in its sign-off configuration | whole runs |
-| core_clk insertion at lane flops | at most 590 ps | 483.4 ps at SS (404.5 TT, 364.7 FF) | `scripts/targets/clock_tree.py` in `make signoff` |
-| core_clk insertion at top flops | at most 350 ps | 478.3 ps at SS, 399.4 TT, 360.0 FF (missed; best 474.5 ps on `eco-4`; the fourth attempt's tree 394.6 ps at SS on the clock-tree stage's estimate, not routed) | as above |
-| skew within a partition | at most 80 ps | 62.2 ps in each lane at SS; top 97.3 ps at SS, 95.6 TT, 96.7 FF (missed; best 93.8 ps on `eco-4`) | as above |
-| skew across the hierarchy | at most 100 ps | 68.0 ps at SS, 66.9 TT, 68.0 FF | as above |
+| core_clk insertion at lane flops | at most 590 ps | 511.4 ps at SS on the layout of `548f2a9` with the flavor ECO (483.4 ps at SS, 404.5 TT, 364.7 FF on `c3b80e3`) | `scripts/targets/clock_tree.py` in `make targets-signoff` on the layout of `548f2a9` with the flavor ECO (run record *make signoff*, "Lane slew fix on the run of 548f2a9") |
+| core_clk insertion at top flops | at most 350 ps | 465.0 ps at SS, 387.4 TT, 349.1 FF on the layout of `548f2a9` (missed at SS and TT; 478.3, 399.4 and 360.0 ps on `c3b80e3`) | as above |
+| skew within a partition | at most 80 ps | top core_clk 98.5 ps at SS, 95.7 TT, 96.7 FF and top mac_clk 97.6 ps at SS on the layout of `548f2a9` (missed; `c3b80e3` gave core_clk 97.3, 95.6 and 96.7 ps with mac_clk within 80 ps); 62.2 ps in each lane at SS on `c3b80e3` | as above |
+| skew across the hierarchy | at most 100 ps | 89.3 ps at SS, 89.7 TT, 92.8 FF on the layout of `548f2a9` (68.0, 66.9 and 68.0 ps on `c3b80e3`) | as above |
 | IR drop | lane 1%, top 2% of the supply | lane 0.39% VDD and 0.41% VSS; top 1.10% VDD and 1.14% VSS; sum of both levels 1.49% and 1.54% of 3% | whole runs; `scripts/targets/ir_split.py` |
 
 ## Tools
@@ -122,7 +138,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout and 
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage saves a database under `build/` |
 | `make lane-sizes` | the lane synthesized at `LANE_PORTS` 6, 8 and 10 |
 | `make flow-ci` | the flow part of `make ci` |
-| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1` and then given its slew ECO by flavor (`flow/common/flavor_eco.tcl`), the top through its timing ECO unless `TOP_ECO=0` |
+| `make lane-final`, `make top-final` | a level through clock tree, routing and GDS; the lane finished from its route unless `LANE_ECO=1` and then given its slew ECO by flavor (`flow/common/flavor_eco.tcl`), the top through its timing ECO unless `TOP_ECO=0`, with the trunk's clock ECO only if `FHC_TRUNK_CLOCK_ECO=1` (`flow/fhc_top/clock_eco.tcl`; it broke hold on its one run) |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, stand-alone SDC whose reference points `fhc_corner` selects, and the hold-buffer report (see `runs/fhc_handoff.rst`) |
 | `make handoff-shell` | the top's abstract and timing models read into OpenROAD above the top, in a shell that places the top as a macro with flip-flops on core_clk, mac_clk and apb_clk and times setup and hold through six of its pins at SS, TT and FF; the last step of `make handoff`, and `HANDOFF=` names another build's hand-off folder |
 | `make lane-eco`, `make top-eco` | the timing ECO on a level's routed database (`flow/common/eco.tcl` with the level's edits): repair on the extracted wires, then the block routed again along its global routes; `FHC_ECO_REPAIR=slew` repairs slew only. The default flow uses the lane's ECO in neither form; both last ran on the routed lane of commit `548f2a9` (run record *make signoff*, "Lane slew fix on the run of 548f2a9") |
